@@ -1,0 +1,133 @@
+Causeway-TNR design review
+==========================
+
+The architecture was reviewed against the requirements before design work
+started, and each finding below was shown with a failing case. Findings R1 to
+R13 come from that review of the plan, and S1 to S3 from a second review of
+the stream and register rules. The last column names the testbench run or the
+check that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ref_tready set only by the write queue, an always-valid reference
+       source fills the 20-row ring by cycle 1,000, and row 20 overwrites row 0
+       long before block row 0 starts at cycle 4,352. Every block then reads a
+       wrong reference and none is flagged.
+     - serious
+     - A reference row is taken only once its slot has been fetched by the
+       last block row that reads it. The source lead is specified.
+     - workload
+   * - R2
+     - A gain rounded to 12 bits reaches 4096 whenever D2 >= 8191 N (N = 256,
+       D = 2000) and always at N = 0. It wraps to 0 and a moving edge shows
+       the old frame.
+     - serious
+     - 13 quotient bits, rounded half up and saturated at 4095. D = 0 gives
+       G = 0.
+     - model check, h16, h20
+   * - R3
+     - One block-mean register fed all lanes. The next block's sum is ready at
+       t + 32 while the last coefficients of this block form N at t + 33 to
+       t + 35.
+     - serious
+     - Each sum travels with its block in a two-entry queue for each lane
+       pair.
+     - workload, h16
+   * - R4
+     - At LANES = 4, 67 blocks take 1,088 cycles, exactly the time of four
+       input rows. Blocks at x = 0 and 264 reach no output column.
+     - serious
+     - 65 blocks a row, 2,080 cycles at LANES = 2 and 1,056 at LANES = 4.
+     - workload
+   * - R5
+     - A table load during processing lands over 128 to 256 stripe rows at
+       positions set by the synchronizer phase, which the model cannot
+       reproduce.
+     - serious
+     - Table accesses only while idle, reg_err otherwise.
+     - regs
+   * - R6
+     - After rst_n in mid-stripe, stale vectors shift every later stripe for
+       good. A stripe started just after the reset loses its ``cur_`` beats
+       but keeps its reference and vectors.
+     - serious
+     - A stripe mark in mv_data bit 15, the first ``ref_`` and ``mv_`` beat
+       held until its cur_tuser, both dropped up to their marks after rst_n,
+       and a stated first edge.
+     - rstclk
+   * - R7
+     - A 3 ns rst_n pulse reaches the cfg_clk domain only 3 times in 5, so a
+       pending table access is replayed, matched to the wrong acknowledge or
+       left waiting.
+     - serious
+     - Resets stretched to three periods of the other clock, a new request
+       only after reg_req was low, and a minimum pulse of four periods.
+     - rstclk, rstcfg
+   * - R8
+     - A clock gate that latched 0 from an unknown enable keeps the flops
+       behind it at their power-up values through the synchronous reset.
+     - serious
+     - The synchronized reset is ORed into every gate enable.
+     - four-state reset simulation
+   * - R9
+     - With no gap between stripes, the tail of one stripe runs after the
+       next stripe's snapshot, and a new ENABLE or ROWS reshapes it.
+     - serious
+     - Two snapshots selected by stripe parity.
+     - rowschange, disabled
+   * - R10
+     - A 25 fF SRAM clock pin added to a register leaf after the tree is built
+       raises its TT slew from 50 to 116 ps (limit 60) and delays its
+       registers by about 50 ps at SS.
+     - serious
+     - Every SRAM clock pin is a sink of the tree build with its own leaf
+       buffer.
+     - clock and slack checks of the routed layout
+   * - R11
+     - Normalizing S took about 925 ps at SS before wires, and the radix-4
+       step needed a 3S add that fit no cycle.
+     - minor
+     - No normalization, because D2 <= S. S and 3S in one carry-save stage
+       and one add.
+     - placed timing at SS, coefficient-path slack table
+   * - R12
+     - The last band's drain waited for the band before it, leaving about 130
+       cycles. Slots indexed by the row number collided at H = 16 and at
+       H = 4 mod 8.
+     - minor
+     - Drain once the band two before has left. Slots allocated by a count
+       that runs on across stripes.
+     - h16, h20, rowschange
+   * - R13
+     - The open-row words are full, so an underrun block lost its flag on its
+       lower four rows.
+     - minor
+     - One flag per 4-column group beside the store.
+     - refunderrun, latemv
+   * - S1
+     - A stripe whose cur_tuser is lost during rst_n leaves ``ref_`` and
+       ``mv_`` one stripe behind, because the streams carry no stripe number.
+     - serious
+     - Open. Listed as a known limitation in the interface.
+     - none yet
+   * - S2
+     - A vector that arrives after its block was fetched was taken by the next
+       block, and the rest of the stripe used its neighbour's vectors.
+     - serious
+     - Vectors are counted by block. A missing vector at fetch is an
+       underrun, and a late one is discarded.
+     - latemv
+   * - S3
+     - A register write acknowledged just after a stripe start could land in
+       either snapshot, and no rule said which.
+     - minor
+     - The window is stated, and STATUS holds SNAP_COUNT.
+     - rowschange

@@ -1,0 +1,285 @@
+Causeway-TNR interface
+======================
+
+Causeway-TNR has three input streams and one output stream on clk, a register
+port on cfg_clk, and eight scan chains. Every port of a clock domain is
+sampled and driven at the rising edge of its clock. The function behind the
+ports is given in the Causeway-TNR specification, and the test cases in
+``tests/cases`` follow the rules below.
+
+Ports
+-----
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============ ===== ===== ====== ==================================================
+port         dir   width edge   meaning
+============ ===== ===== ====== ==================================================
+clk          in    1     north  stream and datapath clock, 1.0 GHz
+cfg_clk      in    1     north  register clock, 200 MHz, asynchronous to clk
+rst_n        in    1     north  reset of the clk domain, active low, asynchronous
+cfg_rst_n    in    1     north  reset of the cfg_clk domain, active low,
+                                asynchronous
+scan_en      in    1     north  shift enable, low in functional operation
+scan_in      in    8     north  chain inputs, chains 0 to 6 on clk, 7 on cfg_clk
+scan_out     out   8     north  chain outputs
+============ ===== ===== ====== ==================================================
+
+Current input
+~~~~~~~~~~~~~
+
+============ ===== ===== ====== ==================================================
+port         dir   width edge   meaning
+============ ===== ===== ====== ==================================================
+cur_tvalid   in    1     west   beat valid, no ready
+cur_tdata    in    10    west   current sample
+cur_tlast    in    1     west   last beat of a row (beat 271)
+cur_tuser    in    1     west   first beat of a stripe
+============ ===== ===== ====== ==================================================
+
+Reference input
+~~~~~~~~~~~~~~~
+
+============ ===== ===== ====== ==================================================
+port         dir   width edge   meaning
+============ ===== ===== ====== ==================================================
+ref_tvalid   in    1     west   beat valid
+ref_tready   out   1     west   beat taken when both are high
+ref_tdata    in    64    west   six samples, sample k in bits 10k + 9 to 10k
+ref_tlast    in    1     west   last beat of a row (beat 45)
+ref_tuser    in    1     west   first beat of a stripe
+============ ===== ===== ====== ==================================================
+
+Vector input
+~~~~~~~~~~~~
+
+============ ===== ===== ====== ==================================================
+port         dir   width edge   meaning
+============ ===== ===== ====== ==================================================
+mv_valid     in    1     west   vector valid
+mv_ready     out   1     west   vector taken when both are high
+mv_data      in    16    west   bits 7:0 horizontal, 14:8 vertical (two's
+                                complement), bit 15 first vector of a stripe
+============ ===== ===== ====== ==================================================
+
+Output
+~~~~~~
+
+============ ===== ===== ====== ==================================================
+port         dir   width edge   meaning
+============ ===== ===== ====== ==================================================
+out_tvalid   out   1     east   beat valid, no backpressure
+out_tdata    out   10    east   denoised sample
+out_tlast    out   1     east   last beat of a row (beat 255)
+out_tuser    out   1     east   first beat of a stripe
+out_underrun out   1     east   the sample lies in the footprint of an underrun
+                                block, valid with out_tvalid
+============ ===== ===== ====== ==================================================
+
+Register port
+~~~~~~~~~~~~~
+
+============ ===== ===== ====== ==================================================
+port         dir   width edge   meaning
+============ ===== ===== ====== ==================================================
+reg_req      in    1     north  request, held until reg_ack
+reg_we       in    1     north  write when high, read when low
+reg_addr     in    8     north  byte address
+reg_wdata    in    32    north  write data
+reg_ack      out   1     north  one-cycle acknowledge
+reg_err      out   1     north  the access failed, valid with reg_ack
+reg_rdata    out   32    north  read data, valid with reg_ack
+============ ===== ===== ====== ==================================================
+
+Streams
+-------
+
+A current beat is taken at every clk edge where cur_tvalid is high. The source
+sends at most one beat every 4/LANES cycles (every second cycle at
+LANES = 2) and may leave longer gaps. A row has 272 beats (stripe columns 0 to
+271), and a stripe has exactly H rows, where H is the ROWS value of the
+stripe's snapshot. cur_tuser marks the first beat of a stripe, and every
+accepted cur_tuser starts a stripe.
+
+A reference beat is taken where ref_tvalid and ref_tready are both high. A
+row has 46 beats. Beat 45 carries columns 270 and 271 in samples 0 and 1, and
+its samples 2 to 5 are ignored, as are bits 63:60 of every beat. The block
+holds ref_tready low while its write queue is full and while the slot of the
+next row is still in use. To avoid underruns, the source must have reference
+row y + 11 complete before current row y + 7 completes, and it can always
+meet this by sending whenever ref_tready is high.
+
+Vectors are taken where mv_valid and mv_ready are both high, one for each
+block in block order (block row by block row, bx = 0 to 64), so a stripe has
+65 (H/4 - 1) vectors. The source must send no more reference rows and no more
+vectors than a stripe has.
+
+The first reference beat and the first vector of a stripe (ref_tuser, or
+mv_data bit 15) are held off with ref_tready or mv_ready low until the
+cur_tuser of that stripe has been taken. This costs nothing, because block
+row 0 waits for eight current rows.
+
+An output row has 256 beats with out_tlast on the last, and out_tuser marks
+the first beat of a stripe. Output sample (r, j) leaves a fixed number of
+cycles after input beat j of row r + 12, as the specification gives in its
+Latency section, and the last 12 rows of a stripe leave on an internal timer.
+A stripe taken while disabled has no output.
+
+Registers
+---------
+
+======= =========== ====== =========================================================
+address name        access fields
+======= =========== ====== =========================================================
+0x00    CTRL        RW     [0] ENABLE, reset 0
+0x04    ROWS        RW     [12:0] stripe height H, reset 2160
+0x08    STATUS      RO     [0] IDLE, [1] BUSY, [15:8] SNAP_COUNT, reset 0
+0x0C    UNDERRUNS   RO     [31:0] underrun blocks, saturating, reset 0
+0x10    NT_INDEX    RW     [5:0] coefficient index of a table access, reset 0
+0x14    NT_DATA     RW     [27:0] {b, a} of the noise table at NT_INDEX
+======= =========== ====== =========================================================
+
+Fields not listed read as 0 and ignore writes. IDLE is set while ENABLE is 0
+and no stripe is in progress, and BUSY while a stripe is in progress. A stripe
+is in progress from its accepted cur_tuser until its last output beat, and a
+skipped stripe never is. SNAP_COUNT counts the snapshots taken, modulo 256.
+UNDERRUNS counts the blocks processed with R = C since the last cfg_rst_n.
+
+A write to ROWS of a value that is not a multiple of 4 from 16 to 4096
+completes with reg_err and changes nothing. A write to NT_DATA writes both
+noise tables at NT_INDEX, and a read returns table 0. Any other address, and a
+write to STATUS or UNDERRUNS, completes with reg_err.
+
+The noise tables are not reset and keep their contents through both resets,
+so you must load all 64 entries before the first stripe is enabled.
+
+Access rules
+~~~~~~~~~~~~
+
+The requester holds reg_req, reg_we, reg_addr and reg_wdata until reg_ack,
+which is high for exactly one cycle. reg_err and reg_rdata are valid in that
+cycle. A new request is taken only after reg_req has been seen low, so the
+requester drops reg_req for at least one cycle between accesses. The
+acknowledge latency is not fixed. Table accesses and the status they return
+wait for a handshake with the clk domain.
+
+Snapshot
+~~~~~~~~
+
+At every accepted cur_tuser the clk domain takes a snapshot of ENABLE and
+ROWS through a four-phase handshake, and the stripe runs on that snapshot to
+its end. Two snapshots are kept, selected by stripe parity, because the tail
+of one stripe overlaps the start of the next. SNAP_COUNT increments when the
+snapshot is taken. IDLE, BUSY and UNDERRUNS are returned with every snapshot
+and every table access, and a read of STATUS or UNDERRUNS gives the values of
+the last one.
+
+Resets
+------
+
+rst_n and cfg_rst_n are synchronized by two flops of their own clock. The
+shortest legal pulse of either is four periods of its own clock (4 ns for
+rst_n, 20 ns for cfg_rst_n).
+
+If rst_n rises at least 100 ps before a clk rising edge E1, the internal
+reset is released after the next edge E2, and E3, the third rising edge after
+rst_n rises, is the first at which a ``cur_``, ``ref_`` or ``mv_`` beat can be
+taken. A cur_tuser at E3 starts a stripe that is processed normally. Likewise
+the first reg_req is taken at the third cfg_clk rising edge after cfg_rst_n
+rises. If the rise is closer than 100 ps to an edge, the first transfer may
+move one edge later.
+
+A reset reaches the logic behind the ports at the second or third edge of its
+clock after it falls. Until then the ports work as before, and beats taken in
+those cycles belong to the stripe that the reset abandons. From then on until
+E3, ref_tready, mv_ready and out_tvalid are low and ``cur_`` beats are
+ignored, or reg_ack is low.
+
+rst_n alone abandons the stripe in progress and leaves the registers as they
+are. After it, ``ref_`` and ``mv_`` beats are accepted and dropped up to their
+next stripe marks, and the next cur_tuser starts a new stripe. cfg_rst_n
+alone returns the registers to their reset values. The clk domain finishes
+the stripe in progress, and stripes that start later are skipped because
+their snapshot reads ENABLE = 0.
+
+Where requests meet
+-------------------
+
+Table access and block processing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read or write of NT_DATA is granted only while CTRL.ENABLE is 0, no stripe
+is in progress and no snapshot is pending. Otherwise it completes with reg_err
+and has no effect, so every block of a stripe sees one table. Because STATUS
+is refreshed only by a handshake, you wait for the block to go idle by
+repeating the table access until it completes without reg_err.
+
+A cur_tuser that is accepted while a table access is in flight has its
+snapshot taken after the access. That snapshot reads ENABLE = 0, so the stripe
+is skipped.
+
+Register write and stripe start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write takes effect at the first stripe start after its reg_ack. A write
+acknowledged before a cur_tuser is accepted applies to that stripe, and one
+acknowledged after SNAP_COUNT has been seen to increment for a stripe applies
+to the next. A write acknowledged between the accepted cur_tuser and the
+increment may apply to either stripe, and a testbench must not check which.
+To change ROWS or ENABLE between back-to-back stripes, you write after the
+first stripe's SNAP_COUNT increment and before the next cur_tuser.
+
+Reset during a register access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request that meets cfg_rst_n either completes before the reset reaches the
+register logic or gets no reg_ack. A table write in flight may or may not
+reach the table, so you repeat it after the reset. A reg_req that is still
+high at the first legal edge after the reset is taken as a new request
+against the reset values.
+
+A request that meets rst_n alone completes normally if it is a plain register
+access. A table access that meets rst_n completes with reg_err, and the entry
+may or may not have been written. A snapshot that meets rst_n belongs to the
+abandoned stripe, so SNAP_COUNT may or may not count it, and UNDERRUNS may
+miss the underrun blocks of that stripe.
+
+Late or missing reference
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block whose reference rows have not all arrived when it is fetched is an
+underrun (Causeway-TNR specification, section Underrun). The block never
+waits for a row. A row that arrives later is still written and serves later
+blocks, and rows that a stripe never sends are not waited for. The next
+stripe's first reference beat is held until that stripe's cur_tuser, and rows
+of another stripe never stand in for missing ones.
+
+Late or missing vectors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Vectors are counted by block. A block whose vector has not arrived when it is
+fetched is an underrun. A vector that arrives after its block was fetched is
+accepted and discarded, so the next vector still reaches its own block.
+Vectors of a stripe that arrive after its last block was fetched are
+discarded in the same way, and the next marked vector is held until its
+stripe's cur_tuser.
+
+Stripe skipped while disabled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stripe whose snapshot reads ENABLE = 0 is skipped. Its ``cur_`` beats are
+ignored, its ``ref_`` and ``mv_`` beats are accepted and dropped up to the
+following stripe marks, and it produces no output and no underruns. The three
+streams therefore stay aligned. IDLE stays set, and a table access during a
+skipped stripe is granted.
+
+Reset between streams
+~~~~~~~~~~~~~~~~~~~~~
+
+The streams carry no stripe number. If rst_n makes the block miss the
+cur_tuser of a stripe whose ``ref_`` and ``mv_`` marks are still to come,
+those marks are paired with the next cur_tuser, and ``ref_`` and ``mv_`` stay
+one stripe behind until the next rst_n. The source must therefore restart all
+three streams at the same stripe after rst_n. This is a known limitation, and
+no test covers it.

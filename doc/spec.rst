@@ -1,0 +1,444 @@
+Causeway-TNR specification
+==========================
+
+Causeway-TNR is the temporal noise reducer of the camera processor. It takes a
+stripe of the current frame and the same stripe of the previous denoised frame,
+transforms half-overlapped 8x8 blocks of both with a DCT, and pulls every
+coefficient of the current block toward the motion-shifted reference by a
+Wiener gain. The result is transformed back, windowed and overlap-added into
+the denoised stripe, which also becomes the next frame's reference. Three
+instances on interleaved stripes cover 3840x2160 at 60 frames per second in
+4:2:2.
+
+The block is a flat ASAP7 macro of about 50,000 cells and ten SRAM macros,
+closed at 1.0 GHz. Its ports, registers and transfer rules are given in the
+Causeway-TNR interface document. The reference model in ``model/`` is bit-exact
+to this specification, and wherever the two disagree the model is the
+reference until the specification is corrected.
+
+Stripe geometry
+---------------
+
+A stripe row holds 272 samples (stripe columns 0 to 271). The 256 output
+columns are stripe columns 8 to 263, and output column j is stripe column
+j + 8. The eight columns on each side are overlap that is read but never
+written. The stripe height H is set by the ROWS register, a multiple of 4 from
+16 to 4096, and a stripe has H rows in and H rows out.
+
+Blocks are 8x8 samples at a stride of 4 in both directions. A block row has
+65 blocks at x = 4, 8, ..., 260 (block index bx = x/4 - 1), and a stripe has
+H/4 - 1 block rows at y = 0, 4, ..., H - 8. Blocks at x = 0 and x = 264 would
+reach no output column and are not processed. Blocks are processed, and their
+vectors are numbered, in raster order: block k = 65 y/4 + bx.
+
+Every output sample is covered by two blocks horizontally. Rows 4 to H - 5
+are also covered by two block rows, while the top four and the bottom four
+rows are covered by the first and the last block row alone. The window of
+those two block rows is 1 over the outer half, so the stripe needs no padded
+block row.
+
+Block schedule and throughput
+-----------------------------
+
+Each transform passes LANES coefficients a cycle, so a block takes 64/LANES
+cycles. Block row y starts once input row y + 7 is complete and processes its
+65 blocks back to back.
+
+========================== =============== ===============
+quantity                   LANES = 2       LANES = 4
+========================== =============== ===============
+cycles a block             32              16
+cycles a block row         2,080           1,056
+cycles of four input rows  2,176           1,088
+rated input pace           1 sample / 2    1 sample / 1
+samples a second at 1 GHz  500 M           1,000 M
+========================== =============== ===============
+
+At LANES = 4 two lane pairs work on adjacent blocks in lockstep, so a block row
+takes 33 slots of 32 cycles and each table read serves two lanes. Three lanes
+would not divide 64 coefficients evenly and are not supported. LANES = 2 is
+the built configuration.
+
+One instance must carry 3840 x 2160 x 2 x 60 / 3 x 272/256 = 352.5 Msamples/s,
+so LANES = 2 leaves a 30% margin. The block row is 96 cycles (4.4%) shorter
+than the four input rows that release the next one.
+
+Arithmetic
+----------
+
+All intermediate values are integers. In the formulas, ``>>`` is an
+arithmetic right shift (floor), so ``(v + 2^(s-1)) >> s`` rounds half up.
+``sat16`` clamps to [-32768, 32767] and ``clip`` to [0, 1023].
+
+================= ================ ==========================================
+value             format (bits)    note
+================= ================ ==========================================
+sample s          unsigned 10      stream data, 0 to 1023
+coefficient C, R  signed 16        forward transform output
+D = C - R         signed 17
+D2 = D * D        unsigned 32
+block sum Ssum    unsigned 16      sum of the 64 current samples
+a                 unsigned 16      noise table entry, bits 15:0
+b                 unsigned 12      noise table entry, bits 27:16
+N                 unsigned 19
+G                 unsigned 12      gain, fraction of 4096
+Z                 signed 16        blended coefficient
+u                 signed 20        inverse transform after the column pass
+e                 signed 22        16 times the centred sample
+v, h, acc         signed 16        windowed and overlap-added values
+================= ================ ==========================================
+
+Transform table
+~~~~~~~~~~~~~~~
+
+Both transforms use one integer table, T[k][n] = round(256 c_k cos((2n + 1)
+k pi / 16)) with c_0 = 1/sqrt(8) and c_k = 1/2 otherwise. The row index k is
+the frequency and n the sample::
+
+    k = 0:   91   91   91   91   91   91   91   91
+    k = 1:  126  106   71   25  -25  -71 -106 -126
+    k = 2:  118   49  -49 -118 -118  -49   49  118
+    k = 3:  106  -25 -126  -71   71  126   25 -106
+    k = 4:   91  -91  -91   91   91  -91  -91   91
+    k = 5:   71 -126   25  106 -106  -25  126  -71
+    k = 6:   49 -118  118  -49  -49  118 -118   49
+    k = 7:   25  -71  106 -126  126 -106   71  -25
+
+Note that rows 0 and 4 have a squared norm of 66,248 against 65,536, and rows
+2 and 6 one of 65,300. A forward and inverse pass therefore has a gain of
+1.0218 on the DC coefficient. A flat area at code 100 comes back at 91 and one
+at 900 at 908, even when the reference equals the current frame.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The current and the reference block of samples s[i][j] (row i, column j) are
+transformed alike::
+
+    x[i][j] = s[i][j] - 512
+    Y[i][l] = (sum_j T[l][j] * x[i][j] + 8) >> 4
+    X[k][l] = sat16((sum_i T[k][i] * Y[i][l] + 1024) >> 11)
+
+X is twice the orthonormal DCT of the centred block. The coefficient index is
+q = 8k + l, with k the vertical and l the horizontal frequency.
+
+Noise level and gain
+~~~~~~~~~~~~~~~~~~~~
+
+Entry q of the noise table holds a in bits 15:0 and b in bits 27:16. For each
+coefficient of a block::
+
+    D  = C - R
+    D2 = D * D
+    N  = a + ((b * Ssum + 512) >> 10)
+    S  = D2 + N
+    G  = 0                                      if D = 0
+    Q  = min(floor(D2 * 2^13 / S), 8191)        otherwise
+    G  = min((Q + 1) >> 1, 4095)
+    Z  = sat16(R + ((G * D + 2048) >> 12))
+
+Q is the 13-bit quotient of a restoring division, which needs no
+normalization because D2 is never larger than S. It yields 8191 where D2
+equals S (N = 0). The gain saturates at 4095 whenever D2 >= 8191 N, and it
+must never wrap, since a wrapped gain replaces a moving edge by the old frame.
+
+The term (b Ssum) >> 10 equals b times the block mean over 16. Because X is
+twice the orthonormal DCT, white noise of variance sigma^2 on the current
+frame adds 4 sigma^2 to D2 on average. You match it with a = 4 sigma^2, and
+a variance that rises by beta a code of mean with b = 64 beta.
+
+Inverse transform and window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64 values Z[k][l] of a block are transformed back by columns and then by
+rows, and the window is applied::
+
+    u[i][l] = (sum_k T[k][i] * Z[k][l] + 32) >> 6
+    e[i][j] = (sum_l T[l][j] * u[i][l] + 64) >> 7
+    v[i][j] = sat16((e[i][j] * Wr[i] * W[j] + 32768) >> 16)
+
+The window W = [10, 79, 177, 246, 246, 177, 79, 10] is 256 sin^2(pi (n +
+0.5) / 8) rounded, and W[n] + W[n + 4] = 256. Wr[i] equals W[i], except that
+Wr[i] = 256 for i < 4 in the first block row (y = 0) and for i >= 4 in the
+last (y = H - 8).
+
+Overlap-add and output
+~~~~~~~~~~~~~~~~~~~~~~
+
+For stripe row r and stripe column c (8 to 263), the two blocks of one block
+row that cover c are A at x_A = 4 floor(c/4) - 4 (offset c - x_A of 4 to 7)
+and B at x_A + 4 (offset 0 to 3). Their sum is h = sat16(v_A + v_B).
+
+For 4 <= r < H - 4, the upper block row y1 = 4 floor(r/4) - 4 (offset 4 to 7)
+and the lower one y1 + 4 (offset 0 to 3) cover r, and acc = sat16(h_upper +
+h_lower). In the top four and the bottom four rows, acc = h of the single
+block row. The output sample is::
+
+    out = clip(((acc + 8) >> 4) + 512)
+
+Reference block and vectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every block has one vector, whose horizontal part mx (mv_data bits 7:0) and
+vertical part my (bits 14:8) are two's complement. They are clamped to
+[-8, 8] and [-4, 4]. Sample (i, j) of the reference block of the block at
+(x, y) is the reference sample at row clamp(y + my + i, 0, H - 1) and column
+clamp(x + mx + j, 0, 271).
+
+Underrun
+~~~~~~~~
+
+A block is an underrun when, at the time it is fetched, its vector has not
+arrived, or one of the reference rows clamp(y + my + i, 0, H - 1) for i = 0 to
+7 has not arrived for its own stripe. A row of another stripe never counts.
+An underrun block is processed with R = C, so D = 0 and the block passes the
+current samples through the transforms. out_underrun is set on every output
+sample in the block's 8x8 footprint (rows y to y + 7, stripe columns x to
+x + 7), and the UNDERRUNS register counts the block.
+
+Memory organisation
+-------------------
+
+================================= ========================= ======================= ===================
+macro                             use                       word                    occupancy
+================================= ========================= ======================= ===================
+fakeram_256x128 (2)               12 input rows, then two   12 samples of one row,  12 x 23 + 8 x 22 =
+                                  bands of 4 output rows    even words in macro 0,  452 of 512 words
+                                                            odd in macro 1
+fakeram_256x64 (4)                20 reference rows         6 samples, word w in    20 x 46 = 920 of
+                                                            bank w mod 4            1,024 words
+fakeram7_64x28 (2)                noise tables, two equal   {b, a} of index q       64 of 64 words
+                                  copies
+fakeregfile_128x64 (2)            4 open rows of partial    4 sums of 16 bits       256 of 256 words
+                                  sums over 256 columns
+================================= ========================= ======================= ===================
+
+The fakerams are single-port memories with one address, a chip enable and a
+write enable, and no write mask, so every word is assembled in staging
+registers and written whole. A current segment of 8 samples at a multiple of
+4 spans one or two consecutive words, which lie in different macros, and a
+reference segment at any column spans two or three consecutive words in
+different banks. Each segment is therefore one access. Transform reads have
+priority, and writes wait in queues of two words (current, one word every 24
+cycles) and four words (reference, held back by ref_tready).
+
+The fakeregfile_128x64 is a 1R1W macro with separate read and write ports
+(rclk and wclk, each with its own 7-bit address and enable) and a per-bit
+write mask. Both clock pins are on clk. The overlap-add reads a word of
+partial sums, adds the new block's values and writes it back in the cycle
+after the registered read, with a bypass for a word that is read while its
+write is pending. Beside the store, one flag per 4-column group and open row
+carries out_underrun across the vertical overlap, because the sums fill the
+words.
+
+Reference row r is accepted only once its slot, last held by row r - 20, has
+been fetched by the last block row that reads it. The source must have
+reference row y + 11 complete before current row y + 7 completes, which this
+rule allows. Row slots, band slots and open rows are allocated by a count that
+runs on across stripes, so a short stripe or a height of 4 mod 8 never
+overwrites a row still in use.
+
+A block row finishes its upper four rows four columns at a time, left to
+right, while the output leaves in raster order, so a finished band waits in
+the spare half of the current-window macros. The last band of a stripe is
+complete in the open-row store after the last block row, and it is drained
+into the band buffer as soon as the band two before it has left.
+
+Latency
+-------
+
+Output sample (r, j) leaves on ``out_`` exactly d cycles after the input beat j of
+stripe row r + 12 is accepted (j = 0 to 255 of the 272 beats), with
+d = @D_CYCLES@. The last 16 beats of each input row have no output beat. After
+the last input beat of a stripe, the remaining 12 rows leave on an internal
+timer as if the input went on at the rated pace, one virtual beat every
+4/LANES cycles and 272 a row. They have left before the next stripe's row 12
+arrives.
+
+At the rated pace of LANES = 2 a row takes 544 cycles, so the sample latency
+is 12 x 544 + d cycles, or 12 + d/544 rows, against a limit of 16 rows. Block
+row y starts 2,688 + d cycles before output column 255 of its first row is
+due, and needs 2,080 cycles plus the pipeline depth to finish it.
+
+The coefficient path runs from the forward transform's output register to the
+blend lane's output register, noise-table read included. Its depth is
+@COEF_PATH_CYCLES@ cycles against a limit of 18. The planned stages are:
+
+================================================== ======
+stage                                              cycles
+================================================== ======
+D = C - R, table read issued one cycle early       1
+D2 by a 17 x 17 squarer, b Ssum + a alongside      3
+S and 3S, one carry-save stage and one add         1
+G, 13 quotient bits at 2 bits a cycle              7
+G D, 12 x 17, after rounding and saturating G      2
+R + G D, rounded and saturated                     1
+total                                              15
+================================================== ======
+
+The spare cycles are kept for register balancing after placed timing. Stage
+registers of the lanes keep their names through synthesis, and registers
+cloned by the placer keep the original name as a prefix, so that the routed
+database gives a slack table for each stage.
+
+The block mean is the sum of the 64 current samples taken during the fetch.
+The next block's sum is ready while this block's last coefficients are still
+in the lanes, so each sum travels with its block in a two-entry queue for each
+lane pair.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asynchronous at the pin and
+synchronized by two flops of its own clock. Every register then resets
+synchronously, because ASAP7 scan flops have no asynchronous reset. Data-path
+registers that need no reset have none, and every valid and control bit has
+one. The synchronized reset is also ORed into every clock-gate enable, so that
+flops behind a closed gate are reset too.
+
+When rst_n is asserted alone, the clk domain goes idle: ref_tready, mv_ready
+and out_tvalid are low, ``cur_`` beats are ignored, and the stripe in progress is
+abandoned. The registers keep their values. After the reset, ``ref_`` and ``mv_``
+beats are dropped up to their next stripe marks, and the next cur_tuser
+starts a new stripe.
+
+When cfg_rst_n is asserted alone, the registers return to their defaults,
+which disable the block, and reg_ack stays low. The clk domain finishes the
+stripe in progress and then stays idle, because the next snapshot reads
+ENABLE = 0.
+
+Each reset is stretched to at least three periods of the other clock before
+it reaches the crossing logic of the other domain, so that a handshake in
+flight is neither replayed nor lost. The shortest legal pulse and the first
+edge at which each port accepts a transfer are given in the Causeway-TNR
+interface document, section Resets.
+
+Clocks and test
+---------------
+
+============ ========= ============================ ================
+clock        period    domain                       scan chains
+============ ========= ============================ ================
+clk          1.0 ns    streams, windows, datapath   0 to 6
+cfg_clk      5.0 ns    register port and registers  7
+============ ========= ============================ ================
+
+The two clocks are asynchronous. Control crosses only through two-flop
+synchronizers (``tnr_sync``) and four-phase handshakes, and the register
+snapshot, status and table data cross as buses that the handshake holds
+stable. The block has two modes. In func mode the clocks run at the periods
+above and scan_en is low. In shift mode both clocks run at 100 MHz and
+scan_en is high.
+
+Every clock gate is an integrated clock-gate cell behind ``tnr_clock_gate``,
+with its test enable on scan_en. Flops are swapped for scan flops after the
+floorplan and stitched by location into eight chains after the first global
+placement. A chain never mixes clocks and never ends on the first stage of a
+synchronizer. Each SRAM clock pin (25 fF) is a sink of the clock tree build
+with a leaf buffer of its own, which keeps the clock slew at TT within 60 ps.
+
+Timing targets
+--------------
+
+========================================== ====================================
+target                                     value
+========================================== ====================================
+clk                                        1.0 GHz, setup at SS (0.63 V, 100 C),
+                                           hold at SS and FF
+cfg_clk                                    200 MHz, asynchronous to clk
+setup uncertainty                          30 ps on clk, 150 ps on cfg_clk
+hold uncertainty                           10 ps
+on-chip variation                          5% on cells and wires
+routing layers                             signals on M1 to M7, power on M8 and M9
+static IR drop                             3% of the supply on each rail
+Vt mix                                     LVT base, SLVT at most 35% of cells
+fanout                                     at most 24 sinks a register after repair
+starting utilization                       54%
+coefficient path                           at most 18 cycles
+sample latency                             at most 16 stripe rows
+throughput                                 500 samples per 1,000 cycles
+========================================== ====================================
+
+The SRAM timing views are typical only, so every slack through a macro is an
+estimate and is marked as one.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the port registers, with a
+minimum delay of zero. Inputs are driven by BUFx4_ASAP7_75t_R and outputs are
+loaded with 5 fF.
+
+============================================== ========= ======== ========
+ports                                          clock     func     shift
+============================================== ========= ======== ========
+``cur_`` and ``mv_`` inputs                    clk       400 ps   4.0 ns
+``ref_`` inputs                                clk       500 ps   4.0 ns
+ref_tready, mv_ready, ``out_`` outputs         clk       400 ps   4.0 ns
+``reg_`` inputs and outputs                    cfg_clk   2.0 ns   4.0 ns
+scan_in[6:0], scan_out[6:0]                    clk       400 ps   5.0 ns
+scan_in[7], scan_out[7]                        cfg_clk   2.0 ns   5.0 ns
+rst_n, cfg_rst_n to their synchronizers        none      1.0 ns   1.0 ns
+============================================== ========= ======== ========
+
+The scan data ports carry no function in func mode and take the budgets of the
+other ports on their chain's clock. A tester launches scan_in and strobes
+scan_out half a period from the shift edge. The reset inputs are asynchronous,
+so their hold is not checked. Paths between clk and cfg_clk end in a
+synchronizer or in handshake-held data and are bounded to 1.0 ns without clock
+latency, with no hold check.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as tall. At RTL freeze its area
+is set by the cell area of the scan netlist and the macro area at a starting
+utilization of 54%.
+
+============================ ====== ================ ============ ============
+macro                        count  size (um)        area (um2)   power (mW)
+============================ ====== ================ ============ ============
+fakeram_256x128              2      16.72 x 84.0     2 x 1,404.5  2 x 4.0
+fakeram_256x64               4      16.72 x 42.0     4 x 702.2    4 x 3.0
+fakeram7_64x28               2      14.63 x 6.0      2 x 87.8     2 x 0.5
+fakeregfile_128x64           2      8.36 x 33.6      2 x 280.9    2 x 2.0
+total                        10                      6,355        25
+============================ ====== ================ ============ ============
+
+With 50,000 cells at an average of 0.12 um2, the core area is (6,000 +
+6,355) / 0.54 = 22,880 um2, and the outline is sqrt(1.5 x 22,880) = 185 um
+wide and 124 um tall (about 186 x 124 um). Trial floorplans may be larger
+until the outline is fixed.
+
+Every macro pin is on the left edge in M4. Macros whose pins must face east
+are mirrored (MY), and each pair faces a shared channel of about 20 um. The
+reference macros stand in two columns of two (84 um tall) at the south-west
+corner, with the fetch aligner in their channel. The current pair stands east
+of them, with the segment fetch, band staging and output read in its channel.
+Both pairs are flush with the south edge and take 2 x (2 x 16.72 + 20) = 107
+um of its 186 um and 84 um of the 124 um height, which leaves 40 um above them
+for the fetch and transform logic. The noise tables sit beside the blend
+lanes and the open-row store beside the overlap-add, facing their logic.
+Channel mouths get soft blockages, and no row beside a macro is narrower than
+14 um, because narrower rows get no taps.
+
+====== ========================================================= ======
+edge   ports                                                     pins
+====== ========================================================= ======
+west   ``mv_``, ``cur_``, ``ref_`` (north to south)              99
+east   ``out_`` stream and out_underrun                          14
+north  ``reg_``, clk, cfg_clk, rst_n, cfg_rst_n, ``scan_``       97
+south  none, abuts the frame-store fabric                        0
+====== ========================================================= ======
+
+The west pins take 1.25 um each of the 124 um edge. The inputs cross the
+reference macros on M6.
+
+Power
+~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps where the via stacks need them,
+and the main mesh on M8 and M9, with the supply pins of the block on M9. A
+grid of M5 straps reaches the M4 supply pins of the macros. The static IR drop
+is computed with the macro powers in the floorplan table and must stay within
+3% on each rail.
