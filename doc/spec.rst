@@ -91,23 +91,23 @@ v, h, acc         signed 16        windowed and overlap-added values
 Transform table
 ~~~~~~~~~~~~~~~
 
-Both transforms use one integer table, T[k][n] = round(256 c_k cos((2n + 1)
+Both transforms use one integer table, T[k][n] = round(1024 c_k cos((2n + 1)
 k pi / 16)) with c_0 = 1/sqrt(8) and c_k = 1/2 otherwise. The row index k is
 the frequency and n the sample::
 
-    k = 0:   91   91   91   91   91   91   91   91
-    k = 1:  126  106   71   25  -25  -71 -106 -126
-    k = 2:  118   49  -49 -118 -118  -49   49  118
-    k = 3:  106  -25 -126  -71   71  126   25 -106
-    k = 4:   91  -91  -91   91   91  -91  -91   91
-    k = 5:   71 -126   25  106 -106  -25  126  -71
-    k = 6:   49 -118  118  -49  -49  118 -118   49
-    k = 7:   25  -71  106 -126  126 -106   71  -25
+    k = 0:  362  362  362  362  362  362  362  362
+    k = 1:  502  426  284  100 -100 -284 -426 -502
+    k = 2:  473  196 -196 -473 -473 -196  196  473
+    k = 3:  426 -100 -502 -284  284  502  100 -426
+    k = 4:  362 -362 -362  362  362 -362 -362  362
+    k = 5:  284 -502  100  426 -426 -100  502 -284
+    k = 6:  196 -473  473 -196 -196  473 -473  196
+    k = 7:  100 -284  426 -502  502 -426  284 -100
 
-Note that rows 0 and 4 have a squared norm of 66,248 against 65,536, and rows
-2 and 6 one of 65,300. A forward and inverse pass therefore has a gain of
-1.0218 on the DC coefficient. A flat area at code 100 comes back at 91 and one
-at 900 at 908, even when the reference equals the current frame.
+The squared norm of every row lies within 0.03% of 2^20, so a forward and
+inverse pass has no visible gain. The 10-bit scale is needed because the
+output becomes the next reference: with 8-bit constants (91 in rows 0 and 4)
+the DC gain of a pass is 1.0218, and a static scene drifts by about 2% a frame.
 
 Forward transform
 ~~~~~~~~~~~~~~~~~
@@ -116,8 +116,8 @@ The current and the reference block of samples s[i][j] (row i, column j) are
 transformed alike::
 
     x[i][j] = s[i][j] - 512
-    Y[i][l] = (sum_j T[l][j] * x[i][j] + 8) >> 4
-    X[k][l] = sat16((sum_i T[k][i] * Y[i][l] + 1024) >> 11)
+    Y[i][l] = (sum_j T[l][j] * x[i][j] + 32) >> 6
+    X[k][l] = sat16((sum_i T[k][i] * Y[i][l] + 4096) >> 13)
 
 X is twice the orthonormal DCT of the centred block. The coefficient index is
 q = 8k + l, with k the vertical and l the horizontal frequency.
@@ -153,8 +153,8 @@ Inverse transform and window
 The 64 values Z[k][l] of a block are transformed back by columns and then by
 rows, and the window is applied::
 
-    u[i][l] = (sum_k T[k][i] * Z[k][l] + 32) >> 6
-    e[i][j] = (sum_l T[l][j] * u[i][l] + 64) >> 7
+    u[i][l] = (sum_k T[k][i] * Z[k][l] + 128) >> 8
+    e[i][j] = (sum_l T[l][j] * u[i][l] + 256) >> 9
     v[i][j] = sat16((e[i][j] * Wr[i] * W[j] + 32768) >> 16)
 
 The window W = [10, 79, 177, 246, 246, 177, 79, 10] is 256 sin^2(pi (n +

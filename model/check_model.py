@@ -46,9 +46,9 @@ def scalar_stripe(current, reference, words, table, ref_rows, mv_count):
             underrun = index >= mv_count or max(needed) >= ref_rows
 
             def transform(block):
-                Y = [[shift(sum(T[l][j] * (block[i][j] - 512) for j in range(8)), 4) for l in range(8)]
+                Y = [[shift(sum(T[l][j] * (block[i][j] - 512) for j in range(8)), 6) for l in range(8)]
                      for i in range(8)]
-                return [[sat(shift(sum(T[k][i] * Y[i][l] for i in range(8)), 11)) for l in range(8)]
+                return [[sat(shift(sum(T[k][i] * Y[i][l] for i in range(8)), 13)) for l in range(8)]
                         for k in range(8)]
 
             cur_block = [[int(current[y + i][x + j]) for j in range(8)] for i in range(8)]
@@ -73,8 +73,8 @@ def scalar_stripe(current, reference, words, table, ref_rows, mv_count):
                         G = min((Q + 1) >> 1, 4095)
                     Z[k][l] = sat(R[k][l] + shift(G * D, 12))
 
-            u = [[shift(sum(T[k][i] * Z[k][l] for k in range(8)), 6) for l in range(8)] for i in range(8)]
-            e = [[shift(sum(T[l][j] * u[i][l] for l in range(8)), 7) for j in range(8)] for i in range(8)]
+            u = [[shift(sum(T[k][i] * Z[k][l] for k in range(8)), 8) for l in range(8)] for i in range(8)]
+            e = [[shift(sum(T[l][j] * u[i][l] for l in range(8)), 9) for j in range(8)] for i in range(8)]
             for i in range(8):
                 weight = W[i]
                 if (by == 0 and i < 4) or (by == rows - 1 and i >= 4):
@@ -113,8 +113,8 @@ def float_stripe(current):
     height = current.shape[0]
     T = model.DCT.astype(float)
     blocks = model.gather_current(current).astype(float) - 512
-    coefficients = T @ blocks @ T.T / (16 * 2048)
-    samples = T.T @ coefficients @ T / (64 * 128)
+    coefficients = T @ blocks @ T.T / (64 * 8192)
+    samples = T.T @ coefficients @ T / (256 * 512)
     vertical = np.broadcast_to(model.WINDOW, (model.block_rows(height), 8)).astype(float).copy()
     vertical[0, :4] = 256
     vertical[-1, 4:] = 256
@@ -187,7 +187,7 @@ def check_identity(rng, inject):
     out, _ = run(current, reference, words, table)
     error = np.abs(out - np.clip(expected, 0, 1023)).max()
     drift = np.abs(out - current[:, 8:264]).max()
-    return error <= 1, f"{error:.2f} LSB from the exact chain, {drift} LSB from the input (table gain)"
+    return error <= 1 and drift <= 1, f"{error:.2f} LSB from the exact chain, {drift} LSB from the input"
 
 
 def check_blend(rng, inject):

@@ -16,14 +16,14 @@ MX_LIMIT = 8
 MY_LIMIT = 4
 
 DCT = np.array([
-    [91, 91, 91, 91, 91, 91, 91, 91],
-    [126, 106, 71, 25, -25, -71, -106, -126],
-    [118, 49, -49, -118, -118, -49, 49, 118],
-    [106, -25, -126, -71, 71, 126, 25, -106],
-    [91, -91, -91, 91, 91, -91, -91, 91],
-    [71, -126, 25, 106, -106, -25, 126, -71],
-    [49, -118, 118, -49, -49, 118, -118, 49],
-    [25, -71, 106, -126, 126, -106, 71, -25],
+    [362, 362, 362, 362, 362, 362, 362, 362],
+    [502, 426, 284, 100, -100, -284, -426, -502],
+    [473, 196, -196, -473, -473, -196, 196, 473],
+    [426, -100, -502, -284, 284, 502, 100, -426],
+    [362, -362, -362, 362, 362, -362, -362, 362],
+    [284, -502, 100, 426, -426, -100, 502, -284],
+    [196, -473, 473, -196, -196, 473, -473, 196],
+    [100, -284, 426, -502, 502, -426, 284, -100],
 ], dtype=np.int64)
 
 WINDOW = np.array([10, 79, 177, 246, 246, 177, 79, 10], dtype=np.int64)
@@ -101,13 +101,13 @@ def gather_reference(frame, mx, my):
 
 def forward_dct(samples):
     centred = samples.astype(np.int64) - 512
-    rows = round_shift(centred @ DCT.T, 4)
-    return sat16(round_shift(DCT @ rows, 11))
+    rows = round_shift(centred @ DCT.T, 6)
+    return sat16(round_shift(DCT @ rows, 13))
 
 
 def inverse_dct(coefficients):
-    columns = round_shift(DCT.T @ coefficients, 6)
-    return round_shift(columns @ DCT, 7)
+    columns = round_shift(DCT.T @ coefficients, 8)
+    return round_shift(columns @ DCT, 9)
 
 
 # Blend
