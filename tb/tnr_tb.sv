@@ -1,0 +1,977 @@
+// Causeway-TNR top-level testbench
+`timescale 1ns / 1ps
+
+module tnr_tb;
+
+  // Stripe geometry at LANES = 2
+  localparam int PACE = 2;
+  localparam int ROW_SAMPLES = 272;
+  localparam int OUT_COLUMNS = 256;
+  localparam int REF_BEATS = 46;
+  localparam int BLOCKS_PER_ROW = 65;
+  localparam int LEAD_ROWS = 12;
+  localparam int ROW_CYCLES = ROW_SAMPLES * PACE;
+
+  // Register map
+  localparam logic [7:0] ADDR_CTRL = 8'h00;
+  localparam logic [7:0] ADDR_ROWS = 8'h04;
+  localparam logic [7:0] ADDR_STATUS = 8'h08;
+  localparam logic [7:0] ADDR_UNDERRUNS = 8'h0C;
+  localparam logic [7:0] ADDR_NT_INDEX = 8'h10;
+  localparam logic [7:0] ADDR_NT_DATA = 8'h14;
+  localparam int ROWS_DEFAULT = 2160;
+
+  // Case file limits
+  localparam int MAX_STRIPES = 32;
+  localparam int MAX_CUR = 1 << 18;
+  localparam int MAX_REF = 1 << 16;
+  localparam int MAX_MV = 1 << 14;
+  localparam int MAX_OUT = 1 << 18;
+
+  // Source pacing
+  localparam int REF_LEAD_ROWS = 7;
+  localparam int LATE_VECTOR_DELAY = 3200;
+  localparam int STALL_LIMIT = 40000;
+  localparam int ERROR_LIMIT = 30;
+
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic cur_tvalid = 1'b0;
+  logic [9:0] cur_tdata = '0;
+  logic cur_tlast = 1'b0;
+  logic cur_tuser = 1'b0;
+  logic ref_tvalid = 1'b0;
+  logic [63:0] ref_tdata = '0;
+  logic ref_tlast = 1'b0;
+  logic ref_tuser = 1'b0;
+  logic ref_tready;
+  logic mv_valid = 1'b0;
+  logic [15:0] mv_data = '0;
+  logic mv_ready;
+  logic out_tvalid;
+  logic [9:0] out_tdata;
+  logic out_tlast;
+  logic out_tuser;
+  logic out_underrun;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic reg_err;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  tnr dut (.*);
+
+  // Clocks
+  real clk_period = 1.0;
+  real cfg_period = 5.0;
+  real cfg_phase = 1.37;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(cfg_phase);
+    forever begin
+      cfg_clk = 1'b1;
+      #(cfg_period / 2.0);
+      cfg_clk = 1'b0;
+      #(cfg_period / 2.0);
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Run selection
+  string test_name = "workload";
+  string case_name = "";
+  string cases_root = "tests/cases";
+  string case_dir = "";
+  int seed = 1;
+  bit cur_gaps = 1'b0;
+  bit stripe_gaps = 1'b0;
+  bit ref_eager = 1'b1;
+  bit ref_gaps = 1'b0;
+  bit mv_gaps = 1'b0;
+  bit idle_between = 1'b0;
+  bit readback_tables = 1'b0;
+  bit known_test = 1'b0;
+
+  // Errors and verdict
+  int errors = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR at cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("tnr_tb: %s passed at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("tnr_tb: %s has %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (errors >= ERROR_LIMIT && !finished) begin
+      $display("tnr_tb: stopping after %0d errors", errors);
+      finish_run();
+    end
+  end
+
+  // Case contents
+  logic [31:0] stripe_words [0:4 * MAX_STRIPES];
+  logic [27:0] table_mem [0:63];
+  logic [9:0] cur_mem [0:MAX_CUR - 1];
+  logic [63:0] ref_mem [0:MAX_REF - 1];
+  logic [15:0] mv_mem [0:MAX_MV - 1];
+  logic [10:0] out_mem [0:MAX_OUT - 1];
+
+  int stripe_count = 0;
+  int rows_of [MAX_STRIPES];
+  int ref_rows_of [MAX_STRIPES];
+  int mv_in_time_of [MAX_STRIPES];
+  int mv_total_of [MAX_STRIPES];
+  bit enabled_of [MAX_STRIPES];
+  int cur_base [MAX_STRIPES + 1];
+  int ref_base [MAX_STRIPES + 1];
+  int mv_base [MAX_STRIPES + 1];
+  int out_base [MAX_STRIPES + 1];
+  int cur_count = 0;
+  int ref_count = 0;
+  int mv_count = 0;
+  int out_count = 0;
+  bit case_has_underrun = 1'b0;
+
+  // Stripe progress
+  longint cur_time [0:MAX_CUR - 1];
+  bit stripe_started [MAX_STRIPES];
+  bit stripe_input_done [MAX_STRIPES];
+  bit stripe_output_done [MAX_STRIPES];
+  bit stripe_abandoned [MAX_STRIPES];
+  longint stripe_start_cycle [MAX_STRIPES];
+  longint stripe_last_cycle [MAX_STRIPES];
+  realtime stripe_start_ns [MAX_STRIPES];
+  realtime stripe_last_ns [MAX_STRIPES];
+  int stripes_released = 0;
+
+  task automatic load_case();
+    int fd;
+    int words;
+
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
+    void'($value$plusargs("cases=%s", cases_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case_dir = {cases_root, "/", case_name};
+
+    // Choose the stimulus of the run
+    known_test = 1'b1;
+    case (test_name)
+      "workload": ref_eager = 1'b0;
+      "gaps": begin
+        cur_gaps = 1'b1;
+        stripe_gaps = 1'b1;
+        ref_eager = 1'b0;
+        ref_gaps = 1'b1;
+        mv_gaps = 1'b1;
+      end
+      "regs": begin
+        idle_between = 1'b1;
+        readback_tables = 1'b1;
+      end
+      "rstclk", "rstcfg": readback_tables = 1'b1;
+      "refunderrun", "latemv", "clamp", "h16", "h20", "rowschange", "disabled": ;
+      default: known_test = 1'b0;
+    endcase
+    if (!known_test) begin
+      fail($sformatf("unknown test '%s'", test_name));
+      finish_run();
+    end
+
+    // Refuse a missing case rather than run on empty memories
+    fd = $fopen({case_dir, "/stripes.mem"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s not found", case_dir));
+      finish_run();
+    end
+    $fclose(fd);
+
+    $readmemh({case_dir, "/stripes.mem"}, stripe_words);
+    stripe_count = int'(stripe_words[0]);
+    if (stripe_count < 1 || stripe_count > MAX_STRIPES) begin
+      fail($sformatf("stripes.mem gives %0d stripes", stripe_count));
+      finish_run();
+    end
+
+    cur_base[0] = 0;
+    ref_base[0] = 0;
+    mv_base[0] = 0;
+    out_base[0] = 0;
+    for (int s = 0; s < stripe_count; s++) begin
+      rows_of[s] = int'(stripe_words[1 + 4 * s]);
+      ref_rows_of[s] = int'(stripe_words[2 + 4 * s]);
+      mv_in_time_of[s] = int'(stripe_words[3 + 4 * s]);
+      enabled_of[s] = stripe_words[4 + 4 * s][0];
+      mv_total_of[s] = BLOCKS_PER_ROW * (rows_of[s] / 4 - 1);
+      if (rows_of[s] % 4 != 0 || rows_of[s] < 16 || rows_of[s] > 4096)
+        fail($sformatf("stripe %0d has %0d rows", s, rows_of[s]));
+      if (ref_rows_of[s] < 1 || ref_rows_of[s] > rows_of[s])
+        fail($sformatf("stripe %0d sends %0d reference rows", s, ref_rows_of[s]));
+      if (mv_in_time_of[s] > mv_total_of[s])
+        fail($sformatf("stripe %0d sends %0d vectors in time", s, mv_in_time_of[s]));
+      cur_base[s + 1] = cur_base[s] + rows_of[s] * ROW_SAMPLES;
+      ref_base[s + 1] = ref_base[s] + ref_rows_of[s] * REF_BEATS;
+      mv_base[s + 1] = mv_base[s] + mv_total_of[s];
+      out_base[s + 1] = out_base[s] + (enabled_of[s] ? rows_of[s] * OUT_COLUMNS : 0);
+    end
+    cur_count = cur_base[stripe_count];
+    ref_count = ref_base[stripe_count];
+    mv_count = mv_base[stripe_count];
+    out_count = out_base[stripe_count];
+    if (cur_count > MAX_CUR || ref_count > MAX_REF || mv_count > MAX_MV || out_count > MAX_OUT) begin
+      fail("case is larger than the testbench memories");
+      finish_run();
+    end
+
+    $readmemh({case_dir, "/tables.mem"}, table_mem);
+    $readmemh({case_dir, "/cur.mem"}, cur_mem, 0, cur_count - 1);
+    $readmemh({case_dir, "/ref.mem"}, ref_mem, 0, ref_count - 1);
+    $readmemh({case_dir, "/mv.mem"}, mv_mem, 0, mv_count - 1);
+    if (out_count > 0) $readmemh({case_dir, "/out.mem"}, out_mem, 0, out_count - 1);
+
+    for (int i = 0; i < cur_count; i++) cur_time[i] = -1;
+    for (int i = 0; i < out_count; i++) if (out_mem[i][10]) case_has_underrun = 1'b1;
+    for (int s = 0; s < stripe_count; s++) begin
+      stripe_started[s] = 1'b0;
+      stripe_input_done[s] = 1'b0;
+      stripe_output_done[s] = !enabled_of[s];
+      stripe_abandoned[s] = 1'b0;
+      stripe_start_cycle[s] = -1;
+      stripe_last_cycle[s] = -1;
+    end
+    expect_stripe(0);
+
+    $display("tnr_tb: test %s, case %s, %0d stripes, %0d input samples, %0d output samples, seed %0d",
+             test_name, case_dir, stripe_count, cur_count, out_count, seed);
+    for (int s = 0; s < stripe_count; s++)
+      $display("tnr_tb: stripe %0d: %0d rows, %0d reference rows, %0d of %0d vectors in time, enable %0d",
+               s, rows_of[s], ref_rows_of[s], mv_in_time_of[s], mv_total_of[s], enabled_of[s]);
+  endtask
+
+  // Reset observation
+  // Outputs are judged only once a reset has acted, because gate-level runs start from random states.
+  int rst_low_edges = 0;
+  int rst_high_edges = 0;
+  bit clk_judge = 1'b0;
+  bit clk_reset_window = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rst_low_edges++;
+      rst_high_edges = 0;
+      if (rst_low_edges >= 4) clk_judge = 1'b1;
+    end else begin
+      rst_high_edges++;
+      if (rst_high_edges > 2) rst_low_edges = 0;
+    end
+
+    // Check that the clk domain holds its ports from the fourth low edge through E2
+    clk_reset_window = (!rst_n && rst_low_edges >= 4) || (rst_n && rst_low_edges >= 4 && rst_high_edges <= 2);
+    if (clk_reset_window) begin
+      if (ref_tready !== 1'b0) fail("ref_tready is high while the clk domain is in reset");
+      if (mv_ready !== 1'b0) fail("mv_ready is high while the clk domain is in reset");
+      if (out_tvalid !== 1'b0) fail("out_tvalid is high while the clk domain is in reset");
+    end
+  end
+
+  // cur_ source
+  int cur_index = 0;
+  int cur_stripe = 0;
+  int cur_row = 0;
+  int cur_column = 0;
+  int cur_hold = 0;
+  bit cur_row_burst = 1'b1;
+  int reset_step = 0;
+
+  function automatic int cur_gap();
+    int draw;
+    if (!cur_gaps || cur_row_burst) return 0;
+    draw = $urandom_range(99, 0);
+    if (draw < 70) return 0;
+    if (draw < 88) return $urandom_range(3, 1);
+    if (draw < 97) return $urandom_range(16, 4);
+    return $urandom_range(150, 17);
+  endfunction
+
+  task automatic send_cur_beat();
+    cur_tvalid <= 1'b1;
+    cur_tdata <= cur_mem[cur_index];
+    cur_tuser <= (cur_row == 0 && cur_column == 0);
+    cur_tlast <= (cur_column == ROW_SAMPLES - 1);
+    cur_time[cur_index] = cycle + 1;
+    if (cur_row == 0 && cur_column == 0) begin
+      stripe_started[cur_stripe] = 1'b1;
+      stripe_start_cycle[cur_stripe] = cycle + 1;
+      stripe_start_ns[cur_stripe] = $realtime + clk_period;
+      $display("tnr_tb: stripe %0d starts at cycle %0d", cur_stripe, cycle + 1);
+    end
+    cur_index++;
+    cur_hold = PACE - 1 + cur_gap();
+    cur_column++;
+    if (cur_column == ROW_SAMPLES) begin
+      cur_column = 0;
+      cur_row++;
+      cur_row_burst = ($urandom_range(1, 0) == 1);
+      if (cur_row == rows_of[cur_stripe]) begin
+        stripe_input_done[cur_stripe] = 1'b1;
+        stripe_last_cycle[cur_stripe] = cycle + 1;
+        stripe_last_ns[cur_stripe] = $realtime + clk_period;
+        cur_row = 0;
+        cur_stripe++;
+        if (stripe_gaps && $urandom_range(2, 0) != 0) cur_hold += $urandom_range(2500, 1);
+      end
+    end
+  endtask
+
+  // Abandon the stripe in progress and move to the next one
+  task automatic abandon_cur_stripe();
+    stripe_abandoned[cur_stripe] = 1'b1;
+    stripe_input_done[cur_stripe] = 1'b1;
+    stripe_last_cycle[cur_stripe] = cycle;
+    $display("tnr_tb: stripe %0d abandoned at row %0d column %0d", cur_stripe, cur_row, cur_column);
+    cur_stripe++;
+    cur_row = 0;
+    cur_column = 0;
+    cur_index = cur_base[cur_stripe];
+  endtask
+
+  // The rst_n pulse is exactly four periods and rises mid-cycle, so the first low edge P1 fixes
+  // E1 = P5 and E3 = P7. A stale beat (P3) and a stripe mark (E1) are offered while the domain is
+  // still in reset, and the next stripe starts at E3, the first edge that may take it.
+  always @(posedge clk) begin
+    cur_tvalid <= 1'b0;
+    cur_tuser <= 1'b0;
+    cur_tlast <= 1'b0;
+    if (reset_step > 0) begin
+      reset_step++;
+      case (reset_step)
+        2: begin
+          cur_tvalid <= 1'b1;
+          cur_tdata <= cur_mem[cur_index];
+        end
+        4: begin
+          if (rst_n) fail("rst_n rose before the fourth low edge");
+          cur_tvalid <= 1'b1;
+          cur_tuser <= 1'b1;
+          cur_tdata <= ~cur_mem[cur_index];
+        end
+        5: if (!rst_n) fail("rst_n still low at E1");
+        6: begin
+          abandon_cur_stripe();
+          if (cur_stripe < stripe_count && cur_stripe < stripes_released) send_cur_beat();
+          else fail("no stripe ready to start at E3");
+          reset_step = 0;
+        end
+        default: ;
+      endcase
+    end else if (!rst_n && clk_judge && cur_index > 0 && cur_stripe < stripe_count) begin
+      reset_step = 1;
+    end else if (cur_hold > 0) begin
+      cur_hold--;
+    end else if (rst_n && cur_stripe < stripe_count && cur_stripe < stripes_released) begin
+      send_cur_beat();
+    end
+  end
+
+  // ref_ source
+  int ref_index = 0;
+  int ref_stripe = 0;
+  int ref_row = 0;
+  int ref_beat = 0;
+  int ref_hold = 0;
+
+  function automatic bit ref_allowed();
+    if (ref_eager) return 1'b1;
+    if (cur_stripe > ref_stripe) return 1'b1;
+    return cur_stripe == ref_stripe && stripe_started[ref_stripe] && cur_row + REF_LEAD_ROWS >= ref_row;
+  endfunction
+
+  always @(posedge clk) begin
+    bit presented;
+    presented = ref_tvalid;
+    if (ref_tvalid && ref_tready && clk_judge) begin
+      if (ref_tuser && !(stripe_started[ref_stripe] && stripe_start_cycle[ref_stripe] < cycle))
+        fail($sformatf("reference mark of stripe %0d taken before its cur_tuser", ref_stripe));
+      ref_index++;
+      ref_beat++;
+      if (ref_beat == REF_BEATS) begin
+        ref_beat = 0;
+        ref_row++;
+        if (ref_row == ref_rows_of[ref_stripe]) begin
+          ref_row = 0;
+          ref_stripe++;
+        end
+      end
+      presented = 1'b0;
+      ref_tvalid <= 1'b0;
+      if (ref_gaps && $urandom_range(9, 0) < 3) ref_hold = $urandom_range(6, 1);
+    end
+    if (!presented && clk_judge) begin
+      if (ref_hold > 0) ref_hold--;
+      else if (ref_index < ref_count && ref_allowed()) begin
+        ref_tvalid <= 1'b1;
+        ref_tdata <= ref_mem[ref_index];
+        ref_tuser <= (ref_row == 0 && ref_beat == 0);
+        ref_tlast <= (ref_beat == REF_BEATS - 1);
+      end
+    end
+  end
+
+  // mv_ source
+  int mv_index = 0;
+  int mv_stripe = 0;
+  int mv_block = 0;
+  int mv_hold = 0;
+
+  function automatic bit mv_allowed();
+    if (mv_block < mv_in_time_of[mv_stripe]) return !mv_gaps || stripe_started[mv_stripe];
+    return stripe_input_done[mv_stripe] && cycle >= stripe_last_cycle[mv_stripe] + LATE_VECTOR_DELAY;
+  endfunction
+
+  always @(posedge clk) begin
+    bit presented;
+    presented = mv_valid;
+    if (mv_valid && mv_ready && clk_judge) begin
+      if (mv_block == 0 && !(stripe_started[mv_stripe] && stripe_start_cycle[mv_stripe] < cycle))
+        fail($sformatf("first vector of stripe %0d taken before its cur_tuser", mv_stripe));
+      if (mv_block == mv_in_time_of[mv_stripe] && mv_block < mv_total_of[mv_stripe])
+        $display("tnr_tb: stripe %0d late vectors start at cycle %0d", mv_stripe, cycle);
+      mv_index++;
+      mv_block++;
+      if (mv_block == mv_total_of[mv_stripe]) begin
+        mv_block = 0;
+        mv_stripe++;
+      end
+      presented = 1'b0;
+      mv_valid <= 1'b0;
+      if (mv_gaps && $urandom_range(1, 0) == 1) mv_hold = $urandom_range(10, 1);
+    end
+    if (!presented && clk_judge) begin
+      if (mv_hold > 0) mv_hold--;
+      else if (mv_index < mv_count && mv_allowed()) begin
+        mv_valid <= 1'b1;
+        mv_data <= mv_mem[mv_index];
+      end
+    end
+  end
+
+  // out_ checker
+  int out_index = 0;
+  int out_stripe = 0;
+  int out_row = 0;
+  int out_column = 0;
+  int out_checked = 0;
+  int out_mismatches = 0;
+  int latency_errors = 0;
+  bit latency_known = 1'b0;
+  longint latency = 0;
+  longint last_progress = 0;
+
+  // Point the checker at the first enabled stripe from s on
+  task automatic expect_stripe(int s);
+    while (s < stripe_count && !enabled_of[s]) s++;
+    out_stripe = s;
+    out_row = 0;
+    out_column = 0;
+    out_index = (s < stripe_count) ? out_base[s] : out_count;
+  endtask
+
+  function automatic longint input_cycle(int s, int r, int j);
+    int rows;
+    rows = rows_of[s];
+    if (r + LEAD_ROWS < rows) return cur_time[cur_base[s] + (r + LEAD_ROWS) * ROW_SAMPLES + j];
+    if (!stripe_input_done[s] || stripe_abandoned[s]) return -1;
+    return stripe_last_cycle[s] + PACE * ((r + LEAD_ROWS - rows) * ROW_SAMPLES + j + 1);
+  endfunction
+
+  always @(posedge clk) begin
+    logic [10:0] expected;
+    longint source;
+    longint measured;
+
+    // Drop the rest of a stripe that rst_n has abandoned
+    if (clk_judge && !rst_n && rst_low_edges == 4) begin
+      int next_stripe;
+      next_stripe = 0;
+      while (next_stripe < stripe_count && stripe_started[next_stripe]) next_stripe++;
+      if (out_index < out_count && out_stripe < next_stripe) begin
+        $display("tnr_tb: rst_n drops stripe %0d output at row %0d column %0d", out_stripe, out_row, out_column);
+        for (int s = out_stripe; s < next_stripe; s++) stripe_output_done[s] = 1'b1;
+        expect_stripe(next_stripe);
+      end
+    end
+
+    if (clk_judge && out_tvalid === 1'b1 && !clk_reset_window) begin
+      last_progress = cycle;
+      if (out_index >= out_count) begin
+        fail($sformatf("unexpected output beat (value %03h, underrun %0d, tuser %0d, tlast %0d)",
+                       out_tdata, out_underrun, out_tuser, out_tlast));
+      end else begin
+        expected = out_mem[out_index];
+        if ({out_underrun, out_tdata} !== expected || out_tuser !== (out_row == 0 && out_column == 0) ||
+            out_tlast !== (out_column == OUT_COLUMNS - 1)) begin
+          out_mismatches++;
+          fail($sformatf("stripe %0d row %0d column %0d: expected value %03h underrun %0d tuser %0d tlast %0d, got value %03h underrun %0d tuser %0d tlast %0d",
+                         out_stripe, out_row, out_column, expected[9:0], expected[10],
+                         out_row == 0 && out_column == 0, out_column == OUT_COLUMNS - 1,
+                         out_tdata, out_underrun, out_tuser, out_tlast));
+        end
+
+        // Check that every sample has the latency of the first
+        source = input_cycle(out_stripe, out_row, out_column);
+        measured = (source < 0) ? -1 : cycle - source;
+        if (!latency_known && measured > 0) begin
+          latency_known = 1'b1;
+          latency = measured;
+          $display("tnr_tb: sample latency d = %0d cycles (%0.2f stripe rows)", latency,
+                   real'(latency) / ROW_CYCLES + LEAD_ROWS);
+        end
+        if (measured != latency) begin
+          latency_errors++;
+          if (measured <= 0)
+            fail($sformatf("stripe %0d row %0d column %0d leaves before the input that releases it",
+                           out_stripe, out_row, out_column));
+          else if (out_row + LEAD_ROWS >= rows_of[out_stripe])
+            fail($sformatf("stripe %0d row %0d column %0d leaves %0d cycles after its place on the tail timer, not %0d",
+                           out_stripe, out_row, out_column, measured, latency));
+          else
+            fail($sformatf("stripe %0d row %0d column %0d leaves %0d cycles after its input, not %0d",
+                           out_stripe, out_row, out_column, measured, latency));
+        end
+
+        out_checked++;
+        out_index++;
+        out_column++;
+        if (out_column == OUT_COLUMNS) begin
+          out_column = 0;
+          out_row++;
+          if (out_row == rows_of[out_stripe]) begin
+            stripe_output_done[out_stripe] = 1'b1;
+            $display("tnr_tb: stripe %0d output complete at cycle %0d", out_stripe, cycle);
+            expect_stripe(out_stripe + 1);
+          end
+        end
+      end
+    end
+  end
+
+  // Watchdog
+  longint cycle_limit = 0;
+
+  always @(posedge clk) begin
+    if (ref_tvalid && ref_tready) last_progress = cycle;
+    if (mv_valid && mv_ready) last_progress = cycle;
+    if (cur_tvalid) last_progress = cycle;
+    if (clk_judge && cycle - last_progress > STALL_LIMIT && !finished) begin
+      fail($sformatf("watchdog: no progress for %0d cycles (input stripe %0d row %0d, reference beat %0d of %0d, vector %0d of %0d, output %0d of %0d)",
+                     STALL_LIMIT, cur_stripe, cur_row, ref_index, ref_count, mv_index, mv_count,
+                     out_index, out_count));
+      finish_run();
+    end
+    if (cycle_limit > 0 && cycle > cycle_limit && !finished) begin
+      fail($sformatf("watchdog: run exceeds %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // Register port
+  int cfg_low_edges = 0;
+  bit cfg_judge = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_low_edges++;
+      if (cfg_low_edges >= 4) cfg_judge = 1'b1;
+    end else begin
+      cfg_low_edges = 0;
+    end
+    if (reg_ack === 1'b1) last_progress = cycle;
+    if (cfg_judge && reg_ack === 1'b1 && reg_req !== 1'b1)
+      fail("reg_ack without a pending request");
+    if (cfg_judge && reg_ack !== 1'b0 && reg_ack !== 1'b1)
+      fail("reg_ack is unknown");
+  end
+
+  // Register master
+  // Accesses run through this registered master rather than from the calling task, because a
+  // task resumed by a clock edge may see the values after that edge in the simulator.
+  bit command_valid = 1'b0;
+  bit command_write = 1'b0;
+  logic [7:0] command_address = '0;
+  logic [31:0] command_data = '0;
+  bit command_done = 1'b0;
+  bit command_err = 1'b0;
+  logic [31:0] command_rdata = '0;
+  int command_wait = 0;
+
+  always @(posedge cfg_clk) begin
+    if (reg_req) begin
+      command_wait++;
+      if (reg_ack === 1'b1 || command_wait > 400) begin
+        if (reg_ack !== 1'b1) begin
+          fail($sformatf("no reg_ack for the %s of address %02h", reg_we ? "write" : "read", reg_addr));
+          command_err = 1'b1;
+        end else begin
+          command_err = reg_err;
+        end
+        command_rdata = reg_rdata;
+        command_valid = 1'b0;
+        command_done = 1'b1;
+        reg_req <= 1'b0;
+        reg_we <= 1'b0;
+      end
+    end else if (command_valid && !command_done) begin
+      reg_req <= 1'b1;
+      reg_we <= command_write;
+      reg_addr <= command_address;
+      reg_wdata <= command_data;
+      command_wait = 0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit err);
+    command_write = write;
+    command_address = address;
+    command_data = data;
+    command_done = 1'b0;
+    command_valid = 1'b1;
+    wait (command_done);
+    rdata = command_rdata;
+    err = command_err;
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data, input bit expect_err = 1'b0);
+    logic [31:0] rdata;
+    bit err;
+    reg_access(1'b1, address, data, rdata, err);
+    if (err != expect_err)
+      fail($sformatf("write of %08h to address %02h: reg_err %0d, expected %0d", data, address, err, expect_err));
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data, input bit expect_err = 1'b0);
+    bit err;
+    reg_access(1'b0, address, '0, data, err);
+    if (err != expect_err)
+      fail($sformatf("read of address %02h: reg_err %0d, expected %0d", address, err, expect_err));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("address %02h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+  endtask
+
+  task automatic write_table_entry(int index, logic [27:0] entry, bit expect_err);
+    reg_write(ADDR_NT_INDEX, 32'(index));
+    reg_write(ADDR_NT_DATA, {4'b0, entry}, expect_err);
+  endtask
+
+  task automatic write_tables(bit poison);
+    for (int i = 0; i < 64; i++) write_table_entry(i, poison ? ~table_mem[i] : table_mem[i], 1'b0);
+  endtask
+
+  task automatic check_tables(bit poison);
+    logic [31:0] data;
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < 64; i++) begin
+      reg_write(ADDR_NT_INDEX, 32'(i));
+      reg_read(ADDR_NT_DATA, data);
+      if (data[27:0] !== (poison ? ~table_mem[i] : table_mem[i])) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("noise table entry %0d reads %07h, expected %07h", i, data[27:0],
+                         poison ? ~table_mem[i] : table_mem[i]));
+      end
+    end
+    $display("tnr_tb: noise table read back, %0d of 64 entries wrong", wrong);
+  endtask
+
+  // Poll with table reads until the clk side grants one, which it does only while idle
+  task automatic wait_idle(string where);
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit err;
+    int polls;
+    polls = 0;
+    do begin
+      repeat (8) @(posedge cfg_clk);
+      reg_access(1'b0, ADDR_NT_DATA, '0, rdata, err);
+      polls++;
+    end while (err && polls < 2000);
+    if (err) fail($sformatf("table access still refused %s", where));
+    reg_read(ADDR_STATUS, data);
+    if (data[1:0] !== 2'b01)
+      fail($sformatf("STATUS reads IDLE %0d BUSY %0d %s, expected idle", data[0], data[1], where));
+    $display("tnr_tb: idle %s after %0d polls", where, polls);
+  endtask
+
+  // Snapshot tracking
+  int snap_expected = 0;
+
+  task automatic read_snap_count(output int count);
+    logic [31:0] data;
+    reg_read(ADDR_STATUS, data);
+    count = int'(data[15:8]);
+  endtask
+
+  task automatic wait_snapshot(int s);
+    int count;
+    int polls;
+    wait (stripe_started[s]);
+    snap_expected = (snap_expected + 1) % 256;
+    polls = 0;
+    do begin
+      read_snap_count(count);
+      polls++;
+      if (count != snap_expected) repeat (4) @(posedge cfg_clk);
+    end while (count != snap_expected && polls < 2000);
+    if (count != snap_expected)
+      fail($sformatf("SNAP_COUNT stays at %0d after stripe %0d starts, expected %0d", count, s, snap_expected));
+    else
+      $display("tnr_tb: stripe %0d snapshot seen at cycle %0d", s, cycle);
+  endtask
+
+  task automatic program_stripe(int s);
+    reg_write(ADDR_ROWS, 32'(rows_of[s]));
+    reg_write(ADDR_CTRL, {31'b0, enabled_of[s]});
+  endtask
+
+  // Register checks of the regs run
+  task automatic check_register_map();
+    logic [31:0] data;
+    logic [7:0] bad_addresses [7] = '{8'h18, 8'h1C, 8'h40, 8'hFC, 8'h02, 8'h07, 8'h11};
+    int bad_rows [8] = '{0, 4, 12, 15, 18, 4097, 4100, 8000};
+    int good_rows [3] = '{16, 4096, 20};
+
+    $display("tnr_tb: checking the register map");
+    reg_expect(ADDR_UNDERRUNS, 32'hFFFF_FFFF, 32'h0);
+
+    // Unmapped addresses
+    foreach (bad_addresses[i]) begin
+      reg_read(bad_addresses[i], data, 1'b1);
+      reg_write(bad_addresses[i], 32'h0000_0001, 1'b1);
+    end
+
+    // Read-only registers
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+    reg_write(ADDR_UNDERRUNS, 32'h0000_1234, 1'b1);
+    reg_expect(ADDR_UNDERRUNS, 32'hFFFF_FFFF, 32'h0);
+
+    // Stripe heights
+    foreach (bad_rows[i]) begin
+      reg_write(ADDR_ROWS, 32'(bad_rows[i]), 1'b1);
+      reg_expect(ADDR_ROWS, 32'h1FFF, ROWS_DEFAULT);
+    end
+    foreach (good_rows[i]) begin
+      reg_write(ADDR_ROWS, 32'(good_rows[i]));
+      reg_expect(ADDR_ROWS, 32'h1FFF, 32'(good_rows[i]));
+    end
+
+    // Table index and enable
+    reg_write(ADDR_NT_INDEX, 32'h2A);
+    reg_expect(ADDR_NT_INDEX, 32'h3F, 32'h2A);
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_expect(ADDR_CTRL, 32'h1, 32'h1);
+
+    // Table accesses while enabled
+    reg_write(ADDR_NT_DATA, 32'h0ABC_DEF0, 1'b1);
+    reg_read(ADDR_NT_DATA, data, 1'b1);
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_expect(ADDR_CTRL, 32'h1, 32'h0);
+
+    // Poisoned gains first, then the real ones over them
+    write_tables(1'b1);
+    check_tables(1'b1);
+  endtask
+
+  // Idle gap between stripes of the regs run
+  task automatic idle_between_stripes(int s);
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_ROWS, 32'(rows_of[s + 1]));
+    reg_write(ADDR_NT_DATA, {4'b0, ~table_mem[0]}, 1'b1);
+    wait (stripe_output_done[s]);
+    wait_idle($sformatf("after stripe %0d", s));
+    write_tables(1'b1);
+    check_tables(1'b1);
+    write_tables(1'b0);
+    reg_write(ADDR_CTRL, {31'b0, enabled_of[s + 1]});
+    stripes_released = s + 2;
+  endtask
+
+  // Pulse rst_n for exactly four periods, rising mid-cycle
+  task automatic pulse_rst_n();
+    @(posedge clk);
+    #(clk_period / 2.0);
+    rst_n = 1'b0;
+    $display("tnr_tb: rst_n low at cycle %0d", cycle);
+    #(4.0 * clk_period);
+    rst_n = 1'b1;
+    $display("tnr_tb: rst_n high at cycle %0d", cycle);
+  endtask
+
+  // rst_n alone in mid-traffic with a table write in flight
+  task automatic reset_clk_domain();
+    logic [31:0] rdata;
+    bit err;
+    wait (cur_stripe == 0 && cur_row >= rows_of[0] - 2 && cur_column >= 100);
+    fork
+      begin
+        reg_access(1'b1, ADDR_NT_DATA, {4'b0, ~table_mem[0]}, rdata, err);
+        if (!err) fail("table write across rst_n completed without reg_err");
+        $display("tnr_tb: table write across rst_n acknowledged, reg_err %0d", err);
+      end
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge cfg_clk);
+        pulse_rst_n();
+      end
+    join
+    reg_expect(ADDR_ROWS, 32'h1FFF, 32'(rows_of[1]));
+    reg_expect(ADDR_CTRL, 32'h1, {31'b0, enabled_of[1]});
+  endtask
+
+  // cfg_rst_n alone in mid-traffic, with the first access at the first legal edge
+  task automatic reset_cfg_domain();
+    logic [31:0] data;
+    int count;
+    wait (cur_stripe == 0 && cur_row >= rows_of[0] - 4);
+    @(posedge cfg_clk);
+    #(cfg_period / 2.0);
+    cfg_rst_n = 1'b0;
+    $display("tnr_tb: cfg_rst_n low at cycle %0d", cycle);
+    #(4.0 * cfg_period);
+    cfg_rst_n = 1'b1;
+    $display("tnr_tb: cfg_rst_n high at cycle %0d", cycle);
+
+    // Wait for E1 so that the master drives the request at E2 and the port takes it at E3
+    @(posedge cfg_clk);
+    reg_expect(ADDR_CTRL, 32'h1, 32'h0);
+    reg_expect(ADDR_ROWS, 32'h1FFF, ROWS_DEFAULT);
+    reg_expect(ADDR_UNDERRUNS, 32'hFFFF_FFFF, 32'h0);
+    read_snap_count(count);
+    snap_expected = count;
+    program_stripe(1);
+  endtask
+
+  // Main sequence
+  initial begin : main
+    int count;
+    logic [31:0] data;
+
+    load_case();
+    cycle_limit = longint'(cur_count) * PACE * (cur_gaps ? 6 : 2) + 200000;
+
+    // Hold both resets, release cfg_rst_n first and rst_n mid-cycle
+    repeat (10) @(posedge cfg_clk);
+    #(cfg_period / 4.0);
+    cfg_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #(clk_period / 2.0);
+    rst_n = 1'b1;
+    $display("tnr_tb: resets released at cycle %0d", cycle);
+    repeat (2) @(posedge cfg_clk);
+
+    // Defaults and the noise tables
+    reg_expect(ADDR_CTRL, 32'h1, 32'h0);
+    reg_expect(ADDR_ROWS, 32'h1FFF, ROWS_DEFAULT);
+    if (test_name == "regs") check_register_map();
+    write_tables(1'b0);
+    if (readback_tables) check_tables(1'b0);
+    wait_idle("before the first stripe");
+
+    // First stripe
+    program_stripe(0);
+    read_snap_count(count);
+    snap_expected = count;
+    stripes_released = idle_between ? 1 : stripe_count;
+    $display("tnr_tb: registers programmed at cycle %0d", cycle);
+
+    for (int s = 0; s < stripe_count; s++) begin
+      wait_snapshot(s);
+      if (test_name == "regs" && s == 0) begin
+        reg_write(ADDR_NT_DATA, {4'b0, ~table_mem[1]}, 1'b1);
+        reg_read(ADDR_NT_DATA, data, 1'b1);
+      end
+
+      // Disable during the last stripe, which must still finish, and try the table again
+      if (test_name == "regs" && s == stripe_count - 1) begin
+        reg_write(ADDR_CTRL, 32'h0);
+        reg_write(ADDR_NT_DATA, {4'b0, ~table_mem[2]}, 1'b1);
+      end
+      if (s + 1 < stripe_count) begin
+        if (idle_between) idle_between_stripes(s);
+        else program_stripe(s + 1);
+      end
+      if (s == 0 && test_name == "rstclk") reset_clk_domain();
+      if (s == 0 && test_name == "rstcfg") reset_cfg_domain();
+    end
+
+    // Drain
+    wait (cur_stripe == stripe_count && ref_index == ref_count && mv_index == mv_count && out_index >= out_count);
+    $display("tnr_tb: all streams complete at cycle %0d", cycle);
+    reg_write(ADDR_CTRL, 32'h0);
+    repeat (2000) @(posedge clk);
+    wait_idle("after the last stripe");
+
+    // Underrun count
+    reg_read(ADDR_UNDERRUNS, data);
+    $display("tnr_tb: UNDERRUNS reads %0d", data);
+    if (!case_has_underrun && data != 0) fail($sformatf("UNDERRUNS reads %0d with no underrun expected", data));
+    if (case_has_underrun && data == 0 && test_name != "rstcfg" && test_name != "rstclk")
+      fail("UNDERRUNS reads 0 although underruns are expected");
+    if (readback_tables) check_tables(1'b0);
+
+    // Summary and figures
+    $display("tnr_tb: %0d output samples checked, %0d mismatches, %0d latency errors",
+             out_checked, out_mismatches, latency_errors);
+    if (out_checked == 0) fail("no output sample was checked");
+    if (latency_known) $display("tnr_tb: latency %0d cycles", latency);
+    if (test_name == "workload") begin
+      longint span;
+      span = stripe_last_cycle[stripe_count - 1] - stripe_start_cycle[0];
+      if (span > 0) $display("FIGURE samples_per_kcycle %0d", longint'(cur_count - 1) * 1000 / span);
+      if (latency_known) begin
+        $display("FIGURE latency_rows %0.2f", real'(latency) / ROW_CYCLES + LEAD_ROWS);
+        $display("FIGURE latency_cycles %0d", latency);
+      end
+      $display("FIGURE power_from_ns %0d", longint'(stripe_start_ns[stripe_count > 1 ? 1 : 0]));
+      $display("FIGURE power_to_ns %0d", longint'(stripe_last_ns[stripe_count - 1]));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    finish_run();
+  end
+
+endmodule
