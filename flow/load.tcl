@@ -1,0 +1,66 @@
+# Session setup
+
+source flow/settings.tcl
+set_thread_count $threads
+file mkdir $layout_dir
+
+# Read layers, cells and macros
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Read the slow corner, cells first for the units
+foreach lib $libs {
+    read_liberty $lib
+}
+foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# Load a saved stage, or the netlist when none is given
+proc load_stage {stage} {
+    global design netlist sdc layout_dir
+    if {$stage eq ""} {
+        read_verilog $netlist
+        link_design $design
+    } else {
+        read_db $layout_dir/$stage.odb
+    }
+    read_sdc $sdc
+}
+
+# Set wire values for estimates and drop analysis
+proc set_wire_values {} {
+    global platform m8_resistance m9_resistance
+    source $platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance $m8_resistance
+    set_layer_rc -layer M9 -resistance $m9_resistance
+}
+
+# Convert units
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Find the macros of one master, in name order
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    set sorted {}
+    foreach entry [lsort -dictionary -index 0 $found] {
+        lappend sorted [lindex $entry 1]
+    }
+    return $sorted
+}

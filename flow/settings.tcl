@@ -1,0 +1,123 @@
+# Layout settings
+
+# Design and files
+set design tnr
+set netlist [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "build/synth/tnr.v"}]
+set sdc [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func.sdc"}]
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+
+# Runs repeat exactly only at a fixed thread count.
+set threads 8
+
+# Platform
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeregfile_128x64}
+
+# Slow corner libraries, LVT base and SLVT for repair
+set libs {}
+foreach vt {LVT SLVT} {
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+# The ports' driving cell is an RVT buffer, read for the constraints alone.
+lappend libs $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+set dont_use {
+    *_ASAP7_75t_R
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQx4_* DFFHQN* DFFLQN* DFFASRHQN*
+    DHL* DLL*
+}
+set max_slvt_share 0.35
+
+# Floorplan
+# The core holds the scan netlist's cells and the macros at this share, in the ratio below.
+set core_utilization 0.50
+set aspect_ratio 1.5
+set site asap7sc7p5t
+set row_height 0.270
+# Core width steps by 0.432 um, the common multiple of the site and the M5 pitch.
+set width_step 0.432
+# Eight rows, 40 sites and 45 M4 tracks.
+set core_margin 2.16
+
+# Macros
+set channel_width 20.0
+set east_gap 20.0
+set macro_halo 1.08
+set row_min_width 14.0
+set mouth_depth 5.0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_over_macro M6
+set pin_layer_vertical M5
+set pin_edge_margin 4.0
+set pin_pitch 0.96
+set west_groups {mv_ cur_ ref_}
+set east_groups {out_}
+set north_groups {reg_ clk cfg_clk rst_n cfg_rst_n scan_}
+
+# Scan
+set scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1
+    DFFLQNx2 SDFLx2
+    DFFLQNx3 SDFLx3
+}
+set scan_enable scan_en
+set scan_chains 8
+set scan_clock_of_chain {clk clk clk clk clk clk clk cfg_clk}
+set reset_ports {rst_n cfg_rst_n}
+set synchronizer_first_stage *sync_stage1_q*
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 4.32
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 4.32
+set m7_width 0.544
+set m7_spacing 0.256
+set m7_pitch 21.6
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 21.6
+set macro_strap_width 0.12
+set macro_strap_pitch 4.32
+# pdngen's default arrays break the V6 and V8 spacing rules on these pitches.
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set supply_pin_layer M9
+# The platform gives M8 and M9 no resistance, so the drop analysis stops without these.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_only_layers {M8 M9}
+
+# Placement
+set place_density 0.60
+set setup_margin 0
+# Repair and the clock tree add cells, and routing needs room above this share.
+set max_placed_utilization 0.70
