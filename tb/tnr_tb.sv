@@ -140,21 +140,27 @@ module tnr_tb;
   // Case contents
   logic [31:0] stripe_words [0:4 * MAX_STRIPES];
   logic [27:0] table_mem [0:63];
+  logic [27:0] table2_mem [0:63];
   logic [9:0] cur_mem [0:MAX_CUR - 1];
   logic [63:0] ref_mem [0:MAX_REF - 1];
   logic [15:0] mv_mem [0:MAX_MV - 1];
   logic [10:0] out_mem [0:MAX_OUT - 1];
 
+  int case_stripes = 0;
+  int case_cur_base [MAX_STRIPES + 1];
+  int case_ref_base [MAX_STRIPES + 1];
+  int case_mv_base [MAX_STRIPES + 1];
+  int case_out_base [MAX_STRIPES + 1];
+
+  // Stripes of the run, each taken from a case stripe
   int stripe_count = 0;
+  int case_stripe_of [MAX_STRIPES];
   int rows_of [MAX_STRIPES];
   int ref_rows_of [MAX_STRIPES];
   int mv_in_time_of [MAX_STRIPES];
   int mv_total_of [MAX_STRIPES];
   bit enabled_of [MAX_STRIPES];
-  int cur_base [MAX_STRIPES + 1];
-  int ref_base [MAX_STRIPES + 1];
-  int mv_base [MAX_STRIPES + 1];
-  int out_base [MAX_STRIPES + 1];
+  int time_base [MAX_STRIPES + 1];
   int cur_count = 0;
   int ref_count = 0;
   int mv_count = 0;
@@ -173,12 +179,47 @@ module tnr_tb;
   realtime stripe_last_ns [MAX_STRIPES];
   int stripes_released = 0;
 
+  function automatic int cur_address(int s, int row, int column);
+    return case_cur_base[case_stripe_of[s]] + row * ROW_SAMPLES + column;
+  endfunction
+
+  function automatic int ref_address(int s, int row, int beat);
+    return case_ref_base[case_stripe_of[s]] + row * REF_BEATS + beat;
+  endfunction
+
+  function automatic int mv_address(int s, int block);
+    return case_mv_base[case_stripe_of[s]] + block;
+  endfunction
+
+  function automatic int out_address(int s, int row, int column);
+    return case_out_base[case_stripe_of[s]] + row * OUT_COLUMNS + column;
+  endfunction
+
+  // Add a stripe of the case to the run
+  task automatic plan_stripe(int case_stripe, bit enable);
+    int s;
+    s = stripe_count;
+    stripe_count++;
+    case_stripe_of[s] = case_stripe;
+    rows_of[s] = int'(stripe_words[1 + 4 * case_stripe]);
+    ref_rows_of[s] = int'(stripe_words[2 + 4 * case_stripe]);
+    mv_in_time_of[s] = int'(stripe_words[3 + 4 * case_stripe]);
+    mv_total_of[s] = BLOCKS_PER_ROW * (rows_of[s] / 4 - 1);
+    enabled_of[s] = enable;
+    time_base[s + 1] = time_base[s] + rows_of[s] * ROW_SAMPLES;
+    cur_count += rows_of[s] * ROW_SAMPLES;
+    ref_count += ref_rows_of[s] * REF_BEATS;
+    mv_count += mv_total_of[s];
+    if (enable) out_count += rows_of[s] * OUT_COLUMNS;
+  endtask
+
   task automatic load_case();
     int fd;
-    int words;
+    int rows;
 
     void'($value$plusargs("test=%s", test_name));
-    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
+    case_name = (test_name == "rstclk" || test_name == "rstcfg") ? "reset" : test_name;
+    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", cases_root));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -217,51 +258,61 @@ module tnr_tb;
     $fclose(fd);
 
     $readmemh({case_dir, "/stripes.mem"}, stripe_words);
-    stripe_count = int'(stripe_words[0]);
-    if (stripe_count < 1 || stripe_count > MAX_STRIPES) begin
-      fail($sformatf("stripes.mem gives %0d stripes", stripe_count));
+    case_stripes = int'(stripe_words[0]);
+    if (case_stripes < 1 || case_stripes > MAX_STRIPES / 2) begin
+      fail($sformatf("stripes.mem gives %0d stripes", case_stripes));
       finish_run();
     end
-
-    cur_base[0] = 0;
-    ref_base[0] = 0;
-    mv_base[0] = 0;
-    out_base[0] = 0;
-    for (int s = 0; s < stripe_count; s++) begin
-      rows_of[s] = int'(stripe_words[1 + 4 * s]);
-      ref_rows_of[s] = int'(stripe_words[2 + 4 * s]);
-      mv_in_time_of[s] = int'(stripe_words[3 + 4 * s]);
-      enabled_of[s] = stripe_words[4 + 4 * s][0];
-      mv_total_of[s] = BLOCKS_PER_ROW * (rows_of[s] / 4 - 1);
-      if (rows_of[s] % 4 != 0 || rows_of[s] < 16 || rows_of[s] > 4096)
-        fail($sformatf("stripe %0d has %0d rows", s, rows_of[s]));
-      if (ref_rows_of[s] < 1 || ref_rows_of[s] > rows_of[s])
-        fail($sformatf("stripe %0d sends %0d reference rows", s, ref_rows_of[s]));
-      if (mv_in_time_of[s] > mv_total_of[s])
-        fail($sformatf("stripe %0d sends %0d vectors in time", s, mv_in_time_of[s]));
-      cur_base[s + 1] = cur_base[s] + rows_of[s] * ROW_SAMPLES;
-      ref_base[s + 1] = ref_base[s] + ref_rows_of[s] * REF_BEATS;
-      mv_base[s + 1] = mv_base[s] + mv_total_of[s];
-      out_base[s + 1] = out_base[s] + (enabled_of[s] ? rows_of[s] * OUT_COLUMNS : 0);
+    case_cur_base[0] = 0;
+    case_ref_base[0] = 0;
+    case_mv_base[0] = 0;
+    case_out_base[0] = 0;
+    for (int c = 0; c < case_stripes; c++) begin
+      rows = int'(stripe_words[1 + 4 * c]);
+      if (rows % 4 != 0 || rows < 16 || rows > 4096) begin
+        fail($sformatf("case stripe %0d has %0d rows", c, rows));
+        finish_run();
+      end
+      if (stripe_words[2 + 4 * c] < 1 || stripe_words[2 + 4 * c] > rows)
+        fail($sformatf("case stripe %0d sends %0d reference rows", c, stripe_words[2 + 4 * c]));
+      if (stripe_words[3 + 4 * c] > BLOCKS_PER_ROW * (rows / 4 - 1))
+        fail($sformatf("case stripe %0d sends %0d vectors in time", c, stripe_words[3 + 4 * c]));
+      case_cur_base[c + 1] = case_cur_base[c] + rows * ROW_SAMPLES;
+      case_ref_base[c + 1] = case_ref_base[c] + int'(stripe_words[2 + 4 * c]) * REF_BEATS;
+      case_mv_base[c + 1] = case_mv_base[c] + BLOCKS_PER_ROW * (rows / 4 - 1);
+      case_out_base[c + 1] = case_out_base[c] + (stripe_words[4 + 4 * c][0] ? rows * OUT_COLUMNS : 0);
     end
-    cur_count = cur_base[stripe_count];
-    ref_count = ref_base[stripe_count];
-    mv_count = mv_base[stripe_count];
-    out_count = out_base[stripe_count];
-    if (cur_count > MAX_CUR || ref_count > MAX_REF || mv_count > MAX_MV || out_count > MAX_OUT) begin
+    if (case_cur_base[case_stripes] > MAX_CUR || case_ref_base[case_stripes] > MAX_REF ||
+        case_mv_base[case_stripes] > MAX_MV || case_out_base[case_stripes] > MAX_OUT) begin
       fail("case is larger than the testbench memories");
       finish_run();
     end
 
     $readmemh({case_dir, "/tables.mem"}, table_mem);
-    $readmemh({case_dir, "/cur.mem"}, cur_mem, 0, cur_count - 1);
-    $readmemh({case_dir, "/ref.mem"}, ref_mem, 0, ref_count - 1);
-    $readmemh({case_dir, "/mv.mem"}, mv_mem, 0, mv_count - 1);
-    if (out_count > 0) $readmemh({case_dir, "/out.mem"}, out_mem, 0, out_count - 1);
+    if (test_name == "regs") $readmemh({case_dir, "/tables2.mem"}, table2_mem);
+    $readmemh({case_dir, "/cur.mem"}, cur_mem, 0, case_cur_base[case_stripes] - 1);
+    $readmemh({case_dir, "/ref.mem"}, ref_mem, 0, case_ref_base[case_stripes] - 1);
+    $readmemh({case_dir, "/mv.mem"}, mv_mem, 0, case_mv_base[case_stripes] - 1);
+    if (case_out_base[case_stripes] > 0)
+      $readmemh({case_dir, "/out.mem"}, out_mem, 0, case_out_base[case_stripes] - 1);
+
+    // Run the case stripes in order, except that rstcfg sends its second stripe twice: once
+    // while the reset values leave the block disabled, then again after it is enabled.
+    time_base[0] = 0;
+    for (int c = 0; c < case_stripes; c++) begin
+      if (test_name == "rstcfg" && c == 1) plan_stripe(c, 1'b0);
+      plan_stripe(c, stripe_words[4 + 4 * c][0]);
+    end
+    if (cur_count > MAX_CUR) begin
+      fail("run is longer than the testbench memories");
+      finish_run();
+    end
 
     for (int i = 0; i < cur_count; i++) cur_time[i] = -1;
-    for (int i = 0; i < out_count; i++) if (out_mem[i][10]) case_has_underrun = 1'b1;
     for (int s = 0; s < stripe_count; s++) begin
+      if (enabled_of[s])
+        for (int i = 0; i < rows_of[s] * OUT_COLUMNS; i++)
+          if (out_mem[out_address(s, 0, i)][10]) case_has_underrun = 1'b1;
       stripe_started[s] = 1'b0;
       stripe_input_done[s] = 1'b0;
       stripe_output_done[s] = !enabled_of[s];
@@ -274,8 +325,8 @@ module tnr_tb;
     $display("tnr_tb: test %s, case %s, %0d stripes, %0d input samples, %0d output samples, seed %0d",
              test_name, case_dir, stripe_count, cur_count, out_count, seed);
     for (int s = 0; s < stripe_count; s++)
-      $display("tnr_tb: stripe %0d: %0d rows, %0d reference rows, %0d of %0d vectors in time, enable %0d",
-               s, rows_of[s], ref_rows_of[s], mv_in_time_of[s], mv_total_of[s], enabled_of[s]);
+      $display("tnr_tb: stripe %0d (case stripe %0d): %0d rows, %0d reference rows, %0d of %0d vectors in time, enable %0d",
+               s, case_stripe_of[s], rows_of[s], ref_rows_of[s], mv_in_time_of[s], mv_total_of[s], enabled_of[s]);
   endtask
 
   // Reset observation
@@ -305,7 +356,6 @@ module tnr_tb;
   end
 
   // cur_ source
-  int cur_index = 0;
   int cur_stripe = 0;
   int cur_row = 0;
   int cur_column = 0;
@@ -323,19 +373,25 @@ module tnr_tb;
     return $urandom_range(150, 17);
   endfunction
 
+  // Hold a stripe back until the bench releases it and the late vectors of the one before are taken
+  function automatic bit cur_may_start();
+    if (cur_stripe >= stripe_count || cur_stripe >= stripes_released) return 1'b0;
+    if (cur_row != 0 || cur_column != 0 || cur_stripe == 0) return 1'b1;
+    return mv_in_time_of[cur_stripe - 1] == mv_total_of[cur_stripe - 1] || mv_stripe >= cur_stripe;
+  endfunction
+
   task automatic send_cur_beat();
     cur_tvalid <= 1'b1;
-    cur_tdata <= cur_mem[cur_index];
+    cur_tdata <= cur_mem[cur_address(cur_stripe, cur_row, cur_column)];
     cur_tuser <= (cur_row == 0 && cur_column == 0);
     cur_tlast <= (cur_column == ROW_SAMPLES - 1);
-    cur_time[cur_index] = cycle + 1;
+    cur_time[time_base[cur_stripe] + cur_row * ROW_SAMPLES + cur_column] = cycle + 1;
     if (cur_row == 0 && cur_column == 0) begin
       stripe_started[cur_stripe] = 1'b1;
       stripe_start_cycle[cur_stripe] = cycle + 1;
       stripe_start_ns[cur_stripe] = $realtime + clk_period;
       $display("tnr_tb: stripe %0d starts at cycle %0d", cur_stripe, cycle + 1);
     end
-    cur_index++;
     cur_hold = PACE - 1 + cur_gap();
     cur_column++;
     if (cur_column == ROW_SAMPLES) begin
@@ -362,7 +418,6 @@ module tnr_tb;
     cur_stripe++;
     cur_row = 0;
     cur_column = 0;
-    cur_index = cur_base[cur_stripe];
   endtask
 
   // The rst_n pulse is exactly four periods and rises mid-cycle, so the first low edge P1 fixes
@@ -377,28 +432,28 @@ module tnr_tb;
       case (reset_step)
         2: begin
           cur_tvalid <= 1'b1;
-          cur_tdata <= cur_mem[cur_index];
+          cur_tdata <= cur_mem[cur_address(cur_stripe, cur_row, cur_column)];
         end
         4: begin
           if (rst_n) fail("rst_n rose before the fourth low edge");
           cur_tvalid <= 1'b1;
           cur_tuser <= 1'b1;
-          cur_tdata <= ~cur_mem[cur_index];
+          cur_tdata <= ~cur_mem[cur_address(cur_stripe, cur_row, cur_column)];
         end
         5: if (!rst_n) fail("rst_n still low at E1");
         6: begin
           abandon_cur_stripe();
-          if (cur_stripe < stripe_count && cur_stripe < stripes_released) send_cur_beat();
+          if (cur_may_start()) send_cur_beat();
           else fail("no stripe ready to start at E3");
           reset_step = 0;
         end
         default: ;
       endcase
-    end else if (!rst_n && clk_judge && cur_index > 0 && cur_stripe < stripe_count) begin
+    end else if (!rst_n && clk_judge && stripe_started[0] && cur_stripe < stripe_count) begin
       reset_step = 1;
     end else if (cur_hold > 0) begin
       cur_hold--;
-    end else if (rst_n && cur_stripe < stripe_count && cur_stripe < stripes_released) begin
+    end else if (rst_n && cur_may_start()) begin
       send_cur_beat();
     end
   end
@@ -411,6 +466,7 @@ module tnr_tb;
   int ref_hold = 0;
 
   function automatic bit ref_allowed();
+    if (ref_stripe >= stripe_count) return 1'b0;
     if (ref_eager) return 1'b1;
     if (cur_stripe > ref_stripe) return 1'b1;
     return cur_stripe == ref_stripe && stripe_started[ref_stripe] && cur_row + REF_LEAD_ROWS >= ref_row;
@@ -438,9 +494,9 @@ module tnr_tb;
     end
     if (!presented && clk_judge) begin
       if (ref_hold > 0) ref_hold--;
-      else if (ref_index < ref_count && ref_allowed()) begin
+      else if (ref_allowed()) begin
         ref_tvalid <= 1'b1;
-        ref_tdata <= ref_mem[ref_index];
+        ref_tdata <= ref_mem[ref_address(ref_stripe, ref_row, ref_beat)];
         ref_tuser <= (ref_row == 0 && ref_beat == 0);
         ref_tlast <= (ref_beat == REF_BEATS - 1);
       end
@@ -448,14 +504,17 @@ module tnr_tb;
   end
 
   // mv_ source
+  // Late vectors wait for the last output beat of their stripe, so that none can still reach a
+  // block of the last block row in time.
   int mv_index = 0;
   int mv_stripe = 0;
   int mv_block = 0;
   int mv_hold = 0;
 
   function automatic bit mv_allowed();
+    if (mv_stripe >= stripe_count) return 1'b0;
     if (mv_block < mv_in_time_of[mv_stripe]) return !mv_gaps || stripe_started[mv_stripe];
-    return stripe_input_done[mv_stripe] && cycle >= stripe_last_cycle[mv_stripe] + LATE_VECTOR_DELAY;
+    return stripe_input_done[mv_stripe] && stripe_output_done[mv_stripe];
   endfunction
 
   always @(posedge clk) begin
@@ -478,15 +537,14 @@ module tnr_tb;
     end
     if (!presented && clk_judge) begin
       if (mv_hold > 0) mv_hold--;
-      else if (mv_index < mv_count && mv_allowed()) begin
+      else if (mv_allowed()) begin
         mv_valid <= 1'b1;
-        mv_data <= mv_mem[mv_index];
+        mv_data <= mv_mem[mv_address(mv_stripe, mv_block)];
       end
     end
   end
 
   // out_ checker
-  int out_index = 0;
   int out_stripe = 0;
   int out_row = 0;
   int out_column = 0;
@@ -503,13 +561,12 @@ module tnr_tb;
     out_stripe = s;
     out_row = 0;
     out_column = 0;
-    out_index = (s < stripe_count) ? out_base[s] : out_count;
   endtask
 
   function automatic longint input_cycle(int s, int r, int j);
     int rows;
     rows = rows_of[s];
-    if (r + LEAD_ROWS < rows) return cur_time[cur_base[s] + (r + LEAD_ROWS) * ROW_SAMPLES + j];
+    if (r + LEAD_ROWS < rows) return cur_time[time_base[s] + (r + LEAD_ROWS) * ROW_SAMPLES + j];
     if (!stripe_input_done[s] || stripe_abandoned[s]) return -1;
     return stripe_last_cycle[s] + PACE * ((r + LEAD_ROWS - rows) * ROW_SAMPLES + j + 1);
   endfunction
@@ -524,7 +581,7 @@ module tnr_tb;
       int next_stripe;
       next_stripe = 0;
       while (next_stripe < stripe_count && stripe_started[next_stripe]) next_stripe++;
-      if (out_index < out_count && out_stripe < next_stripe) begin
+      if (out_stripe < next_stripe) begin
         $display("tnr_tb: rst_n drops stripe %0d output at row %0d column %0d", out_stripe, out_row, out_column);
         for (int s = out_stripe; s < next_stripe; s++) stripe_output_done[s] = 1'b1;
         expect_stripe(next_stripe);
@@ -533,11 +590,11 @@ module tnr_tb;
 
     if (clk_judge && out_tvalid === 1'b1 && !clk_reset_window) begin
       last_progress = cycle;
-      if (out_index >= out_count) begin
+      if (out_stripe >= stripe_count) begin
         fail($sformatf("unexpected output beat (value %03h, underrun %0d, tuser %0d, tlast %0d)",
                        out_tdata, out_underrun, out_tuser, out_tlast));
       end else begin
-        expected = out_mem[out_index];
+        expected = out_mem[out_address(out_stripe, out_row, out_column)];
         if ({out_underrun, out_tdata} !== expected || out_tuser !== (out_row == 0 && out_column == 0) ||
             out_tlast !== (out_column == OUT_COLUMNS - 1)) begin
           out_mismatches++;
@@ -570,7 +627,6 @@ module tnr_tb;
         end
 
         out_checked++;
-        out_index++;
         out_column++;
         if (out_column == OUT_COLUMNS) begin
           out_column = 0;
@@ -595,7 +651,7 @@ module tnr_tb;
     if (clk_judge && cycle - last_progress > STALL_LIMIT && !finished) begin
       fail($sformatf("watchdog: no progress for %0d cycles (input stripe %0d row %0d, reference beat %0d of %0d, vector %0d of %0d, output %0d of %0d)",
                      STALL_LIMIT, cur_stripe, cur_row, ref_index, ref_count, mv_index, mv_count,
-                     out_index, out_count));
+                     out_checked, out_count));
       finish_run();
     end
     if (cycle_limit > 0 && cycle > cycle_limit && !finished) begin
@@ -693,30 +749,42 @@ module tnr_tb;
       fail($sformatf("address %02h reads %08h, expected %08h under mask %08h", address, data, value, mask));
   endtask
 
+  // Noise table sets: 0 is a poisoned copy of tables.mem, 1 is tables.mem, 2 is tables2.mem
+  int loaded_table = 1;
+
+  function automatic logic [27:0] table_entry(int set, int index);
+    case (set)
+      0: return ~table_mem[index];
+      2: return table2_mem[index];
+      default: return table_mem[index];
+    endcase
+  endfunction
+
   task automatic write_table_entry(int index, logic [27:0] entry, bit expect_err);
     reg_write(ADDR_NT_INDEX, 32'(index));
     reg_write(ADDR_NT_DATA, {4'b0, entry}, expect_err);
   endtask
 
-  task automatic write_tables(bit poison);
-    for (int i = 0; i < 64; i++) write_table_entry(i, poison ? ~table_mem[i] : table_mem[i], 1'b0);
+  task automatic write_tables(int set);
+    for (int i = 0; i < 64; i++) write_table_entry(i, table_entry(set, i), 1'b0);
+    loaded_table = set;
+    $display("tnr_tb: noise table set %0d written at cycle %0d", set, cycle);
   endtask
 
-  task automatic check_tables(bit poison);
+  task automatic check_tables(int set);
     logic [31:0] data;
     int wrong;
     wrong = 0;
     for (int i = 0; i < 64; i++) begin
       reg_write(ADDR_NT_INDEX, 32'(i));
       reg_read(ADDR_NT_DATA, data);
-      if (data[27:0] !== (poison ? ~table_mem[i] : table_mem[i])) begin
+      if (data[27:0] !== table_entry(set, i)) begin
         wrong++;
         if (wrong <= 4)
-          fail($sformatf("noise table entry %0d reads %07h, expected %07h", i, data[27:0],
-                         poison ? ~table_mem[i] : table_mem[i]));
+          fail($sformatf("noise table entry %0d reads %07h, expected %07h", i, data[27:0], table_entry(set, i)));
       end
     end
-    $display("tnr_tb: noise table read back, %0d of 64 entries wrong", wrong);
+    $display("tnr_tb: noise table set %0d read back, %0d of 64 entries wrong", set, wrong);
   endtask
 
   // Poll with table reads until the clk side grants one, which it does only while idle
@@ -735,7 +803,7 @@ module tnr_tb;
     reg_read(ADDR_STATUS, data);
     if (data[1:0] !== 2'b01)
       fail($sformatf("STATUS reads IDLE %0d BUSY %0d %s, expected idle", data[0], data[1], where));
-    $display("tnr_tb: idle %s after %0d polls", where, polls);
+    $display("tnr_tb: idle %s at cycle %0d after %0d polls", where, cycle, polls);
   endtask
 
   // Snapshot tracking
@@ -769,6 +837,12 @@ module tnr_tb;
     reg_write(ADDR_CTRL, {31'b0, enabled_of[s]});
   endtask
 
+  // Find the next stripe that follows a skipped one, which waits for the idle check
+  function automatic int release_limit(int from);
+    for (int t = from + 1; t < stripe_count; t++) if (!enabled_of[t - 1]) return t;
+    return stripe_count;
+  endfunction
+
   // Register checks of the regs run
   task automatic check_register_map();
     logic [31:0] data;
@@ -778,6 +852,7 @@ module tnr_tb;
 
     $display("tnr_tb: checking the register map");
     reg_expect(ADDR_UNDERRUNS, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_NT_INDEX, 32'hFFFF_FFFF, 32'h0);
 
     // Unmapped addresses
     foreach (bad_addresses[i]) begin
@@ -793,42 +868,51 @@ module tnr_tb;
     // Stripe heights
     foreach (bad_rows[i]) begin
       reg_write(ADDR_ROWS, 32'(bad_rows[i]), 1'b1);
-      reg_expect(ADDR_ROWS, 32'h1FFF, ROWS_DEFAULT);
+      reg_expect(ADDR_ROWS, 32'hFFFF_FFFF, ROWS_DEFAULT);
     end
     foreach (good_rows[i]) begin
       reg_write(ADDR_ROWS, 32'(good_rows[i]));
-      reg_expect(ADDR_ROWS, 32'h1FFF, 32'(good_rows[i]));
+      reg_expect(ADDR_ROWS, 32'hFFFF_FFFF, 32'(good_rows[i]));
     end
 
-    // Table index and enable
-    reg_write(ADDR_NT_INDEX, 32'h2A);
-    reg_expect(ADDR_NT_INDEX, 32'h3F, 32'h2A);
-    reg_write(ADDR_CTRL, 32'h1);
-    reg_expect(ADDR_CTRL, 32'h1, 32'h1);
+    // Unlisted bits read as 0
+    reg_write(ADDR_NT_INDEX, 32'hFFFF_FFEA);
+    reg_expect(ADDR_NT_INDEX, 32'hFFFF_FFFF, 32'h2A);
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1);
 
     // Table accesses while enabled
     reg_write(ADDR_NT_DATA, 32'h0ABC_DEF0, 1'b1);
     reg_read(ADDR_NT_DATA, data, 1'b1);
     reg_write(ADDR_CTRL, 32'h0);
-    reg_expect(ADDR_CTRL, 32'h1, 32'h0);
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
 
-    // Poisoned gains first, then the real ones over them
-    write_tables(1'b1);
-    check_tables(1'b1);
+    // Poisoned gains first, so that the stripe shows the real ones replaced them
+    write_tables(0);
+    check_tables(0);
   endtask
 
-  // Idle gap between stripes of the regs run
+  // Idle gap of the regs run, where the second table replaces the first
   task automatic idle_between_stripes(int s);
     reg_write(ADDR_CTRL, 32'h0);
     reg_write(ADDR_ROWS, 32'(rows_of[s + 1]));
-    reg_write(ADDR_NT_DATA, {4'b0, ~table_mem[0]}, 1'b1);
+    reg_write(ADDR_NT_DATA, {4'b0, table_entry(0, 0)}, 1'b1);
     wait (stripe_output_done[s]);
     wait_idle($sformatf("after stripe %0d", s));
-    write_tables(1'b1);
-    check_tables(1'b1);
-    write_tables(1'b0);
+    write_tables(0);
+    check_tables(0);
+    write_tables(2);
+    check_tables(2);
     reg_write(ADDR_CTRL, {31'b0, enabled_of[s + 1]});
     stripes_released = s + 2;
+  endtask
+
+  // Check that a skipped stripe leaves the block idle, then program the next one
+  task automatic idle_in_skipped_stripe(int s);
+    if (s > 0) wait (stripe_output_done[s - 1]);
+    wait_idle($sformatf("in skipped stripe %0d", s));
+    program_stripe(s + 1);
+    stripes_released = release_limit(s + 1);
   endtask
 
   // Pulse rst_n for exactly four periods, rising mid-cycle
@@ -842,30 +926,43 @@ module tnr_tb;
     $display("tnr_tb: rst_n high at cycle %0d", cycle);
   endtask
 
-  // rst_n alone in mid-traffic with a table write in flight
-  task automatic reset_clk_domain();
+  // Send a table write and pulse rst_n once the port has taken it
+  task automatic table_write_across_rst_n(logic [27:0] entry, output bit err);
     logic [31:0] rdata;
-    bit err;
-    wait (cur_stripe == 0 && cur_row >= rows_of[0] - 2 && cur_column >= 100);
     fork
-      begin
-        reg_access(1'b1, ADDR_NT_DATA, {4'b0, ~table_mem[0]}, rdata, err);
-        if (!err) fail("table write across rst_n completed without reg_err");
-        $display("tnr_tb: table write across rst_n acknowledged, reg_err %0d", err);
-      end
+      reg_access(1'b1, ADDR_NT_DATA, {4'b0, entry}, rdata, err);
       begin
         wait (reg_req === 1'b1);
         @(posedge cfg_clk);
         pulse_rst_n();
       end
     join
-    reg_expect(ADDR_ROWS, 32'h1FFF, 32'(rows_of[1]));
-    reg_expect(ADDR_CTRL, 32'h1, {31'b0, enabled_of[1]});
+    $display("tnr_tb: table write across rst_n acknowledged with reg_err %0d", err);
+  endtask
+
+  // rst_n alone in mid-traffic, with a table write in flight that the enable refuses anyway
+  task automatic reset_clk_domain();
+    bit err;
+    wait (cur_stripe == 0 && cur_row >= rows_of[0] - 2 && cur_column >= 100);
+    table_write_across_rst_n(table_entry(0, 63), err);
+    if (!err) fail("table write across rst_n in mid-traffic completed without reg_err");
+    reg_expect(ADDR_ROWS, 32'hFFFF_FFFF, 32'(rows_of[1]));
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, {31'b0, enabled_of[1]});
+  endtask
+
+  // rst_n alone while idle, meeting a table write that would be granted
+  task automatic reset_idle_table_write();
+    bit err;
+    reg_write(ADDR_NT_INDEX, 32'd5);
+    table_write_across_rst_n(table_entry(0, 5), err);
+    repeat (20) @(posedge cfg_clk);
+
+    // Repeat the write, because the one that met the reset may or may not have landed
+    write_table_entry(5, table_entry(loaded_table, 5), 1'b0);
   endtask
 
   // cfg_rst_n alone in mid-traffic, with the first access at the first legal edge
   task automatic reset_cfg_domain();
-    logic [31:0] data;
     int count;
     wait (cur_stripe == 0 && cur_row >= rows_of[0] - 4);
     @(posedge cfg_clk);
@@ -878,12 +975,12 @@ module tnr_tb;
 
     // Wait for E1 so that the master drives the request at E2 and the port takes it at E3
     @(posedge cfg_clk);
-    reg_expect(ADDR_CTRL, 32'h1, 32'h0);
-    reg_expect(ADDR_ROWS, 32'h1FFF, ROWS_DEFAULT);
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_ROWS, 32'hFFFF_FFFF, ROWS_DEFAULT);
     reg_expect(ADDR_UNDERRUNS, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_NT_INDEX, 32'hFFFF_FFFF, 32'h0);
     read_snap_count(count);
     snap_expected = count;
-    program_stripe(1);
   endtask
 
   // Main sequence
@@ -892,7 +989,7 @@ module tnr_tb;
     logic [31:0] data;
 
     load_case();
-    cycle_limit = longint'(cur_count) * PACE * (cur_gaps ? 6 : 2) + 200000;
+    cycle_limit = longint'(cur_count) * PACE * (cur_gaps ? 6 : 3) + 300000;
 
     // Hold both resets, release cfg_rst_n first and rst_n mid-cycle
     repeat (10) @(posedge cfg_clk);
@@ -905,34 +1002,38 @@ module tnr_tb;
     repeat (2) @(posedge cfg_clk);
 
     // Defaults and the noise tables
-    reg_expect(ADDR_CTRL, 32'h1, 32'h0);
-    reg_expect(ADDR_ROWS, 32'h1FFF, ROWS_DEFAULT);
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_ROWS, 32'hFFFF_FFFF, ROWS_DEFAULT);
     if (test_name == "regs") check_register_map();
-    write_tables(1'b0);
-    if (readback_tables) check_tables(1'b0);
+    write_tables(1);
+    if (readback_tables) check_tables(1);
     wait_idle("before the first stripe");
 
     // First stripe
     program_stripe(0);
     read_snap_count(count);
     snap_expected = count;
-    stripes_released = idle_between ? 1 : stripe_count;
+    stripes_released = idle_between ? 1 : release_limit(0);
     $display("tnr_tb: registers programmed at cycle %0d", cycle);
 
     for (int s = 0; s < stripe_count; s++) begin
       wait_snapshot(s);
+
+      // Try the table while a stripe is in progress
       if (test_name == "regs" && s == 0) begin
-        reg_write(ADDR_NT_DATA, {4'b0, ~table_mem[1]}, 1'b1);
+        reg_write(ADDR_NT_DATA, {4'b0, table_entry(0, 1)}, 1'b1);
         reg_read(ADDR_NT_DATA, data, 1'b1);
       end
 
       // Disable during the last stripe, which must still finish, and try the table again
       if (test_name == "regs" && s == stripe_count - 1) begin
         reg_write(ADDR_CTRL, 32'h0);
-        reg_write(ADDR_NT_DATA, {4'b0, ~table_mem[2]}, 1'b1);
+        reg_write(ADDR_NT_DATA, {4'b0, table_entry(0, 2)}, 1'b1);
       end
+
       if (s + 1 < stripe_count) begin
         if (idle_between) idle_between_stripes(s);
+        else if (!enabled_of[s]) idle_in_skipped_stripe(s);
         else program_stripe(s + 1);
       end
       if (s == 0 && test_name == "rstclk") reset_clk_domain();
@@ -940,11 +1041,13 @@ module tnr_tb;
     end
 
     // Drain
-    wait (cur_stripe == stripe_count && ref_index == ref_count && mv_index == mv_count && out_index >= out_count);
+    wait (cur_stripe >= stripe_count && ref_stripe >= stripe_count && mv_stripe >= stripe_count &&
+          out_stripe >= stripe_count);
     $display("tnr_tb: all streams complete at cycle %0d", cycle);
     reg_write(ADDR_CTRL, 32'h0);
     repeat (2000) @(posedge clk);
     wait_idle("after the last stripe");
+    if (test_name == "rstclk") reset_idle_table_write();
 
     // Underrun count
     reg_read(ADDR_UNDERRUNS, data);
@@ -952,7 +1055,7 @@ module tnr_tb;
     if (!case_has_underrun && data != 0) fail($sformatf("UNDERRUNS reads %0d with no underrun expected", data));
     if (case_has_underrun && data == 0 && test_name != "rstcfg" && test_name != "rstclk")
       fail("UNDERRUNS reads 0 although underruns are expected");
-    if (readback_tables) check_tables(1'b0);
+    if (readback_tables) check_tables(loaded_table);
 
     // Summary and figures
     $display("tnr_tb: %0d output samples checked, %0d mismatches, %0d latency errors",
