@@ -32,7 +32,8 @@ module tnr_tb;
   localparam int REF_LEAD_ROWS = 7;
   localparam int LATE_VECTOR_DELAY = 3200;
   localparam int STALL_LIMIT = 40000;
-  localparam int ERROR_LIMIT = 30;
+  localparam int ERROR_PRINT_LIMIT = 20;
+  localparam int ERROR_STOP_LIMIT = 1000;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -110,16 +111,20 @@ module tnr_tb;
   // Errors and verdict
   int errors = 0;
   bit finished = 1'b0;
+  string first_mismatch = "";
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= ERROR_LIMIT)
+    if (errors <= ERROR_PRINT_LIMIT)
       $display("ERROR at cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+    else if (errors == ERROR_PRINT_LIMIT + 1)
+      $display("tnr_tb: further errors are counted but not printed");
   endfunction
 
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+    if (first_mismatch != "") $display("tnr_tb: first mismatch: %s", first_mismatch);
     if (errors == 0) begin
       $display("tnr_tb: %s passed at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
@@ -131,7 +136,7 @@ module tnr_tb;
   endtask
 
   always @(posedge clk) begin
-    if (errors >= ERROR_LIMIT && !finished) begin
+    if (errors >= ERROR_STOP_LIMIT && !finished) begin
       $display("tnr_tb: stopping after %0d errors", errors);
       finish_run();
     end
@@ -217,7 +222,11 @@ module tnr_tb;
     int fd;
     int rows;
 
-    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      string names [12] = '{"workload", "gaps", "refunderrun", "latemv", "clamp", "regs", "h16", "h20",
+                            "rowschange", "disabled", "rstclk", "rstcfg"};
+      foreach (names[i]) if ($test$plusargs(names[i])) test_name = names[i];
+    end
     case_name = (test_name == "rstclk" || test_name == "rstcfg") ? "reset" : test_name;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", cases_root));
@@ -317,6 +326,7 @@ module tnr_tb;
       stripe_input_done[s] = 1'b0;
       stripe_output_done[s] = !enabled_of[s];
       stripe_abandoned[s] = 1'b0;
+      stripe_mismatches[s] = 0;
       stripe_start_cycle[s] = -1;
       stripe_last_cycle[s] = -1;
     end
@@ -550,6 +560,7 @@ module tnr_tb;
   int out_column = 0;
   int out_checked = 0;
   int out_mismatches = 0;
+  int stripe_mismatches [MAX_STRIPES];
   int latency_errors = 0;
   bit latency_known = 1'b0;
   longint latency = 0;
@@ -597,11 +608,15 @@ module tnr_tb;
         expected = out_mem[out_address(out_stripe, out_row, out_column)];
         if ({out_underrun, out_tdata} !== expected || out_tuser !== (out_row == 0 && out_column == 0) ||
             out_tlast !== (out_column == OUT_COLUMNS - 1)) begin
+          string message;
+          message = $sformatf("stripe %0d row %0d column %0d: expected value %03h underrun %0d tuser %0d tlast %0d, got value %03h underrun %0d tuser %0d tlast %0d",
+                              out_stripe, out_row, out_column, expected[9:0], expected[10],
+                              out_row == 0 && out_column == 0, out_column == OUT_COLUMNS - 1,
+                              out_tdata, out_underrun, out_tuser, out_tlast);
+          if (out_mismatches == 0) first_mismatch = message;
           out_mismatches++;
-          fail($sformatf("stripe %0d row %0d column %0d: expected value %03h underrun %0d tuser %0d tlast %0d, got value %03h underrun %0d tuser %0d tlast %0d",
-                         out_stripe, out_row, out_column, expected[9:0], expected[10],
-                         out_row == 0 && out_column == 0, out_column == OUT_COLUMNS - 1,
-                         out_tdata, out_underrun, out_tuser, out_tlast));
+          stripe_mismatches[out_stripe]++;
+          fail(message);
         end
 
         // Check that every sample has the latency of the first
@@ -633,7 +648,8 @@ module tnr_tb;
           out_row++;
           if (out_row == rows_of[out_stripe]) begin
             stripe_output_done[out_stripe] = 1'b1;
-            $display("tnr_tb: stripe %0d output complete at cycle %0d", out_stripe, cycle);
+            $display("tnr_tb: stripe %0d output complete at cycle %0d, %0d of %0d samples wrong", out_stripe,
+                     cycle, stripe_mismatches[out_stripe], rows_of[out_stripe] * OUT_COLUMNS);
             expect_stripe(out_stripe + 1);
           end
         end
