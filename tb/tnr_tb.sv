@@ -867,6 +867,7 @@ module tnr_tb;
     int good_rows [3] = '{16, 4096, 20};
 
     $display("tnr_tb: checking the register map");
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0);
     reg_expect(ADDR_UNDERRUNS, 32'hFFFF_FFFF, 32'h0);
     reg_expect(ADDR_NT_INDEX, 32'hFFFF_FFFF, 32'h0);
 
@@ -979,7 +980,6 @@ module tnr_tb;
 
   // cfg_rst_n alone in mid-traffic, with the first access at the first legal edge
   task automatic reset_cfg_domain();
-    int count;
     wait (cur_stripe == 0 && cur_row >= rows_of[0] - 4);
     @(posedge cfg_clk);
     #(cfg_period / 2.0);
@@ -995,8 +995,8 @@ module tnr_tb;
     reg_expect(ADDR_ROWS, 32'hFFFF_FFFF, ROWS_DEFAULT);
     reg_expect(ADDR_UNDERRUNS, 32'hFFFF_FFFF, 32'h0);
     reg_expect(ADDR_NT_INDEX, 32'hFFFF_FFFF, 32'h0);
-    read_snap_count(count);
-    snap_expected = count;
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0);
+    snap_expected = 0;
   endtask
 
   // Main sequence
