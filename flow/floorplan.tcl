@@ -22,13 +22,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core to the row and track grid
+# Size the core to the row and track grid, with the die in the outline's ratio
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set rows [expr {2 * int(ceil(sqrt($core_area / $aspect_ratio) / (2 * $row_height)))}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {$width_step * ceil($aspect_ratio * $core_height / $width_step)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$width_step * round($aspect_ratio * $die_height / $width_step)}]
+set core_width [expr {$die_width - 2 * $core_margin}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
 

@@ -10,10 +10,5 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells and macros over a faint grid
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M8 M9} {
-    gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.15 $::env(PICTURE_PNG)
+# Show cells, macros and pins without the supply grid
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

@@ -44,9 +44,9 @@ set core_utilization 0.50
 set aspect_ratio 1.5
 set site asap7sc7p5t
 set row_height 0.270
-# Core width steps by 0.432 um, the common multiple of the site and the M5 pitch.
+# Die and core widths step by 0.432 um, the common multiple of the site and the M5 pitch.
 set width_step 0.432
-# Eight rows, 40 sites and 45 M4 tracks.
+# Eight rows, 40 sites, 45 M4 tracks and five width steps.
 set core_margin 2.16
 
 # Macros

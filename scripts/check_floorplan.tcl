@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
 # Check the outline and utilization
 lassign $die die_left die_bottom die_right die_top
 set ratio [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
-result [expr {abs($ratio - $aspect_ratio) < 0.02}] outline [format "die %.2f x %.2f um, ratio %.3f" \
+result [expr {abs($ratio - $aspect_ratio) < 0.01}] outline [format "die %.2f x %.2f um, ratio %.3f" \
     [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $ratio]
 result [expr {$core_utilization <= 0.54}] utilization_setting "core sized at [expr {100 * $core_utilization}]%, at most 54%"
 set used 0.0
