@@ -305,12 +305,17 @@ module tnr_tb;
     if (case_out_base[case_stripes] > 0)
       $readmemh({case_dir, "/out.mem"}, out_mem, 0, case_out_base[case_stripes] - 1);
 
-    // Run the case stripes in order, except that rstcfg sends its second stripe twice: once
-    // while the reset values leave the block disabled, then again after it is enabled.
+    // Run the case stripes in order. A stripe depends on nothing but its own streams, so h16 and
+    // h20 send theirs three times back to back to reach the slot reuse across stripes. rstcfg
+    // sends its second stripe once while the reset values leave the block disabled, then again.
     time_base[0] = 0;
     for (int c = 0; c < case_stripes; c++) begin
       if (test_name == "rstcfg" && c == 1) plan_stripe(c, 1'b0);
       plan_stripe(c, stripe_words[4 + 4 * c][0]);
+      if (test_name == "h16" || test_name == "h20") begin
+        plan_stripe(c, stripe_words[4 + 4 * c][0]);
+        plan_stripe(c, stripe_words[4 + 4 * c][0]);
+      end
     end
     if (cur_count > MAX_CUR) begin
       fail("run is longer than the testbench memories");
