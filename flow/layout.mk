@@ -15,8 +15,10 @@ LAYOUT_COMMON = flow/settings.tcl flow/load.tcl flow/layout.mk
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
-	@$(LAYOUT_ENV) bash -o pipefail -c '$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log' \
-		| grep -E '^(floorplan|macro|pins|scan|pdn|place|Design area|worst slack|tns)'
+	@$(LAYOUT_ENV) bash -o pipefail -c 'start=$$(date +%s); \
+		$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log \
+		| { grep -E "^(floorplan|macro|pins|scan|pdn|place|Design area|worst slack|tns)" || true; }; \
+		status=$$?; echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status'
 endef
 
 .PHONY: floorplan scan pdn place layout check-floorplan layout-picture

@@ -40,8 +40,9 @@ if {[file size $layout_dir/4_place_setup.txt] > 0} {
 set report $layout_dir/4_place_timing.txt
 report_worst_slack -max > $report
 report_tns >> $report
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
-    -format full_clock_expanded >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end >> $report
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} >> $report
 report_design_area
 report_worst_slack -max
 report_tns
