@@ -11,4 +11,4 @@ foreach macro $macro_masters {
 read_def $::env(PICTURE_DEF)
 
 # Show cells, macros and pins without the supply grid
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -resolution 0.27 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
