@@ -50,6 +50,11 @@ set_design_rules -same_polarity
 read_rtl -top tnr -ignore_assertions $sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Leave margin for placement
+# Synthesis keeps no margin of its own, so cell delays are derated 5% beyond the sign-off
+# derate here. That costs about 1% of area and spares the layout most repair.
+set_timing_derate -late 1.10 -cell_delay
+
 # Synthesize
 file mkdir $out
 synthesize -stages $out/stages
