@@ -1,0 +1,61 @@
+# Causeway-TNR
+
+BUILD := build
+CONFIG := signoff/tnr.toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+-include model/cases.mk
+-include flow/layout.mk
+
+# Layout files that the checks read
+PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
+PLACED_DEF ?= $(BUILD)/layout/4_place.def
+
+# Sign-off groups run at every landing
+SIGNOFF_CHECKS ?= lock,design,bench
+
+# Steps of the test command, in order
+CHECK_STEPS ?= signoff-checks place eqcheck early check-floorplan
+
+.PHONY: synth eqcheck early signoff-checks check signoff
+
+# Synthesis
+synth: $(BUILD)/synth/tnr.v
+
+$(BUILD)/synth/tnr.v: $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
+	rm -rf $(BUILD)/synth
+	mkdir -p $(BUILD)/synth
+	$(SYNTHESIZE) $(BUILD)/synth constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+		|| (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	grep -h "FLOW-040" $(BUILD)/synth/synth.log
+	cat $(BUILD)/synth/vt.txt
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(PLACED_NETLIST) $(BUILD)/synth/tnr.v
+	$(EQUIVALENCE) $(BUILD)/eqcheck $(PLACED_NETLIST) $(BUILD)/synth/stages $(RTL)
+
+# Constraints and taps on the placed layout
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+# Sources, testbench and locked files
+signoff-checks:
+	signoff run $(CONFIG) --only $(SIGNOFF_CHECKS)
+
+# Test command
+check:
+	@mkdir -p $(BUILD)/check
+	@rm -f $(BUILD)/check/steps.txt
+	@for step in $(CHECK_STEPS); do \
+		echo "check: $$step"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
+		echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/check/steps.txt; \
+	done
+	@echo "check: $$(grep -c '^PASS' $(BUILD)/check/steps.txt) passed, $$(grep -c '^FAIL' $(BUILD)/check/steps.txt) failed"
+	@! grep -q '^FAIL' $(BUILD)/check/steps.txt
+
+# Everything, from a clean checkout to GDS and the whole sign-off
+signoff: synth layout
+	signoff run $(CONFIG)
