@@ -1,0 +1,203 @@
+// Motion vector input
+
+module tnr_mv_in (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               mv_valid,
+  input  logic [15:0]        mv_data,
+  output logic               mv_ready,
+
+  input  logic [1:0]         granted,
+  input  logic [1:0]         table_enable,
+  input  logic [1:0][12:0]   table_rows,
+
+  input  logic [1:0]         block_stripe,
+  input  logic               block_idle,
+  input  logic [16:0]        block_next,
+  input  logic               block_prep,
+
+  input  logic               lookup_valid,
+  input  logic [1:0]         lookup_stripe,
+  input  logic [16:0]        lookup_block,
+  output logic               found,
+  output logic signed [4:0]  found_mx,
+  output logic signed [3:0]  found_my
+);
+
+  localparam int DEPTH = 4;
+
+  logic              beat_valid_q;
+  logic [15:0]       beat_data_q;
+
+  logic [1:0]        stripe_q;
+  logic              in_stripe_q;
+  logic              keep_q;
+  logic [16:0]       index_q;
+  logic [16:0]       total_q;
+
+  logic              held_valid_q;
+  logic [1:0]        held_stripe_q;
+  logic [16:0]       held_block_q;
+  logic signed [4:0] held_mx_q;
+  logic signed [3:0] held_my_q;
+
+  logic [DEPTH-1:0][1:0]  fifo_stripe_q;
+  logic [DEPTH-1:0][16:0] fifo_block_q;
+  logic [DEPTH-1:0][4:0]  fifo_mx_q;
+  logic [DEPTH-1:0][3:0]  fifo_my_q;
+  logic [1:0]             head_q;
+  logic [1:0]             tail_q;
+  logic [2:0]             count_q;
+
+  logic              grant_pending;
+  logic [1:0]        next_stripe;
+  logic              accept;
+  logic              mark;
+  logic              start;
+  logic              hold;
+  logic              consume;
+  logic [1:0]        vector_stripe;
+  logic [16:0]       vector_block;
+  logic              vector_kept;
+  logic [1:0]        behind;
+  logic              late;
+  logic              push;
+  logic              pop;
+  logic [12:0]       rows;
+  logic [10:0]       block_rows;
+  logic signed [7:0] raw_mx;
+  logic signed [6:0] raw_my;
+  logic signed [4:0] clamped_mx;
+  logic signed [3:0] clamped_my;
+  logic [1:0]        stripe_next;
+  logic              in_stripe_next;
+  logic [2:0]        count_next;
+  logic [2:0]        load_next;
+  logic              hold_next;
+
+  assign grant_pending = (granted != stripe_q);
+  assign next_stripe   = stripe_q + 2'd1;
+  assign accept        = mv_valid && mv_ready;
+
+  // Register the accepted vector
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else if (accept) begin
+      beat_valid_q <= 1'b1;
+    end else if (consume) begin
+      beat_valid_q <= 1'b0;
+    end
+    if (accept) begin
+      beat_data_q <= mv_data;
+    end
+  end
+
+  // A stripe mark waits for the grant of its stripe
+  assign mark    = beat_data_q[15];
+  assign start   = beat_valid_q && mark && grant_pending;
+  assign hold    = beat_valid_q && mark && !grant_pending;
+  assign consume = beat_valid_q && !hold;
+
+  // Count the stripe's blocks: 65 for each block row
+  assign rows       = table_rows[next_stripe[0]];
+  assign block_rows = rows[12:2] - 11'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stripe_q    <= '0;
+      in_stripe_q <= 1'b0;
+      keep_q      <= 1'b0;
+      index_q     <= '0;
+      total_q     <= '0;
+    end else if (start) begin
+      stripe_q    <= next_stripe;
+      in_stripe_q <= 1'b1;
+      keep_q      <= table_enable[next_stripe[0]];
+      index_q     <= 17'd1;
+      total_q     <= {block_rows, 6'd0} + {6'd0, block_rows};
+    end else if (consume && in_stripe_q) begin
+      index_q <= index_q + 17'd1;
+      if (index_q + 17'd1 == total_q) begin
+        in_stripe_q <= 1'b0;
+      end
+    end
+  end
+
+  // Keep vectors of enabled stripes, clamped to the search range
+  assign vector_stripe = start ? next_stripe : stripe_q;
+  assign vector_block  = start ? 17'd0 : index_q;
+  assign vector_kept   = start ? table_enable[next_stripe[0]] : (in_stripe_q && keep_q);
+  assign raw_mx        = beat_data_q[7:0];
+  assign raw_my        = beat_data_q[14:8];
+  assign clamped_mx    = (raw_mx < -8'sd8) ? -5'sd8 : ((raw_mx > 8'sd8) ? 5'sd8 : raw_mx[4:0]);
+  assign clamped_my    = (raw_my < -7'sd4) ? -4'sd4 : ((raw_my > 7'sd4) ? 4'sd4 : raw_my[3:0]);
+
+  // Drop a vector whose block is fetched, or is looked up before the vector can reach the queue
+  assign behind = block_stripe - vector_stripe;
+  assign late   = (behind == 2'd1)
+               || ((behind == 2'd0) && (block_idle || vector_block < block_next || (block_prep && vector_block == block_next)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid_q <= 1'b0;
+    end else begin
+      held_valid_q <= consume && vector_kept && !late;
+    end
+    held_stripe_q <= vector_stripe;
+    held_block_q  <= vector_block;
+    held_mx_q     <= clamped_mx;
+    held_my_q     <= clamped_my;
+  end
+
+  assign push = held_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_stripe_q[tail_q] <= held_stripe_q;
+      fifo_block_q[tail_q]  <= held_block_q;
+      fifo_mx_q[tail_q]     <= held_mx_q;
+      fifo_my_q[tail_q]     <= held_my_q;
+    end
+  end
+
+  // Answer the lookup from the head and retire it
+  assign found    = lookup_valid && (count_q != 3'd0)
+                 && (fifo_stripe_q[head_q] == lookup_stripe) && (fifo_block_q[head_q] == lookup_block);
+  assign found_mx = fifo_mx_q[head_q];
+  assign found_my = fifo_my_q[head_q];
+  assign pop      = found;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q  <= '0;
+      tail_q  <= '0;
+      count_q <= '0;
+    end else begin
+      if (push) begin
+        tail_q <= tail_q + 2'd1;
+      end
+      if (pop) begin
+        head_q <= head_q + 2'd1;
+      end
+      count_q <= count_next;
+    end
+  end
+
+  // Raise ready only with room for one more vector, and between stripes only once the next stripe is granted
+  assign stripe_next    = start ? next_stripe : stripe_q;
+  assign in_stripe_next = start || (in_stripe_q && !(consume && index_q + 17'd1 == total_q));
+  assign count_next     = count_q + {2'b00, push} - {2'b00, pop};
+  assign load_next      = count_next + {2'b00, consume && vector_kept} + {2'b00, (beat_valid_q && !consume) || mv_ready};
+  assign hold_next      = (beat_valid_q && !consume) || (accept && mv_data[15] && !grant_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mv_ready <= 1'b0;
+    end else begin
+      mv_ready <= (load_next < DEPTH[2:0]) && !hold_next && (in_stripe_next || granted != stripe_next);
+    end
+  end
+
+endmodule

@@ -1,0 +1,187 @@
+// Reference beat input
+
+module tnr_ref_in (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               ref_tvalid,
+  input  logic [63:0]        ref_tdata,
+  input  logic               ref_tuser,
+  output logic               ref_tready,
+
+  input  logic [1:0]         granted,
+  input  logic [1:0]         table_enable,
+  input  logic [1:0][12:0]   table_rows,
+  input  logic [1:0][13:0]   table_row_base,
+  input  logic [1:0][4:0]    table_slot_base,
+
+  output logic [1:0]         stripe,
+  output logic               stripe_start,
+
+  output logic               queue_valid,
+  output logic [59:0]        queue_data,
+  output logic [4:0]         queue_slot,
+  output logic [5:0]         queue_word,
+  output logic [13:0]        queue_row,
+  output logic               queue_row_end,
+  output logic               queue_parity,
+  input  logic               queue_pop
+);
+
+  localparam int DEPTH = 4;
+  localparam int LAST_WORD = 45;
+
+  logic              beat_valid_q;
+  logic [59:0]       beat_data_q;
+  logic              beat_user_q;
+
+  logic              in_stripe_q;
+  logic              keep_q;
+  logic [12:0]       rows_left_q;
+  logic [5:0]        word_q;
+  logic [4:0]        slot_q;
+  logic [13:0]       row_q;
+
+  logic [DEPTH-1:0][59:0] fifo_data_q;
+  logic [DEPTH-1:0][4:0]  fifo_slot_q;
+  logic [DEPTH-1:0][5:0]  fifo_word_q;
+  logic [DEPTH-1:0][13:0] fifo_row_q;
+  logic [DEPTH-1:0]       fifo_end_q;
+  logic [DEPTH-1:0]       fifo_parity_q;
+  logic [1:0]             head_q;
+  logic [1:0]             tail_q;
+  logic [2:0]             count_q;
+
+  logic              grant_pending;
+  logic [1:0]        next_stripe;
+  logic              accept;
+  logic              start;
+  logic              hold;
+  logic              consume;
+  logic              data_beat;
+  logic              row_end;
+  logic              push;
+  logic [4:0]        slot_next;
+  logic [2:0]        count_next;
+  logic [2:0]        load_next;
+  logic              hold_next;
+  logic [1:0]        stripe_next;
+  logic              in_stripe_next;
+
+  assign grant_pending = (granted != stripe);
+  assign next_stripe   = stripe + 2'd1;
+  assign accept        = ref_tvalid && ref_tready;
+
+  // Register the accepted beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else if (accept) begin
+      beat_valid_q <= 1'b1;
+    end else if (consume) begin
+      beat_valid_q <= 1'b0;
+    end
+    if (accept) begin
+      beat_data_q <= ref_tdata[59:0];
+      beat_user_q <= ref_tuser;
+    end
+  end
+
+  // A stripe mark waits for the grant of its stripe
+  assign start     = beat_valid_q && beat_user_q && grant_pending;
+  assign hold      = beat_valid_q && beat_user_q && !grant_pending;
+  assign consume   = beat_valid_q && !hold;
+  assign data_beat = start ? table_enable[next_stripe[0]] : (consume && in_stripe_q && keep_q);
+  assign row_end   = (start ? 1'b0 : (word_q == LAST_WORD[5:0])) && data_beat;
+  assign push      = data_beat;
+  assign slot_next = (slot_q == 5'd19) ? 5'd0 : slot_q + 5'd1;
+
+  // Follow rows and words of the stripe
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stripe       <= '0;
+      in_stripe_q  <= 1'b0;
+      keep_q       <= 1'b0;
+      stripe_start <= 1'b0;
+      rows_left_q  <= '0;
+      word_q       <= '0;
+      slot_q       <= '0;
+      row_q        <= '0;
+    end else begin
+      stripe_start <= start && table_enable[next_stripe[0]];
+      if (start) begin
+        stripe      <= next_stripe;
+        in_stripe_q <= 1'b1;
+        keep_q      <= table_enable[next_stripe[0]];
+        rows_left_q <= table_rows[next_stripe[0]];
+        word_q      <= 6'd1;
+        slot_q      <= table_slot_base[next_stripe[0]];
+        row_q       <= table_row_base[next_stripe[0]];
+      end else if (consume && in_stripe_q) begin
+        if (word_q == LAST_WORD[5:0]) begin
+          word_q      <= '0;
+          slot_q      <= slot_next;
+          row_q       <= row_q + 14'd1;
+          rows_left_q <= rows_left_q - 13'd1;
+          if (rows_left_q == 13'd1) begin
+            in_stripe_q <= 1'b0;
+          end
+        end else begin
+          word_q <= word_q + 6'd1;
+        end
+      end
+    end
+  end
+
+  // Queue the words for the window
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_data_q[tail_q]   <= beat_data_q;
+      fifo_slot_q[tail_q]   <= start ? table_slot_base[next_stripe[0]] : slot_q;
+      fifo_word_q[tail_q]   <= start ? 6'd0 : word_q;
+      fifo_row_q[tail_q]    <= start ? table_row_base[next_stripe[0]] : row_q;
+      fifo_end_q[tail_q]    <= row_end;
+      fifo_parity_q[tail_q] <= start ? next_stripe[0] : stripe[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q  <= '0;
+      tail_q  <= '0;
+      count_q <= '0;
+    end else begin
+      if (push) begin
+        tail_q <= tail_q + 2'd1;
+      end
+      if (queue_pop) begin
+        head_q <= head_q + 2'd1;
+      end
+      count_q <= count_q + {2'b00, push} - {2'b00, queue_pop};
+    end
+  end
+
+  assign queue_valid   = (count_q != 3'd0);
+  assign queue_data    = fifo_data_q[head_q];
+  assign queue_slot    = fifo_slot_q[head_q];
+  assign queue_word    = fifo_word_q[head_q];
+  assign queue_row     = fifo_row_q[head_q];
+  assign queue_row_end = fifo_end_q[head_q];
+  assign queue_parity  = fifo_parity_q[head_q];
+
+  // Raise tready only with room for one more beat, and between stripes only once the next stripe is granted
+  assign stripe_next    = start ? next_stripe : stripe;
+  assign in_stripe_next = start || (in_stripe_q && !(consume && word_q == LAST_WORD[5:0] && rows_left_q == 13'd1));
+  assign count_next     = count_q + {2'b00, push} - {2'b00, queue_pop};
+  assign load_next      = count_next + {2'b00, (beat_valid_q && !consume) || ref_tready};
+  assign hold_next      = (beat_valid_q && !consume) || (accept && ref_tuser && !grant_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref_tready <= 1'b0;
+    end else begin
+      ref_tready <= (load_next < DEPTH[2:0]) && !hold_next && (in_stripe_next || granted != stripe_next);
+    end
+  end
+
+endmodule
