@@ -16,11 +16,12 @@ proc snap_x {x direction} {
 }
 
 proc snap_y {y} {
-    global core_margin
-    return [expr {$core_margin * round($y / $core_margin)}]
+    global macro_y_step
+    return [expr {$macro_y_step * round($y / $macro_y_step)}]
 }
 
-proc place {inst x y orient} {
+# Place one macro and report where it landed
+proc place_at {inst x y orient} {
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM
@@ -29,6 +30,7 @@ proc place {inst x y orient} {
         [microns [$box xMin]] [microns [$box yMin]]]
 }
 
+# Measure a macro
 proc width_of {inst} {
     return [microns [[$inst getMaster] getWidth]]
 }
@@ -65,10 +67,10 @@ set width [width_of $bank0]
 set height [height_of $bank0]
 set west_x $core_left
 set east_x [snap_x [expr {$west_x + $width + $channel_width}] up]
-place $bank1 $west_x $core_bottom MY
-place $bank0 $west_x [expr {$core_bottom + $height}] MY
-place $bank3 $east_x $core_bottom R0
-place $bank2 $east_x [expr {$core_bottom + $height}] R0
+place_at $bank1 $west_x $core_bottom MY
+place_at $bank0 $west_x [expr {$core_bottom + $height}] MY
+place_at $bank3 $east_x $core_bottom R0
+place_at $bank2 $east_x [expr {$core_bottom + $height}] R0
 lappend channels [list [expr {$west_x + $width}] $east_x [expr {$core_bottom + 2 * $height}]]
 set reference_right [expr {$east_x + $width}]
 
@@ -78,8 +80,8 @@ set width [width_of $current0]
 set height [height_of $current0]
 set west_x [snap_x $reference_right up]
 set east_x [snap_x [expr {$west_x + $width + $channel_width}] up]
-place $current0 $west_x $core_bottom MY
-place $current1 $east_x $core_bottom R0
+place_at $current0 $west_x $core_bottom MY
+place_at $current1 $east_x $core_bottom R0
 lappend channels [list [expr {$west_x + $width}] $east_x [expr {$core_bottom + $height}]]
 set current_right [expr {$east_x + $width}]
 set band_top [expr {$core_bottom + $height}]
@@ -99,8 +101,8 @@ set east_x [snap_x [expr {$west_x + $width + $channel_width}] up]
 if {$core_right - $east_x - $width < $narrowest} {
     error "floorplan: the core is too narrow for the open-row store"
 }
-place $store0 $west_x $core_bottom MY
-place $store1 $east_x $core_bottom R0
+place_at $store0 $west_x $core_bottom MY
+place_at $store1 $east_x $core_bottom R0
 lappend channels [list [expr {$west_x + $width}] $east_x [expr {$core_bottom + $height}]]
 set store_left $west_x
 set store_middle [expr {$core_bottom + $height / 2.0}]
@@ -113,8 +115,8 @@ set middle [expr {($current_right + $store_left) / 2.0}]
 set west_x [snap_x [expr {$middle - $width - $channel_width / 2.0}] down]
 set east_x [snap_x [expr {$west_x + $width + $channel_width}] up]
 set table_y [snap_y [expr {($band_top + $core_top - $height) / 2.0}]]
-place $table0 $west_x $table_y MY
-place $table1 $east_x $table_y R0
+place_at $table0 $west_x $table_y MY
+place_at $table1 $east_x $table_y R0
 
 # Keep global placement out of the channel mouths, where routes leave the channels
 foreach channel $channels {

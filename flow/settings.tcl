@@ -50,6 +50,8 @@ set width_step 0.432
 set core_margin 2.16
 
 # Macros
+# Macro rows step by 2.16 um, the common multiple of the row height and the M4 pitch.
+set macro_y_step 2.16
 set channel_width 20.0
 set east_gap 20.0
 set macro_halo 1.08
