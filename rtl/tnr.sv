@@ -91,6 +91,7 @@ module tnr #(
   logic [1:0]         granted;
   logic [1:0]         table_enable;
   logic [1:0][12:0]   table_rows;
+  logic [1:0][16:0]   table_blocks;
   logic [1:0][13:0]   table_row_base;
   logic [1:0][4:0]    table_slot_base;
   logic [12:0]        out_rows;
@@ -130,7 +131,8 @@ module tnr #(
   logic [12:0]        fetch_y;
   logic [4:0]         fetch_ref_slot;
   logic [12:0]        fetch_rows;
-  logic [8:0]         fetch_x;
+  logic [5:0]         fetch_x_sixth;
+  logic [2:0]         fetch_x_rest;
   logic signed [4:0]  fetch_mx;
   logic signed [3:0]  fetch_my;
   logic [2:0]         fetch_i;
@@ -275,7 +277,7 @@ module tnr #(
     .mv_ready      (mv_ready),
     .granted       (granted),
     .table_enable  (table_enable),
-    .table_rows    (table_rows),
+    .table_blocks  (table_blocks),
     .block_stripe  (block_stripe),
     .block_idle    (block_idle),
     .block_next    (block_next),
@@ -325,6 +327,7 @@ module tnr #(
     .granted          (granted),
     .table_enable     (table_enable),
     .table_rows       (table_rows),
+    .table_blocks     (table_blocks),
     .table_row_base   (table_row_base),
     .table_slot_base  (table_slot_base),
     .out_rows         (out_rows),
@@ -349,7 +352,8 @@ module tnr #(
     .fetch_y          (fetch_y),
     .fetch_ref_slot   (fetch_ref_slot),
     .fetch_rows       (fetch_rows),
-    .fetch_x          (fetch_x),
+    .fetch_x_sixth    (fetch_x_sixth),
+    .fetch_x_rest     (fetch_x_rest),
     .fetch_mx         (fetch_mx),
     .fetch_my         (fetch_my),
     .fetch_i          (fetch_i),
@@ -411,7 +415,8 @@ module tnr #(
     .fetch_y       (fetch_y),
     .fetch_slot    (fetch_ref_slot),
     .fetch_rows    (fetch_rows),
-    .fetch_x       (fetch_x),
+    .fetch_x_sixth (fetch_x_sixth),
+    .fetch_x_rest  (fetch_x_rest),
     .fetch_mx      (fetch_mx),
     .fetch_my      (fetch_my),
     .fetch_i       (fetch_i),

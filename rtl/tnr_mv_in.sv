@@ -10,7 +10,7 @@ module tnr_mv_in (
 
   input  logic [1:0]         granted,
   input  logic [1:0]         table_enable,
-  input  logic [1:0][12:0]   table_rows,
+  input  logic [1:0][16:0]   table_blocks,
 
   input  logic [1:0]         block_stripe,
   input  logic               block_idle,
@@ -61,11 +61,12 @@ module tnr_mv_in (
   logic [16:0]       vector_block;
   logic              vector_kept;
   logic [1:0]        behind;
+  logic [1:0]        behind_start;
+  logic              late_index;
+  logic              late_start;
   logic              late;
   logic              push;
   logic              pop;
-  logic [12:0]       rows;
-  logic [10:0]       block_rows;
   logic signed [7:0] raw_mx;
   logic signed [6:0] raw_my;
   logic signed [4:0] clamped_mx;
@@ -100,10 +101,6 @@ module tnr_mv_in (
   assign hold    = beat_valid_q && mark && !grant_pending;
   assign consume = beat_valid_q && !hold;
 
-  // Count the stripe's blocks: 65 for each block row
-  assign rows       = table_rows[next_stripe[0]];
-  assign block_rows = rows[12:2] - 11'd1;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stripe_q    <= '0;
@@ -116,7 +113,7 @@ module tnr_mv_in (
       in_stripe_q <= 1'b1;
       keep_q      <= table_enable[next_stripe[0]];
       index_q     <= 17'd1;
-      total_q     <= {block_rows, 6'd0} + {6'd0, block_rows};
+      total_q     <= table_blocks[next_stripe[0]];
     end else if (consume && in_stripe_q) begin
       index_q <= index_q + 17'd1;
       if (index_q + 17'd1 == total_q) begin
@@ -135,9 +132,13 @@ module tnr_mv_in (
   assign clamped_my    = (raw_my < -7'sd4) ? -4'sd4 : ((raw_my > 7'sd4) ? 4'sd4 : raw_my[3:0]);
 
   // Drop a vector whose block is fetched, or is looked up before the vector can reach the queue
-  assign behind = block_stripe - vector_stripe;
-  assign late   = (behind == 2'd1)
-               || ((behind == 2'd0) && (block_idle || vector_block < block_next || (block_prep && vector_block == block_next)));
+  assign behind       = block_stripe - stripe_q;
+  assign behind_start = block_stripe - next_stripe;
+  assign late_index   = (behind == 2'd1)
+                     || ((behind == 2'd0) && (block_idle || index_q < block_next || (block_prep && index_q == block_next)));
+  assign late_start   = (behind_start == 2'd1)
+                     || ((behind_start == 2'd0) && (block_idle || block_next != 17'd0 || block_prep));
+  assign late         = start ? late_start : late_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -169,11 +169,12 @@ module tnr_ref_in (
   assign queue_row_end = fifo_end_q[head_q];
   assign queue_parity  = fifo_parity_q[head_q];
 
-  // Raise tready only with room for one more beat, and between stripes only once the next stripe is granted
+  // Raise tready only with room for one more beat, and between stripes only once the next stripe is granted.
+  // The room leaves out this cycle's pop, which keeps the write check off this path.
   assign stripe_next    = start ? next_stripe : stripe;
   assign in_stripe_next = start || (in_stripe_q && !(consume && word_q == LAST_WORD[5:0] && rows_left_q == 13'd1));
   assign count_next     = count_q + {2'b00, push} - {2'b00, queue_pop};
-  assign load_next      = count_next + {2'b00, (beat_valid_q && !consume) || ref_tready};
+  assign load_next      = count_q + {2'b00, push} + {2'b00, (beat_valid_q && !consume) || ref_tready};
   assign hold_next      = (beat_valid_q && !consume) || (accept && ref_tuser && !grant_pending);
 
   always_ff @(posedge clk) begin

@@ -22,7 +22,8 @@ module tnr_ref_window (
   input  logic [12:0]        fetch_y,
   input  logic [4:0]         fetch_slot,
   input  logic [12:0]        fetch_rows,
-  input  logic [8:0]         fetch_x,
+  input  logic [5:0]         fetch_x_sixth,
+  input  logic [2:0]         fetch_x_rest,
   input  logic signed [4:0]  fetch_mx,
   input  logic signed [3:0]  fetch_my,
   input  logic [2:0]         fetch_i,
@@ -35,13 +36,14 @@ module tnr_ref_window (
   logic               s1_valid_q;
   logic signed [4:0]  s1_delta_q;
   logic [4:0]         s1_slot_q;
-  logic signed [9:0]  s1_col_q;
+  logic [5:0]         s1_word_q;
+  logic signed [4:0]  s1_start_q;
 
   // Fetch stage 2
   logic               s2_valid_q;
   logic [4:0]         s2_slot_q;
   logic [5:0]         s2_word_q;
-  logic signed [9:0]  s2_col_q;
+  logic signed [4:0]  s2_start_q;
 
   // Macro ports and select pipeline
   logic [3:0]         ce_q;
@@ -52,7 +54,7 @@ module tnr_ref_window (
   logic [3:0][63:0]   rdata_q;
   logic [3:0][7:0][9:0] bank_sample;
   logic [2:0]         read_pipe_q;
-  logic signed [9:0]  s3_base_q;
+  logic signed [4:0]  s3_base_q;
   logic [8:0]         s3_limit_q;
   logic [1:0]         s3_word_q;
   logic [1:0][7:0][1:0] bank_pipe_q;
@@ -64,14 +66,14 @@ module tnr_ref_window (
   logic               row_over;
   logic [12:0]        row_room;
   logic signed [4:0]  delta;
-  logic signed [9:0]  col_start;
+  logic signed [4:0]  col_rest;
+  logic signed [2:0]  col_carry;
+  logic               col_left;
+  logic [5:0]         col_word;
+  logic signed [4:0]  col_start;
 
   logic signed [6:0]  slot_sum;
   logic [4:0]         slot_wrapped;
-  logic [8:0]         col_clamped;
-  logic [16:0]        col_scaled;
-
-  logic signed [9:0]  col_base;
   logic [8:0]         col_limit;
   logic [7:0][3:0]    offset;
   logic [7:0][1:0]    bank;
@@ -89,7 +91,15 @@ module tnr_ref_window (
   assign row_over  = row_sum >= $signed({2'b00, fetch_rows});
   assign row_room  = fetch_rows - fetch_y - 13'd1;
   assign delta     = row_under ? 5'sd0 : (row_over ? $signed(row_room[4:0]) : row_step);
-  assign col_start = $signed({1'b0, fetch_x}) + fetch_mx;
+
+  // Find the first word of the segment from the block column in sixths
+  assign col_rest  = $signed({2'b00, fetch_x_rest}) + fetch_mx;
+  assign col_carry = (col_rest < -5'sd6) ? -3'sd2 : ((col_rest < 5'sd0) ? -3'sd1
+                   : ((col_rest < 5'sd6) ? 3'sd0 : ((col_rest < 5'sd12) ? 3'sd1 : 3'sd2)));
+  assign col_left  = (fetch_x_sixth == 6'd0) && (col_rest < 5'sd0);
+  assign col_word  = col_left ? 6'd0 : 6'($signed({1'b0, fetch_x_sixth}) + col_carry);
+  assign col_start = col_left ? col_rest
+                   : 5'(col_rest - $signed({col_carry, 2'b00}) - $signed({col_carry, 1'b0}));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,15 +109,14 @@ module tnr_ref_window (
     end
     s1_delta_q <= delta;
     s1_slot_q  <= fetch_slot;
-    s1_col_q   <= col_start;
+    s1_word_q  <= col_word;
+    s1_start_q <= col_start;
   end
 
-  // Wrap the slot and find the first word (column / 6 as column * 171 >> 10)
+  // Wrap the slot
   assign slot_sum     = $signed({2'b00, s1_slot_q}) + s1_delta_q;
   assign slot_wrapped = (slot_sum < 0) ? 5'(slot_sum + 7'sd20)
                       : ((slot_sum >= 7'sd20) ? 5'(slot_sum - 7'sd20) : 5'(slot_sum));
-  assign col_clamped  = s1_col_q[9] ? 9'd0 : s1_col_q[8:0];
-  assign col_scaled   = col_clamped * 8'd171;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,17 +124,16 @@ module tnr_ref_window (
     end else begin
       s2_valid_q <= s1_valid_q;
     end
-    s2_slot_q <= slot_wrapped;
-    s2_word_q <= col_scaled[15:10];
-    s2_col_q  <= s1_col_q;
+    s2_slot_q  <= slot_wrapped;
+    s2_word_q  <= s1_word_q;
+    s2_start_q <= s1_start_q;
   end
 
   // Place each sample in the three words, repeating the edge columns
-  assign col_base  = s2_col_q - $signed({2'b00, s2_word_q, 2'b00}) - $signed({3'b000, s2_word_q, 1'b0});
   assign col_limit = LAST_COL - {s2_word_q, 2'b00} - {1'b0, s2_word_q, 1'b0};
 
   always_ff @(posedge clk) begin
-    s3_base_q  <= col_base;
+    s3_base_q  <= s2_start_q;
     s3_limit_q <= col_limit;
     s3_word_q  <= s2_word_q[1:0];
   end

@@ -42,6 +42,7 @@ module tnr_sequencer #(
   output logic [1:0]          granted,
   output logic [1:0]          table_enable,
   output logic [1:0][12:0]    table_rows,
+  output logic [1:0][16:0]    table_blocks,
   output logic [1:0][13:0]    table_row_base,
   output logic [1:0][4:0]     table_slot_base,
   output logic [12:0]         out_rows,
@@ -69,7 +70,8 @@ module tnr_sequencer #(
   output logic [12:0]         fetch_y,
   output logic [4:0]          fetch_ref_slot,
   output logic [12:0]         fetch_rows,
-  output logic [8:0]          fetch_x,
+  output logic [5:0]          fetch_x_sixth,
+  output logic [2:0]          fetch_x_rest,
   output logic signed [4:0]   fetch_mx,
   output logic signed [3:0]   fetch_my,
   output logic [2:0]          fetch_i,
@@ -106,6 +108,7 @@ module tnr_sequencer #(
   logic               next_band_q;
   logic [1:0]         table_band;
   logic [1:0][3:0]    table_cur_slot;
+  logic [10:0]        snap_block_rows;
 
   logic [1:0]         advance_q;
   logic [12:0]        advance_rows_q;
@@ -140,6 +143,8 @@ module tnr_sequencer #(
   logic [2:0]         beat_index;
   logic [4:0]         word_q;
   logic [1:0]         offset_q;
+  logic [5:0]         sixth_q;
+  logic [2:0]         rest_q;
 
   logic               hit_q;
   logic signed [4:0]  hit_mx_q;
@@ -151,6 +156,8 @@ module tnr_sequencer #(
   logic [12:0]        arrived;
   logic [1:0]         ref_ahead;
   logic signed [14:0] need_row;
+  logic signed [14:0] need_row_q;
+  logic [12:0]        arrived_q;
   logic               need_missing;
 
   logic [3:0]         fetch_cur_slot_next;
@@ -207,7 +214,9 @@ module tnr_sequencer #(
   assign slot_advance   = {1'b0, next_slot_base_q} + {1'b0, advance_mod5_q, 2'b00};
   assign slot_advanced  = (slot_advance >= 6'd20) ? 5'(slot_advance - 6'd20) : slot_advance[4:0];
 
-  // Grant the stripe and fill its table entry
+  // Grant the stripe and fill its table entry, with 65 blocks for each block row
+  assign snap_block_rows = snap_rows[12:2] - 11'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       granted          <= '0;
@@ -237,6 +246,7 @@ module tnr_sequencer #(
       grant_enable                    <= snap_enable;
       grant_rows                      <= snap_rows;
       table_rows[cur_stripe_q[0]]      <= snap_rows;
+      table_blocks[cur_stripe_q[0]]    <= {snap_block_rows, 6'd0} + {6'd0, snap_block_rows};
       table_row_base[cur_stripe_q[0]]  <= next_row_base_q;
       table_slot_base[cur_stripe_q[0]] <= next_slot_base_q;
       table_band[cur_stripe_q[0]]      <= next_band_q;
@@ -331,8 +341,13 @@ module tnr_sequencer #(
   // Flag a block whose vector or lowest reference row is missing
   assign ref_ahead    = ref_stripe - block_stripe;
   assign arrived      = (ref_ahead == 2'd0 || ref_ahead == 2'd1) ? rows_arrived[block_stripe[0]] : 13'd0;
-  assign need_row     = $signed({2'b00, y_q}) + hit_my_q + 15'sd7;
-  assign need_missing = ($signed({2'b00, rows_q}) <= need_row) ? (rows_q > arrived) : ($signed({2'b00, arrived}) <= need_row);
+  assign need_row     = $signed({2'b00, y_q}) + found_my + 15'sd7;
+  assign need_missing = ($signed({2'b00, rows_q}) <= need_row_q) ? (rows_q > arrived_q) : ($signed({2'b00, arrived_q}) <= need_row_q);
+
+  always_ff @(posedge clk) begin
+    arrived_q  <= arrived;
+    need_row_q <= need_row;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,17 +362,25 @@ module tnr_sequencer #(
     end
   end
 
-  // Step the current-window word and offset with the block column
+  // Step the block column as twelfths for the current window and sixths for the reference window
   always_ff @(posedge clk) begin
     if (row_start) begin
       word_q   <= '0;
       offset_q <= 2'd1;
+      sixth_q  <= '0;
+      rest_q   <= 3'd4;
     end else if (beat && beat_index == 3'd7) begin
       if (offset_q == 2'd2) begin
         offset_q <= '0;
         word_q   <= word_q + 5'd1;
       end else begin
         offset_q <= offset_q + 2'd1;
+      end
+      if (rest_q >= 3'd2) begin
+        rest_q  <= rest_q - 3'd2;
+        sixth_q <= sixth_q + 6'd1;
+      end else begin
+        rest_q <= rest_q + 3'd4;
       end
     end
   end
@@ -377,7 +400,8 @@ module tnr_sequencer #(
     fetch_y        <= y_q;
     fetch_ref_slot <= ref_slot_q;
     fetch_rows     <= rows_q;
-    fetch_x        <= {beat_block, 2'b00} + 9'd4;
+    fetch_x_sixth  <= sixth_q;
+    fetch_x_rest   <= rest_q;
     fetch_mx       <= block_mx_q;
     fetch_my       <= block_my_q;
     fetch_i        <= beat_index;
