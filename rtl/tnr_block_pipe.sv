@@ -292,11 +292,12 @@ module tnr_block_pipe #(
     .out_v      (out_v)
   );
 
+  // Hold the block flags low between blocks
   assign out_last     = idct_out_last;
   assign out_tag      = side_out[SIDE_WIDTH-1:10];
   assign out_bx       = side_out[9:3];
-  assign out_top      = side_out[2];
-  assign out_bottom   = side_out[1];
-  assign out_underrun = side_out[0];
+  assign out_top      = side_out[2] & out_valid;
+  assign out_bottom   = side_out[1] & out_valid;
+  assign out_underrun = side_out[0] & out_valid;
 
 endmodule

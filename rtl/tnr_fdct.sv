@@ -37,6 +37,9 @@ module tnr_fdct (
   logic       row_part_valid_q;
   logic [2:0] row_part_row_q;
   logic [1:0] row_part_phase_q;
+  logic       row_y_valid_q;
+  logic [2:0] row_y_row_q;
+  logic [1:0] row_y_phase_q;
   logic       write_orient_q;
 
   always_ff @(posedge clk) begin
@@ -46,6 +49,7 @@ module tnr_fdct (
       row_phase_valid_q <= 1'b0;
       row_op_valid_q    <= 1'b0;
       row_part_valid_q  <= 1'b0;
+      row_y_valid_q     <= 1'b0;
       write_orient_q    <= 1'b0;
     end else begin
       sample_valid_q <= in_valid;
@@ -59,8 +63,9 @@ module tnr_fdct (
 
       row_op_valid_q   <= row_phase_valid_q;
       row_part_valid_q <= row_op_valid_q;
+      row_y_valid_q    <= row_part_valid_q;
 
-      if (row_part_valid_q && row_part_row_q == 3'd7 && row_part_phase_q == 2'd3)
+      if (row_y_valid_q && row_y_row_q == 3'd7 && row_y_phase_q == 2'd3)
         write_orient_q <= ~write_orient_q;
     end
   end
@@ -80,6 +85,8 @@ module tnr_fdct (
     row_op_phase_q   <= row_phase_q;
     row_part_row_q   <= row_op_row_q;
     row_part_phase_q <= row_op_phase_q;
+    row_y_row_q      <= row_part_row_q;
+    row_y_phase_q    <= row_part_phase_q;
   end
 
   // Column pass control
@@ -103,7 +110,7 @@ module tnr_fdct (
   logic [2:0] coef_col_q;
   logic [1:0] coef_pair_q;
 
-  assign col_start = row_part_valid_q && row_part_row_q == 3'd7 && row_part_phase_q == 2'd0;
+  assign col_start = row_y_valid_q && row_y_row_q == 3'd7 && row_y_phase_q == 2'd0;
   assign col_read  = col_busy_q && col_count_q[1:0] == 2'd0;
 
   always_ff @(posedge clk) begin
@@ -148,7 +155,7 @@ module tnr_fdct (
 
   // Gate the data registers between blocks
   assign gate_enable = in_valid | sample_valid_q | row_phase_valid_q | row_op_valid_q |
-                       row_part_valid_q | col_busy_q | col_phase_valid_q | col_op_valid_q | col_part_valid_q | ~rst_n;
+                       row_part_valid_q | row_y_valid_q | col_busy_q | col_phase_valid_q | col_op_valid_q | col_part_valid_q | ~rst_n;
 
   tnr_clock_gate u_gate (
     .clk         (clk),
@@ -242,27 +249,43 @@ module tnr_fdct (
     row_odd_lo_q <= 22'sd71 * row_op_m_q[2] + 22'sd25 * row_op_m_q[3] + 22'sd8;
   end
 
-  // Row results, written into the transpose buffer
-  // Blocks alternate between row-wise and column-wise storage, so that each
-  // row of the next block lands in a column this block has already read.
+  // Row results
   logic signed [21:0] row_odd_sum;
-  logic signed [15:0] row_y_even;
-  logic signed [15:0] row_y_odd;
-  logic signed [15:0] tbuf_q [8][8];
+  logic signed [15:0] row_y_q [2];
 
   assign row_odd_sum = row_odd_hi_q + row_odd_lo_q;
-  assign row_y_even  = row_even_sum_q[19:4];
-  assign row_y_odd   = row_odd_sum[19:4];
 
   always_ff @(posedge gated_clk) begin
-    for (int r = 0; r < 8; r++) begin
-      for (int c = 0; c < 8; c++) begin
-        if (row_part_valid_q) begin
-          if (!write_orient_q && row_part_row_q == 3'(r) && row_part_phase_q == 2'(c / 2))
-            tbuf_q[r][c] <= (c % 2 == 1) ? row_y_odd : row_y_even;
-          if (write_orient_q && row_part_row_q == 3'(c) && row_part_phase_q == 2'(r / 2))
-            tbuf_q[r][c] <= (r % 2 == 1) ? row_y_odd : row_y_even;
-        end
+    row_y_q[0] <= row_even_sum_q[19:4];
+    row_y_q[1] <= row_odd_sum[19:4];
+  end
+
+  // Transpose buffer
+  // Blocks alternate between row-wise and column-wise storage, so that each
+  // row of the next block lands in a column this block has already read.
+  logic signed [15:0] tbuf_q [8][8];
+
+  // Gate each buffer entry, which is written once a block
+  for (genvar r = 0; r < 8; r++) begin : gen_tbuf_row
+    for (genvar c = 0; c < 8; c++) begin : gen_tbuf_col
+      logic entry_write;
+      logic entry_clk;
+      logic entry_odd;
+
+      assign entry_write = row_y_valid_q &&
+                           (write_orient_q ? row_y_row_q == 3'(c) && row_y_phase_q == 2'(r / 2)
+                                           : row_y_row_q == 3'(r) && row_y_phase_q == 2'(c / 2));
+      assign entry_odd   = write_orient_q ? (r % 2 == 1) : (c % 2 == 1);
+
+      tnr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        tbuf_q[r][c] <= row_y_q[entry_odd];
       end
     end
   end

@@ -36,6 +36,9 @@ module tnr_idct (
   logic       col_part_valid_q;
   logic [2:0] col_part_col_q;
   logic [1:0] col_part_phase_q;
+  logic       col_u_valid_q;
+  logic [2:0] col_u_col_q;
+  logic [1:0] col_u_phase_q;
   logic       write_orient_q;
 
   assign in_index = in_first ? 5'd0 : in_next_q;
@@ -46,6 +49,7 @@ module tnr_idct (
       col_phase_valid_q <= 1'b0;
       col_op_valid_q    <= 1'b0;
       col_part_valid_q  <= 1'b0;
+      col_u_valid_q     <= 1'b0;
       write_orient_q    <= 1'b0;
     end else begin
       if (in_valid)
@@ -58,8 +62,9 @@ module tnr_idct (
 
       col_op_valid_q   <= col_phase_valid_q;
       col_part_valid_q <= col_op_valid_q;
+      col_u_valid_q    <= col_part_valid_q;
 
-      if (col_part_valid_q && col_part_col_q == 3'd7 && col_part_phase_q == 2'd3)
+      if (col_u_valid_q && col_u_col_q == 3'd7 && col_u_phase_q == 2'd3)
         write_orient_q <= ~write_orient_q;
     end
   end
@@ -76,6 +81,8 @@ module tnr_idct (
     col_op_phase_q   <= col_phase_q;
     col_part_col_q   <= col_op_col_q;
     col_part_phase_q <= col_op_phase_q;
+    col_u_col_q      <= col_part_col_q;
+    col_u_phase_q    <= col_part_phase_q;
   end
 
   // Row pass control
@@ -105,7 +112,7 @@ module tnr_idct (
   logic [2:0] scaled_row_q;
   logic [1:0] scaled_phase_q;
 
-  assign row_start = col_part_valid_q && col_part_col_q == 3'd7 && col_part_phase_q == 2'd0;
+  assign row_start = col_u_valid_q && col_u_col_q == 3'd7 && col_u_phase_q == 2'd0;
   assign row_read  = row_busy_q && row_count_q[1:0] == 2'd0;
 
   always_ff @(posedge clk) begin
@@ -193,7 +200,7 @@ module tnr_idct (
   end
 
   // Gate the data registers between blocks
-  assign gate_enable = in_valid | col_phase_valid_q | col_op_valid_q | col_part_valid_q |
+  assign gate_enable = in_valid | col_phase_valid_q | col_op_valid_q | col_part_valid_q | col_u_valid_q |
                        row_busy_q | row_phase_valid_q | row_op_valid_q | row_part_valid_q |
                        row_e_valid_q | window_valid_q | scaled_valid_q | out_seq_valid_q | ~rst_n;
 
@@ -286,25 +293,45 @@ module tnr_idct (
                       27'sd71 * col_op_m_q[2] + 27'sd25 * col_op_m_q[3];
   end
 
-  // Column results, written into the transpose buffer
-  // Blocks alternate between column-wise and row-wise storage, so that each
-  // column of the next block lands in a row this block has already read.
+  // Column results
   logic signed [26:0] col_u_near;
   logic signed [26:0] col_u_far;
-  logic signed [19:0] ubuf_q [8][8];
+  logic signed [19:0] col_u_q [2];
 
   assign col_u_near = col_even_sum_q + col_odd_sum_q;
   assign col_u_far  = col_even_sum_q - col_odd_sum_q;
 
   always_ff @(posedge gated_clk) begin
-    for (int r = 0; r < 8; r++) begin
-      for (int c = 0; c < 8; c++) begin
-        if (col_part_valid_q) begin
-          if (!write_orient_q && col_part_col_q == 3'(c) && col_part_phase_q == 2'((r < 4) ? r : 7 - r))
-            ubuf_q[r][c] <= (r < 4) ? col_u_near[25:6] : col_u_far[25:6];
-          if (write_orient_q && col_part_col_q == 3'(r) && col_part_phase_q == 2'((c < 4) ? c : 7 - c))
-            ubuf_q[r][c] <= (c < 4) ? col_u_near[25:6] : col_u_far[25:6];
-        end
+    col_u_q[0] <= col_u_near[25:6];
+    col_u_q[1] <= col_u_far[25:6];
+  end
+
+  // Transpose buffer
+  // Blocks alternate between column-wise and row-wise storage, so that each
+  // column of the next block lands in a row this block has already read.
+  logic signed [19:0] ubuf_q [8][8];
+
+  // Gate each buffer entry, which is written once a block
+  for (genvar r = 0; r < 8; r++) begin : gen_ubuf_row
+    for (genvar c = 0; c < 8; c++) begin : gen_ubuf_col
+      logic entry_write;
+      logic entry_clk;
+      logic entry_far;
+
+      assign entry_write = col_u_valid_q &&
+                           (write_orient_q ? col_u_col_q == 3'(r) && col_u_phase_q == 2'((c < 4) ? c : 7 - c)
+                                           : col_u_col_q == 3'(c) && col_u_phase_q == 2'((r < 4) ? r : 7 - r));
+      assign entry_far   = write_orient_q ? (c >= 4) : (r >= 4);
+
+      tnr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        ubuf_q[r][c] <= col_u_q[entry_far];
       end
     end
   end
