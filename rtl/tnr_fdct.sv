@@ -242,11 +242,11 @@ module tnr_fdct (
 
   always_ff @(posedge gated_clk) begin
     if (row_op_phase_q[0])
-      row_even_sum_q <= 22'sd118 * row_op_p_q + 22'sd49 * row_op_q_q + 22'sd8;
+      row_even_sum_q <= 22'sd473 * row_op_p_q + 22'sd196 * row_op_q_q + 22'sd32;
     else
-      row_even_sum_q <= 22'sd91 * row_op_a_q + 22'sd8;
-    row_odd_hi_q <= 22'sd126 * row_op_m_q[0] + 22'sd106 * row_op_m_q[1];
-    row_odd_lo_q <= 22'sd71 * row_op_m_q[2] + 22'sd25 * row_op_m_q[3] + 22'sd8;
+      row_even_sum_q <= 22'sd362 * row_op_a_q + 22'sd32;
+    row_odd_hi_q <= 22'sd502 * row_op_m_q[0] + 22'sd426 * row_op_m_q[1];
+    row_odd_lo_q <= 22'sd284 * row_op_m_q[2] + 22'sd100 * row_op_m_q[3] + 22'sd32;
   end
 
   // Row results
@@ -256,8 +256,8 @@ module tnr_fdct (
   assign row_odd_sum = row_odd_hi_q + row_odd_lo_q;
 
   always_ff @(posedge gated_clk) begin
-    row_y_q[0] <= row_even_sum_q[19:4];
-    row_y_q[1] <= row_odd_sum[19:4];
+    row_y_q[0] <= row_even_sum_q[21:6];
+    row_y_q[1] <= row_odd_sum[21:6];
   end
 
   // Transpose buffer
@@ -356,30 +356,30 @@ module tnr_fdct (
   end
 
   // Column products and partial sums
-  logic signed [26:0] col_even_sum_q;
-  logic signed [26:0] col_odd_hi_q;
-  logic signed [26:0] col_odd_lo_q;
+  logic signed [27:0] col_even_sum_q;
+  logic signed [27:0] col_odd_hi_q;
+  logic signed [27:0] col_odd_lo_q;
 
   always_ff @(posedge gated_clk) begin
     if (col_op_pair_q[0])
-      col_even_sum_q <= 27'sd118 * col_op_p_q + 27'sd49 * col_op_q_q + 27'sd1024;
+      col_even_sum_q <= 28'sd473 * col_op_p_q + 28'sd196 * col_op_q_q + 28'sd4096;
     else
-      col_even_sum_q <= 27'sd91 * col_op_a_q + 27'sd1024;
-    col_odd_hi_q <= 27'sd126 * col_op_m_q[0] + 27'sd106 * col_op_m_q[1];
-    col_odd_lo_q <= 27'sd71 * col_op_m_q[2] + 27'sd25 * col_op_m_q[3] + 27'sd1024;
+      col_even_sum_q <= 28'sd362 * col_op_a_q + 28'sd4096;
+    col_odd_hi_q <= 28'sd502 * col_op_m_q[0] + 28'sd426 * col_op_m_q[1];
+    col_odd_lo_q <= 28'sd284 * col_op_m_q[2] + 28'sd100 * col_op_m_q[3] + 28'sd4096;
   end
 
   // Coefficient output register
-  // Row values stay within +-23296, so column sums stay within +-8281 and
+  // Row values stay within +-23168, so coefficients stay within +-8191 and
   // the 16-bit clamp of the column pass never acts. It is left out.
-  logic signed [26:0] col_odd_sum;
+  logic signed [27:0] col_odd_sum;
   logic signed [15:0] coef_q [2];
 
   assign col_odd_sum = col_odd_hi_q + col_odd_lo_q;
 
   always_ff @(posedge gated_clk) begin
-    coef_q[0] <= col_even_sum_q[26:11];
-    coef_q[1] <= col_odd_sum[26:11];
+    coef_q[0] <= 16'(col_even_sum_q >>> 13);
+    coef_q[1] <= 16'(col_odd_sum >>> 13);
   end
 
   assign early_valid = col_part_valid_q;

@@ -284,26 +284,26 @@ module tnr_idct (
   end
 
   // Column even and odd sums
-  logic signed [26:0] col_even_sum_q;
-  logic signed [26:0] col_odd_sum_q;
+  logic signed [27:0] col_even_sum_q;
+  logic signed [27:0] col_odd_sum_q;
 
   always_ff @(posedge gated_clk) begin
-    col_even_sum_q <= 27'sd91 * col_op_a_q + 27'sd118 * col_op_p_q + 27'sd49 * col_op_q_q + 27'sd32;
-    col_odd_sum_q  <= 27'sd126 * col_op_m_q[0] + 27'sd106 * col_op_m_q[1] +
-                      27'sd71 * col_op_m_q[2] + 27'sd25 * col_op_m_q[3];
+    col_even_sum_q <= 28'sd362 * col_op_a_q + 28'sd473 * col_op_p_q + 28'sd196 * col_op_q_q + 28'sd128;
+    col_odd_sum_q  <= 28'sd502 * col_op_m_q[0] + 28'sd426 * col_op_m_q[1] +
+                      28'sd284 * col_op_m_q[2] + 28'sd100 * col_op_m_q[3];
   end
 
   // Column results
-  logic signed [26:0] col_u_near;
-  logic signed [26:0] col_u_far;
+  logic signed [27:0] col_u_near;
+  logic signed [27:0] col_u_far;
   logic signed [19:0] col_u_q [2];
 
   assign col_u_near = col_even_sum_q + col_odd_sum_q;
   assign col_u_far  = col_even_sum_q - col_odd_sum_q;
 
   always_ff @(posedge gated_clk) begin
-    col_u_q[0] <= col_u_near[25:6];
-    col_u_q[1] <= col_u_far[25:6];
+    col_u_q[0] <= col_u_near[27:8];
+    col_u_q[1] <= col_u_far[27:8];
   end
 
   // Transpose buffer
@@ -408,9 +408,9 @@ module tnr_idct (
   logic signed [30:0] row_odd_sum_q;
 
   always_ff @(posedge gated_clk) begin
-    row_even_sum_q  <= 31'sd91 * row_op_a_q + 31'sd118 * row_op_p_q + 31'sd49 * row_op_q_q + 31'sd64;
-    row_odd_sum_q   <= 31'sd126 * row_op_m_q[0] + 31'sd106 * row_op_m_q[1] +
-                       31'sd71 * row_op_m_q[2] + 31'sd25 * row_op_m_q[3];
+    row_even_sum_q  <= 31'sd362 * row_op_a_q + 31'sd473 * row_op_p_q + 31'sd196 * row_op_q_q + 31'sd256;
+    row_odd_sum_q   <= 31'sd502 * row_op_m_q[0] + 31'sd426 * row_op_m_q[1] +
+                       31'sd284 * row_op_m_q[2] + 31'sd100 * row_op_m_q[3];
     row_part_flat_q <= row_op_flat_q;
   end
 
@@ -444,8 +444,8 @@ module tnr_idct (
   end
 
   always_ff @(posedge gated_clk) begin
-    row_e_q[0] <= row_e_near[28:7];
-    row_e_q[1] <= row_e_far[28:7];
+    row_e_q[0] <= row_e_near[30:9];
+    row_e_q[1] <= row_e_far[30:9];
     weight_q   <= 16'(weight_row * weight_col);
   end
 
