@@ -351,7 +351,9 @@ module tnr_tb;
   bit clk_judge = 1'b0;
   bit clk_reset_window = 1'b0;
 
-  always @(posedge clk) begin
+  // Run this at the start of the output checker, because a process of its own would race with
+  // the checker at the same edge.
+  task automatic observe_reset();
     if (!rst_n) begin
       rst_low_edges++;
       rst_high_edges = 0;
@@ -368,7 +370,7 @@ module tnr_tb;
       if (mv_ready !== 1'b0) fail("mv_ready is high while the clk domain is in reset");
       if (out_tvalid !== 1'b0) fail("out_tvalid is high while the clk domain is in reset");
     end
-  end
+  endtask
 
   // cur_ source
   int cur_stripe = 0;
@@ -591,6 +593,8 @@ module tnr_tb;
     logic [10:0] expected;
     longint source;
     longint measured;
+
+    observe_reset();
 
     // Drop the rest of a stripe that rst_n has abandoned
     if (clk_judge && !rst_n && rst_low_edges == 4) begin
