@@ -803,10 +803,10 @@ module tnr_tb;
     for (int i = 0; i < 64; i++) begin
       reg_write(ADDR_NT_INDEX, 32'(i));
       reg_read(ADDR_NT_DATA, data);
-      if (data[27:0] !== table_entry(set, i)) begin
+      if (data !== {4'b0, table_entry(set, i)}) begin
         wrong++;
         if (wrong <= 4)
-          fail($sformatf("noise table entry %0d reads %07h, expected %07h", i, data[27:0], table_entry(set, i)));
+          fail($sformatf("noise table entry %0d reads %08h, expected %08h", i, data, {4'b0, table_entry(set, i)}));
       end
     end
     $display("tnr_tb: noise table set %0d read back, %0d of 64 entries wrong", set, wrong);
@@ -828,6 +828,8 @@ module tnr_tb;
     reg_read(ADDR_STATUS, data);
     if (data[1:0] !== 2'b01)
       fail($sformatf("STATUS reads IDLE %0d BUSY %0d %s, expected idle", data[0], data[1], where));
+    if (data[31:16] !== '0 || data[7:2] !== '0)
+      fail($sformatf("STATUS reads %08h, with bits set outside its fields", data));
     $display("tnr_tb: idle %s at cycle %0d after %0d polls", where, cycle, polls);
   endtask
 
