@@ -105,6 +105,7 @@ module tnr_tb;
   bit ref_gaps = 1'b0;
   bit mv_gaps = 1'b0;
   bit idle_between = 1'b0;
+  bit back_to_back = 1'b0;
   bit readback_tables = 1'b0;
   bit known_test = 1'b0;
 
@@ -250,7 +251,8 @@ module tnr_tb;
         readback_tables = 1'b1;
       end
       "rstclk", "rstcfg": readback_tables = 1'b1;
-      "refunderrun", "latemv", "clamp", "h16", "h20", "rowschange", "disabled": ;
+      "rowschange": back_to_back = 1'b1;
+      "refunderrun", "latemv", "clamp", "h16", "h20", "disabled": ;
       default: known_test = 1'b0;
     endcase
     if (!known_test) begin
@@ -307,10 +309,11 @@ module tnr_tb;
 
     // Run the case stripes in order. A stripe depends on nothing but its own streams, so h16 and
     // h20 send theirs three times back to back to reach the slot reuse across stripes. rstcfg
-    // sends its second stripe once while the reset values leave the block disabled, then again.
+    // sends its second stripe once while the reset values leave the block disabled, then again,
+    // and rowschange does the same back to back so that ENABLE changes along with ROWS.
     time_base[0] = 0;
     for (int c = 0; c < case_stripes; c++) begin
-      if (test_name == "rstcfg" && c == 1) plan_stripe(c, 1'b0);
+      if ((test_name == "rstcfg" || test_name == "rowschange") && c == 1) plan_stripe(c, 1'b0);
       plan_stripe(c, stripe_words[4 + 4 * c][0]);
       if (test_name == "h16" || test_name == "h20") begin
         plan_stripe(c, stripe_words[4 + 4 * c][0]);
@@ -866,6 +869,7 @@ module tnr_tb;
 
   // Find the next stripe that follows a skipped one, which waits for the idle check
   function automatic int release_limit(int from);
+    if (back_to_back) return stripe_count;
     for (int t = from + 1; t < stripe_count; t++) if (!enabled_of[t - 1]) return t;
     return stripe_count;
   endfunction
@@ -1060,7 +1064,7 @@ module tnr_tb;
 
       if (s + 1 < stripe_count) begin
         if (idle_between) idle_between_stripes(s);
-        else if (!enabled_of[s]) idle_in_skipped_stripe(s);
+        else if (!enabled_of[s] && !back_to_back) idle_in_skipped_stripe(s);
         else program_stripe(s + 1);
       end
       if (s == 0 && test_name == "rstclk") reset_clk_domain();
