@@ -10,7 +10,7 @@ module ICGx1_ASAP7_75t_L (
   reg enable_latched;
 
   // Latch the enable while the clock is low
-  always @(CLK or ENA or SE) begin
+  always @* begin
     if (!CLK)
       enable_latched = ENA | SE;
   end
