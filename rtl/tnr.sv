@@ -74,7 +74,11 @@ module tnr #(
   logic               cur_pending;
   logic [12:0]        cur_rows_done;
   logic               event_valid;
-  logic [8:0]         event_col;
+  logic               event_col_first;
+  logic               event_col_last_out;
+  logic               event_col_after_out;
+  logic               event_col_out;
+  logic               event_col_last;
   logic               event_row_eleven;
   logic               event_row_late;
   logic               event_row_last;
@@ -104,7 +108,7 @@ module tnr #(
   logic [59:0]        queue_data;
   logic [4:0]         queue_slot;
   logic [5:0]         queue_word;
-  logic [13:0]        queue_row;
+  logic               queue_free;
   logic               queue_row_end;
   logic               queue_parity;
   logic               queue_pop;
@@ -128,9 +132,9 @@ module tnr #(
   logic [3:0]         fetch_cur_slot;
   logic [4:0]         fetch_word;
   logic [1:0]         fetch_offset;
-  logic [12:0]        fetch_y;
+  logic               fetch_top;
+  logic [3:0]         fetch_room;
   logic [4:0]         fetch_ref_slot;
-  logic [12:0]        fetch_rows;
   logic [5:0]         fetch_x_sixth;
   logic [2:0]         fetch_x_rest;
   logic signed [4:0]  fetch_mx;
@@ -234,7 +238,11 @@ module tnr #(
     .pending      (cur_pending),
     .rows_done    (cur_rows_done),
     .event_valid      (event_valid),
-    .event_col        (event_col),
+    .event_col_first     (event_col_first),
+    .event_col_last_out  (event_col_last_out),
+    .event_col_after_out (event_col_after_out),
+    .event_col_out       (event_col_out),
+    .event_col_last      (event_col_last),
     .event_row_eleven (event_row_eleven),
     .event_row_late   (event_row_late),
     .event_row_last   (event_row_last),
@@ -259,11 +267,12 @@ module tnr #(
     .table_slot_base (table_slot_base),
     .stripe          (ref_stripe),
     .stripe_start    (ref_stripe_start),
+    .free_row        (free_row),
     .queue_valid     (queue_valid),
+    .queue_free      (queue_free),
     .queue_data      (queue_data),
     .queue_slot      (queue_slot),
     .queue_word      (queue_word),
-    .queue_row       (queue_row),
     .queue_row_end   (queue_row_end),
     .queue_parity    (queue_parity),
     .queue_pop       (queue_pop)
@@ -349,9 +358,9 @@ module tnr #(
     .fetch_cur_slot   (fetch_cur_slot),
     .fetch_word       (fetch_word),
     .fetch_offset     (fetch_offset),
-    .fetch_y          (fetch_y),
+    .fetch_top        (fetch_top),
+    .fetch_room       (fetch_room),
     .fetch_ref_slot   (fetch_ref_slot),
-    .fetch_rows       (fetch_rows),
     .fetch_x_sixth    (fetch_x_sixth),
     .fetch_x_rest     (fetch_x_rest),
     .fetch_mx         (fetch_mx),
@@ -400,21 +409,20 @@ module tnr #(
     .clk           (clk),
     .rst_n         (clk_rst_n),
     .queue_valid   (queue_valid),
+    .queue_free    (queue_free),
     .queue_data    (queue_data),
     .queue_slot    (queue_slot),
     .queue_word    (queue_word),
-    .queue_row     (queue_row),
     .queue_row_end (queue_row_end),
     .queue_parity  (queue_parity),
     .queue_pop     (queue_pop),
-    .free_row      (free_row),
     .stripe_start  (ref_stripe_start),
     .stripe_parity (ref_stripe[0]),
     .rows_arrived  (rows_arrived),
     .fetch_valid   (fetch_valid),
-    .fetch_y       (fetch_y),
+    .fetch_top     (fetch_top),
+    .fetch_room    (fetch_room),
     .fetch_slot    (fetch_ref_slot),
-    .fetch_rows    (fetch_rows),
     .fetch_x_sixth (fetch_x_sixth),
     .fetch_x_rest  (fetch_x_rest),
     .fetch_mx      (fetch_mx),
@@ -487,7 +495,11 @@ module tnr #(
     .clk          (clk),
     .rst_n        (clk_rst_n),
     .event_valid      (event_valid),
-    .event_col        (event_col),
+    .event_col_first     (event_col_first),
+    .event_col_last_out  (event_col_last_out),
+    .event_col_after_out (event_col_after_out),
+    .event_col_out       (event_col_out),
+    .event_col_last      (event_col_last),
     .event_row_eleven (event_row_eleven),
     .event_row_late   (event_row_late),
     .event_row_last   (event_row_last),

@@ -19,7 +19,11 @@ module tnr_cur_in (
   output logic [12:0]  rows_done,
 
   output logic         event_valid,
-  output logic [8:0]   event_col,
+  output logic         event_col_first,
+  output logic         event_col_last_out,
+  output logic         event_col_after_out,
+  output logic         event_col_out,
+  output logic         event_col_last,
   output logic         event_row_eleven,
   output logic         event_row_late,
   output logic         event_row_last,
@@ -167,7 +171,11 @@ module tnr_cur_in (
     end else begin
       event_valid <= take;
     end
-    event_col        <= start ? 9'd0 : col_q;
+    event_col_first     <= start || (col_q == 9'd0);
+    event_col_last_out  <= !start && (col_q == 9'd255);
+    event_col_after_out <= !start && (col_q == 9'd256);
+    event_col_out       <= start || !col_q[8];
+    event_col_last      <= !start && (col_q == LAST_COL[8:0]);
     event_row_eleven <= !start && (rows_done == 13'd11);
     event_row_late   <= !start && (rows_done >= 13'd12);
     event_row_last   <= !start && !pending && (rows_done == height_q - 13'd1);

@@ -32,9 +32,8 @@ module tnr_mv_in (
 
   logic [1:0]        stripe_q;
   logic              in_stripe_q;
-  logic              keep_q;
   logic [16:0]       index_q;
-  logic [16:0]       total_q;
+  logic [16:0]       left_q;
 
   logic              held_valid_q;
   logic [1:0]        held_stripe_q;
@@ -51,6 +50,8 @@ module tnr_mv_in (
   logic [2:0]             count_q;
 
   logic              grant_pending;
+  logic              next_enable;
+  logic [16:0]       next_blocks;
   logic [1:0]        next_stripe;
   logic              accept;
   logic              mark;
@@ -73,13 +74,25 @@ module tnr_mv_in (
   logic signed [3:0] clamped_my;
   logic [1:0]        stripe_next;
   logic              in_stripe_next;
+  logic              last_taken;
+  logic              between_next;
   logic [2:0]        count_next;
   logic [2:0]        load_next;
   logic              hold_next;
 
-  assign grant_pending = (granted != stripe_q);
   assign next_stripe   = stripe_q + 2'd1;
   assign accept        = mv_valid && mv_ready;
+
+  // Look up the next stripe's grant and table entry a cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_pending <= 1'b0;
+    end else begin
+      grant_pending <= (granted != stripe_next);
+    end
+    next_enable <= table_enable[!stripe_q[0]];
+    next_blocks <= table_blocks[!stripe_q[0]];
+  end
 
   // Register the accepted vector
   always_ff @(posedge clk) begin
@@ -95,7 +108,8 @@ module tnr_mv_in (
     end
   end
 
-  // A stripe mark waits for the grant of its stripe
+  // A stripe mark waits for the grant of its stripe. A disabled stripe is dropped like the vectors after a
+  // reset, only while a later stripe is granted, so that its end needs no count.
   assign mark    = beat_data_q[15];
   assign start   = beat_valid_q && mark && grant_pending;
   assign hold    = beat_valid_q && mark && !grant_pending;
@@ -105,18 +119,17 @@ module tnr_mv_in (
     if (!rst_n) begin
       stripe_q    <= '0;
       in_stripe_q <= 1'b0;
-      keep_q      <= 1'b0;
       index_q     <= '0;
-      total_q     <= '0;
+      left_q      <= '0;
     end else if (start) begin
       stripe_q    <= next_stripe;
-      in_stripe_q <= 1'b1;
-      keep_q      <= table_enable[next_stripe[0]];
+      in_stripe_q <= next_enable;
       index_q     <= 17'd1;
-      total_q     <= table_blocks[next_stripe[0]];
+      left_q      <= next_blocks - 17'd1;
     end else if (consume && in_stripe_q) begin
       index_q <= index_q + 17'd1;
-      if (index_q + 17'd1 == total_q) begin
+      left_q  <= left_q - 17'd1;
+      if (left_q == 17'd1) begin
         in_stripe_q <= 1'b0;
       end
     end
@@ -125,7 +138,7 @@ module tnr_mv_in (
   // Keep vectors of enabled stripes, clamped to the search range
   assign vector_stripe = start ? next_stripe : stripe_q;
   assign vector_block  = start ? 17'd0 : index_q;
-  assign vector_kept   = start ? table_enable[next_stripe[0]] : (in_stripe_q && keep_q);
+  assign vector_kept   = start ? next_enable : in_stripe_q;
   assign raw_mx        = beat_data_q[7:0];
   assign raw_my        = beat_data_q[14:8];
   assign clamped_mx    = (raw_mx < -8'sd8) ? -5'sd8 : ((raw_mx > 8'sd8) ? 5'sd8 : raw_mx[4:0]);
@@ -186,18 +199,22 @@ module tnr_mv_in (
     end
   end
 
-  // Raise ready only with room for one more vector, and between stripes only once the next stripe is granted
+  // Raise ready only with room for one more vector, and between stripes only once the next stripe is granted.
+  // A stripe ends with the vector taken now when that vector will be its last, so the port looks one ahead.
+  // The room leaves out this cycle's lookup, which keeps the queue head off this path.
   assign stripe_next    = start ? next_stripe : stripe_q;
-  assign in_stripe_next = start || (in_stripe_q && !(consume && index_q + 17'd1 == total_q));
+  assign in_stripe_next = start ? next_enable : (in_stripe_q && !(consume && left_q == 17'd1));
+  assign last_taken     = accept && !mv_data[15] && !start && in_stripe_q && (consume ? (left_q == 17'd2) : (left_q == 17'd1));
+  assign between_next   = !in_stripe_next || last_taken;
   assign count_next     = count_q + {2'b00, push} - {2'b00, pop};
-  assign load_next      = count_next + {2'b00, consume && vector_kept} + {2'b00, (beat_valid_q && !consume) || mv_ready};
+  assign load_next      = count_q + {2'b00, push} + {2'b00, consume && vector_kept} + {2'b00, (beat_valid_q && !consume) || mv_ready};
   assign hold_next      = (beat_valid_q && !consume) || (accept && mv_data[15] && !grant_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mv_ready <= 1'b0;
     end else begin
-      mv_ready <= (load_next < DEPTH[2:0]) && !hold_next && (in_stripe_next || granted != stripe_next);
+      mv_ready <= (load_next < DEPTH[2:0]) && !hold_next && (!between_next || granted != stripe_next);
     end
   end
 

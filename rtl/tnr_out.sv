@@ -7,7 +7,11 @@ module tnr_out #(
   input  logic          rst_n,
 
   input  logic          event_valid,
-  input  logic [8:0]    event_col,
+  input  logic          event_col_first,
+  input  logic          event_col_last_out,
+  input  logic          event_col_after_out,
+  input  logic          event_col_out,
+  input  logic          event_col_last,
   input  logic          event_row_eleven,
   input  logic          event_row_late,
   input  logic          event_row_last,
@@ -56,7 +60,10 @@ module tnr_out #(
 
   logic             real_event;
   logic             step;
-  logic [8:0]       col;
+  logic             col_first;
+  logic             col_last_out;
+  logic             col_after_out;
+  logic             col_out;
   logic             begin_stripe;
   logic             last_input;
   logic             emit;
@@ -73,11 +80,14 @@ module tnr_out #(
   // Take input events of this stripe, or timer ticks after its last input
   assign real_event   = event_valid && !tail_q;
   assign step         = real_event || tick_q;
-  assign col          = tick_q ? tail_col_q : event_col;
-  assign begin_stripe = real_event && !active && event_row_eleven && (event_col == 9'd256);
-  assign last_input   = real_event && active && event_row_last && (event_col == 9'(LAST_COL));
-  assign emit         = step && active && (tick_q || event_row_late) && !col[8];
-  assign row_end      = emit && (col == 9'd255);
+  assign col_first     = tick_q ? (tail_col_q == 9'd0) : event_col_first;
+  assign col_last_out  = tick_q ? (tail_col_q == 9'd255) : event_col_last_out;
+  assign col_after_out = tick_q ? (tail_col_q == 9'd256) : event_col_after_out;
+  assign col_out       = tick_q ? !tail_col_q[8] : event_col_out;
+  assign begin_stripe  = real_event && !active && event_row_eleven && event_col_after_out;
+  assign last_input    = real_event && active && event_row_last && event_col_last;
+  assign emit          = step && active && (tick_q || event_row_late) && col_out;
+  assign row_end       = emit && col_last_out;
 
   // Run the timer at the rated pace from the stripe's last input
   always_ff @(posedge clk) begin
@@ -141,8 +151,8 @@ module tnr_out #(
   end
 
   // Track the sample within its word
-  assign position = (col == 9'd0) ? 4'd0 : pos_q;
-  assign word     = (col == 9'd0) ? 5'd0 : word_q;
+  assign position = col_first ? 4'd0 : pos_q;
+  assign word     = col_first ? 5'd0 : word_q;
   assign new_word = (position == 4'd0);
 
   always_ff @(posedge clk) begin
@@ -154,7 +164,7 @@ module tnr_out #(
 
   // Fetch a row's first word 16 samples ahead, and each next word at the start of the one before
   assign prefetch_row  = begin_stripe
-                      || (step && active && (col == 9'd256) && (tick_q ? (tail_row_q < 4'(TAIL_ROWS - 1)) : event_row_late));
+                      || (step && active && col_after_out && (tick_q ? (tail_row_q < 4'(TAIL_ROWS - 1)) : event_row_late));
   assign prefetch_word = emit && new_word && (word < 5'd21);
 
   always_ff @(posedge clk) begin
@@ -215,8 +225,8 @@ module tnr_out #(
       band_left  <= row_end && (rows_left_q == 13'd9);
     end
     out_tdata    <= source_sample[position];
-    out_tlast    <= (col == 9'd255);
-    out_tuser    <= (col == 9'd0) && first_row_q;
+    out_tlast    <= col_last_out;
+    out_tuser    <= col_first && first_row_q;
     out_underrun <= source_flag[position[3:2]];
   end
 

@@ -18,11 +18,13 @@ module tnr_ref_in (
   output logic [1:0]         stripe,
   output logic               stripe_start,
 
+  input  logic [13:0]        free_row,
+
   output logic               queue_valid,
+  output logic               queue_free,
   output logic [59:0]        queue_data,
   output logic [4:0]         queue_slot,
   output logic [5:0]         queue_word,
-  output logic [13:0]        queue_row,
   output logic               queue_row_end,
   output logic               queue_parity,
   input  logic               queue_pop
@@ -36,7 +38,6 @@ module tnr_ref_in (
   logic              beat_user_q;
 
   logic              in_stripe_q;
-  logic              keep_q;
   logic [12:0]       rows_left_q;
   logic [5:0]        word_q;
   logic [4:0]        slot_q;
@@ -53,6 +54,11 @@ module tnr_ref_in (
   logic [2:0]             count_q;
 
   logic              grant_pending;
+  logic              next_enable;
+  logic [12:0]       next_rows;
+  logic [13:0]       next_row_base;
+  logic [4:0]        next_slot_base;
+  logic [DEPTH-1:0]  fifo_free_q;
   logic [1:0]        next_stripe;
   logic              accept;
   logic              start;
@@ -62,15 +68,30 @@ module tnr_ref_in (
   logic              row_end;
   logic              push;
   logic [4:0]        slot_next;
-  logic [2:0]        count_next;
   logic [2:0]        load_next;
   logic              hold_next;
   logic [1:0]        stripe_next;
   logic              in_stripe_next;
+  logic [5:0]        word_next;
+  logic              last_rows_next;
+  logic              last_taken;
+  logic              between_next;
 
-  assign grant_pending = (granted != stripe);
   assign next_stripe   = stripe + 2'd1;
   assign accept        = ref_tvalid && ref_tready;
+
+  // Look up the next stripe's grant and table entry a cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_pending <= 1'b0;
+    end else begin
+      grant_pending <= (granted != stripe_next);
+    end
+    next_enable    <= table_enable[!stripe[0]];
+    next_rows      <= table_rows[!stripe[0]];
+    next_row_base  <= table_row_base[!stripe[0]];
+    next_slot_base <= table_slot_base[!stripe[0]];
+  end
 
   // Register the accepted beat
   always_ff @(posedge clk) begin
@@ -87,11 +108,12 @@ module tnr_ref_in (
     end
   end
 
-  // A stripe mark waits for the grant of its stripe
+  // A stripe mark waits for the grant of its stripe. A disabled stripe is dropped like the beats after a
+  // reset, only while a later stripe is granted, so that its end needs no count.
   assign start     = beat_valid_q && beat_user_q && grant_pending;
   assign hold      = beat_valid_q && beat_user_q && !grant_pending;
   assign consume   = beat_valid_q && !hold;
-  assign data_beat = start ? table_enable[next_stripe[0]] : (consume && in_stripe_q && keep_q);
+  assign data_beat = start ? next_enable : (consume && in_stripe_q);
   assign row_end   = (start ? 1'b0 : (word_q == LAST_WORD[5:0])) && data_beat;
   assign push      = data_beat;
   assign slot_next = (slot_q == 5'd19) ? 5'd0 : slot_q + 5'd1;
@@ -101,22 +123,20 @@ module tnr_ref_in (
     if (!rst_n) begin
       stripe       <= '0;
       in_stripe_q  <= 1'b0;
-      keep_q       <= 1'b0;
       stripe_start <= 1'b0;
       rows_left_q  <= '0;
       word_q       <= '0;
       slot_q       <= '0;
       row_q        <= '0;
     end else begin
-      stripe_start <= start && table_enable[next_stripe[0]];
+      stripe_start <= start && next_enable;
       if (start) begin
         stripe      <= next_stripe;
-        in_stripe_q <= 1'b1;
-        keep_q      <= table_enable[next_stripe[0]];
-        rows_left_q <= table_rows[next_stripe[0]];
+        in_stripe_q <= next_enable;
+        rows_left_q <= next_rows;
         word_q      <= 6'd1;
-        slot_q      <= table_slot_base[next_stripe[0]];
-        row_q       <= table_row_base[next_stripe[0]];
+        slot_q      <= next_slot_base;
+        row_q       <= next_row_base;
       end else if (consume && in_stripe_q) begin
         if (word_q == LAST_WORD[5:0]) begin
           word_q      <= '0;
@@ -137,9 +157,9 @@ module tnr_ref_in (
   always_ff @(posedge clk) begin
     if (push) begin
       fifo_data_q[tail_q]   <= beat_data_q;
-      fifo_slot_q[tail_q]   <= start ? table_slot_base[next_stripe[0]] : slot_q;
+      fifo_slot_q[tail_q]   <= start ? next_slot_base : slot_q;
       fifo_word_q[tail_q]   <= start ? 6'd0 : word_q;
-      fifo_row_q[tail_q]    <= start ? table_row_base[next_stripe[0]] : row_q;
+      fifo_row_q[tail_q]    <= start ? next_row_base : row_q;
       fifo_end_q[tail_q]    <= row_end;
       fifo_parity_q[tail_q] <= start ? next_stripe[0] : stripe[0];
     end
@@ -165,15 +185,32 @@ module tnr_ref_in (
   assign queue_data    = fifo_data_q[head_q];
   assign queue_slot    = fifo_slot_q[head_q];
   assign queue_word    = fifo_word_q[head_q];
-  assign queue_row     = fifo_row_q[head_q];
+  assign queue_free    = fifo_free_q[head_q];
   assign queue_row_end = fifo_end_q[head_q];
   assign queue_parity  = fifo_parity_q[head_q];
 
+  // Mark a queued word free to write once the row 20 before it has left its slot. A word just queued waits
+  // a cycle for its flag.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_free
+    logic [13:0] distance;
+
+    assign distance = fifo_row_q[e] - free_row;
+
+    always_ff @(posedge clk) begin
+      fifo_free_q[e] <= !(push && tail_q == e[1:0]) && ($signed(distance) < 14'sd20);
+    end
+  end
+
   // Raise tready only with room for one more beat, and between stripes only once the next stripe is granted.
+  // A stripe ends with the beat taken now when that beat will be its last, so the port looks one beat ahead.
   // The room leaves out this cycle's pop, which keeps the write check off this path.
   assign stripe_next    = start ? next_stripe : stripe;
-  assign in_stripe_next = start || (in_stripe_q && !(consume && word_q == LAST_WORD[5:0] && rows_left_q == 13'd1));
-  assign count_next     = count_q + {2'b00, push} - {2'b00, queue_pop};
+  assign in_stripe_next = start ? next_enable : (in_stripe_q && !(consume && word_q == LAST_WORD[5:0] && rows_left_q == 13'd1));
+  assign word_next      = start ? 6'd1 : ((consume && in_stripe_q) ? ((word_q == LAST_WORD[5:0]) ? 6'd0 : word_q + 6'd1) : word_q);
+  assign last_rows_next = start ? (next_rows == 13'd1)
+                              : ((consume && in_stripe_q && word_q == LAST_WORD[5:0]) ? (rows_left_q == 13'd2) : (rows_left_q == 13'd1));
+  assign last_taken     = accept && !ref_tuser && in_stripe_next && last_rows_next && (word_next == LAST_WORD[5:0]);
+  assign between_next   = !in_stripe_next || last_taken;
   assign load_next      = count_q + {2'b00, push} + {2'b00, (beat_valid_q && !consume) || ref_tready};
   assign hold_next      = (beat_valid_q && !consume) || (accept && ref_tuser && !grant_pending);
 
@@ -181,7 +218,7 @@ module tnr_ref_in (
     if (!rst_n) begin
       ref_tready <= 1'b0;
     end else begin
-      ref_tready <= (load_next < DEPTH[2:0]) && !hold_next && (in_stripe_next || granted != stripe_next);
+      ref_tready <= (load_next < DEPTH[2:0]) && !hold_next && (!between_next || granted != stripe_next);
     end
   end
 

@@ -5,23 +5,22 @@ module tnr_ref_window (
   input  logic               rst_n,
 
   input  logic               queue_valid,
+  input  logic               queue_free,
   input  logic [59:0]        queue_data,
   input  logic [4:0]         queue_slot,
   input  logic [5:0]         queue_word,
-  input  logic [13:0]        queue_row,
   input  logic               queue_row_end,
   input  logic               queue_parity,
   output logic               queue_pop,
 
-  input  logic [13:0]        free_row,
   input  logic               stripe_start,
   input  logic               stripe_parity,
   output logic [1:0][12:0]   rows_arrived,
 
   input  logic               fetch_valid,
-  input  logic [12:0]        fetch_y,
+  input  logic               fetch_top,
+  input  logic [3:0]         fetch_room,
   input  logic [4:0]         fetch_slot,
-  input  logic [12:0]        fetch_rows,
   input  logic [5:0]         fetch_x_sixth,
   input  logic [2:0]         fetch_x_rest,
   input  logic signed [4:0]  fetch_mx,
@@ -61,10 +60,8 @@ module tnr_ref_window (
   logic [1:0][7:0][2:0] pos_pipe_q;
 
   logic signed [4:0]  row_step;
-  logic signed [14:0] row_sum;
   logic               row_under;
   logic               row_over;
-  logic [12:0]        row_room;
   logic signed [4:0]  delta;
   logic signed [4:0]  col_rest;
   logic signed [2:0]  col_carry;
@@ -80,17 +77,13 @@ module tnr_ref_window (
   logic [7:0][2:0]    pos;
   logic [3:0][7:0]    fetch_addr;
 
-  logic [13:0]        row_distance;
-  logic               write_ok;
   logic [7:0]         write_addr;
 
   // Clamp the row into the stripe and find its slot offset
   assign row_step  = fetch_my + $signed({2'b00, fetch_i});
-  assign row_sum   = $signed({2'b00, fetch_y}) + row_step;
-  assign row_under = row_sum < 0;
-  assign row_over  = row_sum >= $signed({2'b00, fetch_rows});
-  assign row_room  = fetch_rows - fetch_y - 13'd1;
-  assign delta     = row_under ? 5'sd0 : (row_over ? $signed(row_room[4:0]) : row_step);
+  assign row_under = fetch_top && (row_step < 0);
+  assign row_over  = row_step > $signed({1'b0, fetch_room});
+  assign delta     = row_under ? 5'sd0 : (row_over ? $signed({1'b0, fetch_room}) : row_step);
 
   // Find the first word of the segment from the block column in sixths
   assign col_rest  = $signed({2'b00, fetch_x_rest}) + fetch_mx;
@@ -161,9 +154,7 @@ module tnr_ref_window (
   end
 
   // Write a queued word once its row slot is free and the fetch leaves the port
-  assign row_distance = queue_row - free_row;
-  assign write_ok     = $signed(row_distance) < 14'sd20;
-  assign queue_pop    = queue_valid && write_ok && !s2_valid_q;
+  assign queue_pop    = queue_valid && queue_free && !s2_valid_q;
   assign write_addr   = {queue_slot, 3'b000} + {1'b0, queue_slot, 2'b00} + {4'd0, queue_word[5:2]};
 
   always_ff @(posedge clk) begin

@@ -67,9 +67,9 @@ module tnr_sequencer #(
   output logic [3:0]          fetch_cur_slot,
   output logic [4:0]          fetch_word,
   output logic [1:0]          fetch_offset,
-  output logic [12:0]         fetch_y,
+  output logic                fetch_top,
+  output logic [3:0]          fetch_room,
   output logic [4:0]          fetch_ref_slot,
-  output logic [12:0]         fetch_rows,
   output logic [5:0]          fetch_x_sixth,
   output logic [2:0]          fetch_x_rest,
   output logic signed [4:0]   fetch_mx,
@@ -132,6 +132,8 @@ module tnr_sequencer #(
   logic               band_q;
   logic               last_row;
   logic [12:0]        y_next;
+  logic [12:0]        room_next;
+  logic [3:0]         room_q;
   logic               rows_ready;
   logic               row_start;
   logic               row_finish;
@@ -294,13 +296,16 @@ module tnr_sequencer #(
     end
   end
 
-  // Load the stripe's bases, then step them a block row at a time
-  assign y_next = y_q + 13'd4;
+  // Load the stripe's bases, then step them a block row at a time. The room is the count of rows below
+  // the block row's top, up to 15, which is all that the reference clamp needs.
+  assign y_next    = y_q + 13'd4;
+  assign room_next = rows_q - y_next - 13'd1;
 
   always_ff @(posedge clk) begin
     if (block_idle && (granted != block_stripe)) begin
       y_q        <= '0;
       last_row   <= 1'b0;
+      room_q     <= 4'd15;
       rows_q     <= table_rows[new_stripe[0]];
       row_base_q <= table_row_base[new_stripe[0]];
       cur_slot_q <= table_cur_slot[new_stripe[0]];
@@ -309,6 +314,7 @@ module tnr_sequencer #(
     end else if (row_finish) begin
       y_q        <= y_next;
       last_row   <= (y_next == rows_q - 13'd8);
+      room_q     <= (room_next > 13'd15) ? 4'd15 : room_next[3:0];
       cur_slot_q <= (cur_slot_q >= 4'd8) ? cur_slot_q - 4'd8 : cur_slot_q + 4'd4;
       ref_slot_q <= (ref_slot_q >= 5'd16) ? ref_slot_q - 5'd16 : ref_slot_q + 5'd4;
       band_q     <= !band_q;
@@ -397,9 +403,9 @@ module tnr_sequencer #(
     fetch_cur_slot <= (fetch_cur_slot_next >= 4'd12) ? fetch_cur_slot_next - 4'd12 : fetch_cur_slot_next;
     fetch_word     <= word_q;
     fetch_offset   <= offset_q;
-    fetch_y        <= y_q;
+    fetch_top      <= (y_q == 13'd0);
+    fetch_room     <= room_q;
     fetch_ref_slot <= ref_slot_q;
-    fetch_rows     <= rows_q;
     fetch_x_sixth  <= sixth_q;
     fetch_x_rest   <= rest_q;
     fetch_mx       <= block_mx_q;
