@@ -17,6 +17,33 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Port budgets left to the implementation
+# The scan ports carry no function in func mode and keep the share of the other ports on their
+# chain's clock. In shift mode the tester drives and strobes the scan ports half a period from the
+# shift edge, and the other ports keep their functional share of 40%.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Macros
 # The kit's views serve for layout and timing. The kit's models of the 64x28 RAM and the register
 # file are unusable, so every macro simulates from a model of the project's own.
