@@ -256,6 +256,7 @@ module tnr #(
   tnr_ref_in u_ref_in (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .ref_tvalid      (ref_tvalid),
     .ref_tdata       (ref_tdata),
     .ref_tuser       (ref_tuser),
@@ -281,6 +282,7 @@ module tnr #(
   tnr_mv_in u_mv_in (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .mv_valid      (mv_valid),
     .mv_data       (mv_data),
     .mv_ready      (mv_ready),
@@ -382,6 +384,7 @@ module tnr #(
   tnr_cur_window u_cur_window (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .fetch_valid     (fetch_valid),
     .fetch_slot      (fetch_cur_slot),
     .fetch_word      (fetch_word),
@@ -408,6 +411,7 @@ module tnr #(
   tnr_ref_window u_ref_window (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .queue_valid   (queue_valid),
     .queue_free    (queue_free),
     .queue_data    (queue_data),
@@ -471,6 +475,7 @@ module tnr #(
   tnr_overlap_add u_overlap_add (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .pipe_valid      (pipe_valid),
     .pipe_row        (pipe_row),
     .pipe_col        (pipe_col),
@@ -494,6 +499,7 @@ module tnr #(
   ) u_out (
     .clk          (clk),
     .rst_n        (clk_rst_n),
+    .scan_en      (scan_en),
     .event_valid      (event_valid),
     .event_col_first     (event_col_first),
     .event_col_last_out  (event_col_last_out),

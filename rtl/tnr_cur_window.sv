@@ -3,6 +3,7 @@
 module tnr_cur_window (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               fetch_valid,
   input  logic [3:0]         fetch_slot,
@@ -60,6 +61,9 @@ module tnr_cur_window (
   logic [7:0]         band_write_addr;
   logic [7:0]         read_addr;
   logic [239:0]       window;
+  logic               rdata_clk;
+  logic               segment_clk;
+  logic               read_clk;
 
   // Delay the fetch by two cycles to line up with the reference window
   always_ff @(posedge clk) begin
@@ -159,21 +163,31 @@ module tnr_cur_window (
   end
 
   // Register the macro outputs before any logic
-  always_ff @(posedge clk) begin
-    if (fetch_pipe_q[1] || read_pipe_q[1]) begin
-      rdata_q <= rdata;
-    end
+  tnr_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (fetch_pipe_q[1] || read_pipe_q[1] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_q <= rdata;
   end
 
   // Select the eight samples of the segment
   assign window = parity_pipe_q[2] ? {rdata_q[0][119:0], rdata_q[1][119:0]}
                                    : {rdata_q[1][119:0], rdata_q[0][119:0]};
 
-  always_ff @(posedge clk) begin
-    if (fetch_pipe_q[2]) begin
-      for (int j = 0; j < 8; j++) begin
-        segment[j] <= window[40*offset_pipe_q[2] + 10*j +: 10];
-      end
+  tnr_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (fetch_pipe_q[2] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      segment[j] <= window[40*offset_pipe_q[2] + 10*j +: 10];
     end
   end
 
@@ -186,10 +200,15 @@ module tnr_cur_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pipe_q[2]) begin
-      read_data <= parity_pipe_q[2] ? rdata_q[1][122:0] : rdata_q[0][122:0];
-    end
+  tnr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pipe_q[2] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= parity_pipe_q[2] ? rdata_q[1][122:0] : rdata_q[0][122:0];
   end
 
 endmodule

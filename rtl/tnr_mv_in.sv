@@ -3,6 +3,7 @@
 module tnr_mv_in (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               mv_valid,
   input  logic [15:0]        mv_data,
@@ -167,12 +168,21 @@ module tnr_mv_in (
 
   assign push = held_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_stripe_q[tail_q] <= held_stripe_q;
-      fifo_block_q[tail_q]  <= held_block_q;
-      fifo_mx_q[tail_q]     <= held_mx_q;
-      fifo_my_q[tail_q]     <= held_my_q;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    tnr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push && tail_q == 2'(e)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_stripe_q[e] <= held_stripe_q;
+      fifo_block_q[e]  <= held_block_q;
+      fifo_mx_q[e]     <= held_mx_q;
+      fifo_my_q[e]     <= held_my_q;
     end
   end
 

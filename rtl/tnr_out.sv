@@ -5,6 +5,7 @@ module tnr_out #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          event_valid,
   input  logic          event_col_first,
@@ -57,6 +58,8 @@ module tnr_out #(
   logic [4:0]       word_q;
   logic [122:0]     current_q;
   logic [122:0]     next_q;
+  logic             next_clk;
+  logic             current_clk;
 
   logic             real_event;
   logic             step;
@@ -196,9 +199,17 @@ module tnr_out #(
       read_row  <= {out_band_q, out_row_q};
       read_word <= word + 5'd1;
     end
-    if (read_valid) begin
-      next_q <= read_data;
-    end
+  end
+
+  tnr_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (read_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_q <= read_data;
   end
 
   // Drive the sample from its word, taking the prefetched one at a word start
@@ -210,24 +221,32 @@ module tnr_out #(
 
   assign source_flag = {1'b0, source[122:120]};
 
-  always_ff @(posedge clk) begin
-    if (emit && new_word) begin
-      current_q <= next_q;
-    end
+  tnr_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      ((emit && new_word) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_q <= next_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_tvalid <= 1'b0;
-      band_left  <= 1'b0;
+      out_tvalid   <= 1'b0;
+      out_tlast    <= 1'b0;
+      out_tuser    <= 1'b0;
+      out_underrun <= 1'b0;
+      band_left    <= 1'b0;
     end else begin
-      out_tvalid <= emit;
-      band_left  <= row_end && (rows_left_q == 13'd9);
+      out_tvalid   <= emit;
+      out_tlast    <= col_last_out;
+      out_tuser    <= col_first && first_row_q;
+      out_underrun <= source_flag[position[3:2]];
+      band_left    <= row_end && (rows_left_q == 13'd9);
     end
-    out_tdata    <= source_sample[position];
-    out_tlast    <= col_last_out;
-    out_tuser    <= col_first && first_row_q;
-    out_underrun <= source_flag[position[3:2]];
+    out_tdata <= source_sample[position];
   end
 
 endmodule

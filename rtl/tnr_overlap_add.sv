@@ -3,6 +3,7 @@
 module tnr_overlap_add (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 pipe_valid,
   input  logic [2:0]           pipe_row,
@@ -171,11 +172,25 @@ module tnr_overlap_add (
   assign left_used  = p_valid_q && !right_half && (p_bx_q != 7'd0);
 
   // Keep the right half for the next block, add the left half to the last one
-  always_ff @(posedge clk) begin
-    if (p_valid_q && right_half) begin
-      right_q[p_row_q][{p_col_q[1], 1'b0}]     <= p_v_q[0];
-      right_q[p_row_q][{p_col_q[1], 1'b1}]     <= p_v_q[1];
+  for (genvar r = 0; r < 8; r++) begin : g_right_row
+    for (genvar h = 0; h < 2; h++) begin : g_right_half
+      logic right_clk;
+
+      tnr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((p_valid_q && right_half && p_row_q == 3'(r) && p_col_q[1] == 1'(h)) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (right_clk)
+      );
+
+      always_ff @(posedge right_clk) begin
+        right_q[r][2*h]     <= p_v_q[0];
+        right_q[r][2*h + 1] <= p_v_q[1];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (p_valid_q && p_row_q == 3'd7 && p_col_q == 3'd6) begin
       right_flag_q <= p_under_q;
     end
@@ -344,12 +359,23 @@ module tnr_overlap_add (
   end
 
   // Stage a row word of twelve samples, then write it whole
-  always_ff @(posedge clk) begin
-    if (s4_valid_q) begin
-      for (int k = 0; k < 4; k++) begin
-        stage_q[s4_row_q][{s4_pos_q, 2'b00} + k] <= s4_sample_q[k];
+  for (genvar r = 0; r < 4; r++) begin : g_stage_row
+    for (genvar g = 0; g < 3; g++) begin : g_stage_group
+      logic stage_clk;
+
+      tnr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((s4_valid_q && s4_row_q == 2'(r) && s4_pos_q == 2'(g)) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        for (int k = 0; k < 4; k++) begin
+          stage_q[r][4*g + k] <= s4_sample_q[k];
+        end
+        stage_flag_q[r][g] <= s4_flag_q;
       end
-      stage_flag_q[s4_row_q][s4_pos_q] <= s4_flag_q;
     end
   end
 

@@ -3,6 +3,7 @@
 module tnr_ref_in (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               ref_tvalid,
   input  logic [63:0]        ref_tdata,
@@ -154,14 +155,23 @@ module tnr_ref_in (
   end
 
   // Queue the words for the window
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_data_q[tail_q]   <= beat_data_q;
-      fifo_slot_q[tail_q]   <= start ? next_slot_base : slot_q;
-      fifo_word_q[tail_q]   <= start ? 6'd0 : word_q;
-      fifo_row_q[tail_q]    <= start ? next_row_base : row_q;
-      fifo_end_q[tail_q]    <= row_end;
-      fifo_parity_q[tail_q] <= start ? next_stripe[0] : stripe[0];
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    tnr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push && tail_q == 2'(e)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data_q[e]   <= beat_data_q;
+      fifo_slot_q[e]   <= start ? next_slot_base : slot_q;
+      fifo_word_q[e]   <= start ? 6'd0 : word_q;
+      fifo_row_q[e]    <= start ? next_row_base : row_q;
+      fifo_end_q[e]    <= row_end;
+      fifo_parity_q[e] <= start ? next_stripe[0] : stripe[0];
     end
   end
 

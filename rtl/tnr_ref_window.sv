@@ -3,6 +3,7 @@
 module tnr_ref_window (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               queue_valid,
   input  logic               queue_free,
@@ -52,6 +53,8 @@ module tnr_ref_window (
   logic [3:0][63:0]   rdata;
   logic [3:0][63:0]   rdata_q;
   logic [3:0][7:0][9:0] bank_sample;
+  logic               rdata_clk;
+  logic               segment_clk;
   logic [2:0]         read_pipe_q;
   logic signed [4:0]  s3_base_q;
   logic [8:0]         s3_limit_q;
@@ -220,10 +223,15 @@ module tnr_ref_window (
   end
 
   // Register the macro outputs before any logic
-  always_ff @(posedge clk) begin
-    if (read_pipe_q[1]) begin
-      rdata_q <= rdata;
-    end
+  tnr_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (read_pipe_q[1] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_q <= rdata;
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_sample
@@ -232,11 +240,16 @@ module tnr_ref_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pipe_q[2]) begin
-      for (int j = 0; j < 8; j++) begin
-        segment[j] <= bank_sample[bank_pipe_q[1][j]][pos_pipe_q[1][j]];
-      end
+  tnr_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (read_pipe_q[2] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      segment[j] <= bank_sample[bank_pipe_q[1][j]][pos_pipe_q[1][j]];
     end
   end
 
