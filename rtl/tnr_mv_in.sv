@@ -42,10 +42,10 @@ module tnr_mv_in (
   logic signed [4:0] held_mx_q;
   logic signed [3:0] held_my_q;
 
-  logic [DEPTH-1:0][1:0]  fifo_stripe_q;
-  logic [DEPTH-1:0][16:0] fifo_block_q;
-  logic [DEPTH-1:0][4:0]  fifo_mx_q;
-  logic [DEPTH-1:0][3:0]  fifo_my_q;
+  logic [DEPTH-1:0][1:0]  fifo_stripe;
+  logic [DEPTH-1:0][16:0] fifo_block;
+  logic [DEPTH-1:0][4:0]  fifo_mx;
+  logic [DEPTH-1:0][3:0]  fifo_my;
   logic [1:0]             head_q;
   logic [1:0]             tail_q;
   logic [2:0]             count_q;
@@ -178,19 +178,29 @@ module tnr_mv_in (
       .gated_clk   (entry_clk)
     );
 
+    logic [1:0]        stripe_entry_q;
+    logic [16:0]       block_entry_q;
+    logic signed [4:0] mx_entry_q;
+    logic signed [3:0] my_entry_q;
+
     always_ff @(posedge entry_clk) begin
-      fifo_stripe_q[e] <= held_stripe_q;
-      fifo_block_q[e]  <= held_block_q;
-      fifo_mx_q[e]     <= held_mx_q;
-      fifo_my_q[e]     <= held_my_q;
+      stripe_entry_q <= held_stripe_q;
+      block_entry_q  <= held_block_q;
+      mx_entry_q     <= held_mx_q;
+      my_entry_q     <= held_my_q;
     end
+
+    assign fifo_stripe[e] = stripe_entry_q;
+    assign fifo_block[e]  = block_entry_q;
+    assign fifo_mx[e]     = mx_entry_q;
+    assign fifo_my[e]     = my_entry_q;
   end
 
   // Answer the lookup from the head and retire it
   assign found    = lookup_valid && (count_q != 3'd0)
-                 && (fifo_stripe_q[head_q] == lookup_stripe) && (fifo_block_q[head_q] == lookup_block);
-  assign found_mx = fifo_mx_q[head_q];
-  assign found_my = fifo_my_q[head_q];
+                 && (fifo_stripe[head_q] == lookup_stripe) && (fifo_block[head_q] == lookup_block);
+  assign found_mx = fifo_mx[head_q];
+  assign found_my = fifo_my[head_q];
   assign pop      = found;
 
   always_ff @(posedge clk) begin

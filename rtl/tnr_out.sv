@@ -241,9 +241,9 @@ module tnr_out #(
       band_left    <= 1'b0;
     end else begin
       out_tvalid   <= emit;
-      out_tlast    <= col_last_out;
-      out_tuser    <= col_first && first_row_q;
-      out_underrun <= source_flag[position[3:2]];
+      out_tlast    <= emit && col_last_out;
+      out_tuser    <= emit && col_first && first_row_q;
+      out_underrun <= emit && source_flag[position[3:2]];
       band_left    <= row_end && (rows_left_q == 13'd9);
     end
     out_tdata <= source_sample[position];

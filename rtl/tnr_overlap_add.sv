@@ -38,7 +38,7 @@ module tnr_overlap_add (
   logic                 p_band_q;
 
   // Right halves of the previous block
-  logic [7:0][3:0][15:0] right_q;
+  logic [7:0][3:0][15:0] right;
   logic                  right_flag_q;
 
   // Horizontal sums, two a cycle
@@ -105,8 +105,8 @@ module tnr_overlap_add (
   logic                 s4_band_q;
 
   // Band staging
-  logic [3:0][11:0][9:0] stage_q;
-  logic [3:0][2:0]       stage_flag_q;
+  logic [3:0][11:0][9:0] stage;
+  logic [3:0][2:0]       stage_flag;
   logic [3:0]            pending_q;
   logic [3:0][4:0]       pending_word_q;
   logic [3:0]            pending_band_q;
@@ -160,7 +160,7 @@ module tnr_overlap_add (
     p_row_q    <= pipe_row;
     p_col_q    <= pipe_col;
     p_v_q      <= pipe_v;
-    p_right_q  <= {right_q[pipe_row][{pipe_col[1], 1'b1}], right_q[pipe_row][{pipe_col[1], 1'b0}]};
+    p_right_q  <= {right[pipe_row][{pipe_col[1], 1'b1}], right[pipe_row][{pipe_col[1], 1'b0}]};
     p_bx_q     <= pipe_bx;
     p_top_q    <= pipe_top;
     p_bottom_q <= pipe_bottom;
@@ -183,10 +183,14 @@ module tnr_overlap_add (
         .gated_clk   (right_clk)
       );
 
+      logic [1:0][15:0] pair_q;
+
       always_ff @(posedge right_clk) begin
-        right_q[r][2*h]     <= p_v_q[0];
-        right_q[r][2*h + 1] <= p_v_q[1];
+        pair_q <= p_v_q;
       end
+
+      assign right[r][2*h]     = pair_q[0];
+      assign right[r][2*h + 1] = pair_q[1];
     end
   end
 
@@ -370,12 +374,19 @@ module tnr_overlap_add (
         .gated_clk   (stage_clk)
       );
 
+      logic [3:0][9:0] samples_q;
+      logic            flag_q;
+
       always_ff @(posedge stage_clk) begin
-        for (int k = 0; k < 4; k++) begin
-          stage_q[r][4*g + k] <= s4_sample_q[k];
-        end
-        stage_flag_q[r][g] <= s4_flag_q;
+        samples_q <= s4_sample_q;
+        flag_q    <= s4_flag_q;
       end
+
+      for (genvar k = 0; k < 4; k++) begin : g_sample
+        assign stage[r][4*g + k] = samples_q[k];
+      end
+
+      assign stage_flag[r][g] = flag_q;
     end
   end
 
@@ -405,7 +416,7 @@ module tnr_overlap_add (
   assign band_write_req  = |pending_q;
   assign band_write_row  = {pending_band_q[write_pick], write_pick};
   assign band_write_word = pending_word_q[write_pick];
-  assign band_write_data = {stage_flag_q[write_pick], stage_q[write_pick]};
+  assign band_write_data = {stage_flag[write_pick], stage[write_pick]};
 
   // Drain the last band once the block row is done and the band two before has left
   assign bottom_done = s2_valid_q && s2_bottom_q && (s2_row_q == 3'd7) && (s2_group_q == 6'd63);

@@ -44,12 +44,12 @@ module tnr_ref_in (
   logic [4:0]        slot_q;
   logic [13:0]       row_q;
 
-  logic [DEPTH-1:0][59:0] fifo_data_q;
-  logic [DEPTH-1:0][4:0]  fifo_slot_q;
-  logic [DEPTH-1:0][5:0]  fifo_word_q;
-  logic [DEPTH-1:0][13:0] fifo_row_q;
-  logic [DEPTH-1:0]       fifo_end_q;
-  logic [DEPTH-1:0]       fifo_parity_q;
+  logic [DEPTH-1:0][59:0] fifo_data;
+  logic [DEPTH-1:0][4:0]  fifo_slot;
+  logic [DEPTH-1:0][5:0]  fifo_word;
+  logic [DEPTH-1:0][13:0] fifo_row;
+  logic [DEPTH-1:0]       fifo_end;
+  logic [DEPTH-1:0]       fifo_parity;
   logic [1:0]             head_q;
   logic [1:0]             tail_q;
   logic [2:0]             count_q;
@@ -59,7 +59,7 @@ module tnr_ref_in (
   logic [12:0]       next_rows;
   logic [13:0]       next_row_base;
   logic [4:0]        next_slot_base;
-  logic [DEPTH-1:0]  fifo_free_q;
+  logic [DEPTH-1:0]  fifo_free;
   logic [1:0]        next_stripe;
   logic              accept;
   logic              start;
@@ -165,14 +165,28 @@ module tnr_ref_in (
       .gated_clk   (entry_clk)
     );
 
+    logic [59:0] data_q;
+    logic [4:0]  slot_entry_q;
+    logic [5:0]  word_entry_q;
+    logic [13:0] row_entry_q;
+    logic        end_q;
+    logic        parity_q;
+
     always_ff @(posedge entry_clk) begin
-      fifo_data_q[e]   <= beat_data_q;
-      fifo_slot_q[e]   <= start ? next_slot_base : slot_q;
-      fifo_word_q[e]   <= start ? 6'd0 : word_q;
-      fifo_row_q[e]    <= start ? next_row_base : row_q;
-      fifo_end_q[e]    <= row_end;
-      fifo_parity_q[e] <= start ? next_stripe[0] : stripe[0];
+      data_q       <= beat_data_q;
+      slot_entry_q <= start ? next_slot_base : slot_q;
+      word_entry_q <= start ? 6'd0 : word_q;
+      row_entry_q  <= start ? next_row_base : row_q;
+      end_q        <= row_end;
+      parity_q     <= start ? next_stripe[0] : stripe[0];
     end
+
+    assign fifo_data[e]   = data_q;
+    assign fifo_slot[e]   = slot_entry_q;
+    assign fifo_word[e]   = word_entry_q;
+    assign fifo_row[e]    = row_entry_q;
+    assign fifo_end[e]    = end_q;
+    assign fifo_parity[e] = parity_q;
   end
 
   always_ff @(posedge clk) begin
@@ -192,23 +206,26 @@ module tnr_ref_in (
   end
 
   assign queue_valid   = (count_q != 3'd0);
-  assign queue_data    = fifo_data_q[head_q];
-  assign queue_slot    = fifo_slot_q[head_q];
-  assign queue_word    = fifo_word_q[head_q];
-  assign queue_free    = fifo_free_q[head_q];
-  assign queue_row_end = fifo_end_q[head_q];
-  assign queue_parity  = fifo_parity_q[head_q];
+  assign queue_data    = fifo_data[head_q];
+  assign queue_slot    = fifo_slot[head_q];
+  assign queue_word    = fifo_word[head_q];
+  assign queue_free    = fifo_free[head_q];
+  assign queue_row_end = fifo_end[head_q];
+  assign queue_parity  = fifo_parity[head_q];
 
   // Mark a queued word free to write once the row 20 before it has left its slot. A word just queued waits
   // a cycle for its flag.
   for (genvar e = 0; e < DEPTH; e++) begin : g_free
     logic [13:0] distance;
+    logic        free_q;
 
-    assign distance = fifo_row_q[e] - free_row;
+    assign distance = fifo_row[e] - free_row;
 
     always_ff @(posedge clk) begin
-      fifo_free_q[e] <= !(push && tail_q == e[1:0]) && ($signed(distance) < 14'sd20);
+      free_q <= !(push && tail_q == 2'(e)) && ($signed(distance) < 14'sd20);
     end
+
+    assign fifo_free[e] = free_q;
   end
 
   // Raise tready only with room for one more beat, and between stripes only once the next stripe is granted.
