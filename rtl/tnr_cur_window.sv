@@ -92,7 +92,8 @@ module tnr_cur_window (
   assign read_addr       = BAND_BASE + {2'b00, read_row, 3'b000} + {4'b0000, read_row, 1'b0}
                          + {5'b00000, read_row} + {4'd0, read_word[4:1]};
 
-  // Grant the port: fetch, then sample writes, then output reads, then band writes
+  // Grant the port: fetch, then sample writes, then output reads, then band writes. Sample writes come
+  // first after the fetch because the next sample lands in the word buffer two cycles after it fills.
   assign write_ack      = !cmd_valid_q && write_req;
   assign read_ack       = !cmd_valid_q && !write_req && read_req;
   assign band_write_ack = !cmd_valid_q && !write_req && !read_req && band_write_req;

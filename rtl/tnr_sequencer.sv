@@ -196,7 +196,8 @@ module tnr_sequencer #(
     end
   end
 
-  // Advance the reference slot by rows mod 20 over two cycles after the grant, from (rows / 4) mod 5 as a sum of hex digits
+  // Advance the reference slot base by rows mod 20, two cycles after the grant. Since 16 = 1 mod 5,
+  // (rows / 4) mod 5 is the sum of the hex digits of rows / 4, mod 5.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       advance_q <= '0;
@@ -344,7 +345,7 @@ module tnr_sequencer #(
     hit_my_q      <= found ? found_my : 4'sd0;
   end
 
-  // Flag a block whose vector or lowest reference row is missing
+  // Flag a block whose vector or last reference row is missing
   assign ref_ahead    = ref_stripe - block_stripe;
   assign arrived      = (ref_ahead == 2'd0 || ref_ahead == 2'd1) ? rows_arrived[block_stripe[0]] : 13'd0;
   assign need_row     = $signed({2'b00, y_q}) + found_my + 15'sd7;
