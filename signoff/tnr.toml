@@ -71,10 +71,31 @@ modes = ["func"]
 reason = "asynchronous reset pins, each taken only by the two-flop tnr_reset_sync of its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "while shifting, scan_en holds every flop on its scan input and the reset pins reach no flop"
+scheme = "reset"
+from = ["u_cfg_reset.sync_stage2_q"]
+reason = "the synchronized cfg_clk reset, taken into clk by a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.crossing_rst_n_q", "u_regs.snap_handshake_req_q", "u_regs.table_handshake_ack_q", "u_regs.snap_handshake_ack_q", "u_regs.table_handshake_req_q"]
+reason = "the stretched clk reset and the four-phase request and acknowledge levels of the snapshot and table handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snap_hold_enable_q", "u_regs.snap_hold_rows_q"]
+to = ["u_regs.snap_enable", "u_regs.snap_rows"]
+reason = "snapshot held in cfg_clk from its acknowledge until the request falls, taken when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_kind_q", "u_regs.request_wdata_q", "u_regs.table_index_q"]
+reason = "table request held in cfg_clk until its acknowledge, read while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data_q", "u_regs.response_err_q"]
+to = ["u_regs.reg_rdata", "u_regs.reg_err"]
+reason = "answer held in clk while the acknowledge is high, taken when the synchronized acknowledge rises"
 
 # Scan
 [[inserted]]
