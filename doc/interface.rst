@@ -99,8 +99,10 @@ A current beat is taken at every clk edge where cur_tvalid is high. The source
 sends at most one beat every 4/LANES cycles (every second cycle at
 LANES = 2) and may leave longer gaps. A row has 272 beats (stripe columns 0 to
 271), and a stripe has exactly H rows, where H is the ROWS value of the
-stripe's snapshot. cur_tuser marks the first beat of a stripe, and every
-accepted cur_tuser starts a stripe.
+stripe's snapshot. cur_tuser marks the first beat of a stripe. Rows are
+counted, and cur_tlast is not read. A cur_tuser is honoured between stripes
+(after the last beat of a stripe, or while the block waits for a stripe after
+reset), and inside a stripe it is taken as an ordinary sample.
 
 A reference beat is taken where ref_tvalid and ref_tready are both high. A
 row has 46 beats. Beat 45 carries columns 270 and 271 in samples 0 and 1, and
@@ -117,8 +119,16 @@ vectors than a stripe has.
 
 The first reference beat and the first vector of a stripe (ref_tuser, or
 mv_data bit 15) are held off with ref_tready or mv_ready low until the
-cur_tuser of that stripe has been taken. This costs nothing, because block
-row 0 waits for eight current rows.
+cur_tuser of that stripe has been taken and its register snapshot has
+returned, 30 to 80 cycles later. This costs nothing, because block row 0 waits
+for eight current rows.
+
+There is one exception. When a reference stripe ends short (the source sends
+fewer than H rows and then the next stripe's first beat), ref_tready is high
+because a data beat is due, and ready is registered because the port budgets
+leave no time for a path from ref_tuser to ref_tready. The marked beat is then
+taken, and it is held unwritten until its stripe's cur_tuser and snapshot
+arrive. At most this one beat is taken early, and the stripes stay aligned.
 
 An output row has 256 beats with out_tlast on the last, and out_tuser marks
 the first beat of a stripe. Output sample (r, j) leaves a fixed number of
@@ -261,6 +271,8 @@ Late or missing vectors
 Vectors are counted by block. A block whose vector has not arrived when it is
 fetched is an underrun. A vector that arrives after its block was fetched is
 accepted and discarded, so the next vector still reaches its own block.
+A vector that arrives in its block's lookup cycle, or in the cycle before, is
+late.
 Vectors of a stripe that arrive after its last block was fetched are
 discarded in the same way, and the next marked vector is held until its
 stripe's cur_tuser.
@@ -271,7 +283,10 @@ Stripe skipped while disabled
 A stripe whose snapshot reads ENABLE = 0 is skipped. Its ``cur_`` beats are
 ignored, its ``ref_`` and ``mv_`` beats are accepted and dropped up to the
 following stripe marks, and it produces no output and no underruns. The three
-streams therefore stay aligned. IDLE stays set, and a table access during a
+streams therefore stay aligned. The dropping starts once the next stripe's
+snapshot has returned, and ref_tready and mv_ready stay low until then,
+because a snapshot taken after cfg_rst_n holds the reset value of ROWS and not
+the skipped stripe's height. IDLE stays set, and a table access during a
 skipped stripe is granted.
 
 Reset between streams

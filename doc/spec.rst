@@ -249,7 +249,7 @@ Latency
 
 Output sample (r, j) leaves on ``out_`` exactly d cycles after the input beat j of
 stripe row r + 12 is accepted (j = 0 to 255 of the 272 beats), with
-d = @D_CYCLES@. The last 16 beats of each input row have no output beat. After
+d = 3. The last 16 beats of each input row have no output beat. After
 the last input beat of a stripe, the remaining 12 rows leave on an internal
 timer as if the input went on at the rated pace, one virtual beat every
 4/LANES cycles and 272 a row. They have left before the next stripe's row 12
@@ -262,7 +262,7 @@ due, and needs 2,080 cycles plus the pipeline depth to finish it.
 
 The coefficient path runs from the forward transform's output register to the
 blend lane's output register, noise-table read included. Its depth is
-@COEF_PATH_CYCLES@ cycles against a limit of 18. The planned stages are:
+15 cycles against a limit of 18. The planned stages are:
 
 ================================================== ======
 stage                                              cycles
