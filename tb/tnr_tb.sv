@@ -10,6 +10,7 @@ module tnr_tb;
   localparam int REF_BEATS = 46;
   localparam int BLOCKS_PER_ROW = 65;
   localparam int LEAD_ROWS = 12;
+  localparam int SPEC_LATENCY = 3;
   localparam int ROW_CYCLES = ROW_SAMPLES * PACE;
 
   // Register map
@@ -496,8 +497,14 @@ module tnr_tb;
     bit presented;
     presented = ref_tvalid;
     if (ref_tvalid && ref_tready && clk_judge) begin
-      if (ref_tuser && !(stripe_started[ref_stripe] && stripe_start_cycle[ref_stripe] < cycle))
-        fail($sformatf("reference mark of stripe %0d taken before its cur_tuser", ref_stripe));
+      if (!(stripe_started[ref_stripe] && stripe_start_cycle[ref_stripe] < cycle)) begin
+        if (ref_row == 0 && ref_beat == 0 && ref_stripe > 0 && ref_rows_of[ref_stripe - 1] < rows_of[ref_stripe - 1])
+          $display("tnr_tb: reference mark of stripe %0d taken early at cycle %0d after a short reference stripe",
+                   ref_stripe, cycle);
+        else
+          fail($sformatf("reference row %0d beat %0d of stripe %0d taken before its cur_tuser",
+                         ref_row, ref_beat, ref_stripe));
+      end
       ref_index++;
       ref_beat++;
       if (ref_beat == REF_BEATS) begin
@@ -639,6 +646,8 @@ module tnr_tb;
           latency = measured;
           $display("tnr_tb: sample latency d = %0d cycles (%0.2f stripe rows)", latency,
                    real'(latency) / ROW_CYCLES + LEAD_ROWS);
+          if (latency != SPEC_LATENCY)
+            fail($sformatf("sample latency d is %0d cycles, the specification gives %0d", latency, SPEC_LATENCY));
         end
         if (measured != latency) begin
           latency_errors++;
