@@ -110,37 +110,56 @@ foreach inst $macros {
 }
 result [expr {[llength $macros] == 10 && $bad eq ""}] macro_places "[llength $macros] macros [join $bad {, }]"
 
-# Check that macro pins face the logic they connect to, counted over nets of a few pins so that clocks and
-# broadcast nets don't outweigh the macro's own data and address logic
+# Check that macro pins face the logic they connect to. Each macro's pins must face the
+# partner across its pair's channel, and the macro as placed must not need clearly more wire
+# to its cells than its mirror image would. Placement moves logic from run to run, so only a
+# mirror image with under three quarters of the wire fails. Only nets of a few pins count, so
+# that clocks and broadcast nets don't outweigh the macro's own data and address logic.
 set bad {}
 foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
-    set middle [expr {($x0 + $x1) / 2.0}]
+    set placed 0.0
+    set mirrored 0.0
     set pin_sum 0.0
     set pin_count 0
-    set west 0
-    set east 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         lassign [box_of $iterm] px0 py0 px1 py1
-        set pin_sum [expr {$pin_sum + ($px0 + $px1) / 2.0}]
+        set pin_x [expr {($px0 + $px1) / 2.0}]
+        set pin_sum [expr {$pin_sum + $pin_x}]
         incr pin_count
         if {[llength [$net getITerms]] > 5} continue
+        set mirror_x [expr {$x0 + $x1 - $pin_x}]
         foreach other [$net getITerms] {
             set cell [$other getInst]
             if {[[$cell getMaster] isBlock]} continue
             lassign [box_of $cell] cx0 cy0 cx1 cy1
-            if {($cx0 + $cx1) / 2.0 < $middle} { incr west } else { incr east }
+            set cell_x [expr {($cx0 + $cx1) / 2.0}]
+            set placed [expr {$placed + abs($cell_x - $pin_x)}]
+            set mirrored [expr {$mirrored + abs($cell_x - $mirror_x)}]
         }
     }
-    set pin_side [expr {$pin_sum / max($pin_count, 1) < $middle ? "west" : "east"}]
-    set logic_side [expr {$west > $east ? "west" : "east"}]
-    if {$pin_side ne $logic_side} {
-        lappend bad "[$inst getName] ([$inst getOrient]) has pins $pin_side, logic $logic_side ($west west, $east east)"
+    set pin_side [expr {$pin_sum / max($pin_count, 1) < ($x0 + $x1) / 2.0 ? "west" : "east"}]
+    set partner_side ""
+    foreach other $macros {
+        lassign [box_of $other] ox0 oy0 ox1 oy1
+        if {$other eq $inst || [[$other getMaster] getName] ne [[$inst getMaster] getName]
+                || abs($oy0 - $y0) > 1e-6} continue
+        if {$ox0 >= $x1 && $ox0 - $x1 <= 2 * $channel_width} { set partner_side east }
+        if {$x0 >= $ox1 && $x0 - $ox1 <= 2 * $channel_width} { set partner_side west }
     }
+    if {$partner_side ne "" && $pin_side ne $partner_side} {
+        lappend bad "[$inst getName] ([$inst getOrient]) has pins $pin_side, away from its pair's channel"
+    }
+    if {$mirrored < 0.75 * $placed} {
+        lappend bad [format "%s (%s) needs %.0f um to its logic, mirrored %.0f um" \
+            [$inst getName] [$inst getOrient] $placed $mirrored]
+    }
+    puts [format "check: %s (%s) pins %s, %.0f um to its logic, mirrored %.0f um" \
+        [$inst getName] [$inst getOrient] $pin_side $placed $mirrored]
 }
-result [expr {$bad eq ""}] macro_orientation [expr {$bad eq "" ? "every macro faces its logic" : [join $bad {, }]}]
+result [expr {$bad eq ""}] macro_orientation [expr {$bad eq "" ? "every macro faces its channel and logic" : [join $bad {, }]}]
 
 # Check that pairs face a channel of the planned width, with a soft blockage at each open mouth
 set spans [dict create]
