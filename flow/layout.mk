@@ -21,10 +21,10 @@ define layout_stage
 		status=$$?; echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status'
 endef
 
-.PHONY: floorplan scan pdn place layout check-floorplan layout-picture
+.PHONY: floorplan scan-swap pdn place layout check-floorplan layout-picture
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
-scan: $(LAYOUT_DIR)/2_scan.odb
+scan-swap: $(LAYOUT_DIR)/2_scan.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb
 place: $(LAYOUT_DIR)/4_place.odb
 layout: place
