@@ -205,6 +205,10 @@ module tnr_tb;
   // Add a stripe of the case to the run
   task automatic plan_stripe(int case_stripe, bit enable);
     int s;
+    if (stripe_count == MAX_STRIPES) begin
+      fail("run has more stripes than the testbench holds");
+      finish_run();
+    end
     s = stripe_count;
     stripe_count++;
     case_stripe_of[s] = case_stripe;
