@@ -170,9 +170,24 @@ Access rules
 The requester holds reg_req, reg_we, reg_addr and reg_wdata until reg_ack,
 which is high for exactly one cycle. reg_err and reg_rdata are valid in that
 cycle. A new request is taken only after reg_req has been seen low, so the
-requester drops reg_req for at least one cycle between accesses. The
-acknowledge latency is not fixed. Table accesses and the status they return
-wait for a handshake with the clk domain.
+requester drops reg_req for at least one cycle between accesses. Table
+accesses wait for a handshake with the clk domain, so the acknowledge latency
+depends on the access:
+
+================================================ ===========================
+access                                           cfg_clk cycles to reg_ack
+================================================ ===========================
+CTRL, ROWS, STATUS, UNDERRUNS, NT_INDEX          1
+bad address, write to a read-only register       1
+bad ROWS value                                   1
+NT_DATA while ENABLE = 1 or rst_n is asserted    1
+NT_DATA refused by the clk domain                4
+NT_DATA granted                                  4 to 5
+================================================ ===========================
+
+One cycle more is needed when the previous acknowledge is still falling. A
+snapshot returns 15 to 19 clk cycles after its cur_tuser is accepted, and the
+first snapshot after rst_n waits out a 32-cycle reset stretch.
 
 Snapshot
 ~~~~~~~~
@@ -225,9 +240,10 @@ and has no effect, so every block of a stripe sees one table. Because STATUS
 is refreshed only by a handshake, you wait for the block to go idle by
 repeating the table access until it completes without reg_err.
 
-A cur_tuser that is accepted while a table access is in flight has its
-snapshot taken after the access. That snapshot reads ENABLE = 0, so the stripe
-is skipped.
+A cur_tuser that is accepted while a table access is in flight may have its
+snapshot taken during the access or after it. Either way the snapshot reads
+ENABLE = 0, because CTRL cannot be written while an access is outstanding, so
+the stripe is skipped.
 
 Register write and stripe start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
