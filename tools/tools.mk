@@ -9,5 +9,8 @@ PNR = laypnr
 # Four-state simulation
 SIMULATE = poppy sim
 
+# Four-state simulation of a file list, with specify blocks off: FILE_LIST TOP SEED PLUSARGS
+SIMULATE_FILES = $(SIMULATE) -nospecify --seed $(3) --top $(2) -f $(1) $(4)
+
 # Equivalence of a netlist with the RTL: WORK NETLIST STAGES SOURCES..
 EQUIVALENCE = tools/eqcheck.sh
