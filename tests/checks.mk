@@ -1,0 +1,72 @@
+# Own checks
+
+BUILD ?= build
+VERILATOR ?= verilator
+
+.PHONY: coef-path xreset
+
+# Coefficient path depth on the block pipeline
+COEF_PATH_DIR := $(BUILD)/coef_path
+COEF_PATH_ARGS ?=
+COEF_PATH_SOURCES := \
+	tests/coef_path/coef_path_tb.sv \
+	rtl/tnr_block_pipe.sv \
+	rtl/tnr_fdct.sv \
+	rtl/tnr_idct.sv \
+	rtl/tnr_blend_lane.sv \
+	rtl/tnr_noise_table.sv \
+	rtl/tnr_sram_64x28.sv \
+	rtl/tnr_clock_gate.sv \
+	models/fakeram7_64x28.v \
+	models/ICGx1_ASAP7_75t_L.v
+
+$(COEF_PATH_DIR)/obj/Vcoef_path_tb: $(COEF_PATH_SOURCES) tests/checks.mk
+	rm -rf $(COEF_PATH_DIR)/obj
+	mkdir -p $(COEF_PATH_DIR)
+	@echo "coef-path: building the bench"
+	$(VERILATOR) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-LATCH -Wno-WIDTHEXPAND \
+		--top-module coef_path_tb -Mdir $(COEF_PATH_DIR)/obj $(COEF_PATH_SOURCES) \
+		> $(COEF_PATH_DIR)/build.log 2>&1 || (tail -20 $(COEF_PATH_DIR)/build.log; exit 1)
+
+coef-path: $(COEF_PATH_DIR)/obj/Vcoef_path_tb
+	@echo "coef-path: running the bench $(COEF_PATH_ARGS)"
+	$(COEF_PATH_DIR)/obj/Vcoef_path_tb $(COEF_PATH_ARGS) > $(COEF_PATH_DIR)/run.log 2>&1; \
+		status=$$?; cat $(COEF_PATH_DIR)/run.log; test $$status -eq 0
+	grep -q '^PASS coef_path' $(COEF_PATH_DIR)/run.log
+
+# Four-state reset check on the RTL, or on a netlist given as NETLIST=FILE
+NETLIST ?=
+XRESET_SEED ?= 1
+XRESET_ARGS ?=
+XRESET_DIR := $(BUILD)/xreset/$(if $(NETLIST),netlist,rtl)
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := \
+	models/fakeram_256x128.v \
+	models/fakeram_256x64.v \
+	models/fakeram7_64x28.v \
+	models/fakeregfile_128x64.v
+
+ifeq ($(NETLIST),)
+XRESET_FILES = $(RTL) $(MACRO_MODELS) models/ICGx1_ASAP7_75t_L.v
+else
+XRESET_FILES = $(NETLIST) $(BUILD)/xreset/cells/asap7_L.v $(BUILD)/xreset/cells/asap7_SL.v $(MACRO_MODELS)
+endif
+
+# Copy the kit's RVT cell models under the LVT and SLVT names
+# The kit ships models for RVT cells only, and the netlist uses LVT and SLVT
+# cells of the same logic.
+$(BUILD)/xreset/cells/asap7_%.v:
+	mkdir -p $(@D)
+	test -d $(KIT_CELL_MODELS)
+	cat $(KIT_CELL_MODELS)/asap7sc7p5t_*_RVT_*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+xreset: $(if $(NETLIST),$(BUILD)/xreset/cells/asap7_L.v $(BUILD)/xreset/cells/asap7_SL.v)
+	mkdir -p $(XRESET_DIR)
+	@for file in $(XRESET_FILES) tests/xreset/xreset_tb.sv; do \
+		test -f $$file || { echo "xreset: missing $$file"; exit 1; }; \
+	done
+	printf '%s\n' $(XRESET_FILES) tests/xreset/xreset_tb.sv > $(XRESET_DIR)/files.f
+	@echo "xreset: simulating $(if $(NETLIST),$(NETLIST),the RTL) with seed $(XRESET_SEED) $(XRESET_ARGS)"
+	$(call SIMULATE_FILES,$(XRESET_DIR)/files.f,xreset_tb,$(XRESET_SEED),$(XRESET_ARGS)) \
+		> $(XRESET_DIR)/sim.log 2>&1; status=$$?; cat $(XRESET_DIR)/sim.log; test $$status -eq 0
+	grep -q '^PASS xreset' $(XRESET_DIR)/sim.log
