@@ -13,10 +13,13 @@ PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
 PLACED_DEF ?= $(BUILD)/layout/4_place.def
 
 # Sign-off groups run at every landing
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 # Steps of the test command, in order
-CHECK_STEPS ?= signoff-checks place eqcheck early check-floorplan
+CHECK_STEPS ?= signoff-checks synth place eqcheck early check-floorplan
+
+# The project's own checks beside the sign-off command
+OWN_CHECKS ?= check-floorplan
 
 .PHONY: synth eqcheck early signoff-checks check signoff
 
@@ -58,4 +61,7 @@ check:
 
 # Everything, from a clean checkout to GDS and the whole sign-off
 signoff: synth layout
-	signoff run $(CONFIG)
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status

@@ -106,3 +106,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
