@@ -7,6 +7,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 include tools/tools.mk
 -include model/cases.mk
 -include flow/layout.mk
+-include tests/checks.mk
 
 # Layout files that the checks read
 PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
@@ -19,7 +20,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,mutants
 CHECK_STEPS ?= signoff-checks synth place eqcheck early check-floorplan
 
 # The project's own checks beside the sign-off command
-OWN_CHECKS ?= check-floorplan
+OWN_CHECKS ?= check-floorplan coef-path xreset
 
 .PHONY: synth eqcheck early signoff-checks check signoff
 
