@@ -14,7 +14,7 @@ PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
 PLACED_DEF ?= $(BUILD)/layout/4_place.def
 
 # Sign-off groups run at every landing
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Steps of the test command, in order
 CHECK_STEPS ?= signoff-checks synth place eqcheck early check-floorplan
