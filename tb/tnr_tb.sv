@@ -32,6 +32,7 @@ module tnr_tb;
   // Source pacing
   localparam int REF_LEAD_ROWS = 7;
   localparam int LATE_VECTOR_DELAY = 3200;
+  localparam int MARK_WAIT = 64;
   localparam int STALL_LIMIT = 40000;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int ERROR_STOP_LIMIT = 1000;
@@ -105,6 +106,7 @@ module tnr_tb;
   bit ref_eager = 1'b1;
   bit ref_gaps = 1'b0;
   bit mv_gaps = 1'b0;
+  bit mv_late_pairs = 1'b0;
   bit idle_between = 1'b0;
   bit back_to_back = 1'b0;
   bit readback_tables = 1'b0;
@@ -182,6 +184,7 @@ module tnr_tb;
   bit stripe_abandoned [MAX_STRIPES];
   longint stripe_start_cycle [MAX_STRIPES];
   longint stripe_last_cycle [MAX_STRIPES];
+  longint vectors_done_cycle [MAX_STRIPES];
   realtime stripe_start_ns [MAX_STRIPES];
   realtime stripe_last_ns [MAX_STRIPES];
   int stripes_released = 0;
@@ -257,7 +260,8 @@ module tnr_tb;
       end
       "rstclk", "rstcfg": readback_tables = 1'b1;
       "rowschange": back_to_back = 1'b1;
-      "refunderrun", "latemv", "clamp", "h16", "h20", "disabled": ;
+      "latemv": mv_late_pairs = 1'b1;
+      "refunderrun", "clamp", "h16", "h20", "disabled": ;
       default: known_test = 1'b0;
     endcase
     if (!known_test) begin
@@ -398,11 +402,13 @@ module tnr_tb;
     return $urandom_range(150, 17);
   endfunction
 
-  // Hold a stripe back until the bench releases it and the late vectors of the one before are taken
+  // Hold a stripe back until the bench releases it and the late vectors of the one before are taken.
+  // The wait after the late vectors leaves the next stripe's mark on the port with no stripe to take it.
   function automatic bit cur_may_start();
     if (cur_stripe >= stripe_count || cur_stripe >= stripes_released) return 1'b0;
     if (cur_row != 0 || cur_column != 0 || cur_stripe == 0) return 1'b1;
-    return mv_in_time_of[cur_stripe - 1] == mv_total_of[cur_stripe - 1] || mv_stripe >= cur_stripe;
+    if (mv_in_time_of[cur_stripe - 1] == mv_total_of[cur_stripe - 1]) return 1'b1;
+    return mv_stripe >= cur_stripe && cycle >= vectors_done_cycle[cur_stripe - 1] + MARK_WAIT;
   endfunction
 
   task automatic send_cur_beat();
@@ -558,7 +564,14 @@ module tnr_tb;
         $display("tnr_tb: stripe %0d late vectors start at cycle %0d", mv_stripe, cycle);
       mv_index++;
       mv_block++;
+
+      // Send late vectors in pairs that end on the stripe's last one. That vector is then taken in the
+      // cycle after the one before it, and the next stripe's mark is offered in the cycle after that.
+      if (mv_late_pairs && mv_block > mv_in_time_of[mv_stripe] && mv_block < mv_total_of[mv_stripe] &&
+          (mv_total_of[mv_stripe] - mv_block) % 2 == 0)
+        mv_hold = 3;
       if (mv_block == mv_total_of[mv_stripe]) begin
+        vectors_done_cycle[mv_stripe] = cycle;
         mv_block = 0;
         mv_stripe++;
       end
@@ -890,7 +903,7 @@ module tnr_tb;
   // Register checks of the regs run
   task automatic check_register_map();
     logic [31:0] data;
-    logic [7:0] bad_addresses [7] = '{8'h18, 8'h1C, 8'h40, 8'hFC, 8'h02, 8'h07, 8'h11};
+    int refused;
     int bad_rows [8] = '{0, 4, 12, 15, 18, 4097, 4100, 8000};
     int good_rows [3] = '{16, 4096, 20};
 
@@ -899,11 +912,18 @@ module tnr_tb;
     reg_expect(ADDR_UNDERRUNS, 32'hFFFF_FFFF, 32'h0);
     reg_expect(ADDR_NT_INDEX, 32'hFFFF_FFFF, 32'h0);
 
-    // Unmapped addresses
-    foreach (bad_addresses[i]) begin
-      reg_read(bad_addresses[i], data, 1'b1);
-      reg_write(bad_addresses[i], 32'h0000_0001, 1'b1);
+    // Unmapped addresses, every byte address outside the six registers
+    refused = 0;
+    for (int address = 0; address < 256; address++) begin
+      if (address % 4 == 0 && address <= int'(ADDR_NT_DATA)) continue;
+      reg_read(8'(address), data, 1'b1);
+      reg_write(8'(address), 32'h0000_0001, 1'b1);
+      refused++;
     end
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_ROWS, 32'hFFFF_FFFF, ROWS_DEFAULT);
+    reg_expect(ADDR_NT_INDEX, 32'hFFFF_FFFF, 32'h0);
+    $display("tnr_tb: %0d unmapped addresses read and written at cycle %0d", refused, cycle);
 
     // Read-only registers
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
