@@ -1,12 +1,13 @@
 Own checks
 ==========
 
-Two checks of the project cover what the sign-off command does not measure:
-the depth of the coefficient path, and whether any control output is unknown
-after reset in a four-state simulation. You run them from the project root
-with ``make coef-path`` and ``make xreset``. Each prints its progress, ends
-with a PASS or FAIL line and fails the make target on a failure or a missing
-input.
+The project's own checks cover what the sign-off command does not measure:
+the depth of the coefficient path, whether any control output is unknown
+after reset in a four-state simulation, the shift through every scan chain,
+and the targets for the SLVT share and the starting utilization. You run them
+from the project root with ``make coef-path``, ``make xreset``,
+``make scan-shift`` and ``make check-targets``. Each prints its progress and
+its result, and fails the make target on a failure or a missing input.
 
 Coefficient path
 ----------------
@@ -57,6 +58,96 @@ LVT and SLVT suffixes and run with specify blocks off. ``XRESET_SEED`` and
 high, to see the check fail). The simulator command is described in
 ``tools/README.rst``.
 
+Scan shift
+----------
+
+The placed netlist has eight scan chains, seven on clk and one on cfg_clk.
+Each runs from ``scan_in[i]`` through the SI and QN pins of its flops to
+``scan_out[i]``. The testbench ``tests/scan_shift/scan_shift_tb.sv`` holds
+scan_en at 1 and both resets high, runs both clocks at the shift period of
+10 ns with cfg_clk 2.3 ns after clk, and ties every other input low. Every
+clock gate has its SE pin on scan_en, so every flop is clocked during the
+shift.
+
+All eight chains are shifted at once. The stream on ``scan_in[i]`` starts
+with 32 alternating bits, followed by zeros with a single one at bit
+40 + 2i. The one is placed differently in each chain, so that a chain that
+shows another chain's data also fails. The testbench samples ``scan_out`` on
+every falling edge, for the length of the longest chain plus 80 edges. It then
+tries every length and both polarities. A chain passes when exactly one length
+and polarity repeat the stream and both equal the expected ones.
+
+The expected length and polarity come from
+``tests/scan_shift/trace_chains.py``, which follows each chain through the
+netlist, including the buffers and inverters that timing repair puts into it.
+The scan flops have only a QN output, so every flop inverts, and a chain is
+inverted when its count of flops and inverters is odd. The trace fails when a
+chain does not reach its own ``scan_out``, meets a flop twice or is clocked by
+more than one clock, and when a scan flop is in no chain. It writes
+``build/scan_shift/chains.txt`` with one line per chain: the chain, its
+length, 1 if it is inverted, and its clock.
+
+The cells are simulated from the kit's Liberty files (LVT and SLVT at SS),
+which Yosys turns into Verilog. Their flops update with nonblocking
+assignments, which keeps the zero-delay shift free of races between free and
+gated clocks. Liberty gives no function for the clock gate, so
+``models/ICGx1_ASAP7_75t_L.v`` stands in for it. The macros use their models
+in ``models/``.
+
+To run another netlist, give its path, for example
+``make scan-shift NETLIST=build/layout/8_final.v`` for the routed one, which
+is written without taps and fill. ``SCAN_EXPECTED=FILE`` replaces the trace
+with a chains file of your own in the same format. A file with one length off
+by one shows the check fail. The simulator command is described in
+``tools/README.rst``.
+
+Targets beside sign-off
+-----------------------
+
+``make check-targets`` runs ``scripts/check_targets.tcl`` in the router,
+because the databases are in the router's own format. It reads the floorplan
+database with the scan flops for the starting utilization, and a later
+database for the SLVT share. Each figure is printed with PASS, FAIL or
+NOT RUN, followed by a count of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 24 22
+
+   * - target
+     - figure
+     - database
+     - rule
+   * - SLVT share
+     - SLVT cells over all cells, with macros, taps, fill and decaps left out
+     - ``TARGETS_DB``, by default ``build/layout/4_place.odb``, later
+       ``8_final.odb``
+     - at most 35% (``max_slvt_share`` in ``flow/settings.tcl``)
+   * - starting utilization
+     - area of the scan netlist's cells and the macros over the core area,
+       with taps left out
+     - ``TARGETS_FLOORPLAN_DB``, by default ``build/layout/2_scan.odb``
+     - 53.0% to 54.1% once the outline is frozen
+
+The core is sized from the ``core_utilization`` setting, but the figure comes
+out lower. The floorplan rounds the core up to whole row pairs and applies the
+1.5 ratio to the die with its 2.16 um margins, which costs about 0.7 point at
+this size. Rounding the die width to a 0.432 um step can add up to 0.1 point.
+The rule allows for both. The 54% target binds from RTL freeze, when
+``set outline_frozen 1`` must be added to the floorplan settings in
+``flow/settings.tcl``. Until then the figure is printed as NOT RUN, together
+with the core and die sizes.
+
+NOT RUN is never counted as a pass, but it does not fail the target. A FAIL,
+a missing database, or a session that ends without printing its figure fails
+the target. You can see the checks fail with
+``TARGETS_MAX_SLVT_SHARE=0.01`` or ``TARGETS_OUTLINE_FROZEN=1``.
+
+The fanout target (no register drives more than 24 sinks) and the skew at the
+port registers are left to the sign-off command. Its electrical check holds
+every driver, registers included, to the ``set_max_fanout 24`` of the
+constraints, and its clocks check measures the arrival at the port registers.
+
 Results
 -------
 
@@ -98,6 +189,36 @@ The RTL was taken at commit 84b7b75.
      - the same, with both resets held high
      - FAIL, 4,278 unknown outputs, exit 1
      - RTL in the simulator
+   * - scan-shift
+     - length and polarity of every chain after a shift of 2,049 bits
+     - one chain of 1,968 flops, six of 1,969 (inverted) and one of 120 on
+       cfg_clk, PASS
+     - placed netlist (63,998 cells, 13,902 scan flops) in the simulator,
+       9 s in all: trace 5 s, cell models 2 s, shift 2 s
+   * - scan-shift with one flop skipped
+     - the same, on a copy of the placed netlist in which one SI pin of
+       chain 3 is moved to the QN net one flop earlier
+     - FAIL, chain 3 seen after 1,968 flops against 1,969 inverted, exit 2.
+       The trace alone also fails, on a net that reaches two flops.
+     - copy of the placed netlist, with the trace of the placed netlist
+   * - scan-shift ``SCAN_EXPECTED``
+     - the same, against a chains file that gives chain 7 one flop too many
+     - FAIL, chain 7 seen after 120 flops against 121, exit 2
+     - placed netlist in the simulator
+   * - check-targets
+     - SLVT share, and the starting utilization with the core and die sizes
+     - SLVT 3.1% (2,010 of 63,998 cells) against 35%, PASS. Starting
+       utilization 49.3% of a 225.07 x 148.50 um core (die 229.39 x
+       152.82 um), sized at 50%, NOT RUN while the outline is open.
+     - ``2_scan.odb`` and ``4_place.odb`` in the router, under 1 s
+   * - check-targets ``TARGETS_MAX_SLVT_SHARE=0.01``
+     - the same, against an SLVT limit of 1%
+     - FAIL, 3.1% against 1%, exit 2
+     - the same databases
+   * - check-targets ``TARGETS_OUTLINE_FROZEN=1``
+     - the same, as if the outline were frozen
+     - FAIL, 49.3% against 53.0% to 54.1%, exit 2
+     - the same databases
 
 The netlist in ``build/synth/`` must be synthesized again before its result
 counts. The placed netlist, in which ``scan_out`` is driven by the last flop
