@@ -8,6 +8,7 @@ include tools/tools.mk
 -include model/cases.mk
 -include flow/layout.mk
 -include tests/checks.mk
+-include tests/scan.mk
 
 # Layout files that the checks read
 PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
@@ -17,10 +18,10 @@ PLACED_DEF ?= $(BUILD)/layout/4_place.def
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Steps of the test command, in order
-CHECK_STEPS ?= signoff-checks synth place eqcheck early check-floorplan
+CHECK_STEPS ?= signoff-checks synth place eqcheck early check-floorplan scan-shift check-targets
 
 # The project's own checks beside the sign-off command
-OWN_CHECKS ?= check-floorplan coef-path xreset
+OWN_CHECKS ?= check-floorplan coef-path xreset scan-shift check-targets
 
 .PHONY: synth eqcheck early signoff-checks check signoff
 
