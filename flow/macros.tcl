@@ -61,24 +61,26 @@ foreach {master unit count} {
 # on the left edge in the library, face east into the channel.
 set channels {}
 
-# Place the reference pair at the south-west corner, two banks a column
+# Place the reference pair at the south-west corner, two banks a column. Macros never abut,
+# because their edge supply pins and obstructions on M4 then break the spacing rules.
 lassign [macros_of fakeram_256x64] bank0 bank1 bank2 bank3
 set width [width_of $bank0]
 set height [height_of $bank0]
 set west_x $core_left
 set east_x [snap_x [expr {$west_x + $width + $channel_width}] up]
+set upper_y [expr {$macro_y_step * ceil(($core_bottom + $height + 2 * $macro_halo) / $macro_y_step)}]
 place_at $bank1 $west_x $core_bottom MY
-place_at $bank0 $west_x [expr {$core_bottom + $height}] MY
+place_at $bank0 $west_x $upper_y MY
 place_at $bank3 $east_x $core_bottom R0
-place_at $bank2 $east_x [expr {$core_bottom + $height}] R0
-lappend channels [list [expr {$west_x + $width}] $east_x [expr {$core_bottom + 2 * $height}]]
+place_at $bank2 $east_x $upper_y R0
+lappend channels [list [expr {$west_x + $width}] $east_x [expr {$upper_y + $height}]]
 set reference_right [expr {$east_x + $width}]
 
 # Place the current pair east of it, with the segment fetch in its channel
 lassign [macros_of fakeram_256x128] current0 current1
 set width [width_of $current0]
 set height [height_of $current0]
-set west_x [snap_x $reference_right up]
+set west_x [snap_x [expr {$reference_right + 2 * $macro_halo}] up]
 set east_x [snap_x [expr {$west_x + $width + $channel_width}] up]
 place_at $current0 $west_x $core_bottom MY
 place_at $current1 $east_x $core_bottom R0

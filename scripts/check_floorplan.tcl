@@ -99,7 +99,9 @@ foreach inst $macros {
         set stacked 0
         foreach other $macros {
             lassign [box_of $other] ox0 oy0 ox1 oy1
-            if {abs($ox0 - $x0) < 1e-6 && abs($oy1 - $y0) < 1e-6 && abs($oy0 - $core_bottom) < 1e-6} {
+            set gap [expr {$y0 - $oy1}]
+            if {abs($ox0 - $x0) < 1e-6 && $gap > -1e-6 && $gap < 2 * $macro_halo + $macro_y_step
+                    && abs($oy0 - $core_bottom) < 1e-6} {
                 set stacked 1
             }
         }
