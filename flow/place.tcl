@@ -17,6 +17,9 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 puts "place: global placement done at [expr {[clock seconds] - $start}] s"
 
+# Buffer every port that switches, since sign-off wants no logic right at a port
+buffer_ports
+
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement
 repair_design
