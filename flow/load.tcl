@@ -13,12 +13,21 @@ foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
 }
 
-# Read the slow corner, cells first for the units
-foreach lib $libs {
-    read_liberty $lib
+# Read the slow corner, or the corners that the stage names, cells first for the units
+if {![info exists corners]} {
+    set corners ss
 }
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [dict get $corner_libs $corner] {
+        read_liberty {*}$scope $lib
+    }
+    foreach macro $macro_masters {
+        read_liberty {*}$scope $lib_dir/$macro.lib
+    }
 }
 
 # Load a saved stage, or the netlist when none is given
@@ -63,4 +72,16 @@ proc macros_of {master_name} {
         lappend sorted [lindex $entry 1]
     }
     return $sorted
+}
+
+# Report setup and hold slack at each corner, in ps
+proc report_corners {stage} {
+    foreach scene [sta::scenes] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $stage [$scene name] {*}$figures]
+    }
 }

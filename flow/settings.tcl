@@ -18,17 +18,21 @@ set cell_lefs [list \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeregfile_128x64}
 
-# Slow corner libraries, LVT base and SLVT for repair
-set libs {}
-foreach vt {LVT SLVT} {
-    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    lappend libs $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-}
+# Corner libraries, LVT base and SLVT for repair
 # The ports' driving cell is an RVT buffer, read for the constraints alone.
-lappend libs $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+set corner_libs {}
+foreach {corner tag} {ss SS ff FF} {
+    set files {}
+    foreach vt {LVT SLVT} {
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+    dict set corner_libs $corner $files
+}
 
 set dont_use {
     *_ASAP7_75t_R
@@ -123,3 +127,13 @@ set place_density 0.60
 set setup_margin 0
 # Repair and the clock tree add cells, and routing needs room above this share.
 set max_placed_utilization 0.70
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is under half of the platform's clock figure.
+set clock_wire_layer M5
+set clock_max_skew 50
+# Hold is repaired with this much in hand at both corners, since the extracted wires differ from the estimate.
+set hold_margin 10
+
+# Routing capacity
+set routing_adjustment 0.25

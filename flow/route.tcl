@@ -1,0 +1,36 @@
+# Detailed route
+
+set corners {ss ff}
+source flow/load.tcl
+set clock_tree_built 1
+load_stage 6_grt
+set_propagated_clock [all_clocks]
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set start [clock seconds]
+
+# Route on the global guides, with the router's own antenna cure
+detailed_route -output_drc $layout_dir/7_route_drc.rpt -verbose 1
+puts "route: routed at [expr {[clock seconds] - $start}] s"
+
+# Check antennas. The technology LEF states no antenna rules, so this is expected to find none.
+set antennas [check_antennas -report_file $layout_dir/7_route_antenna.rpt]
+puts "route: $antennas antenna violations"
+
+# Save before extraction, which drops the router's patches
+write_db $layout_dir/7_route.odb
+puts "route: saved $layout_dir/7_route.odb after [expr {[clock seconds] - $start}] s"
+
+# Report timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set report $layout_dir/7_route_timing.txt
+report_clock_skew > $report
+foreach corner $corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -sort_by_slack -format end >> $report
+    report_checks -scenes $corner -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        -sort_by_slack -format end >> $report
+}
+report_checks -scenes ss -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} >> $report
+report_corners "route: extracted"
