@@ -4,9 +4,13 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/tnr.v
 LAYOUT_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/4_place.v
+FINAL_DEF = $(LAYOUT_DIR)/8_final.def
+FINAL_NETLIST = $(LAYOUT_DIR)/8_final.v
+FINAL_GDS = $(LAYOUT_DIR)/tnr.gds
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 LAYOUT_COMMON = flow/settings.tcl flow/load.tcl flow/layout.mk
@@ -17,11 +21,11 @@ define layout_stage
 	@echo "layout: $(1)"
 	@$(LAYOUT_ENV) bash -o pipefail -c 'start=$$(date +%s); \
 		$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log \
-		| { grep -E "^(floorplan|macro|pins|scan|pdn|place|cts|grt|route|Design area|worst slack|tns)" || true; }; \
+		| { grep -E "^(floorplan|macro|pins|scan|pdn|place|cts|grt|route|eco|finish|Design area|worst slack|tns)" || true; }; \
 		status=$$?; echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status'
 endef
 
-.PHONY: floorplan scan-swap pdn place cts global-route route layout check-floorplan layout-picture
+.PHONY: floorplan scan-swap pdn place cts global-route route eco finish gds layout check-floorplan layout-picture
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan-swap: $(LAYOUT_DIR)/2_scan.odb
@@ -30,7 +34,10 @@ place: $(LAYOUT_DIR)/4_place.odb
 cts: $(LAYOUT_DIR)/5_cts.odb
 global-route: $(LAYOUT_DIR)/6_grt.odb
 route: $(LAYOUT_DIR)/7_route.odb
-layout: route
+eco: $(LAYOUT_DIR)/7_eco.odb
+finish: $(LAYOUT_DIR)/8_final.odb
+gds: $(FINAL_GDS)
+layout: gds
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,floorplan)
@@ -54,6 +61,16 @@ $(LAYOUT_DIR)/6_grt.odb: $(LAYOUT_DIR)/5_cts.odb flow/global_route.tcl
 
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_grt.odb flow/route.tcl
 	$(call layout_stage,route)
+
+$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_route.odb flow/eco.tcl
+	$(call layout_stage,eco)
+
+$(LAYOUT_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_DIR)/7_eco.odb flow/finish.tcl
+	$(call layout_stage,finish)
+
+# Merge the cell layouts into the final DEF
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PLACED_DEF)

@@ -137,3 +137,6 @@ set hold_margin 10
 
 # Routing capacity
 set routing_adjustment 0.25
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,88 @@
+# Routed ECO
+
+set corners {ss ff}
+source flow/load.tcl
+set clock_tree_built 1
+load_stage 7_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set start [clock seconds]
+
+# Time the routed wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_corners "eco: routed"
+
+# Collect the signal nets that the router's checker marks
+set markers $layout_dir/7_eco_markers.rpt
+detailed_route -check_only -output_drc $markers
+set marked {}
+set report [open $markers]
+foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {[string match net:* $name]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && $name ni $marked} {
+        lappend marked $name
+    }
+}
+close $report
+
+# Find the corners that miss setup or hold
+set setup_missed 0
+set hold_missed 0
+foreach scene [sta::scenes] {
+    if {[sta::worst_slack_scene $scene max] < 0} {
+        set setup_missed 1
+    }
+    if {[sta::worst_slack_scene $scene min] < 0} {
+        set hold_missed 1
+    }
+}
+puts "eco: [llength $marked] marked nets, setup missed $setup_missed, hold missed $hold_missed"
+
+# Repair on the routed wires, and route again only what the repair and the markers touched.
+# The repair keeps no margin here, so that only the ends that miss get new cells.
+global_route -start_incremental
+repair_design
+if {$setup_missed} {
+    repair_timing -setup -setup_margin 0
+}
+if {$hold_missed} {
+    repair_timing -hold -hold_margin 0
+}
+detailed_placement
+check_placement
+global_connect
+foreach name $marked {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
+puts "eco: routed again at [expr {[clock seconds] - $start}] s"
+
+# Check antennas, of which the technology LEF states no rules
+set antennas [check_antennas -report_file $layout_dir/7_eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+# Save before extraction, which drops the router's patches
+write_db $layout_dir/7_eco.odb
+puts "eco: saved $layout_dir/7_eco.odb after [expr {[clock seconds] - $start}] s"
+
+# Report timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set report $layout_dir/7_eco_timing.txt
+report_clock_skew > $report
+foreach corner $corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -sort_by_slack -format end >> $report
+    report_checks -scenes $corner -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        -sort_by_slack -format end >> $report
+}
+report_check_types -violators -max_slew -max_capacitance -max_fanout >> $report
+report_design_area
+report_corners "eco: extracted"
