@@ -29,28 +29,27 @@ foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
 }
 close $report
 
-# Find the corners that miss setup or hold
+# Find whether a corner misses setup, or hold by the margin above
 set setup_missed 0
 set hold_missed 0
 foreach scene [sta::scenes] {
     if {[sta::worst_slack_scene $scene max] < 0} {
         set setup_missed 1
     }
-    if {[sta::worst_slack_scene $scene min] < 0} {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $eco_hold_margin} {
         set hold_missed 1
     }
 }
 puts "eco: [llength $marked] marked nets, setup missed $setup_missed, hold missed $hold_missed"
 
-# Repair on the routed wires, and route again only what the repair and the markers touched.
-# The repair keeps no margin here, so that only the ends that miss get new cells.
+# Repair on the routed wires, and route again only what the repair and the markers touched
 global_route -start_incremental
 repair_design
 if {$setup_missed} {
     repair_timing -setup -setup_margin 0
 }
 if {$hold_missed} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin
 }
 detailed_placement
 check_placement

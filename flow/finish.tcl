@@ -1,7 +1,7 @@
 # Fill and final database
 
 source flow/load.tcl
-load_stage 7_route
+load_stage 7_eco
 
 # Fill every gap in the rows and tie the fill to the supplies
 filler_placement $fill_cells

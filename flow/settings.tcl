@@ -138,5 +138,9 @@ set hold_margin 10
 # Routing capacity
 set routing_adjustment 0.25
 
+# Routed ECO
+# Hold is repaired to a small margin only, which covers the difference between this extraction and sign-off's.
+set eco_hold_margin 3
+
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
