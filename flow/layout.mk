@@ -5,27 +5,30 @@ LAYOUT_NETLIST ?= build/synth/tnr.v
 LAYOUT_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
+HANDOFF_DIR ?= build/handoff
 
 PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/4_place.v
 FINAL_DEF = $(LAYOUT_DIR)/8_final.def
 FINAL_NETLIST = $(LAYOUT_DIR)/8_final.v
 FINAL_GDS = $(LAYOUT_DIR)/tnr.gds
+SLACK_TABLE = $(LAYOUT_DIR)/coef_path_slack.txt
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 LAYOUT_COMMON = flow/settings.tcl flow/load.tcl flow/layout.mk
 
-# Run one stage with its log beside the database
+# Run one stage with its log beside the database. A second argument sets more of the environment,
+# and a third is added to the log's name.
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
-	@$(LAYOUT_ENV) bash -o pipefail -c 'start=$$(date +%s); \
-		$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log \
-		| { grep -E "^(floorplan|macro|pins|scan|pdn|place|cts|grt|route|eco|finish|Design area|worst slack|tns)" || true; }; \
+	@$(LAYOUT_ENV) $(2) bash -o pipefail -c 'start=$$(date +%s); \
+		$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1)$(3).log \
+		| { grep -E "^(floorplan|macro|pins|scan|pdn|place|cts|grt|route|eco|finish|views|slack|Design area|worst slack|tns)" || true; }; \
 		status=$$?; echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status'
 endef
 
-.PHONY: floorplan scan-swap pdn place cts global-route route eco finish gds layout check-floorplan layout-picture
+.PHONY: floorplan scan-swap pdn place cts global-route route eco finish gds slack-table views handoff layout check-floorplan layout-picture
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan-swap: $(LAYOUT_DIR)/2_scan.odb
@@ -37,6 +40,8 @@ route: $(LAYOUT_DIR)/7_route.odb
 eco: $(LAYOUT_DIR)/7_eco.odb
 finish: $(LAYOUT_DIR)/8_final.odb
 gds: $(FINAL_GDS)
+slack-table: $(SLACK_TABLE)
+views: $(HANDOFF_DIR)/tnr_ss.lib $(HANDOFF_DIR)/tnr_ff.lib
 layout: gds
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(LAYOUT_COMMON)
@@ -71,6 +76,30 @@ $(LAYOUT_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_DIR)/7_eco.o
 # Merge the cell layouts into the final DEF
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@
+
+# Coefficient path slack on the final database
+$(SLACK_TABLE): $(LAYOUT_DIR)/8_final.odb flow/slack_table.tcl
+	$(call layout_stage,slack_table)
+
+# Timing views, each corner in a session of its own, from constraints without the driving cell,
+# which the models would otherwise count into every arc
+$(LAYOUT_DIR)/views.sdc: $(LAYOUT_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF_DIR)/tnr_ss.lib $(HANDOFF_DIR)/tnr.lef $(HANDOFF_DIR)/tnr.spef &: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/views.sdc flow/views.tcl
+	$(call layout_stage,views,VIEW_CORNER=ss VIEW_SDC=$(LAYOUT_DIR)/views.sdc HANDOFF_DIR=$(HANDOFF_DIR),_ss)
+
+$(HANDOFF_DIR)/tnr_ff.lib: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/views.sdc flow/views.tcl
+	$(call layout_stage,views,VIEW_CORNER=ff VIEW_SDC=$(LAYOUT_DIR)/views.sdc HANDOFF_DIR=$(HANDOFF_DIR),_ff)
+
+# Hand-off to chip integration
+handoff: $(HANDOFF_DIR)/tnr_ss.lib $(HANDOFF_DIR)/tnr_ff.lib $(FINAL_GDS) $(FINAL_NETLIST) $(SLACK_TABLE)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/tnr.gds
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/tnr.v
+	cp constraints/func.sdc $(HANDOFF_DIR)/tnr_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/tnr_shift.sdc
+	cp $(SLACK_TABLE) $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
