@@ -3,10 +3,14 @@
 include = "signoff/tnr.limits.toml"
 design = "design.json"
 
+# A run on another build folder names it with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/tnr.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+synth = "$build/synth/tnr.v"
+def = "$build/layout/8_final.def"
+gds = "$build/layout/tnr.gds"
 
 # Modes
 [[mode]]
