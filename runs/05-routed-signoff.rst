@@ -52,5 +52,5 @@ What was not run
 ----------------
 
 DRC and LVS on the merged GDS, the power, drop and grid checks and the function and logic groups
-were not part of this run. The equivalence check of the placed netlist was not repeated after port
-buffering.
+were not part of this run. On the same placement, the equivalence check of the placed netlist with
+its port buffers ended EQUIVALENT, and the early sign-off of the placed DEF passed.
