@@ -6,6 +6,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Place and route, with OpenROAD's command line
 PNR = laypnr
 
+# The router's tree builder spends skew on timing unless its own -max_skew bounds it, here to 50 ps.
+PNR_TREE_OPTIONS = -max_skew 50
+
 # Four-state simulation
 SIMULATE = poppy sim
 
