@@ -32,8 +32,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off for the tree"
 
-# Build the trees
-clock_tree_synthesis -max_skew $clock_max_skew
+# Build the trees, with the router's own options for the tree if the tool settings give any
+set tree_options [expr {[info exists ::env(PNR_TREE_OPTIONS)] ? $::env(PNR_TREE_OPTIONS) : ""}]
+clock_tree_synthesis {*}$tree_options
 puts "cts: trees built at [expr {[clock seconds] - $start}] s"
 
 # Tell whether a clock net reaches its port through buffers and inverters, without a clock gate

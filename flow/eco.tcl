@@ -12,12 +12,12 @@ set_dont_use $dont_use
 set start [clock seconds]
 
 # Time the routed wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires $layout_dir/7_route.spef
 report_corners "eco: routed"
 
 # Collect the signal nets that the router's checker marks
 set markers $layout_dir/7_eco_markers.rpt
-detailed_route -check_only -output_drc $markers
+drt::check_drc -output_file $markers
 set marked {}
 set report [open $markers]
 foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
@@ -73,7 +73,7 @@ write_db $layout_dir/7_eco.odb
 puts "eco: saved $layout_dir/7_eco.odb after [expr {[clock seconds] - $start}] s"
 
 # Report timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires $layout_dir/7_eco.spef
 set report $layout_dir/7_eco_timing.txt
 report_clock_skew > $report
 foreach corner $corners {

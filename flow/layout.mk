@@ -14,7 +14,8 @@ FINAL_NETLIST = $(LAYOUT_DIR)/8_final.v
 FINAL_GDS = $(LAYOUT_DIR)/tnr.gds
 SLACK_TABLE = $(LAYOUT_DIR)/coef_path_slack.txt
 
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+	PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)"
 LAYOUT_COMMON = flow/settings.tcl flow/load.tcl flow/layout.mk
 
 # Run one stage with its log beside the database. A second argument sets more of the environment,

@@ -85,3 +85,11 @@ proc report_corners {stage} {
         puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $stage [$scene name] {*}$figures]
     }
 }
+
+# Extract the routed wires and hand them to the timer through a SPEF file
+proc extract_wires {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}

@@ -22,7 +22,7 @@ write_db $layout_dir/7_route.odb
 puts "route: saved $layout_dir/7_route.odb after [expr {[clock seconds] - $start}] s"
 
 # Report timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires $layout_dir/7_route.spef
 set report $layout_dir/7_route_timing.txt
 report_clock_skew > $report
 foreach corner $corners {

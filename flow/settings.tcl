@@ -131,7 +131,6 @@ set max_placed_utilization 0.70
 # Clock tree
 # Clock wires are estimated on M5, whose resistance is under half of the platform's clock figure.
 set clock_wire_layer M5
-set clock_max_skew 50
 # Hold is repaired with this much in hand at both corners, since the extracted wires differ from the estimate.
 set hold_margin 10
 

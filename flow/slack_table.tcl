@@ -4,7 +4,7 @@ source flow/load.tcl
 set clock_tree_built 1
 load_stage 8_final
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires $layout_dir/8_final.spef
 
 # Sort the D pins of the path's registers by stage: the forward transform's output register
 # is stage 0, and the divider's registers take the stage of their index.

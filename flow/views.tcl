@@ -10,7 +10,8 @@ set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 
 # Extract the routed wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set spef $layout_dir/views_$corners.spef
+extract_wires $spef
 report_corners "views: extracted"
 
 # Write this corner's timing model
@@ -21,6 +22,6 @@ puts "views: wrote $liberty"
 # Write the abstract and the parasitics once, in the slow session
 if {$corners eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
-    write_spef $handoff_dir/$design.spef
+    file copy -force $spef $handoff_dir/$design.spef
     puts "views: wrote $handoff_dir/$design.lef and $handoff_dir/$design.spef"
 }
