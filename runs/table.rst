@@ -5,8 +5,8 @@ Each row is one run of the layout flow on the full design, and its record beside
 what it decided. Slack is in ps. Setup WNS and TNS are at SS, and hold WNS is the worse of SS and FF.
 Figures come from sign-off where the run reached it and from the flow's own extraction otherwise.
 Those marked grt are from global routing, and those marked flow are the flow's where sign-off gave
-none. The DRC count is the router's checker, and the KLayout
-deck's where it ran. Area is the cell and macro area that the last stage reported.
+none. The DRC count is the router's checker, and the KLayout deck's where it ran. Area is the cell
+and macro area that the last stage reported.
 
 Runs 01 to 03 were made from a working tree on ea5cfe7 that held the new stages before they were
 committed, and run 03 holds a change that was taken back.
