@@ -4,7 +4,7 @@ Layout runs
 Each row is one run of the layout flow on the full design, and its record beside this file says
 what it decided. Slack is in ps. Setup WNS and TNS are at SS, and hold WNS is the worse of SS and FF.
 Figures come from sign-off where the run reached it and from the flow's own extraction otherwise.
-Those marked grt are from global routing, and those marked flow are the flow's where sign-off gave
+Those marked grt are from global routing, idl from placement with ideal clocks, and those marked flow are the flow's where sign-off gave
 none. The DRC count is the router's checker, and the KLayout deck's where it ran. Area is the cell
 and macro area that the last stage reported.
 
@@ -14,6 +14,7 @@ committed, and run 03 holds a change that was taken back.
 ================== ======== ============== ========== === ========= ======== ========= ==========
 Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC count Area (um2)
 ================== ======== ============== ========== === ========= ======== ========= ==========
+00-trial-synthesis 97d992e  placement      +44.4 idl  0   n/a       n/a      n/a       14,561
 01-abutting-macros ea5cfe7+ detailed route +40.5 grt  0   +10.0 grt 0        9 + 441   17,083
 02-first-signoff   ea5cfe7+ sign-off       +43.0      0   +8.3      0        3         not kept
 03-pin-tracks      none     detailed route +47.1      0   +6.3      0        736       not kept
