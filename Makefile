@@ -62,8 +62,8 @@ check:
 	@! grep -q '^FAIL' $(BUILD)/check/steps.txt
 
 # Everything, from a clean checkout to GDS and the whole sign-off
-signoff: synth layout
+signoff: synth layout handoff
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) NETLIST=$(FINAL_NETLIST) TARGETS_DB=$(LAYOUT_DIR)/8_final.odb || status=1; \
 	exit $$status

@@ -42,8 +42,10 @@ periods of their own clock, which is the shortest legal pulse.
 
 From the third edge after each reset rises (E3), the control outputs of that
 domain are sampled at every falling edge and must be 0 or 1. These are
-ref_tready, mv_ready, out_tvalid, out_tuser, out_tlast, out_underrun and
-scan_out on clk, and reg_ack and reg_err on cfg_clk. The run idles for 300
+ref_tready, mv_ready, out_tvalid, out_tuser, out_tlast and out_underrun on
+clk, and reg_ack and reg_err on cfg_clk. scan_out is left out, because in a
+netlist it is the last flop of a chain, a data register without reset, and
+it is defined only in shift mode. The run idles for 300
 clk cycles, writes ROWS and reads it back, reads STATUS and an unused
 address, writes and reads back one noise-table entry, and idles for 300
 cycles more. Every access must end with the expected reg_err, and read data
@@ -220,7 +222,9 @@ The RTL was taken at commit 84b7b75.
      - FAIL, 49.3% against 53.0% to 54.1%, exit 2
      - the same databases
 
-The netlist in ``build/synth/`` must be synthesized again before its result
-counts. The placed netlist, in which ``scan_out`` is driven by the last flop
-of each chain, has not been run yet. The coefficient path has been measured
+On the routed netlist (commit 50f1bbd, ``build/layout/8_final.v``) the
+four-state reset check passes with 0 unknown outputs in 759 clk and 148
+cfg_clk samples, and the scan shift passes on all eight chains (seven of 2,015
+or 2,016 flops on clk and one of 153 on cfg_clk). ``make signoff`` runs both
+checks on the routed netlist. The coefficient path has been measured
 on the RTL only, because the testbench follows RTL register names.

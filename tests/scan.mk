@@ -30,14 +30,21 @@ $(SCAN_DIR)/cells.v: tests/scan.mk
 	echo 'write_verilog -noattr $@' >> $(SCAN_DIR)/cells.ys
 	$(YOSYS) -q -s $(SCAN_DIR)/cells.ys > $(SCAN_DIR)/cells.log 2>&1 || (tail -20 $(SCAN_DIR)/cells.log; exit 1)
 
-scan-shift: $(SCAN_DIR)/cells.v
+# Copy the clock-gate model under every gate size and flavour that the netlist uses
+$(SCAN_DIR)/gates.v: $(SCAN_NETLIST) models/ICGx1_ASAP7_75t_L.v
+	mkdir -p $(@D)
+	for cell in $$(grep -o '\bICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(SCAN_NETLIST) | sort -u | grep -vx 'ICGx1_ASAP7_75t_L'); do \
+		sed "s/ICGx1_ASAP7_75t_L/$$cell/g" models/ICGx1_ASAP7_75t_L.v; \
+	done > $@
+
+scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v
 	@for file in $(SCAN_NETLIST) $(SCAN_MODELS) tests/scan_shift/scan_shift_tb.sv; do \
 		test -f $$file || { echo "scan-shift: missing $$file"; exit 1; }; \
 	done
 ifeq ($(SCAN_EXPECTED),)
 	python3 tests/scan_shift/trace_chains.py $(SCAN_NETLIST) $(SCAN_CHAINS)
 endif
-	printf '%s\n' $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(SCAN_MODELS) tests/scan_shift/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	printf '%s\n' $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v $(SCAN_MODELS) tests/scan_shift/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	@echo "scan-shift: shifting through $(SCAN_NETLIST) against $(SCAN_CHAINS)"
 	$(call SIMULATE_FILES,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_SEED),+chains=$(SCAN_CHAINS) $(SCAN_ARGS)) \
 		> $(SCAN_DIR)/sim.log 2>&1; status=$$?; cat $(SCAN_DIR)/sim.log; test $$status -eq 0

@@ -115,6 +115,8 @@ module xreset_tb;
   // Check the clk-side outputs taken at E3 and every edge after it
   // Sampling on the falling edge after E2 gives the values that a receiver
   // takes at E3, without a race against the design's own rising edge.
+  // Leave scan_out out because in a netlist it is the last flop of a chain,
+  // a data register without reset, and it is defined only in shift mode.
   always @(negedge clk) begin
     if (clk_edges_high >= JUDGE_EDGES) begin
       clk_checks++;
@@ -124,7 +126,6 @@ module xreset_tb;
       check_known("out_tuser", out_tuser, "clk", clk_edges_high + 1);
       check_known("out_tlast", out_tlast, "clk", clk_edges_high + 1);
       check_known("out_underrun", out_underrun, "clk", clk_edges_high + 1);
-      check_known("scan_out", scan_out, "clk", clk_edges_high + 1);
     end
   end
 
