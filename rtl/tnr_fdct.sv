@@ -263,7 +263,10 @@ module tnr_fdct (
   // Transpose buffer
   // Blocks alternate between row-wise and column-wise storage, so that each
   // row of the next block lands in a column this block has already read.
-  logic signed [15:0] tbuf_q [8][8];
+  // Keep the buffer a packed array, because each entry has its own gated clock
+  // and an unpacked one reads as a memory that cannot be mapped to flops.
+  typedef logic signed [15:0] tbuf_entry_t;
+  tbuf_entry_t [7:0][7:0] tbuf_q;
 
   // Gate each buffer entry, which is written once a block
   for (genvar r = 0; r < 8; r++) begin : gen_tbuf_row

@@ -309,7 +309,10 @@ module tnr_idct (
   // Transpose buffer
   // Blocks alternate between column-wise and row-wise storage, so that each
   // column of the next block lands in a row this block has already read.
-  logic signed [19:0] ubuf_q [8][8];
+  // Keep the buffer a packed array, because each entry has its own gated clock
+  // and an unpacked one reads as a memory that cannot be mapped to flops.
+  typedef logic signed [19:0] ubuf_entry_t;
+  ubuf_entry_t [7:0][7:0] ubuf_q;
 
   // Gate each buffer entry, which is written once a block
   for (genvar r = 0; r < 8; r++) begin : gen_ubuf_row
