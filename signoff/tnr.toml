@@ -92,14 +92,20 @@ reason = "snapshot held in cfg_clk from its acknowledge until the request falls,
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.request_kind_q", "u_regs.request_wdata_q", "u_regs.table_index_q"]
+from = ["u_regs.request_write_q", "u_regs.request_wdata_q", "u_regs.table_index_q"]
 reason = "table request held in cfg_clk until its acknowledge, read while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.response_data_q", "u_regs.response_err_q"]
-to = ["u_regs.reg_rdata", "u_regs.reg_err"]
-reason = "answer held in clk while the acknowledge is high, taken when the synchronized acknowledge rises"
+from = ["u_regs.response_rdata_q", "u_regs.response_err_q", "u_regs.response_idle_q", "u_regs.response_busy_q", "u_regs.response_underruns_q"]
+to = ["u_regs.reg_rdata", "u_regs.reg_err", "u_regs.status_idle_q", "u_regs.status_busy_q", "u_regs.underruns_q"]
+reason = "answer and status held in clk while the table acknowledge is high, taken when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snap_status_idle_q", "u_regs.snap_status_busy_q", "u_regs.snap_status_underruns_q"]
+to = ["u_regs.status_idle_q", "u_regs.status_busy_q", "u_regs.underruns_q"]
+reason = "status held in clk while the snapshot acknowledge is high, taken when the synchronized acknowledge rises"
 
 # Scan
 [[inserted]]
@@ -112,3 +118,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["cur_tlast", "ref_tlast", "ref_tdata[60]", "ref_tdata[61]", "ref_tdata[62]", "ref_tdata[63]"]
+reason = "rows are counted against the stripe's ROWS snapshot, so tlast is not read, and bits 63:60 of a reference beat carry no sample"
