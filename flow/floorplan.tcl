@@ -23,8 +23,12 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core to the row and track grid, with the die in the outline's ratio
+# The die, not the core, has the outline's ratio, so the core is wider than
+# that ratio by (2 aspect - 2) core_margin: solve h (aspect h + extra) = area.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {2 * int(ceil(sqrt($core_area / $aspect_ratio) / (2 * $row_height)))}]
+set extra_width [expr {(2 * $aspect_ratio - 2) * $core_margin}]
+set ideal_height [expr {(sqrt($extra_width ** 2 + 4 * $aspect_ratio * $core_area) - $extra_width) / (2 * $aspect_ratio)}]
+set rows [expr {2 * int(round($ideal_height / (2 * $row_height)))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {$width_step * round($aspect_ratio * $die_height / $width_step)}]

@@ -44,7 +44,9 @@ set max_slvt_share 0.35
 
 # Floorplan
 # The core holds the scan netlist's cells and the macros at this share, in the ratio below.
-set core_utilization 0.50
+set core_utilization 0.54
+# The RTL is frozen, so the outline is judged against the starting utilization.
+set outline_frozen 1
 set aspect_ratio 1.5
 set site asap7sc7p5t
 set row_height 0.270

@@ -4,11 +4,10 @@ source flow/settings.tcl
 
 # Limits, which the environment can override to see a check fail
 set starting_utilization_target 0.54
-# The floorplan rounds the core up to whole row pairs and applies the outline's ratio to the die
-# with its margins, which lowers the figure by about 0.7 point. Rounding the die width to a step
-# can raise it by up to 0.1 point.
-set starting_utilization_below 0.01
-set starting_utilization_above 0.001
+# The floorplan rounds the core to whole row pairs and the die width to a step, which moves the
+# figure by up to 0.3 point either way.
+set starting_utilization_below 0.003
+set starting_utilization_above 0.003
 if {![info exists outline_frozen]} {
     set outline_frozen 0
 }
