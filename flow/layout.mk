@@ -107,6 +107,6 @@ check-floorplan: $(PLACED_DEF)
 	LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -exit -no_init -threads 8 scripts/check_floorplan.tcl
 
 # Picture for the documents
-layout-picture: $(PLACED_DEF)
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+layout-picture: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init flow/picture.tcl

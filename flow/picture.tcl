@@ -10,5 +10,6 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and pins without the supply grid
-save_image -resolution 0.27 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+# Show cells, wires, macros and pins without the supply grid
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.27}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
