@@ -3,9 +3,10 @@ Own checks
 
 The project's own checks cover what the sign-off command does not measure:
 the depth of the coefficient path, whether any control output is unknown
-after reset in a four-state simulation, the shift through every scan chain,
-and the targets for the SLVT share and the starting utilization. You run them
-from the project root with ``make coef-path``, ``make xreset``,
+after reset in a four-state simulation, the stripe alignment after a reset of
+the clk domain, the shift through every scan chain, and the targets for the
+SLVT share and the starting utilization. You run them from the project root
+with ``make coef-path``, ``make xreset``, ``make stripe-align``,
 ``make scan-shift`` and ``make check-targets``. Each prints its progress and
 its result, and fails the make target on a failure or a missing input.
 
@@ -59,6 +60,51 @@ LVT and SLVT suffixes and run with specify blocks off. ``XRESET_SEED`` and
 ``XRESET_ARGS`` pass a seed and plusargs (``+noreset`` holds both resets
 high, to see the check fail). The simulator command is described in
 ``tools/README.rst``.
+
+Stripe alignment after reset
+----------------------------
+
+The testbench ``tests/stripe_align/stripe_align_tb.sv`` drives ``tnr`` at its
+ports with the case ``tests/cases/stripe_align``, four stripes A to D of 16
+rows with all their reference rows and vectors. It loads the noise table,
+sets ROWS to 16 and CTRL.ENABLE to 1, and sends the current stripes back to
+back at one sample every second cycle. The reference and vector sources send
+whenever ready is high.
+
+rst_n falls in row 12 of stripe B, after the last output beat of stripe A, and
+rises after the last current beat of stripe C. Stripe C, with its cur_tuser,
+is therefore sent while the clk domain is in reset. The reference and vector
+sources keep their stripe C beats on the port while ready is low, as any
+source does. Stripe D starts at E3 and is sent normally on all three
+streams.
+
+The output of stripe A, and the beats of stripe B that leave before the
+reset, must equal the model bit for bit. Every beat from the cur_tuser of
+stripe D on must equal the model's output for stripe D blended with its own
+reference and vectors, which is what the specification asks. The first
+mismatch is printed with its row, column and cycle. The testbench also counts
+the beats that equal ``behind.mem``, the blend of stripe D with stripe C's
+reference and vectors, so that the known fault can be told from any other.
+
+On the RTL of commit 875f824 the check fails, and it stays in as a listed
+miss. It shows finding S1 of the design review, which is open. After the
+reset the block drops the last 117 vectors of stripe B, takes stripe C's
+reference mark 49 cycles after the cur_tuser of stripe D, and blends stripe D
+with stripe C's reference and vectors. Stripe A and the 136 early beats of
+stripe B match. In stripe D, 2,358 of 4,096 beats are wrong, all 4,096 equal
+``behind.mem``, and no beat has out_underrun set. The first mismatch is beat 2
+of the stripe::
+
+    stripe_align: stripe D first mismatch: row 0 column 2 at cycle 35690: expected value 10c underrun 0, got value 10a underrun 0 tuser 0 tlast 0
+    stripe_align: stripe D equals its blend with stripe C's reference and vectors at 4096 of 4096 beats
+    FAIL stripe_align: 1 failed checks
+
+``STRIPE_ALIGN_ARGS=+restart`` makes the reference and vector sources drop
+their beats while rst_n is low and start again at stripe D, as the interface
+asks of a source after rst_n. Stripe D then matches at every beat, which
+shows that the failure comes from the pairing of the streams alone. You
+regenerate the case with ``make stripe-align-case``, which ``make cases``
+also runs.
 
 Scan shift
 ----------
@@ -191,6 +237,16 @@ The RTL was taken at commit 84b7b75.
      - the same, with both resets held high
      - FAIL, 4,278 unknown outputs, exit 1
      - RTL in the simulator
+   * - stripe-align
+     - stripe D after an rst_n that stripe C's cur_tuser falls into, against
+       the model with stripe D's own reference and vectors
+     - FAIL, 2,358 of 4,096 beats wrong, first at row 0 column 2 (10a
+       against 10c). Listed miss, finding S1.
+     - RTL of 875f824 in Verilator, 15 s to build with 4 jobs, 0.4 s to run
+   * - stripe-align ``+restart``
+     - the same, with the reference and vector sources restarted at stripe D
+     - 0 of 4,096 beats wrong, PASS
+     - RTL of 875f824 in Verilator
    * - scan-shift
      - length and polarity of every chain after a shift of 2,049 bits
      - one chain of 1,968 flops, six of 1,969 (inverted) and one of 120 on
