@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include tests/checks.mk
 -include tests/scan.mk
+-include tests/stripe_align.mk
 
 # Layout files that the checks read
 PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
@@ -21,7 +22,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CHECK_STEPS ?= signoff-checks synth place eqcheck early check-floorplan scan-shift check-targets
 
 # The project's own checks beside the sign-off command
-OWN_CHECKS ?= check-floorplan coef-path xreset scan-shift check-targets
+OWN_CHECKS ?= check-floorplan coef-path xreset scan-shift check-targets stripe-align
 
 .PHONY: synth eqcheck early signoff-checks check signoff
 

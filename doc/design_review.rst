@@ -117,7 +117,7 @@ check that covers the finding.
        ``mv_`` one stripe behind, because the streams carry no stripe number.
      - serious
      - Open. Listed as a known limitation in the interface.
-     - none yet
+     - stripe-align (fails)
    * - S2
      - A vector that arrives after its block was fetched was taken by the next
        block, and the rest of the stripe used its neighbour's vectors.

@@ -181,6 +181,7 @@ CTRL, ROWS, STATUS, UNDERRUNS, NT_INDEX          1
 bad address, write to a read-only register       1
 bad ROWS value                                   1
 NT_DATA while ENABLE = 1 or rst_n is asserted    1
+NT_DATA within 40 clk cycles after rst_n rises   1
 NT_DATA refused by the clk domain                4
 NT_DATA granted                                  4 to 5
 ================================================ ===========================
@@ -312,5 +313,6 @@ The streams carry no stripe number. If rst_n makes the block miss the
 cur_tuser of a stripe whose ``ref_`` and ``mv_`` marks are still to come,
 those marks are paired with the next cur_tuser, and ``ref_`` and ``mv_`` stay
 one stripe behind until the next rst_n. The source must therefore restart all
-three streams at the same stripe after rst_n. This is a known limitation, and
-no test covers it.
+three streams at the same stripe after rst_n. This is a known limitation.
+The own check ``make stripe-align`` drives the case and fails on the design
+as it stands, and it is listed as an open item.
