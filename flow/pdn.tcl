@@ -20,10 +20,10 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
     -offset [expr {$m6_pitch / 2.0}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
     -offset [expr {$m7_pitch / 2.0}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-    -offset [expr {$mesh_pitch / 2.0}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-    -offset [expr {$mesh_pitch / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch \
+    -offset [expr {$m8_pitch / 2.0}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $m9_pitch \
+    -offset [expr {$m9_pitch / 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,12 +31,25 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# Add M5 straps over the M4 supply pins of every SRAM
-define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE
+# Add M5 straps over the M4 supply pins of the large SRAMs
+set large_macro_masters {}
+foreach master $macro_masters {
+    if {$master ni $small_macro_masters} {
+        lappend large_macro_masters $master
+    }
+}
+define_pdn_grid -name macros -macro -cells [join $large_macro_masters |] -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset [expr {$macro_strap_pitch / 2.0}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Add denser and wider straps over the small macros
+define_pdn_grid -name small_macros -macro -cells [join $small_macro_masters |] -voltage_domains CORE
+add_pdn_stripe -grid small_macros -layer M5 -width $small_strap_width -pitch $small_strap_pitch \
+    -offset [expr {$small_strap_pitch / 2.0}]
+add_pdn_connect -grid small_macros -layers {M4 M5}
+add_pdn_connect -grid small_macros -layers {M5 M6}
 
 pdngen
 

@@ -105,12 +105,19 @@ set m6_spacing 0.096
 set m6_pitch 4.32
 set m7_width 0.544
 set m7_spacing 0.256
-set m7_pitch 21.6
+set m7_pitch 10.8
 set mesh_width 1.6
 set mesh_spacing 1.6
-set mesh_pitch 21.6
+# M8 carries no signals, so it runs at half the pitch of the M9 pins to shorten the M7 runs.
+set m8_pitch 10.8
+set m9_pitch 21.6
 set macro_strap_width 0.12
 set macro_strap_pitch 4.32
+# The noise tables and the register files lie under few M6 and M7 straps, so their own M5 straps
+# are wide and dense to spread each macro's current onto those few.
+set small_macro_masters {fakeram7_64x28 fakeregfile_128x64}
+set small_strap_width 0.312
+set small_strap_pitch 1.08
 # pdngen's default arrays break the V6 and V8 spacing rules on these pitches.
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
