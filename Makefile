@@ -18,6 +18,9 @@ PLACED_DEF ?= $(BUILD)/layout/4_place.def
 # Sign-off groups run at every landing
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
+# Extra options of the whole sign-off, such as --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 # Steps of the test command, in order
 CHECK_STEPS ?= signoff-checks synth place eqcheck early check-floorplan scan-shift check-targets
 
@@ -65,6 +68,6 @@ check:
 # Everything, from a clean checkout to GDS and the whole sign-off
 signoff: synth layout handoff
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) NETLIST=$(FINAL_NETLIST) TARGETS_DB=$(LAYOUT_DIR)/8_final.odb || status=1; \
 	exit $$status
