@@ -21,4 +21,5 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 04-port-buffers    3f7b0d1  sign-off       +31.9 flow 0   -5.5      0        0         17,097
 05-routed-signoff  10d31ba  sign-off       +42.8      0   +7.1      0        0         17,118
 06-decks           10d31ba  DRC and LVS    +42.8      0   +7.1      0        0         17,118
+07-ir-drop         222331e  sign-off       +38.6 flow 0   +8.8 flow 0        0         17,144
 ================== ======== ============== ========== === ========= ======== ========= ==========
