@@ -37,7 +37,7 @@ typical-only SRAM views, so its slack at SS and FF is an estimate.
 Outline and pins
 ----------------
 
-The die is 214.70 x 143.10 um at the frozen outline (54% starting
+The die is 213.84 x 142.56 um at the frozen outline (54% starting
 utilization), with the core 2.16 um inside it. Pins are placed by edge:
 
 ====== ===================================================================
@@ -55,7 +55,7 @@ Supplies
 --------
 
 VDD and VSS are the block's pins on its M9 straps, which run across the whole
-block at a 21.6 um pitch and sit on an M8 mesh of the same pitch. The top
+block at a 21.6 um pitch and sit on M8 straps at half that pitch. The top
 joins them on M9. The static drop inside the block is held to the
 requirement's 3% of the supply with the macro powers that the requirement
 states (3.0 mW per 256x64, 4.0 mW per 256x128, 2.0 mW per 128x64 and 0.5 mW
@@ -74,14 +74,15 @@ for a path into the block ends at that arrival:
 ============================ ==========
 figure (sign-off, SS)        value
 ============================ ==========
-clk insertion delay, mean    234 ps
-cfg_clk insertion delay      81 ps
-clk skew                     33 ps
+clk insertion delay, mean    235 ps
+cfg_clk insertion delay      92 ps
+clk skew                     29 ps
 port register spread         14 ps
 ============================ ==========
 
 The top must balance the clock to its own flops against these arrivals. The
-timing models already contain the insertion delay.
+timing models already contain the insertion delay. The figures are from the
+whole sign-off of commit 6b1cb73.
 
 Resets
 ------
