@@ -284,3 +284,32 @@ cfg_clk samples, and the scan shift passes on all eight chains (seven of 2,015
 or 2,016 flops on clk and one of 153 on cfg_clk). ``make signoff`` runs both
 checks on the routed netlist. The coefficient path has been measured
 on the RTL only, because the testbench follows RTL register names.
+
+Mutant survivors
+----------------
+
+The sign-off's mutant check passes in run 08 with 28 of 30 mutants caught in
+the draw over all modules and 17 of 20 in control logic. The prover replaced
+three more as equivalent and set one aside. These remain, with what each
+changes at the ports:
+
+====== ======================================================= =====================================================
+number change                                                  effect at the ports
+====== ======================================================= =====================================================
+3      u_out.band_left: rows_left_q == 9 inverted              none found: the last band's drain never waits on this
+                                                               flag, because the last block row always ends about
+                                                               50 cycles after output row H - 9 leaves
+29     u_fdct_ref.gate_enable stuck at 1                       none: a clock-gate enable held open only clocks
+                                                               registers whose valid bits are low
+91     u_sequencer.rest_q bit 1 inverted                       none found: the bit toggles in idle cycles, and fetch
+                                                               beats fall on even cycles, where it is right
+102    u_sequencer.free_count_q - 1, bit 1 inverted            a reference row slot is released 2 cycles later, so
+                                                               ref_tready rises 2 cycles later; the specification
+                                                               gives no cycle for it
+108    u_out.prefetch_word condition inverted                  none found: it matters only if an output row ends
+                                                               while a read still waits, and the last word is
+                                                               granted about 30 cycles early
+====== ======================================================= =====================================================
+
+The testbench checks the UNDERRUNS register only as zero against non-zero,
+not its exact count.
