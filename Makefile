@@ -22,12 +22,12 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_FLAGS ?=
 
 # Steps of the test command, in order
-CHECK_STEPS ?= signoff-checks synth place eqcheck early check-floorplan scan-shift check-targets
+CHECK_STEPS ?= signoff-checks synth place equivalence early check-floorplan scan-shift check-targets
 
 # The project's own checks beside the sign-off command
 OWN_CHECKS ?= check-floorplan coef-path xreset scan-shift check-targets stripe-align
 
-.PHONY: synth eqcheck early signoff-checks check signoff
+.PHONY: synth equivalence early signoff-checks check signoff
 
 # Synthesis
 synth: $(BUILD)/synth/tnr.v
@@ -41,8 +41,8 @@ $(BUILD)/synth/tnr.v: $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
 	cat $(BUILD)/synth/vt.txt
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(PLACED_NETLIST) $(BUILD)/synth/tnr.v
-	$(EQUIVALENCE) $(BUILD)/eqcheck $(PLACED_NETLIST) $(BUILD)/synth/stages $(RTL)
+equivalence: $(PLACED_NETLIST) $(BUILD)/synth/tnr.v
+	$(EQUIVALENCE) $(BUILD)/equivalence $(PLACED_NETLIST) $(BUILD)/synth/stages $(RTL)
 
 # Constraints and taps on the placed layout
 early: $(PLACED_DEF)

@@ -49,6 +49,6 @@ Slacks through the SRAMs rest on the kit's typical-only SRAM timing views and ar
 
 The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
 
-`make signoff` rebuilds the design from the RTL to GDS and the hand-off views, runs the whole sign-off and then the project's own checks on the routed netlist. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make eqcheck` and `make early`.
+`make signoff` rebuilds the design from the RTL to GDS and the hand-off views, runs the whole sign-off and then the project's own checks on the routed netlist. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence` and `make early`.
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, Verilator, OpenROAD, Yosys and KLayout. The tools used for synthesis, place and route, four-state simulation and equivalence, with their versions and the steps each runs, are listed in [tools/README.rst](tools/README.rst).
