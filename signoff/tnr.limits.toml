@@ -88,3 +88,8 @@ min = 500
 [[goal]]
 figure = "bench_latency_rows"
 max = 16
+
+# outline set at RTL freeze by the 54% starting utilization: die 213.84 x 142.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 30486
