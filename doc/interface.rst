@@ -35,7 +35,8 @@ port         dir   width edge   meaning
 cur_tvalid   in    1     west   beat valid, no ready
 cur_tdata    in    10    west   current sample
 cur_tlast    in    1     west   last beat of a row (beat 271)
-cur_tuser    in    1     west   first beat of a stripe
+cur_tuser    in    5     west   bit 0 first beat of a stripe, bits 4:1 its stripe
+                                number
 ============ ===== ===== ====== ==================================================
 
 Reference input
@@ -48,7 +49,8 @@ ref_tvalid   in    1     west   beat valid
 ref_tready   out   1     west   beat taken when both are high
 ref_tdata    in    64    west   six samples, sample k in bits 10k + 9 to 10k
 ref_tlast    in    1     west   last beat of a row (beat 45)
-ref_tuser    in    1     west   first beat of a stripe
+ref_tuser    in    5     west   bit 0 first beat of a stripe, bits 4:1 its stripe
+                                number
 ============ ===== ===== ====== ==================================================
 
 Vector input
@@ -59,8 +61,9 @@ port         dir   width edge   meaning
 ============ ===== ===== ====== ==================================================
 mv_valid     in    1     west   vector valid
 mv_ready     out   1     west   vector taken when both are high
-mv_data      in    16    west   bits 7:0 horizontal, 14:8 vertical (two's
-                                complement), bit 15 first vector of a stripe
+mv_data      in    16    west   bits 5:0 horizontal, 10:6 vertical (two's
+                                complement), 14:11 stripe number, bit 15 first
+                                vector of a stripe
 ============ ===== ===== ====== ==================================================
 
 Output
@@ -72,7 +75,8 @@ port         dir   width edge   meaning
 out_tvalid   out   1     east   beat valid, no backpressure
 out_tdata    out   10    east   denoised sample
 out_tlast    out   1     east   last beat of a row (beat 255)
-out_tuser    out   1     east   first beat of a stripe
+out_tuser    out   5     east   bit 0 first beat of a stripe, bits 4:1 its stripe
+                                number
 out_underrun out   1     east   the sample lies in the footprint of an underrun
                                 block, valid with out_tvalid
 ============ ===== ===== ====== ==================================================
@@ -99,14 +103,18 @@ A current beat is taken at every clk edge where cur_tvalid is high. The source
 sends at most one beat every 4/LANES cycles (every second cycle at
 LANES = 2) and may leave longer gaps. A row has 272 beats (stripe columns 0 to
 271), and a stripe has exactly H rows, where H is the ROWS value of the
-stripe's snapshot. cur_tuser marks the first beat of a stripe. Rows are
-counted, and cur_tlast is not read. A cur_tuser is honoured between stripes
-(after the last beat of a stripe, or while the block waits for a stripe after
-reset), and inside a stripe it is taken as an ordinary sample.
+stripe's snapshot. cur_tuser[0] marks the first beat of a stripe, and
+cur_tuser[4:1] carries the stripe's number on that beat. Rows are counted, and
+cur_tlast is not read. A cur_tuser is honoured between stripes (after the last
+beat of a stripe, after the snapshot of a skipped stripe, or while the block
+waits for a stripe after reset), and inside a stripe it is taken as an
+ordinary sample.
 
 A reference beat is taken where ref_tvalid and ref_tready are both high. A
 row has 46 beats. Beat 45 carries columns 270 and 271 in samples 0 and 1, and
-its samples 2 to 5 are ignored, as are bits 63:60 of every beat. The block
+its samples 2 to 5 are ignored, as are bits 63:60 of every beat.
+ref_tuser[0] marks the first beat of a stripe, and ref_tuser[4:1] carries the
+stripe's number on that beat. The block
 holds ref_tready low while its write queue is full and while the slot of the
 next row is still in use. To avoid underruns, the source must have reference
 row y + 11 complete before current row y + 7 completes, and it can always
@@ -114,27 +122,68 @@ meet this by sending whenever ref_tready is high.
 
 Vectors are taken where mv_valid and mv_ready are both high, one for each
 block in block order (block row by block row, bx = 0 to 64), so a stripe has
-65 (H/4 - 1) vectors. The source must send no more reference rows and no more
+65 (H/4 - 1) vectors. mv_data[15] marks the first vector of a stripe, and
+mv_data[14:11] carries the stripe's number on that vector. The source
+saturates the horizontal part to -32 to 31 and the vertical part to -16 to 15
+before packing, and the block clamps them further to the search range given
+in the specification. The source must send no more reference rows and no more
 vectors than a stripe has.
 
-The first reference beat and the first vector of a stripe (ref_tuser, or
-mv_data bit 15) are held off with ref_tready or mv_ready low until the
-cur_tuser of that stripe has been taken and its register snapshot has
-returned, 30 to 80 cycles later. This costs nothing, because block row 0 waits
-for eight current rows.
+The first reference beat and the first vector of a stripe are held off with
+ref_tready or mv_ready low until the cur_tuser of a stripe has been taken and
+its register snapshot has returned, 30 to 80 cycles later, and the mark is
+then paired by its number (section Stripe numbers). This costs nothing,
+because block row 0 waits for eight current rows.
 
 There is one exception. When a reference stripe ends short (the source sends
 fewer than H rows and then the next stripe's first beat), ref_tready is high
 because a data beat is due, and ready is registered because the port budgets
 leave no time for a path from ref_tuser to ref_tready. The marked beat is then
-taken, and it is held unwritten until its stripe's cur_tuser and snapshot
-arrive. At most this one beat is taken early, and the stripes stay aligned.
+taken, and it is held unwritten until the next stripe's snapshot returns and
+the mark is compared. At most this one beat is taken early.
 
-An output row has 256 beats with out_tlast on the last, and out_tuser marks
-the first beat of a stripe. Output sample (r, j) leaves a fixed number of
+An output row has 256 beats with out_tlast on the last. out_tuser[0] marks
+the first beat of a stripe, and out_tuser[4:1] carries the number of the
+stripe's cur_tuser on every beat of the stripe. Output sample (r, j) leaves a fixed number of
 cycles after input beat j of row r + 12, as the specification gives in its
 Latency section, and the last 12 rows of a stripe leave on an internal timer.
 A stripe taken while disabled has no output.
+
+Stripe numbers
+~~~~~~~~~~~~~~
+
+The stripe reader numbers the stripes that it sends to this instance 0, 1,
+..., 15, 0, and so on, and sends each stripe's number with its mark on all
+three input streams. A reference stripe and a vector stripe are paired only
+with the current stripe whose cur_tuser carried the same number.
+
+Each accepted cur_tuser starts a stripe. Once its snapshot has returned, the
+stripe waits for its reference stripe until a reference mark is paired with it
+or passes it, and likewise for its vector stripe. A mark that arrives while no
+stripe waits is held with ready low. A mark taken while a stripe with number W
+waits, with number M, is compared modulo 16:
+
+========================= ===================================================
+mark                      action
+========================= ===================================================
+M = W                     paired, and the stripe's beats follow
+W - M = 1 to 12 (mod 16)  stale: the mark and every beat up to the next mark
+                          are taken and dropped at the port's full rate, and
+                          the next mark is compared again
+M - W = 1 to 3 (mod 16)   ahead: held with ready low, and compared again with
+                          the next stripe once its snapshot returns
+========================= ===================================================
+
+A stripe that a mark ahead has passed gets no reference rows (or no vectors),
+so every one of its blocks is an underrun. Stripes ahead are never dropped.
+Beats without a mark that arrive when no stripe of their stream is in progress
+(after rst_n, or after a stripe that ended short) are dropped while a stripe
+waits.
+
+The three streams must stay within 12 stripes behind and 3 stripes ahead of
+the current stream as the block sees it. A reset that hides the starts of
+more than 12 consecutive stripes breaks this limit, as the specification
+states in its Resets section.
 
 Registers
 ---------
@@ -223,11 +272,14 @@ E3, ref_tready, mv_ready and out_tvalid are low and ``cur_`` beats are
 ignored, or reg_ack is low.
 
 rst_n alone abandons the stripe in progress and leaves the registers as they
-are. After it, ``ref_`` and ``mv_`` beats are accepted and dropped up to their
-next stripe marks, and the next cur_tuser starts a new stripe. cfg_rst_n
-alone returns the registers to their reset values. The clk domain finishes
-the stripe in progress, and stripes that start later are skipped because
-their snapshot reads ENABLE = 0.
+are. The next cur_tuser starts a new stripe, and once its snapshot has
+returned, ``ref_`` and ``mv_`` beats are taken and dropped up to their next
+stripe marks, which are then paired by number. A mark that the reset clears
+from the block after it was taken (the short stripe above) leaves its stripe
+with no reference or no vectors. cfg_rst_n alone returns the registers to
+their reset values. The clk domain finishes the stripe in progress, and
+stripes that start later are skipped because their snapshot reads
+ENABLE = 0.
 
 Where requests meet
 -------------------
@@ -278,9 +330,9 @@ Late or missing reference
 A block whose reference rows have not all arrived when it is fetched is an
 underrun (Causeway-TNR specification, section Underrun). The block never
 waits for a row. A row that arrives later is still written and serves later
-blocks, and rows that a stripe never sends are not waited for. The next
-stripe's first reference beat is held until that stripe's cur_tuser, and rows
-of another stripe never stand in for missing ones.
+blocks, and rows that a stripe never sends are not waited for. Rows of
+another stripe never stand in for missing ones, because reference stripes are
+paired by number.
 
 Late or missing vectors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,28 +343,27 @@ accepted and discarded, so the next vector still reaches its own block.
 A vector that arrives in its block's lookup cycle, or in the cycle before, is
 late.
 Vectors of a stripe that arrive after its last block was fetched are
-discarded in the same way, and the next marked vector is held until its
-stripe's cur_tuser.
+discarded in the same way, and the next marked vector is paired by number.
 
 Stripe skipped while disabled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A stripe whose snapshot reads ENABLE = 0 is skipped. Its ``cur_`` beats are
-ignored, its ``ref_`` and ``mv_`` beats are accepted and dropped up to the
-following stripe marks, and it produces no output and no underruns. The three
-streams therefore stay aligned. The dropping starts once the next stripe's
-snapshot has returned, and ref_tready and mv_ready stay low until then,
-because a snapshot taken after cfg_rst_n holds the reset value of ROWS and not
-the skipped stripe's height. IDLE stays set, and a table access during a
-skipped stripe is granted.
+ignored, and it ends at the next cur_tuser rather than after ROWS rows,
+because a snapshot taken after cfg_rst_n holds the reset value of ROWS and
+not the source's height. From its snapshot on, the skipped stripe waits for
+its ``ref_`` and ``mv_`` stripes like any other. Stale stripes before it are
+dropped, then its own stripe is dropped up to the next mark, at the port's
+full rate, so the next enabled stripe finds its own reference and vectors at
+the port. A skipped stripe produces no output and no underruns. IDLE stays
+set, and a table access during a skipped stripe is granted.
 
 Reset between streams
 ~~~~~~~~~~~~~~~~~~~~~
 
-The streams carry no stripe number. If rst_n makes the block miss the
-cur_tuser of a stripe whose ``ref_`` and ``mv_`` marks are still to come,
-those marks are paired with the next cur_tuser, and ``ref_`` and ``mv_`` stay
-one stripe behind until the next rst_n. The source must therefore restart all
-three streams at the same stripe after rst_n. This is a known limitation.
-The own check ``make stripe-align`` drives the case and fails on the design
-as it stands, and it is listed as an open item.
+If rst_n makes the block miss the cur_tuser of a stripe whose ``ref_`` and
+``mv_`` marks are still to come, those marks are stale when the next stripe
+waits, and they are dropped with their stripes. The next stripe's blocks are
+underruns until its own reference rows and vectors have arrived, and from
+then on it is blended with its own reference and vectors. You need not
+restart the streams after rst_n, within the limit of section Stripe numbers.

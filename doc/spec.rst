@@ -179,8 +179,9 @@ block row. The output sample is::
 Reference block and vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every block has one vector, whose horizontal part mx (mv_data bits 7:0) and
-vertical part my (bits 14:8) are two's complement. They are clamped to
+Every block has one vector, whose horizontal part mx (mv_data bits 5:0) and
+vertical part my (bits 10:6) are two's complement. The source saturates them
+to [-32, 31] and [-16, 15] before packing, and the block clamps them to
 [-8, 8] and [-4, 4]. Sample (i, j) of the reference block of the block at
 (x, y) is the reference sample at row clamp(y + my + i, 0, H - 1) and column
 clamp(x + mx + j, 0, 271).
@@ -298,14 +299,23 @@ flops behind a closed gate are reset too.
 
 When rst_n is asserted alone, the clk domain goes idle: ref_tready, mv_ready
 and out_tvalid are low, ``cur_`` beats are ignored, and the stripe in progress is
-abandoned. The registers keep their values. After the reset, ``ref_`` and ``mv_``
-beats are dropped up to their next stripe marks, and the next cur_tuser
-starts a new stripe.
+abandoned. The registers keep their values. The next cur_tuser starts a new
+stripe. Every stripe mark carries a 4-bit stripe number, and reference and
+vector stripes are paired with a current stripe only by that number, so the
+``ref_`` and ``mv_`` stripes of a stripe whose cur_tuser the reset hid are
+dropped as stale, and the streams stay aligned without a restart. The
+pairing rule is given in the interface document, section Stripe numbers.
+
+Numbers are compared modulo 16, with a stripe 1 to 12 behind taken as stale
+and 1 to 3 ahead held. A reset that hides the starts of more than 12
+consecutive stripes can therefore pair a stale stripe, and the stripe reader
+must restart all three streams after a reset that long.
 
 When cfg_rst_n is asserted alone, the registers return to their defaults,
 which disable the block, and reg_ack stays low. The clk domain finishes the
 stripe in progress and then stays idle, because the next snapshot reads
-ENABLE = 0.
+ENABLE = 0. Each stripe skipped so ends at the next cur_tuser, whatever
+height the source sends, and drops its own ``ref_`` and ``mv_`` stripes.
 
 Each reset is stretched to at least three periods of the other clock before
 it reaches the crossing logic of the other domain, so that a handshake in
@@ -425,13 +435,13 @@ Channel mouths get soft blockages, and no row beside a macro is narrower than
 ====== ========================================================= ======
 edge   ports                                                     pins
 ====== ========================================================= ======
-west   ``mv_``, ``cur_``, ``ref_`` (north to south)              99
-east   ``out_`` stream and out_underrun                          14
+west   ``mv_``, ``cur_``, ``ref_`` (north to south)              107
+east   ``out_`` stream and out_underrun                          18
 north  ``reg_``, clk, cfg_clk, rst_n, cfg_rst_n, ``scan_``       97
 south  none, abuts the frame-store fabric                        0
 ====== ========================================================= ======
 
-The west pins take 1.25 um each of the 124 um edge. The inputs cross the
+The west pins take 1.16 um each of the 124 um edge. The inputs cross the
 reference macros on M6.
 
 Power
