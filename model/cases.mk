@@ -1,7 +1,7 @@
 # Test cases and model check
 
 PYTHON ?= python3
-CASE_NAMES := workload gaps refunderrun latemv clamp regs h16 h20 rowschange disabled reset
+CASE_NAMES := workload gaps refshort refskip latemv clamp regs heights rowschange powerup reset
 
 .PHONY: cases check-model
 

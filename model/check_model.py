@@ -39,8 +39,8 @@ def scalar_stripe(current, reference, words, table, ref_rows, mv_count):
             x = 4 * bx + 4
             index = 65 * by + bx
             word = int(words[index])
-            mx = (word & 0xFF) - (256 if word & 0x80 else 0)
-            my = ((word >> 8) & 0x7F) - (128 if word & 0x4000 else 0)
+            mx = (word & 0x3F) - (64 if word & 0x20 else 0)
+            my = ((word >> 6) & 0x1F) - (32 if word & 0x400 else 0)
             mx, my = clamp(mx, -8, 8), clamp(my, -4, 4)
             needed = [clamp(y + my + i, 0, height - 1) for i in range(8)]
             underrun = index >= mv_count or max(needed) >= ref_rows
@@ -202,6 +202,28 @@ def check_blend(rng, inject):
     return np.array_equal(Z, expected), f"Z = {Z.tolist()}"
 
 
+def check_packing(rng, inject):
+    # Pack every source value with a mark and a number, and read it back
+    wrong = 0
+    for mx in range(-64, 64):
+        for my in range(-32, 32):
+            number = (mx + 3 * my) & 0xF
+            word = model.encode_vector(mx, my, first=(mx + my) % 2 == 0, number=number)
+            if inject and (mx, my) == (-40, 0):
+                word = (word & ~0x3F) | (-40 & 0x3F)
+            read_mx, read_my = (int(v) for v in model.decode_vectors(word))
+            fields = (word >> 11) & 0xF, word >> 15
+            if (read_mx, read_my) != (clamp(mx, -8, 8), clamp(my, -4, 4)) or fields != (number, (mx + my) % 2 == 0):
+                wrong += 1
+
+    # Check the field limits and the example of a horizontal -40
+    examples = {(-40, 0): 0x0020, (-32, -16): 0x0420, (31, 15): 0x03DF, (100, 40): 0x03DF}
+    for (mx, my), expected in examples.items():
+        wrong += model.encode_vector(mx, my) != expected
+    read = [int(model.decode_vectors(model.encode_vector(-40, 0))[0]), int(model.decode_vectors(-40 & 0x3F)[0])]
+    return wrong == 0 and read == [-8, 8], f"{wrong} of 8196 words wrong, -40 reads {read[0]} (unsaturated {read[1]})"
+
+
 def check_speed(rng, inject):
     height = 64
     current = rng.integers(0, 1024, (height, 272))
@@ -215,7 +237,7 @@ def check_speed(rng, inject):
 
 
 CHECKS = [("scalar", check_scalar), ("flat", check_flat), ("identity", check_identity),
-          ("blend", check_blend), ("speed", check_speed)]
+          ("blend", check_blend), ("packing", check_packing), ("speed", check_speed)]
 
 
 def main():

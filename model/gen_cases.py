@@ -114,10 +114,20 @@ def perturb_vectors(mx, my, rng, random_share, wild_share, outward):
     return mx, my
 
 
+# Raw vectors of the clamp case, before the source saturates them to the fields
+FIELD_MX = [-128, -77, -40, -33, -32, -31, -9, -8, 8, 9, 30, 31, 32, 40, 64, 127]
+FIELD_MY = [-64, -33, -20, -17, -16, -15, -5, -4, 4, 5, 14, 15, 16, 20, 40, 63]
+
+
 def extreme_vectors(shape, rng):
-    mx = rng.choice([-128, -77, -9, -8, 8, 9, 64, 127], size=shape)
-    my = rng.choice([-64, -33, -5, -4, 4, 5, 40, 63], size=shape)
+    mx = rng.choice(FIELD_MX, size=shape)
+    my = rng.choice(FIELD_MY, size=shape)
     return mx, my
+
+
+def wrapped_vector(mx, my):
+    """Pack a vector without saturation, as a source that only masks the fields would."""
+    return ((my & 0x1F) << 6) | (mx & 0x3F)
 
 
 # Noise tables
@@ -166,21 +176,36 @@ def table_scattered(rng):
 
 
 # Cases
+# A stripe is (height, reference rows sent, vectors in time, enable, reference paired). A stripe
+# whose reference is not paired with it (its mark cleared by rst_n, or passed by a mark ahead)
+# gets no reference row, so every block is an underrun.
 
 CASES = {
-    # name: stripes (height, ref_rows, mv_count, enable), tables, noise sigma, vector style
-    "workload": ([(20, None, None, 1), (16, None, None, 1), (20, None, None, 1)], [table_rising], 12, "mixed"),
-    "gaps": ([(20, None, None, 1)], [table_flat], 20, "mixed"),
-    "refunderrun": ([(20, 12, None, 1), (20, None, None, 1)], [table_rising], 12, "mixed"),
-    "latemv": ([(20, None, 153, 1), (20, None, None, 1)], [table_mean_only], 12, "mixed"),
-    "clamp": ([(16, None, None, 1)], [table_strong], 16, "extreme"),
-    "regs": ([(16, None, None, 1), (16, None, None, 1)], [table_extreme, table_scattered], 20, "mixed"),
-    "h16": ([(16, None, None, 1)], [table_mean_only], 20, "mixed"),
-    "h20": ([(20, None, None, 1)], [table_zero], 30, "wrong"),
-    "rowschange": ([(16, None, None, 1), (20, None, None, 1), (16, None, None, 1)], [table_rising], 12, "mixed"),
-    "disabled": ([(16, None, None, 1), (16, None, None, 0), (16, None, None, 1)], [table_flat], 12, "mixed"),
-    "reset": ([(20, None, None, 1), (16, None, None, 1)], [table_rising], 12, "mixed"),
+    # name: stripes, tables, noise sigma, vector style
+    "workload": ([(20, None, None, 1, 1), (16, None, None, 1, 1), (20, None, None, 1, 1)], [table_rising], 12, "mixed"),
+    "gaps": ([(20, None, None, 1, 1)], [table_flat], 20, "mixed"),
+    "refshort": ([(20, 12, None, 1, 1), (16, None, None, 1, 0), (16, None, None, 1, 1)], [table_rising], 12, "mixed"),
+    "refskip": ([(16, None, None, 1, 1), (16, 0, None, 1, 0), (16, None, None, 1, 1)], [table_rising], 12, "mixed"),
+    "latemv": ([(20, None, 153, 1, 1), (20, None, None, 1, 1)], [table_mean_only], 12, "mixed"),
+    "clamp": ([(16, None, None, 1, 1)], [table_strong], 16, "extreme"),
+    "regs": ([(16, None, None, 1, 1), (16, None, None, 1, 1)], [table_extreme, table_scattered], 20, "mixed"),
+    "heights": ([(16, None, None, 1, 1), (20, None, None, 1, 1)], [table_mean_only], 24, "wrong"),
+    "rowschange": ([(16, None, None, 1, 1), (20, None, None, 1, 1), (16, None, None, 1, 1)], [table_rising], 12, "mixed"),
+    "powerup": ([(16, None, None, 0, 1), (16, None, None, 1, 1)], [table_flat], 12, "mixed"),
+    "reset": ([(16, None, None, 1, 1), (16, None, None, 1, 1)], [table_rising], 12, "mixed"),
 }
+
+
+def report_saturation(mx, my, words):
+    """Show that the field limits appear and that saturation changes what the block reads."""
+    read_mx, read_my = model.decode_vectors(words)
+    wrapped_mx, wrapped_my = model.decode_vectors([wrapped_vector(int(x), int(y)) for x, y in zip(mx, my)])
+    sent_mx, sent_my = zip(*(model.saturate_vector(int(x), int(y)) for x, y in zip(mx, my)))
+    limits = [limit for limit in (-32, 31) if limit in sent_mx] + [limit for limit in (-16, 15) if limit in sent_my]
+    changed = int(np.count_nonzero((read_mx != wrapped_mx) | (read_my != wrapped_my)))
+    print(f"  field limits sent: {limits}; {changed} of {len(words)} vectors read otherwise without saturation")
+    if len(limits) < 4 or changed == 0:
+        raise SystemExit("clamp case misses a field limit, choose another seed")
 
 
 def write_mem(path, values, digits):
@@ -194,11 +219,11 @@ def make_case(name, folder, seed):
 
     header = [len(stripes)]
     current_words, reference_words, vector_words, output_words = [], [], [], []
-    underrun_total = 0
-    for s, (height, ref_rows, mv_count, enable) in enumerate(stripes):
+    underrun_counts = []
+    for s, (height, ref_rows, mv_count, enable, paired) in enumerate(stripes):
         ref_rows = height if ref_rows is None else ref_rows
         mv_count = model.block_count(height) if mv_count is None else mv_count
-        header += [height, ref_rows, mv_count, enable]
+        header += [height, ref_rows, mv_count, enable, paired]
 
         # Render the frames and find their vectors
         scene_seed = int(rng.integers(1 << 30))
@@ -218,6 +243,8 @@ def make_case(name, folder, seed):
                 mx, my = perturb_vectors(mx, my, rng, 0.25, 0.05, outward=True)
         words = [model.encode_vector(int(x), int(y)) for x, y in zip(mx.reshape(-1), my.reshape(-1))]
         words[0] |= 1 << 15
+        if style == "extreme":
+            report_saturation(mx.reshape(-1), my.reshape(-1), words)
 
         current_words.append(current.reshape(-1))
         reference_words.append(model.pack_reference(reference[:ref_rows]))
@@ -226,13 +253,18 @@ def make_case(name, folder, seed):
         # Compute the expected output
         if enable:
             table = tables[min(s, len(tables) - 1)]
-            underrun = model.underrun_blocks(height, words, ref_rows, mv_count)
-            underrun_total += int(underrun.sum())
+            stripe = {"height": height, "ref_rows": ref_rows, "mv_count": mv_count, "paired": paired,
+                      "vectors": words}
+            underrun = model.stripe_underruns(stripe)
+            underrun_counts.append(int(underrun.sum()))
             sent = np.zeros_like(reference)
             sent[:ref_rows] = reference[:ref_rows]
             samples, flags = model.process_stripe(current, sent, words, table, underrun)
             output_words.append((flags.astype(np.int64) << 10 | samples).reshape(-1))
-        print(f"  stripe {s}: H={height} ref_rows={ref_rows} mv_count={mv_count} enable={enable}")
+        else:
+            underrun_counts.append(0)
+        print(f"  stripe {s}: H={height} ref_rows={ref_rows} mv_count={mv_count} enable={enable} paired={paired}"
+              f" underruns={underrun_counts[-1]}")
 
     # Write the files
     folder.mkdir(parents=True, exist_ok=True)
@@ -244,7 +276,8 @@ def make_case(name, folder, seed):
     write_mem(folder / "ref.mem", np.concatenate(reference_words), 16)
     write_mem(folder / "mv.mem", np.concatenate(vector_words), 4)
     write_mem(folder / "out.mem", np.concatenate(output_words), 3)
-    return underrun_total
+    write_mem(folder / "underruns.mem", underrun_counts, 8)
+    return sum(underrun_counts)
 
 
 def main():

@@ -47,17 +47,27 @@ def block_count(height):
 
 # Vectors
 
+MX_FIELD = 32
+MY_FIELD = 16
+
+
 def decode_vectors(words):
     words = np.asarray(words, dtype=np.int64)
-    mx = words & 0xFF
-    mx = np.where(mx >= 128, mx - 256, mx)
-    my = (words >> 8) & 0x7F
-    my = np.where(my >= 64, my - 128, my)
+    mx = words & 0x3F
+    mx = np.where(mx >= MX_FIELD, mx - 2 * MX_FIELD, mx)
+    my = (words >> 6) & 0x1F
+    my = np.where(my >= MY_FIELD, my - 2 * MY_FIELD, my)
     return np.clip(mx, -MX_LIMIT, MX_LIMIT), np.clip(my, -MY_LIMIT, MY_LIMIT)
 
 
-def encode_vector(mx, my, first=False):
-    return (int(first) << 15) | ((my & 0x7F) << 8) | (mx & 0xFF)
+def saturate_vector(mx, my):
+    """Saturate a vector to the fields of mv_data, as the source does before packing."""
+    return max(-MX_FIELD, min(MX_FIELD - 1, mx)), max(-MY_FIELD, min(MY_FIELD - 1, my))
+
+
+def encode_vector(mx, my, first=False, number=0):
+    mx, my = saturate_vector(mx, my)
+    return (int(first) << 15) | ((number & 0xF) << 11) | ((my & 0x1F) << 6) | (mx & 0x3F)
 
 
 # Underrun set
@@ -219,6 +229,9 @@ def pack_reference(frame):
     return (samples << (10 * np.arange(6))).sum(axis=2).reshape(-1)
 
 
+HEADER_WORDS = 5
+
+
 def load_case(folder):
     """Split a case folder into one dictionary a stripe."""
     folder = pathlib.Path(folder)
@@ -233,7 +246,8 @@ def load_case(folder):
     stripes = []
     cur_at = ref_at = mv_at = 0
     for s in range(int(header[0])):
-        height, ref_rows, mv_count, enable = (int(v) for v in header[1 + 4 * s:5 + 4 * s])
+        fields = header[1 + HEADER_WORDS * s:1 + HEADER_WORDS * (s + 1)]
+        height, ref_rows, mv_count, enable, paired = (int(v) for v in fields)
         frame = current[cur_at:cur_at + height * STRIPE_WIDTH].reshape(height, STRIPE_WIDTH)
         cur_at += height * STRIPE_WIDTH
 
@@ -245,23 +259,33 @@ def load_case(folder):
         mv_at += block_count(height)
 
         stripes.append({
-            "height": height, "ref_rows": ref_rows, "mv_count": mv_count, "enable": enable,
+            "height": height, "ref_rows": ref_rows, "mv_count": mv_count, "enable": enable, "paired": paired,
             "current": frame, "reference": sent, "vectors": words,
             "table": tables[min(s, len(tables) - 1)],
         })
     return stripes
 
 
+def stripe_underruns(stripe):
+    """Underrun set of a stripe. A stripe whose reference is not paired with it gets no row of it."""
+    arrived = stripe["ref_rows"] if stripe["paired"] else 0
+    return underrun_blocks(stripe["height"], stripe["vectors"], arrived, stripe["mv_count"])
+
+
 def expected_output(stripes):
     words = []
+    counts = []
     for stripe in stripes:
         if not stripe["enable"]:
+            counts.append(0)
             continue
-        underrun = underrun_blocks(stripe["height"], stripe["vectors"], stripe["ref_rows"], stripe["mv_count"])
+        underrun = stripe_underruns(stripe)
         samples, flags = process_stripe(stripe["current"], stripe["reference"], stripe["vectors"],
                                         stripe["table"], underrun)
         words.append((flags.astype(np.int64) << 10 | samples).reshape(-1))
-    return np.concatenate(words) if words else np.zeros(0, dtype=np.int64)
+        counts.append(int(underrun.sum()))
+    output = np.concatenate(words) if words else np.zeros(0, dtype=np.int64)
+    return output, np.array(counts, dtype=np.int64)
 
 
 def main():
@@ -272,10 +296,14 @@ def main():
     failures = 0
     for folder in args.cases:
         stripes = load_case(folder)
-        expected = expected_output(stripes)
+        expected, counts = expected_output(stripes)
         stored = read_mem(pathlib.Path(folder) / "out.mem")
-        if expected.shape == stored.shape and np.array_equal(expected, stored):
-            print(f"{folder}: {len(stripes)} stripes, {stored.size} samples match")
+        stored_counts = read_mem(pathlib.Path(folder) / "underruns.mem")
+        if not np.array_equal(counts, stored_counts):
+            failures += 1
+            print(f"{folder}: MISMATCH in underrun counts ({counts.tolist()} computed, {stored_counts.tolist()} stored)")
+        elif expected.shape == stored.shape and np.array_equal(expected, stored):
+            print(f"{folder}: {len(stripes)} stripes, {stored.size} samples and {counts.sum()} underrun blocks match")
         else:
             failures += 1
             mismatch = np.count_nonzero(expected[:stored.size] != stored[:expected.size])

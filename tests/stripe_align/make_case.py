@@ -25,7 +25,7 @@ def main():
     folder = pathlib.Path(args.out)
 
     # Write four full stripes in the common case format
-    gen_cases.CASES[NAME] = ([(HEIGHT, None, None, 1)] * len(STRIPES), [gen_cases.table_rising], 12, "mixed")
+    gen_cases.CASES[NAME] = ([(HEIGHT, None, None, 1, 1)] * len(STRIPES), [gen_cases.table_rising], 12, "mixed")
     print(f"{NAME}: writing {folder}")
     gen_cases.make_case(NAME, folder, args.seed)
 
