@@ -135,12 +135,15 @@ its register snapshot has returned, 30 to 80 cycles later, and the mark is
 then paired by its number (section Stripe numbers). This costs nothing,
 because block row 0 waits for eight current rows.
 
-There is one exception. When a reference stripe ends short (the source sends
-fewer than H rows and then the next stripe's first beat), ref_tready is high
-because a data beat is due, and ready is registered because the port budgets
-leave no time for a path from ref_tuser to ref_tready. The marked beat is then
-taken, and it is held unwritten until the next stripe's snapshot returns and
-the mark is compared. At most this one beat is taken early.
+There is one exception. Where ref_tready is high because a data beat is due,
+a marked beat that comes instead is taken, because ready is registered and
+the port budgets leave no time for a path from ref_tuser to ref_tready. This
+happens when a reference stripe ends short (the source sends fewer than H
+rows and then the next stripe's first beat), and when a skipped stripe has
+dropped its own beats up to the next mark. The marked beat is then held
+unwritten until the next stripe's snapshot returns and the mark is compared.
+At most this one beat is taken early, and mv_ready works the same way for
+vectors.
 
 An output row has 256 beats with out_tlast on the last. out_tuser[0] marks
 the first beat of a stripe, and out_tuser[4:1] carries the number of the

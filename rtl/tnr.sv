@@ -11,12 +11,12 @@ module tnr #(
   input  logic        cur_tvalid,
   input  logic [9:0]  cur_tdata,
   input  logic        cur_tlast,
-  input  logic        cur_tuser,
+  input  logic [4:0]  cur_tuser,
 
   input  logic        ref_tvalid,
   input  logic [63:0] ref_tdata,
   input  logic        ref_tlast,
-  input  logic        ref_tuser,
+  input  logic [4:0]  ref_tuser,
   output logic        ref_tready,
 
   input  logic        mv_valid,
@@ -26,7 +26,7 @@ module tnr #(
   output logic        out_tvalid,
   output logic [9:0]  out_tdata,
   output logic        out_tlast,
-  output logic        out_tuser,
+  output logic [4:0]  out_tuser,
   output logic        out_underrun,
 
   input  logic        reg_req,
@@ -70,6 +70,7 @@ module tnr #(
   // Current input
   logic               cur_stripe_start;
   logic [3:0]         cur_start_slot;
+  logic [3:0]         cur_start_number;
   logic               cur_active;
   logic               cur_pending;
   logic [12:0]        cur_rows_done;
@@ -98,8 +99,10 @@ module tnr #(
   logic [1:0][16:0]   table_blocks;
   logic [1:0][13:0]   table_row_base;
   logic [1:0][4:0]    table_slot_base;
+  logic [1:0][3:0]    table_number;
   logic [12:0]        out_rows;
   logic               out_band;
+  logic [3:0]         out_number;
 
   // Reference
   logic [1:0]         ref_stripe;
@@ -180,6 +183,11 @@ module tnr #(
   logic               drain_busy;
   logic               out_active;
 
+  // Refuse a lane count that the datapath does not implement
+  if (LANES != 2) begin : g_lanes
+    $error("tnr: LANES = %0d is not supported, the block pipeline and the sequencer implement LANES = 2 only", LANES);
+  end
+
   // Synchronize the resets
   tnr_reset_sync u_clk_reset (
     .clk         (clk),
@@ -233,6 +241,7 @@ module tnr #(
     .grant_enable (grant_enable),
     .grant_rows   (grant_rows),
     .stripe_start (cur_stripe_start),
+    .start_number (cur_start_number),
     .start_slot   (cur_start_slot),
     .active       (cur_active),
     .pending      (cur_pending),
@@ -266,6 +275,7 @@ module tnr #(
     .table_rows      (table_rows),
     .table_row_base  (table_row_base),
     .table_slot_base (table_slot_base),
+    .table_number    (table_number),
     .stripe          (ref_stripe),
     .stripe_start    (ref_stripe_start),
     .free_row        (free_row),
@@ -289,6 +299,7 @@ module tnr #(
     .granted       (granted),
     .table_enable  (table_enable),
     .table_blocks  (table_blocks),
+    .table_number  (table_number),
     .block_stripe  (block_stripe),
     .block_idle    (block_idle),
     .block_next    (block_next),
@@ -328,6 +339,7 @@ module tnr #(
     .pipe_nt_rdata    (pipe_nt_rdata),
     .pipe_nt_rvalid   (pipe_nt_rvalid),
     .cur_stripe_start (cur_stripe_start),
+    .cur_start_number (cur_start_number),
     .cur_start_slot   (cur_start_slot),
     .cur_active       (cur_active),
     .cur_pending      (cur_pending),
@@ -341,8 +353,10 @@ module tnr #(
     .table_blocks     (table_blocks),
     .table_row_base   (table_row_base),
     .table_slot_base  (table_slot_base),
+    .table_number     (table_number),
     .out_rows         (out_rows),
     .out_band         (out_band),
+    .out_number       (out_number),
     .ref_stripe       (ref_stripe),
     .rows_arrived     (rows_arrived),
     .free_row         (free_row),
@@ -511,6 +525,7 @@ module tnr #(
     .event_row_last   (event_row_last),
     .stripe_rows  (out_rows),
     .stripe_band  (out_band),
+    .stripe_number (out_number),
     .read_req     (read_req),
     .read_row     (read_row),
     .read_word    (read_word),

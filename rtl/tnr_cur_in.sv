@@ -6,13 +6,14 @@ module tnr_cur_in (
 
   input  logic         cur_tvalid,
   input  logic [9:0]   cur_tdata,
-  input  logic         cur_tuser,
+  input  logic [4:0]   cur_tuser,
 
   input  logic         grant_valid,
   input  logic         grant_enable,
   input  logic [12:0]  grant_rows,
 
   output logic         stripe_start,
+  output logic [3:0]   start_number,
   output logic [3:0]   start_slot,
   output logic         active,
   output logic         pending,
@@ -39,7 +40,7 @@ module tnr_cur_in (
 
   logic        beat_valid_q;
   logic [9:0]  beat_data_q;
-  logic        beat_user_q;
+  logic [4:0]  beat_user_q;
 
   logic [12:0] height_q;
   logic [8:0]  col_q;
@@ -67,7 +68,7 @@ module tnr_cur_in (
   end
 
   // Classify the registered beat
-  assign start       = beat_valid_q && beat_user_q && !active;
+  assign start       = beat_valid_q && beat_user_q[0] && !active;
   assign take        = beat_valid_q && (active || start);
   assign row_end     = take && !start && (col_q == LAST_COL[8:0]);
   assign word_end    = take && (row_end || (pos_q == 4'd11 && !start));
@@ -109,6 +110,13 @@ module tnr_cur_in (
           slot_q <= start_slot;
         end
       end
+    end
+  end
+
+  // Keep the stripe's number
+  always_ff @(posedge clk) begin
+    if (start) begin
+      start_number <= beat_user_q[4:1];
     end
   end
 

@@ -12,6 +12,7 @@ module tnr_mv_in (
   input  logic [1:0]         granted,
   input  logic [1:0]         table_enable,
   input  logic [1:0][16:0]   table_blocks,
+  input  logic [1:0][3:0]    table_number,
 
   input  logic [1:0]         block_stripe,
   input  logic               block_idle,
@@ -33,6 +34,7 @@ module tnr_mv_in (
 
   logic [1:0]        stripe_q;
   logic              in_stripe_q;
+  logic              drop_q;
   logic [16:0]       index_q;
   logic [16:0]       left_q;
 
@@ -53,6 +55,17 @@ module tnr_mv_in (
   logic              grant_pending;
   logic              next_enable;
   logic [16:0]       next_blocks;
+  logic [3:0]        next_number;
+  logic [3:0]        mark_distance;
+  logic [3:0]        port_distance;
+  logic              marked;
+  logic              match;
+  logic              stale;
+  logic              drop_mark;
+  logic              skip;
+  logic              move;
+  logic              port_ahead;
+  logic              drop_next;
   logic [1:0]        next_stripe;
   logic              accept;
   logic              mark;
@@ -69,8 +82,8 @@ module tnr_mv_in (
   logic              late;
   logic              push;
   logic              pop;
-  logic signed [7:0] raw_mx;
-  logic signed [6:0] raw_my;
+  logic signed [5:0] raw_mx;
+  logic signed [4:0] raw_my;
   logic signed [4:0] clamped_mx;
   logic signed [3:0] clamped_my;
   logic [1:0]        stripe_next;
@@ -84,15 +97,17 @@ module tnr_mv_in (
   assign next_stripe   = stripe_q + 2'd1;
   assign accept        = mv_valid && mv_ready;
 
-  // Look up the next stripe's grant and table entry a cycle ahead
+  // Look up the next stripe's grant and table entry a cycle ahead. The lookup is a cycle old after the
+  // stripe moves on, so a mark waits that cycle out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_pending <= 1'b0;
     end else begin
-      grant_pending <= (granted != stripe_next);
+      grant_pending <= (granted != stripe_next) && !move;
     end
     next_enable <= table_enable[!stripe_q[0]];
     next_blocks <= table_blocks[!stripe_q[0]];
+    next_number <= table_number[!stripe_q[0]];
   end
 
   // Register the accepted vector
@@ -109,24 +124,38 @@ module tnr_mv_in (
     end
   end
 
-  // A stripe mark waits for the grant of its stripe. A disabled stripe is dropped like the vectors after a
-  // reset, only while a later stripe is granted, so that its end needs no count.
-  assign mark    = beat_data_q[15];
-  assign start   = beat_valid_q && mark && grant_pending;
-  assign hold    = beat_valid_q && mark && !grant_pending;
-  assign consume = beat_valid_q && !hold;
+  // Compare a mark with the number of the granted stripe that waits for it, modulo 16. The waiting stripe
+  // takes a mark of its own number, drops a mark 1 to 12 behind with its stripe, and is passed by a mark
+  // 1 to 3 ahead, which waits for its own stripe. A disabled stripe drops its own vectors up to the next mark.
+  assign mark      = beat_data_q[15];
+  assign mark_distance = next_number - beat_data_q[14:11];
+  assign marked    = beat_valid_q && mark;
+  assign match     = (mark_distance == 4'd0);
+  assign stale     = (mark_distance != 4'd0) && (mark_distance <= 4'd12);
+  assign start     = marked && grant_pending && match;
+  assign drop_mark = marked && grant_pending && stale;
+  assign skip      = marked && grant_pending && !match && !stale;
+  assign move      = start || skip;
+  assign hold      = marked && !start && !drop_mark;
+  assign consume   = beat_valid_q && !hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stripe_q    <= '0;
       in_stripe_q <= 1'b0;
+      drop_q      <= 1'b0;
       index_q     <= '0;
       left_q      <= '0;
     end else if (start) begin
       stripe_q    <= next_stripe;
       in_stripe_q <= next_enable;
+      drop_q      <= !next_enable;
       index_q     <= 17'd1;
       left_q      <= next_blocks - 17'd1;
+    end else if (skip || drop_mark) begin
+      stripe_q    <= skip ? next_stripe : stripe_q;
+      in_stripe_q <= 1'b0;
+      drop_q      <= 1'b0;
     end else if (consume && in_stripe_q) begin
       index_q <= index_q + 17'd1;
       left_q  <= left_q - 17'd1;
@@ -139,11 +168,11 @@ module tnr_mv_in (
   // Keep vectors of enabled stripes, clamped to the search range
   assign vector_stripe = start ? next_stripe : stripe_q;
   assign vector_block  = start ? 17'd0 : index_q;
-  assign vector_kept   = start ? next_enable : in_stripe_q;
-  assign raw_mx        = beat_data_q[7:0];
-  assign raw_my        = beat_data_q[14:8];
-  assign clamped_mx    = (raw_mx < -8'sd8) ? -5'sd8 : ((raw_mx > 8'sd8) ? 5'sd8 : raw_mx[4:0]);
-  assign clamped_my    = (raw_my < -7'sd4) ? -4'sd4 : ((raw_my > 7'sd4) ? 4'sd4 : raw_my[3:0]);
+  assign vector_kept   = start ? next_enable : (in_stripe_q && !marked);
+  assign raw_mx        = beat_data_q[5:0];
+  assign raw_my        = beat_data_q[10:6];
+  assign clamped_mx    = (raw_mx < -6'sd8) ? -5'sd8 : ((raw_mx > 6'sd8) ? 5'sd8 : raw_mx[4:0]);
+  assign clamped_my    = (raw_my < -5'sd4) ? -4'sd4 : ((raw_my > 5'sd4) ? 4'sd4 : raw_my[3:0]);
 
   // Drop a vector whose block is fetched, or is looked up before the vector can reach the queue
   assign behind       = block_stripe - stripe_q;
@@ -219,22 +248,28 @@ module tnr_mv_in (
     end
   end
 
-  // Raise ready only with room for one more vector, and between stripes only once the next stripe is granted.
-  // A stripe ends with the vector taken now when that vector will be its last, so the port looks one ahead.
-  // The room leaves out this cycle's lookup, which keeps the queue head off this path.
-  assign stripe_next    = start ? next_stripe : stripe_q;
-  assign in_stripe_next = start ? next_enable : (in_stripe_q && !(consume && left_q == 17'd1));
+  // Raise ready only with room for one more vector, and between stripes only while a disabled stripe drops
+  // its own vectors or once the next stripe is granted. A stripe ends with the vector taken now when that
+  // vector will be its last, so the port looks one ahead. The room leaves out this cycle's lookup, which
+  // keeps the queue head off this path. A mark taken now is held unless it will meet a granted stripe at
+  // or ahead of its number.
+  assign stripe_next    = move ? next_stripe : stripe_q;
+  assign in_stripe_next = start ? next_enable : (!drop_mark && !skip && in_stripe_q && !(consume && left_q == 17'd1));
+  assign drop_next      = start ? !next_enable : (drop_q && !drop_mark && !skip);
   assign last_taken     = accept && !mv_data[15] && !start && in_stripe_q && (consume ? (left_q == 17'd2) : (left_q == 17'd1));
   assign between_next   = !in_stripe_next || last_taken;
   assign count_next     = count_q + {2'b00, push} - {2'b00, pop};
   assign load_next      = count_q + {2'b00, push} + {2'b00, consume && vector_kept} + {2'b00, (beat_valid_q && !consume) || mv_ready};
-  assign hold_next      = (beat_valid_q && !consume) || (accept && mv_data[15] && !grant_pending);
+  assign port_distance  = table_number[!stripe_q[0]] - mv_data[14:11];
+  assign port_ahead     = (port_distance > 4'd12);
+  assign hold_next      = (beat_valid_q && !consume)
+                       || (accept && mv_data[15] && (move || granted == stripe_next || port_ahead));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mv_ready <= 1'b0;
     end else begin
-      mv_ready <= (load_next < DEPTH[2:0]) && !hold_next && (!between_next || granted != stripe_next);
+      mv_ready <= (load_next < DEPTH[2:0]) && !hold_next && (!between_next || drop_next || granted != stripe_next);
     end
   end
 

@@ -18,6 +18,7 @@ module tnr_out #(
   input  logic          event_row_last,
   input  logic [12:0]   stripe_rows,
   input  logic          stripe_band,
+  input  logic [3:0]    stripe_number,
 
   output logic          read_req,
   output logic [2:0]    read_row,
@@ -29,7 +30,7 @@ module tnr_out #(
   output logic          out_tvalid,
   output logic [9:0]    out_tdata,
   output logic          out_tlast,
-  output logic          out_tuser,
+  output logic [4:0]    out_tuser,
   output logic          out_underrun,
 
   output logic          band_left,
@@ -54,6 +55,7 @@ module tnr_out #(
   logic [12:0]      fetch_row_q;
   logic [1:0]       out_row_q;
   logic             out_band_q;
+  logic [3:0]       number_q;
   logic [3:0]       pos_q;
   logic [4:0]       word_q;
   logic [122:0]     current_q;
@@ -140,6 +142,7 @@ module tnr_out #(
     if (begin_stripe) begin
       band_q      <= stripe_band;
       out_band_q  <= stripe_band;
+      number_q    <= stripe_number;
       rows_left_q <= stripe_rows;
       first_row_q <= 1'b1;
       out_row_q   <= '0;
@@ -236,13 +239,13 @@ module tnr_out #(
     if (!rst_n) begin
       out_tvalid   <= 1'b0;
       out_tlast    <= 1'b0;
-      out_tuser    <= 1'b0;
+      out_tuser    <= '0;
       out_underrun <= 1'b0;
       band_left    <= 1'b0;
     end else begin
       out_tvalid   <= emit;
       out_tlast    <= emit && col_last_out;
-      out_tuser    <= emit && col_first && first_row_q;
+      out_tuser    <= {emit ? number_q : 4'd0, emit && col_first && first_row_q};
       out_underrun <= emit && source_flag[position[3:2]];
       band_left    <= row_end && (rows_left_q == 13'd9);
     end

@@ -7,7 +7,7 @@ module tnr_ref_in (
 
   input  logic               ref_tvalid,
   input  logic [63:0]        ref_tdata,
-  input  logic               ref_tuser,
+  input  logic [4:0]         ref_tuser,
   output logic               ref_tready,
 
   input  logic [1:0]         granted,
@@ -15,6 +15,7 @@ module tnr_ref_in (
   input  logic [1:0][12:0]   table_rows,
   input  logic [1:0][13:0]   table_row_base,
   input  logic [1:0][4:0]    table_slot_base,
+  input  logic [1:0][3:0]    table_number,
 
   output logic [1:0]         stripe,
   output logic               stripe_start,
@@ -36,9 +37,11 @@ module tnr_ref_in (
 
   logic              beat_valid_q;
   logic [59:0]       beat_data_q;
-  logic              beat_user_q;
+  logic              beat_mark_q;
+  logic [3:0]        beat_number_q;
 
   logic              in_stripe_q;
+  logic              drop_q;
   logic [12:0]       rows_left_q;
   logic [5:0]        word_q;
   logic [4:0]        slot_q;
@@ -59,6 +62,17 @@ module tnr_ref_in (
   logic [12:0]       next_rows;
   logic [13:0]       next_row_base;
   logic [4:0]        next_slot_base;
+  logic [3:0]        next_number;
+  logic [3:0]        mark_distance;
+  logic [3:0]        port_distance;
+  logic              marked;
+  logic              match;
+  logic              stale;
+  logic              drop_mark;
+  logic              skip;
+  logic              move;
+  logic              port_ahead;
+  logic              drop_next;
   logic [DEPTH-1:0]  fifo_free;
   logic [1:0]        next_stripe;
   logic              accept;
@@ -81,17 +95,19 @@ module tnr_ref_in (
   assign next_stripe   = stripe + 2'd1;
   assign accept        = ref_tvalid && ref_tready;
 
-  // Look up the next stripe's grant and table entry a cycle ahead
+  // Look up the next stripe's grant and table entry a cycle ahead. The lookup is a cycle old after the
+  // stripe moves on, so a mark waits that cycle out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_pending <= 1'b0;
     end else begin
-      grant_pending <= (granted != stripe_next);
+      grant_pending <= (granted != stripe_next) && !move;
     end
     next_enable    <= table_enable[!stripe[0]];
     next_rows      <= table_rows[!stripe[0]];
     next_row_base  <= table_row_base[!stripe[0]];
     next_slot_base <= table_slot_base[!stripe[0]];
+    next_number    <= table_number[!stripe[0]];
   end
 
   // Register the accepted beat
@@ -104,17 +120,26 @@ module tnr_ref_in (
       beat_valid_q <= 1'b0;
     end
     if (accept) begin
-      beat_data_q <= ref_tdata[59:0];
-      beat_user_q <= ref_tuser;
+      beat_data_q   <= ref_tdata[59:0];
+      beat_mark_q   <= ref_tuser[0];
+      beat_number_q <= ref_tuser[4:1];
     end
   end
 
-  // A stripe mark waits for the grant of its stripe. A disabled stripe is dropped like the beats after a
-  // reset, only while a later stripe is granted, so that its end needs no count.
-  assign start     = beat_valid_q && beat_user_q && grant_pending;
-  assign hold      = beat_valid_q && beat_user_q && !grant_pending;
+  // Compare a mark with the number of the granted stripe that waits for it, modulo 16. The waiting stripe
+  // takes a mark of its own number, drops a mark 1 to 12 behind with its stripe, and is passed by a mark
+  // 1 to 3 ahead, which waits for its own stripe. A disabled stripe drops its own beats up to the next mark.
+  assign mark_distance = next_number - beat_number_q;
+  assign marked    = beat_valid_q && beat_mark_q;
+  assign match     = (mark_distance == 4'd0);
+  assign stale     = (mark_distance != 4'd0) && (mark_distance <= 4'd12);
+  assign start     = marked && grant_pending && match;
+  assign drop_mark = marked && grant_pending && stale;
+  assign skip      = marked && grant_pending && !match && !stale;
+  assign move      = start || skip;
+  assign hold      = marked && !start && !drop_mark;
   assign consume   = beat_valid_q && !hold;
-  assign data_beat = start ? next_enable : (consume && in_stripe_q);
+  assign data_beat = start ? next_enable : (consume && in_stripe_q && !marked);
   assign row_end   = (start ? 1'b0 : (word_q == LAST_WORD[5:0])) && data_beat;
   assign push      = data_beat;
   assign slot_next = (slot_q == 5'd19) ? 5'd0 : slot_q + 5'd1;
@@ -124,20 +149,26 @@ module tnr_ref_in (
     if (!rst_n) begin
       stripe       <= '0;
       in_stripe_q  <= 1'b0;
+      drop_q       <= 1'b0;
       stripe_start <= 1'b0;
       rows_left_q  <= '0;
       word_q       <= '0;
       slot_q       <= '0;
       row_q        <= '0;
     end else begin
-      stripe_start <= start && next_enable;
+      stripe_start <= (start && next_enable) || skip;
       if (start) begin
         stripe      <= next_stripe;
         in_stripe_q <= next_enable;
+        drop_q      <= !next_enable;
         rows_left_q <= next_rows;
         word_q      <= 6'd1;
         slot_q      <= next_slot_base;
         row_q       <= next_row_base;
+      end else if (skip || drop_mark) begin
+        stripe      <= skip ? next_stripe : stripe;
+        in_stripe_q <= 1'b0;
+        drop_q      <= 1'b0;
       end else if (consume && in_stripe_q) begin
         if (word_q == LAST_WORD[5:0]) begin
           word_q      <= '0;
@@ -228,24 +259,31 @@ module tnr_ref_in (
     assign fifo_free[e] = free_q;
   end
 
-  // Raise tready only with room for one more beat, and between stripes only once the next stripe is granted.
-  // A stripe ends with the beat taken now when that beat will be its last, so the port looks one beat ahead.
-  // The room leaves out this cycle's pop, which keeps the write check off this path.
-  assign stripe_next    = start ? next_stripe : stripe;
-  assign in_stripe_next = start ? next_enable : (in_stripe_q && !(consume && word_q == LAST_WORD[5:0] && rows_left_q == 13'd1));
+  // Raise tready only with room for one more beat, and between stripes only while a disabled stripe drops
+  // its own beats or once the next stripe is granted. A stripe ends with the beat taken now when that beat
+  // will be its last, so the port looks one beat ahead. The room leaves out this cycle's pop, which keeps
+  // the write check off this path. A mark taken now is held unless it will meet a granted stripe at or
+  // ahead of its number.
+  assign stripe_next    = move ? next_stripe : stripe;
+  assign in_stripe_next = start ? next_enable
+                        : (!drop_mark && !skip && in_stripe_q && !(consume && word_q == LAST_WORD[5:0] && rows_left_q == 13'd1));
+  assign drop_next      = start ? !next_enable : (drop_q && !drop_mark && !skip);
   assign word_next      = start ? 6'd1 : ((consume && in_stripe_q) ? ((word_q == LAST_WORD[5:0]) ? 6'd0 : word_q + 6'd1) : word_q);
   assign last_rows_next = start ? (next_rows == 13'd1)
                               : ((consume && in_stripe_q && word_q == LAST_WORD[5:0]) ? (rows_left_q == 13'd2) : (rows_left_q == 13'd1));
-  assign last_taken     = accept && !ref_tuser && in_stripe_next && last_rows_next && (word_next == LAST_WORD[5:0]);
+  assign last_taken     = accept && !ref_tuser[0] && in_stripe_next && last_rows_next && (word_next == LAST_WORD[5:0]);
   assign between_next   = !in_stripe_next || last_taken;
   assign load_next      = count_q + {2'b00, push} + {2'b00, (beat_valid_q && !consume) || ref_tready};
-  assign hold_next      = (beat_valid_q && !consume) || (accept && ref_tuser && !grant_pending);
+  assign port_distance  = table_number[!stripe[0]] - ref_tuser[4:1];
+  assign port_ahead     = (port_distance > 4'd12);
+  assign hold_next      = (beat_valid_q && !consume)
+                       || (accept && ref_tuser[0] && (move || granted == stripe_next || port_ahead));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_tready <= 1'b0;
     end else begin
-      ref_tready <= (load_next < DEPTH[2:0]) && !hold_next && (!between_next || granted != stripe_next);
+      ref_tready <= (load_next < DEPTH[2:0]) && !hold_next && (!between_next || drop_next || granted != stripe_next);
     end
   end
 

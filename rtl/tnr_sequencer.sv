@@ -32,6 +32,7 @@ module tnr_sequencer #(
 
   input  logic                cur_stripe_start,
   input  logic [3:0]          cur_start_slot,
+  input  logic [3:0]          cur_start_number,
   input  logic                cur_active,
   input  logic                cur_pending,
   input  logic [12:0]         cur_rows_done,
@@ -45,8 +46,10 @@ module tnr_sequencer #(
   output logic [1:0][16:0]    table_blocks,
   output logic [1:0][13:0]    table_row_base,
   output logic [1:0][4:0]     table_slot_base,
+  output logic [1:0][3:0]     table_number,
   output logic [12:0]         out_rows,
   output logic                out_band,
+  output logic [3:0]          out_number,
 
   input  logic [1:0]          ref_stripe,
   input  logic [1:0][12:0]    rows_arrived,
@@ -102,6 +105,7 @@ module tnr_sequencer #(
   // Snapshot and stripe table
   logic               snap_pending_q;
   logic [3:0]         start_slot_q;
+  logic [3:0]         start_number_q;
   logic [1:0]         cur_stripe_q;
   logic [13:0]        next_row_base_q;
   logic [4:0]         next_slot_base_q;
@@ -192,7 +196,8 @@ module tnr_sequencer #(
 
   always_ff @(posedge clk) begin
     if (cur_stripe_start) begin
-      start_slot_q <= cur_start_slot;
+      start_slot_q   <= cur_start_slot;
+      start_number_q <= cur_start_number;
     end
   end
 
@@ -254,11 +259,13 @@ module tnr_sequencer #(
       table_slot_base[cur_stripe_q[0]] <= next_slot_base_q;
       table_band[cur_stripe_q[0]]      <= next_band_q;
       table_cur_slot[cur_stripe_q[0]]  <= start_slot_q;
+      table_number[cur_stripe_q[0]]    <= start_number_q;
     end
   end
 
   assign out_rows = table_rows[cur_stripe_q[0]];
   assign out_band = table_band[cur_stripe_q[0]];
+  assign out_number = table_number[cur_stripe_q[0]];
 
   // Move the block engine to the next granted stripe, skipping disabled ones
   assign new_stripe = block_stripe + 2'd1;
