@@ -32,16 +32,16 @@ set at_clk [at_mean_arrival clk]
 set at_cfg_clk [at_mean_arrival cfg_clk]
 
 # Stripe inputs on clk (west)
-set stream_inputs [get_ports {cur_tvalid cur_tdata[*] cur_tlast cur_tuser mv_valid mv_data[*]}]
+set stream_inputs [get_ports {cur_tvalid cur_tdata[*] cur_tlast cur_tuser[*] mv_valid mv_data[*]}]
 set_input_delay {*}$at_clk -max 400 $stream_inputs
 set_input_delay {*}$at_clk -min 0 $stream_inputs
 
-set reference_inputs [get_ports {ref_tvalid ref_tdata[*] ref_tlast ref_tuser}]
+set reference_inputs [get_ports {ref_tvalid ref_tdata[*] ref_tlast ref_tuser[*]}]
 set_input_delay {*}$at_clk -max 500 $reference_inputs
 set_input_delay {*}$at_clk -min 0 $reference_inputs
 
 # Stream outputs on clk (west and east)
-set stream_outputs [get_ports {ref_tready mv_ready out_tvalid out_tdata[*] out_tlast out_tuser out_underrun}]
+set stream_outputs [get_ports {ref_tready mv_ready out_tvalid out_tdata[*] out_tlast out_tuser[*] out_underrun}]
 set_output_delay {*}$at_clk -max 400 $stream_outputs
 set_output_delay {*}$at_clk -min 0 $stream_outputs
 

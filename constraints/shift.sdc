@@ -49,11 +49,11 @@ set_output_delay {*}$at_cfg_clk -min 0 [get_ports {scan_out[7]}]
 # Functional ports
 # While shifting, the functional ports reach only the macros, the clock-gate enables and the
 # outputs. They keep the 40% share of the period that they have in functional mode.
-set stream_inputs [get_ports {cur_tvalid cur_tdata[*] cur_tlast cur_tuser mv_valid mv_data[*] ref_tvalid ref_tdata[*] ref_tlast ref_tuser}]
+set stream_inputs [get_ports {cur_tvalid cur_tdata[*] cur_tlast cur_tuser[*] mv_valid mv_data[*] ref_tvalid ref_tdata[*] ref_tlast ref_tuser[*]}]
 set_input_delay {*}$at_clk -max 4000 $stream_inputs
 set_input_delay {*}$at_clk -min 0 $stream_inputs
 
-set stream_outputs [get_ports {ref_tready mv_ready out_tvalid out_tdata[*] out_tlast out_tuser out_underrun}]
+set stream_outputs [get_ports {ref_tready mv_ready out_tvalid out_tdata[*] out_tlast out_tuser[*] out_underrun}]
 set_output_delay {*}$at_clk -max 4000 $stream_outputs
 set_output_delay {*}$at_clk -min 0 $stream_outputs
 
