@@ -92,10 +92,13 @@ each must be low for at least four periods of its own clock. Asserting rst_n
 alone idles the clk domain and keeps the registers, and asserting cfg_rst_n
 alone returns the registers to their defaults.
 
-The streams carry no stripe number. If rst_n hides the cur_tuser of a stripe
-whose reference and vector streams have not started yet, those two streams
-stay one stripe behind. The stripe reader must therefore be reset together
-with the block, or restart all three streams at the same stripe.
+The stripe reader numbers the stripes that it sends to the block modulo 16 and
+sends the number with each stripe mark on cur_tuser, ref_tuser and mv_data,
+and the block pairs the three streams by that number. If rst_n hides the
+cur_tuser of a stripe, its reference and vector stripes are dropped and the
+next stripe is blended with its own, so the stripe reader need not be reset
+with the block. It must restart its streams only after a reset that hides
+the starts of more than 12 consecutive stripes.
 
 Scan
 ----
