@@ -40,14 +40,14 @@
     "plusargs": [
       "+workload",
       "+gaps",
-      "+refunderrun",
+      "+refshort",
+      "+refskip",
       "+latemv",
       "+clamp",
       "+regs",
-      "+h16",
-      "+h20",
+      "+heights",
       "+rowschange",
-      "+disabled",
+      "+powerup",
       "+rstclk",
       "+rstcfg"
     ]

@@ -12,6 +12,8 @@ module tnr_tb;
   localparam int LEAD_ROWS = 12;
   localparam int SPEC_LATENCY = 3;
   localparam int ROW_CYCLES = ROW_SAMPLES * PACE;
+  localparam int NUMBERS = 16;
+  localparam int HEADER_WORDS = 5;
 
   // Register map
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -33,6 +35,8 @@ module tnr_tb;
   localparam int REF_LEAD_ROWS = 7;
   localparam int LATE_VECTOR_DELAY = 3200;
   localparam int MARK_WAIT = 64;
+  localparam int POWERUP_SKIPPED = 15;
+  localparam int TABLE_RETRIES = 50;
   localparam int STALL_LIMIT = 40000;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int ERROR_STOP_LIMIT = 1000;
@@ -44,11 +48,11 @@ module tnr_tb;
   logic cur_tvalid = 1'b0;
   logic [9:0] cur_tdata = '0;
   logic cur_tlast = 1'b0;
-  logic cur_tuser = 1'b0;
+  logic [4:0] cur_tuser = '0;
   logic ref_tvalid = 1'b0;
   logic [63:0] ref_tdata = '0;
   logic ref_tlast = 1'b0;
-  logic ref_tuser = 1'b0;
+  logic [4:0] ref_tuser = '0;
   logic ref_tready;
   logic mv_valid = 1'b0;
   logic [15:0] mv_data = '0;
@@ -56,7 +60,7 @@ module tnr_tb;
   logic out_tvalid;
   logic [9:0] out_tdata;
   logic out_tlast;
-  logic out_tuser;
+  logic [4:0] out_tuser;
   logic out_underrun;
   logic reg_req = 1'b0;
   logic reg_we = 1'b0;
@@ -110,6 +114,9 @@ module tnr_tb;
   bit idle_between = 1'b0;
   bit back_to_back = 1'b0;
   bit readback_tables = 1'b0;
+  bit random_numbers = 1'b0;
+  bit table_retry = 1'b0;
+  int first_number = 0;
   bit known_test = 1'b0;
 
   // Errors and verdict
@@ -147,7 +154,8 @@ module tnr_tb;
   end
 
   // Case contents
-  logic [31:0] stripe_words [0:4 * MAX_STRIPES];
+  logic [31:0] stripe_words [0:HEADER_WORDS * MAX_STRIPES];
+  logic [31:0] underrun_mem [0:MAX_STRIPES - 1];
   logic [27:0] table_mem [0:63];
   logic [27:0] table2_mem [0:63];
   logic [9:0] cur_mem [0:MAX_CUR - 1];
@@ -169,12 +177,14 @@ module tnr_tb;
   int mv_in_time_of [MAX_STRIPES];
   int mv_total_of [MAX_STRIPES];
   bit enabled_of [MAX_STRIPES];
+  bit paired_of [MAX_STRIPES];
+  bit lost_of [MAX_STRIPES];
+  int number_of [MAX_STRIPES + 1];
   int time_base [MAX_STRIPES + 1];
   int cur_count = 0;
   int ref_count = 0;
   int mv_count = 0;
   int out_count = 0;
-  bit case_has_underrun = 1'b0;
 
   // Stripe progress
   longint cur_time [0:MAX_CUR - 1];
@@ -188,6 +198,7 @@ module tnr_tb;
   realtime stripe_start_ns [MAX_STRIPES];
   realtime stripe_last_ns [MAX_STRIPES];
   int stripes_released = 0;
+  longint cfg_reset_cycle = -1;
 
   function automatic int cur_address(int s, int row, int column);
     return case_cur_base[case_stripe_of[s]] + row * ROW_SAMPLES + column;
@@ -215,11 +226,15 @@ module tnr_tb;
     s = stripe_count;
     stripe_count++;
     case_stripe_of[s] = case_stripe;
-    rows_of[s] = int'(stripe_words[1 + 4 * case_stripe]);
-    ref_rows_of[s] = int'(stripe_words[2 + 4 * case_stripe]);
-    mv_in_time_of[s] = int'(stripe_words[3 + 4 * case_stripe]);
+    rows_of[s] = int'(stripe_words[1 + HEADER_WORDS * case_stripe]);
+    ref_rows_of[s] = int'(stripe_words[2 + HEADER_WORDS * case_stripe]);
+    mv_in_time_of[s] = int'(stripe_words[3 + HEADER_WORDS * case_stripe]);
+    paired_of[s] = stripe_words[5 + HEADER_WORDS * case_stripe][0];
     mv_total_of[s] = BLOCKS_PER_ROW * (rows_of[s] / 4 - 1);
     enabled_of[s] = enable;
+    lost_of[s] = 1'b0;
+    number_of[s] = (first_number + s) % NUMBERS;
+    number_of[s + 1] = (first_number + s + 1) % NUMBERS;
     time_base[s + 1] = time_base[s] + rows_of[s] * ROW_SAMPLES;
     cur_count += rows_of[s] * ROW_SAMPLES;
     ref_count += ref_rows_of[s] * REF_BEATS;
@@ -232,8 +247,8 @@ module tnr_tb;
     int rows;
 
     if (!$value$plusargs("test=%s", test_name)) begin
-      string names [12] = '{"workload", "gaps", "refunderrun", "latemv", "clamp", "regs", "h16", "h20",
-                            "rowschange", "disabled", "rstclk", "rstcfg"};
+      string names [12] = '{"workload", "gaps", "refshort", "refskip", "latemv", "clamp", "regs", "heights",
+                            "rowschange", "powerup", "rstclk", "rstcfg"};
       foreach (names[i]) if ($test$plusargs(names[i])) test_name = names[i];
     end
     case_name = (test_name == "rstclk" || test_name == "rstcfg") ? "reset" : test_name;
@@ -246,13 +261,24 @@ module tnr_tb;
     // Choose the stimulus of the run
     known_test = 1'b1;
     case (test_name)
-      "workload": ref_eager = 1'b0;
+      "workload": begin
+        ref_eager = 1'b0;
+        first_number = 14;
+      end
       "gaps": begin
         cur_gaps = 1'b1;
         stripe_gaps = 1'b1;
         ref_eager = 1'b0;
         ref_gaps = 1'b1;
         mv_gaps = 1'b1;
+        random_numbers = 1'b1;
+        first_number = 9;
+      end
+      "refskip": first_number = 14;
+      "powerup": begin
+        back_to_back = 1'b1;
+        table_retry = 1'b1;
+        readback_tables = 1'b1;
       end
       "regs": begin
         idle_between = 1'b1;
@@ -261,13 +287,15 @@ module tnr_tb;
       "rstclk", "rstcfg": readback_tables = 1'b1;
       "rowschange": back_to_back = 1'b1;
       "latemv": mv_late_pairs = 1'b1;
-      "refunderrun", "clamp", "h16", "h20", "disabled": ;
+      "refshort", "clamp", "heights": ;
       default: known_test = 1'b0;
     endcase
     if (!known_test) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_run();
     end
+    void'($value$plusargs("first_number=%d", first_number));
+    first_number = first_number % NUMBERS;
 
     // Refuse a missing case rather than run on empty memories
     fd = $fopen({case_dir, "/stripes.mem"}, "r");
@@ -288,19 +316,22 @@ module tnr_tb;
     case_mv_base[0] = 0;
     case_out_base[0] = 0;
     for (int c = 0; c < case_stripes; c++) begin
-      rows = int'(stripe_words[1 + 4 * c]);
+      int ref_rows;
+      int mv_in_time;
+      rows = int'(stripe_words[1 + HEADER_WORDS * c]);
+      ref_rows = int'(stripe_words[2 + HEADER_WORDS * c]);
+      mv_in_time = int'(stripe_words[3 + HEADER_WORDS * c]);
       if (rows % 4 != 0 || rows < 16 || rows > 4096) begin
         fail($sformatf("case stripe %0d has %0d rows", c, rows));
         finish_run();
       end
-      if (stripe_words[2 + 4 * c] < 1 || stripe_words[2 + 4 * c] > rows)
-        fail($sformatf("case stripe %0d sends %0d reference rows", c, stripe_words[2 + 4 * c]));
-      if (stripe_words[3 + 4 * c] > BLOCKS_PER_ROW * (rows / 4 - 1))
-        fail($sformatf("case stripe %0d sends %0d vectors in time", c, stripe_words[3 + 4 * c]));
+      if (ref_rows < 0 || ref_rows > rows) fail($sformatf("case stripe %0d sends %0d reference rows", c, ref_rows));
+      if (mv_in_time > BLOCKS_PER_ROW * (rows / 4 - 1))
+        fail($sformatf("case stripe %0d sends %0d vectors in time", c, mv_in_time));
       case_cur_base[c + 1] = case_cur_base[c] + rows * ROW_SAMPLES;
-      case_ref_base[c + 1] = case_ref_base[c] + int'(stripe_words[2 + 4 * c]) * REF_BEATS;
+      case_ref_base[c + 1] = case_ref_base[c] + ref_rows * REF_BEATS;
       case_mv_base[c + 1] = case_mv_base[c] + BLOCKS_PER_ROW * (rows / 4 - 1);
-      case_out_base[c + 1] = case_out_base[c] + (stripe_words[4 + 4 * c][0] ? rows * OUT_COLUMNS : 0);
+      case_out_base[c + 1] = case_out_base[c] + (stripe_words[4 + HEADER_WORDS * c][0] ? rows * OUT_COLUMNS : 0);
     end
     if (case_cur_base[case_stripes] > MAX_CUR || case_ref_base[case_stripes] > MAX_REF ||
         case_mv_base[case_stripes] > MAX_MV || case_out_base[case_stripes] > MAX_OUT) begin
@@ -315,18 +346,27 @@ module tnr_tb;
     $readmemh({case_dir, "/mv.mem"}, mv_mem, 0, case_mv_base[case_stripes] - 1);
     if (case_out_base[case_stripes] > 0)
       $readmemh({case_dir, "/out.mem"}, out_mem, 0, case_out_base[case_stripes] - 1);
+    $readmemh({case_dir, "/underruns.mem"}, underrun_mem, 0, case_stripes - 1);
 
-    // Run the case stripes in order. A stripe depends on nothing but its own streams, so h16 and
-    // h20 send theirs three times back to back to reach the slot reuse across stripes. rstcfg
-    // sends its second stripe once while the reset values leave the block disabled, then again,
-    // and rowschange does the same back to back so that ENABLE changes along with ROWS.
+    // Run the case stripes in order. A stripe depends on nothing but its own streams, so heights
+    // sends each of its stripes three times back to back to reach the slot reuse across stripes.
+    // rstcfg sends its second stripe once while the reset values leave the block disabled, then
+    // again, and rowschange does the same back to back so that ENABLE changes along with ROWS.
+    // powerup sends its first case stripe once inside the power-up reset and then skipped.
     time_base[0] = 0;
     for (int c = 0; c < case_stripes; c++) begin
+      bit enable;
+      enable = stripe_words[4 + HEADER_WORDS * c][0];
       if ((test_name == "rstcfg" || test_name == "rowschange") && c == 1) plan_stripe(c, 1'b0);
-      plan_stripe(c, stripe_words[4 + 4 * c][0]);
-      if (test_name == "h16" || test_name == "h20") begin
-        plan_stripe(c, stripe_words[4 + 4 * c][0]);
-        plan_stripe(c, stripe_words[4 + 4 * c][0]);
+      if (test_name == "powerup" && c == 0) begin
+        plan_stripe(c, 1'b0);
+        lost_of[0] = 1'b1;
+        repeat (POWERUP_SKIPPED - 1) plan_stripe(c, 1'b0);
+      end
+      plan_stripe(c, enable);
+      if (test_name == "heights") begin
+        plan_stripe(c, enable);
+        plan_stripe(c, enable);
       end
     end
     if (cur_count > MAX_CUR) begin
@@ -336,9 +376,6 @@ module tnr_tb;
 
     for (int i = 0; i < cur_count; i++) cur_time[i] = -1;
     for (int s = 0; s < stripe_count; s++) begin
-      if (enabled_of[s])
-        for (int i = 0; i < rows_of[s] * OUT_COLUMNS; i++)
-          if (out_mem[out_address(s, 0, i)][10]) case_has_underrun = 1'b1;
       stripe_started[s] = 1'b0;
       stripe_input_done[s] = 1'b0;
       stripe_output_done[s] = !enabled_of[s];
@@ -351,9 +388,15 @@ module tnr_tb;
 
     $display("tnr_tb: test %s, case %s, %0d stripes, %0d input samples, %0d output samples, seed %0d",
              test_name, case_dir, stripe_count, cur_count, out_count, seed);
-    for (int s = 0; s < stripe_count; s++)
-      $display("tnr_tb: stripe %0d (case stripe %0d): %0d rows, %0d reference rows, %0d of %0d vectors in time, enable %0d",
-               s, case_stripe_of[s], rows_of[s], ref_rows_of[s], mv_in_time_of[s], mv_total_of[s], enabled_of[s]);
+    for (int s = 0; s < stripe_count; s++) begin
+      string notes;
+      notes = "";
+      if (!paired_of[s]) notes = {notes, ", reference not paired"};
+      if (lost_of[s]) notes = {notes, ", lost in reset"};
+      $display("tnr_tb: stripe %0d (case stripe %0d, number %0d): %0d rows, %0d reference rows, %0d of %0d vectors in time, enable %0d%s",
+               s, case_stripe_of[s], number_of[s], rows_of[s], ref_rows_of[s], mv_in_time_of[s], mv_total_of[s],
+               enabled_of[s], notes);
+    end
   endtask
 
   // Reset observation
@@ -391,6 +434,14 @@ module tnr_tb;
   int cur_hold = 0;
   bit cur_row_burst = 1'b1;
   int reset_step = 0;
+  bit pulse_active = 1'b0;
+  bit cur_in_reset = 1'b0;
+
+  // Give a beat the stripe number, or a random one off the mark where the run asks for it
+  function automatic logic [3:0] beat_number(int s, bit mark);
+    if (random_numbers && !mark) return 4'($urandom_range(NUMBERS - 1, 0));
+    return 4'(number_of[s]);
+  endfunction
 
   function automatic int cur_gap();
     int draw;
@@ -414,14 +465,16 @@ module tnr_tb;
   task automatic send_cur_beat();
     cur_tvalid <= 1'b1;
     cur_tdata <= cur_mem[cur_address(cur_stripe, cur_row, cur_column)];
-    cur_tuser <= (cur_row == 0 && cur_column == 0);
+    cur_tuser <= {beat_number(cur_stripe, cur_row == 0 && cur_column == 0), cur_row == 0 && cur_column == 0};
     cur_tlast <= (cur_column == ROW_SAMPLES - 1);
     cur_time[time_base[cur_stripe] + cur_row * ROW_SAMPLES + cur_column] = cycle + 1;
     if (cur_row == 0 && cur_column == 0) begin
       stripe_started[cur_stripe] = 1'b1;
       stripe_start_cycle[cur_stripe] = cycle + 1;
       stripe_start_ns[cur_stripe] = $realtime + clk_period;
-      $display("tnr_tb: stripe %0d starts at cycle %0d", cur_stripe, cycle + 1);
+      if (rst_n) $display("tnr_tb: stripe %0d (number %0d) starts at cycle %0d", cur_stripe, number_of[cur_stripe], cycle + 1);
+      else $display("tnr_tb: stripe %0d (number %0d) starts at cycle %0d with rst_n low", cur_stripe, number_of[cur_stripe],
+                    cycle + 1);
     end
     cur_hold = PACE - 1 + cur_gap();
     cur_column++;
@@ -453,38 +506,43 @@ module tnr_tb;
 
   // The rst_n pulse is exactly four periods and rises mid-cycle, so the first low edge P1 fixes
   // E1 = P5 and E3 = P7. A stale beat (P3) and a stripe mark (E1) are offered while the domain is
-  // still in reset, and the next stripe starts at E3, the first edge that may take it.
+  // still in reset, and the next stripe starts at E3, the first edge that may take it. The mark at
+  // E1 carries the number of that next stripe, so that taking it would shift the stripe.
   always @(posedge clk) begin
     cur_tvalid <= 1'b0;
-    cur_tuser <= 1'b0;
+    cur_tuser <= '0;
     cur_tlast <= 1'b0;
     if (reset_step > 0) begin
+      bit in_progress;
+      in_progress = (cur_row != 0 || cur_column != 0);
       reset_step++;
       case (reset_step)
         2: begin
           cur_tvalid <= 1'b1;
           cur_tdata <= cur_mem[cur_address(cur_stripe, cur_row, cur_column)];
+          cur_tuser <= {4'(number_of[cur_stripe]), 1'b0};
         end
         4: begin
           if (rst_n) fail("rst_n rose before the fourth low edge");
           cur_tvalid <= 1'b1;
-          cur_tuser <= 1'b1;
+          cur_tuser <= {4'(number_of[in_progress ? cur_stripe + 1 : cur_stripe]), 1'b1};
           cur_tdata <= ~cur_mem[cur_address(cur_stripe, cur_row, cur_column)];
         end
         5: if (!rst_n) fail("rst_n still low at E1");
         6: begin
-          abandon_cur_stripe();
+          if (in_progress) abandon_cur_stripe();
           if (cur_may_start()) send_cur_beat();
           else fail("no stripe ready to start at E3");
           reset_step = 0;
+          pulse_active = 1'b0;
         end
         default: ;
       endcase
-    end else if (!rst_n && clk_judge && stripe_started[0] && cur_stripe < stripe_count) begin
+    end else if (pulse_active && !rst_n && clk_judge && cur_stripe < stripe_count) begin
       reset_step = 1;
     end else if (cur_hold > 0) begin
       cur_hold--;
-    end else if (rst_n && cur_may_start()) begin
+    end else if ((rst_n || cur_in_reset) && cur_may_start()) begin
       send_cur_beat();
     end
   end
@@ -495,6 +553,33 @@ module tnr_tb;
   int ref_row = 0;
   int ref_beat = 0;
   int ref_hold = 0;
+  bit early_ref_mark [MAX_STRIPES];
+
+  // Pass over the stripes that the source skips on ref_
+  task automatic skip_empty_reference();
+    while (ref_stripe < stripe_count && ref_rows_of[ref_stripe] == 0) begin
+      $display("tnr_tb: reference source skips stripe %0d", ref_stripe);
+      ref_stripe++;
+    end
+  endtask
+
+  // A mark may be taken one beat early where the block was still taking beats of the stream's
+  // previous stripe for nothing: after a short reference stripe, after a stripe whose beats it drops
+  // (skipped, lost in reset, abandoned or never paired), and after late vectors.
+  function automatic bit ref_mark_may_be_early(int t);
+    int p;
+    p = t - 1;
+    while (p >= 0 && ref_rows_of[p] == 0) p--;
+    if (p < 0) return 1'b0;
+    return ref_rows_of[p] < rows_of[p] || !enabled_of[p] || lost_of[p] || stripe_abandoned[p] || !paired_of[p];
+  endfunction
+
+  function automatic bit mv_mark_may_be_early(int t);
+    int p;
+    p = t - 1;
+    if (p < 0) return 1'b0;
+    return mv_in_time_of[p] < mv_total_of[p] || !enabled_of[p] || lost_of[p] || stripe_abandoned[p];
+  endfunction
 
   function automatic bit ref_allowed();
     if (ref_stripe >= stripe_count) return 1'b0;
@@ -508,12 +593,13 @@ module tnr_tb;
     presented = ref_tvalid;
     if (ref_tvalid && ref_tready && clk_judge) begin
       if (!(stripe_started[ref_stripe] && stripe_start_cycle[ref_stripe] < cycle)) begin
-        if (ref_row == 0 && ref_beat == 0 && ref_stripe > 0 && ref_rows_of[ref_stripe - 1] < rows_of[ref_stripe - 1])
-          $display("tnr_tb: reference mark of stripe %0d taken early at cycle %0d after a short reference stripe",
-                   ref_stripe, cycle);
-        else
+        if (ref_row == 0 && ref_beat == 0 && ref_mark_may_be_early(ref_stripe)) begin
+          early_ref_mark[ref_stripe] = 1'b1;
+          $display("tnr_tb: reference mark of stripe %0d taken early at cycle %0d", ref_stripe, cycle);
+        end else begin
           fail($sformatf("reference row %0d beat %0d of stripe %0d taken before its cur_tuser",
                          ref_row, ref_beat, ref_stripe));
+        end
       end
       ref_index++;
       ref_beat++;
@@ -523,6 +609,7 @@ module tnr_tb;
         if (ref_row == ref_rows_of[ref_stripe]) begin
           ref_row = 0;
           ref_stripe++;
+          skip_empty_reference();
         end
       end
       presented = 1'b0;
@@ -530,11 +617,12 @@ module tnr_tb;
       if (ref_gaps && $urandom_range(9, 0) < 3) ref_hold = $urandom_range(6, 1);
     end
     if (!presented && clk_judge) begin
+      if (ref_index == 0) skip_empty_reference();
       if (ref_hold > 0) ref_hold--;
       else if (ref_allowed()) begin
         ref_tvalid <= 1'b1;
         ref_tdata <= ref_mem[ref_address(ref_stripe, ref_row, ref_beat)];
-        ref_tuser <= (ref_row == 0 && ref_beat == 0);
+        ref_tuser <= {beat_number(ref_stripe, ref_row == 0 && ref_beat == 0), ref_row == 0 && ref_beat == 0};
         ref_tlast <= (ref_beat == REF_BEATS - 1);
       end
     end
@@ -558,8 +646,14 @@ module tnr_tb;
     bit presented;
     presented = mv_valid;
     if (mv_valid && mv_ready && clk_judge) begin
-      if (mv_block == 0 && !(stripe_started[mv_stripe] && stripe_start_cycle[mv_stripe] < cycle))
-        fail($sformatf("first vector of stripe %0d taken before its cur_tuser", mv_stripe));
+      if (mv_block == 0 && !(stripe_started[mv_stripe] && stripe_start_cycle[mv_stripe] < cycle)) begin
+        if (mv_mark_may_be_early(mv_stripe))
+          $display("tnr_tb: first vector of stripe %0d taken early at cycle %0d", mv_stripe, cycle);
+        else
+          fail($sformatf("first vector of stripe %0d taken before its cur_tuser", mv_stripe));
+      end
+      if (mv_block == 1 && !(stripe_started[mv_stripe] && stripe_start_cycle[mv_stripe] < cycle))
+        fail($sformatf("second vector of stripe %0d taken before its cur_tuser", mv_stripe));
       if (mv_block == mv_in_time_of[mv_stripe] && mv_block < mv_total_of[mv_stripe])
         $display("tnr_tb: stripe %0d late vectors start at cycle %0d", mv_stripe, cycle);
       mv_index++;
@@ -583,7 +677,7 @@ module tnr_tb;
       if (mv_hold > 0) mv_hold--;
       else if (mv_allowed()) begin
         mv_valid <= 1'b1;
-        mv_data <= mv_mem[mv_address(mv_stripe, mv_block)];
+        mv_data <= mv_mem[mv_address(mv_stripe, mv_block)] | {1'b0, beat_number(mv_stripe, mv_block == 0), 11'b0};
       end
     end
   end
@@ -638,16 +732,18 @@ module tnr_tb;
     if (clk_judge && out_tvalid === 1'b1 && !clk_reset_window) begin
       last_progress = cycle;
       if (out_stripe >= stripe_count) begin
-        fail($sformatf("unexpected output beat (value %03h, underrun %0d, tuser %0d, tlast %0d)",
+        fail($sformatf("unexpected output beat (value %03h, underrun %0d, tuser %02h, tlast %0d)",
                        out_tdata, out_underrun, out_tuser, out_tlast));
       end else begin
+        logic [4:0] expected_user;
         expected = out_mem[out_address(out_stripe, out_row, out_column)];
-        if ({out_underrun, out_tdata} !== expected || out_tuser !== (out_row == 0 && out_column == 0) ||
+        expected_user = {4'(number_of[out_stripe]), out_row == 0 && out_column == 0};
+        if ({out_underrun, out_tdata} !== expected || out_tuser !== expected_user ||
             out_tlast !== (out_column == OUT_COLUMNS - 1)) begin
           string message;
-          message = $sformatf("stripe %0d row %0d column %0d: expected value %03h underrun %0d tuser %0d tlast %0d, got value %03h underrun %0d tuser %0d tlast %0d",
+          message = $sformatf("stripe %0d row %0d column %0d: expected value %03h underrun %0d tuser %02h tlast %0d, got value %03h underrun %0d tuser %02h tlast %0d",
                               out_stripe, out_row, out_column, expected[9:0], expected[10],
-                              out_row == 0 && out_column == 0, out_column == OUT_COLUMNS - 1,
+                              expected_user, out_column == OUT_COLUMNS - 1,
                               out_tdata, out_underrun, out_tuser, out_tlast);
           if (out_mismatches == 0) first_mismatch = message;
           out_mismatches++;
@@ -814,9 +910,27 @@ module tnr_tb;
     endcase
   endfunction
 
+  // Access NT_DATA once, or until granted where the run sends stripes while the tables load. Those
+  // accesses may meet a pending snapshot, which the interface answers with reg_err.
+  task automatic table_data_access(input bit write, input logic [27:0] entry, output logic [31:0] rdata,
+                                   input bit expect_err);
+    bit err;
+    int tries;
+    tries = 0;
+    do begin
+      if (tries > 0) repeat (4) @(posedge cfg_clk);
+      reg_access(write, ADDR_NT_DATA, {4'b0, entry}, rdata, err);
+      tries++;
+    end while (table_retry && err && !expect_err && tries < TABLE_RETRIES);
+    if (tries > 1) $display("tnr_tb: table %s granted after %0d tries at cycle %0d", write ? "write" : "read", tries, cycle);
+    if (err != expect_err)
+      fail($sformatf("table %s: reg_err %0d, expected %0d", write ? "write" : "read", err, expect_err));
+  endtask
+
   task automatic write_table_entry(int index, logic [27:0] entry, bit expect_err);
+    logic [31:0] rdata;
     reg_write(ADDR_NT_INDEX, 32'(index));
-    reg_write(ADDR_NT_DATA, {4'b0, entry}, expect_err);
+    table_data_access(1'b1, entry, rdata, expect_err);
   endtask
 
   task automatic write_tables(int set);
@@ -831,7 +945,7 @@ module tnr_tb;
     wrong = 0;
     for (int i = 0; i < 64; i++) begin
       reg_write(ADDR_NT_INDEX, 32'(i));
-      reg_read(ADDR_NT_DATA, data);
+      table_data_access(1'b0, '0, data, 1'b0);
       if (data !== {4'b0, table_entry(set, i)}) begin
         wrong++;
         if (wrong <= 4)
@@ -985,6 +1099,7 @@ module tnr_tb;
     @(posedge clk);
     #(clk_period / 2.0);
     rst_n = 1'b0;
+    pulse_active = 1'b1;
     $display("tnr_tb: rst_n low at cycle %0d", cycle);
     #(4.0 * clk_period);
     rst_n = 1'b1;
@@ -1026,6 +1141,55 @@ module tnr_tb;
     write_table_entry(5, table_entry(loaded_table, 5), 1'b0);
   endtask
 
+  // rst_n alone after a short reference stripe, whose following mark the block has taken early
+  task automatic reset_after_short_reference();
+    wait (stripe_output_done[0]);
+    if (!early_ref_mark[1])
+      fail("the reference mark after the short stripe was not taken, so rst_n has no mark to clear");
+
+    // Release stripe 1 only once rst_n is low, so that its cur_tuser comes at E3
+    fork
+      pulse_rst_n();
+      begin
+        wait (!rst_n);
+        stripes_released = stripe_count;
+      end
+    join
+  endtask
+
+  // Send the first stripe with its cur_tuser inside the power-up reset
+  task automatic start_inside_reset();
+    wait (clk_judge);
+    stripes_released = stripe_count;
+    cur_in_reset = 1'b1;
+    wait (stripe_started[0] && cur_column >= 40);
+  endtask
+
+  // Load and read back the tables while the stripes after the lost one are skipped
+  task automatic load_while_skipping(int s);
+    if (s == 1) write_tables(1);
+    if (s == 2) check_tables(1);
+    if (s == 3) wait_idle($sformatf("in skipped stripe %0d", s));
+  endtask
+
+  // Sum the underrun blocks that UNDERRUNS must count. A stripe abandoned by rst_n or running
+  // across cfg_rst_n may or may not be counted, so the case must give it none.
+  task automatic check_underrun_count(logic [31:0] seen);
+    longint expected;
+    expected = 0;
+    for (int s = 0; s < stripe_count; s++) begin
+      if (!enabled_of[s]) continue;
+      if (stripe_abandoned[s] || (cfg_reset_cycle >= 0 && stripe_start_cycle[s] < cfg_reset_cycle)) begin
+        if (underrun_mem[case_stripe_of[s]] != 0)
+          fail($sformatf("stripe %0d has underruns that UNDERRUNS may or may not count", s));
+      end else begin
+        expected += underrun_mem[case_stripe_of[s]];
+      end
+    end
+    $display("tnr_tb: UNDERRUNS reads %0d, the model gives %0d", seen, expected);
+    if (longint'(seen) != expected) fail($sformatf("UNDERRUNS reads %0d, expected %0d", seen, expected));
+  endtask
+
   // cfg_rst_n alone in mid-traffic, with the first access at the first legal edge
   task automatic reset_cfg_domain();
     wait (cur_stripe == 0 && cur_row >= rows_of[0] - 4);
@@ -1035,6 +1199,7 @@ module tnr_tb;
     $display("tnr_tb: cfg_rst_n low at cycle %0d", cycle);
     #(4.0 * cfg_period);
     cfg_rst_n = 1'b1;
+    cfg_reset_cycle = cycle;
     $display("tnr_tb: cfg_rst_n high at cycle %0d", cycle);
 
     // Wait for E1 so that the master drives the request at E2 and the port takes it at E3
@@ -1059,6 +1224,7 @@ module tnr_tb;
     repeat (10) @(posedge cfg_clk);
     #(cfg_period / 4.0);
     cfg_rst_n = 1'b1;
+    if (test_name == "powerup") start_inside_reset();
     repeat (3) @(posedge clk);
     #(clk_period / 2.0);
     rst_n = 1'b1;
@@ -1069,19 +1235,26 @@ module tnr_tb;
     reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
     reg_expect(ADDR_ROWS, 32'hFFFF_FFFF, ROWS_DEFAULT);
     if (test_name == "regs") check_register_map();
-    write_tables(1);
-    if (readback_tables) check_tables(1);
-    wait_idle("before the first stripe");
+    if (test_name == "powerup") begin
+      program_stripe(1);
+    end else begin
+      write_tables(1);
+      if (readback_tables) check_tables(1);
+      wait_idle("before the first stripe");
+      program_stripe(0);
+    end
 
     // First stripe
-    program_stripe(0);
     read_snap_count(count);
     snap_expected = count;
-    stripes_released = idle_between ? 1 : release_limit(0);
+    if (test_name == "refshort") stripes_released = 1;
+    else if (test_name != "powerup") stripes_released = idle_between ? 1 : release_limit(0);
     $display("tnr_tb: registers programmed at cycle %0d", cycle);
 
     for (int s = 0; s < stripe_count; s++) begin
+      if (lost_of[s]) continue;
       wait_snapshot(s);
+      if (test_name == "powerup") load_while_skipping(s);
 
       // Try the table while a stripe is in progress
       if (test_name == "regs" && s == 0) begin
@@ -1102,6 +1275,7 @@ module tnr_tb;
       end
       if (s == 0 && test_name == "rstclk") reset_clk_domain();
       if (s == 0 && test_name == "rstcfg") reset_cfg_domain();
+      if (s == 0 && test_name == "refshort") reset_after_short_reference();
     end
 
     // Drain
@@ -1115,10 +1289,7 @@ module tnr_tb;
 
     // Underrun count
     reg_read(ADDR_UNDERRUNS, data);
-    $display("tnr_tb: UNDERRUNS reads %0d", data);
-    if (!case_has_underrun && data != 0) fail($sformatf("UNDERRUNS reads %0d with no underrun expected", data));
-    if (case_has_underrun && data == 0 && test_name != "rstcfg" && test_name != "rstclk")
-      fail("UNDERRUNS reads 0 although underruns are expected");
+    check_underrun_count(data);
     if (readback_tables) check_tables(loaded_table);
 
     // Summary and figures
