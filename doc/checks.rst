@@ -66,10 +66,11 @@ Stripe alignment after reset
 
 The testbench ``tests/stripe_align/stripe_align_tb.sv`` drives ``tnr`` at its
 ports with the case ``tests/cases/stripe_align``, four stripes A to D of 16
-rows with all their reference rows and vectors. It loads the noise table,
-sets ROWS to 16 and CTRL.ENABLE to 1, and sends the current stripes back to
-back at one sample every second cycle. The reference and vector sources send
-whenever ready is high.
+rows with all their reference rows and vectors. The stripes carry the numbers
+0 to 3 on all three streams. The testbench loads the noise table, sets ROWS to
+16 and CTRL.ENABLE to 1, and sends the current stripes back to back at one
+sample every second cycle. The reference and vector sources send whenever
+ready is high.
 
 rst_n falls in row 12 of stripe B, after the last output beat of stripe A, and
 rises after the last current beat of stripe C. Stripe C, with its cur_tuser,
@@ -81,23 +82,31 @@ streams.
 The output of stripe A, and the beats of stripe B that leave before the
 reset, must equal the model bit for bit. Every beat from the cur_tuser of
 stripe D on must equal the model's output for stripe D blended with its own
-reference and vectors, which is what the specification asks. The first
-mismatch is printed with its row, column and cycle. The testbench also counts
-the beats that equal ``behind.mem``, the blend of stripe D with stripe C's
-reference and vectors, so that the known fault can be told from any other.
+reference and vectors, with no underrun, and every out_tuser must carry the
+stripe's number. This is what the interface asks in its section Reset between
+streams: stripe C's marks are one behind stripe D, so they are dropped with
+their stripes, and stripe D's own reference arrives long before block row 0
+waits for it. The first mismatch is printed with its row, column and cycle.
+The testbench also counts the beats that equal ``behind.mem``, the blend of
+stripe D with stripe C's reference and vectors, so that a block one stripe
+behind can be told from any other fault.
 
-On the RTL of commit 875f824 the check fails, and it stays in as a listed
-miss. It shows finding S1 of the design review, which is open. After the
-reset the block drops the last 117 vectors of stripe B, takes stripe C's
-reference mark 49 cycles after the cur_tuser of stripe D, and blends stripe D
-with stripe C's reference and vectors. Stripe A and the 136 early beats of
-stripe B match. In stripe D, 2,358 of 4,096 beats are wrong, all 4,096 equal
-``behind.mem``, and no beat has out_underrun set. The first mismatch is beat 2
-of the stripe::
+Before the stripe numbers (RTL of commit 875f824) the check failed as finding
+S1 of the design review predicts: stripe D was blended with stripe C's
+reference and vectors, 2,358 of its 4,096 beats were wrong and none was
+flagged. On the RTL of commit 2e8742a it passes. Stripe C's reference mark is
+taken 49 cycles after the cur_tuser of stripe D and dropped with its stripe,
+stripe D's own mark follows 736 cycles later, and stripe D matches at every
+beat::
 
-    stripe_align: stripe D first mismatch: row 0 column 2 at cycle 35690: expected value 10c underrun 0, got value 10a underrun 0 tuser 0 tlast 0
-    stripe_align: stripe D equals its blend with stripe C's reference and vectors at 4096 of 4096 beats
-    FAIL stripe_align: 1 failed checks
+    stripe_align: stripe D: 0 of 4096 beats wrong
+    stripe_align: stripe D equals its blend with stripe C's reference and vectors at 1738 of 4096 beats
+    PASS stripe_align: stripe D blended with its own reference and vectors
+
+The 1,738 beats are those where the two blends happen to agree. With
+``STRIPE_ALIGN_CASE`` set to a copy of the case whose ``out.mem`` holds
+``behind.mem`` for stripe D, the check fails at the first beat where they
+differ (row 0, column 2, 10a expected and 10c seen).
 
 ``STRIPE_ALIGN_ARGS=+restart`` makes the reference and vector sources drop
 their beats while rst_n is low and start again at stripe D, as the interface
@@ -240,13 +249,22 @@ The RTL was taken at commit 84b7b75.
    * - stripe-align
      - stripe D after an rst_n that stripe C's cur_tuser falls into, against
        the model with stripe D's own reference and vectors
-     - FAIL, 2,358 of 4,096 beats wrong, first at row 0 column 2 (10a
-       against 10c). Listed miss, finding S1.
-     - RTL of 875f824 in Verilator, 15 s to build with 4 jobs, 0.4 s to run
+     - 0 of 4,096 beats wrong, PASS
+     - RTL of 2e8742a in Verilator, 14 s to build with 4 jobs, 0.5 s to run
    * - stripe-align ``+restart``
      - the same, with the reference and vector sources restarted at stripe D
      - 0 of 4,096 beats wrong, PASS
-     - RTL of 875f824 in Verilator
+     - RTL of 2e8742a in Verilator
+   * - stripe-align on a wrong case
+     - the same, with stripe D expected as its blend with stripe C's
+       reference and vectors
+     - FAIL, 2,358 beats wrong, first at row 0 column 2, exit 2
+     - RTL of 2e8742a in Verilator
+   * - stripe-align
+     - the same as above
+     - FAIL, 2,358 of 4,096 beats wrong (10a against 10c at row 0 column 2),
+       all equal to ``behind.mem``, none flagged
+     - RTL of 875f824, before the stripe numbers
    * - scan-shift
      - length and polarity of every chain after a shift of 2,049 bits
      - one chain of 1,968 flops, six of 1,969 (inverted) and one of 120 on

@@ -9,6 +9,7 @@ module stripe_align_tb;
   localparam int REF_BEATS = 46;
   localparam int BLOCKS_PER_ROW = 65;
   localparam int STRIPES = 4;
+  localparam int HEADER_WORDS = 5;
   localparam int ACK_TIMEOUT = 200;
   localparam int DRAIN_CYCLES = 2000;
   localparam int WATCHDOG_CYCLES = 150000;
@@ -40,11 +41,11 @@ module stripe_align_tb;
   logic cur_tvalid = 1'b0;
   logic [9:0] cur_tdata = '0;
   logic cur_tlast = 1'b0;
-  logic cur_tuser = 1'b0;
+  logic [4:0] cur_tuser = '0;
   logic ref_tvalid = 1'b0;
   logic [63:0] ref_tdata = '0;
   logic ref_tlast = 1'b0;
-  logic ref_tuser = 1'b0;
+  logic [4:0] ref_tuser = '0;
   logic ref_tready;
   logic mv_valid = 1'b0;
   logic [15:0] mv_data = '0;
@@ -52,7 +53,7 @@ module stripe_align_tb;
   logic out_tvalid;
   logic [9:0] out_tdata;
   logic out_tlast;
-  logic out_tuser;
+  logic [4:0] out_tuser;
   logic out_underrun;
   logic reg_req = 1'b0;
   logic reg_we = 1'b0;
@@ -93,7 +94,7 @@ module stripe_align_tb;
   // Case contents
   string case_dir = "tests/cases/stripe_align";
   bit restart = 1'b0;
-  logic [31:0] stripe_words [0:4 * STRIPES];
+  logic [31:0] stripe_words [0:HEADER_WORDS * STRIPES];
   logic [27:0] table_mem [0:63];
   logic [9:0] cur_mem [0:MAX_CUR - 1];
   logic [63:0] ref_mem [0:MAX_REF - 1];
@@ -131,8 +132,9 @@ module stripe_align_tb;
     mv_base[0] = 0;
     out_base[0] = 0;
     for (int s = 0; s < STRIPES; s++) begin
-      if (stripe_words[1 + 4 * s] != rows || stripe_words[2 + 4 * s] != rows ||
-          stripe_words[3 + 4 * s] != BLOCKS_PER_ROW * (rows / 4 - 1) || stripe_words[4 + 4 * s] != 1) begin
+      if (stripe_words[1 + HEADER_WORDS * s] != rows || stripe_words[2 + HEADER_WORDS * s] != rows ||
+          stripe_words[3 + HEADER_WORDS * s] != BLOCKS_PER_ROW * (rows / 4 - 1) ||
+          stripe_words[4 + HEADER_WORDS * s] != 1 || stripe_words[5 + HEADER_WORDS * s] != 1) begin
         $display("FAIL stripe_align: stripe %s of the case is not a whole enabled stripe of %0d rows",
                  stripe_name(s), rows);
         $fatal(1, "wrong case");
@@ -205,6 +207,11 @@ module stripe_align_tb;
   bit rst_low_seen = 1'b0;
   int rst_high_edges = 0;
 
+  // Stripe number of every beat, A to D numbered 0 to 3
+  function automatic logic [3:0] number(int s);
+    return 4'(s);
+  endfunction
+
   // cur_ source
   // Stripes A, B and C run back to back whatever rst_n does, because the port has no ready. Stripe D
   // waits for E3, the first edge after the reset at which a beat can be taken.
@@ -216,14 +223,14 @@ module stripe_align_tb;
   always @(posedge clk) begin
     rst_high_edges = rst_n ? rst_high_edges + 1 : 0;
     cur_tvalid <= 1'b0;
-    cur_tuser <= 1'b0;
+    cur_tuser <= '0;
     cur_tlast <= 1'b0;
     if (cur_hold > 0) begin
       cur_hold--;
     end else if (traffic && !cur_done && (cur_stripe != D || (rst_low_seen && rst_high_edges >= 2))) begin
       cur_tvalid <= 1'b1;
       cur_tdata <= cur_mem[cur_base[cur_stripe] + cur_row * ROW_SAMPLES + cur_column];
-      cur_tuser <= (cur_row == 0 && cur_column == 0);
+      cur_tuser <= {number(cur_stripe), cur_row == 0 && cur_column == 0};
       cur_tlast <= (cur_column == ROW_SAMPLES - 1);
       if (cur_row == 0 && cur_column == 0) begin
         start_cycle[cur_stripe] = cycle + 1;
@@ -259,7 +266,7 @@ module stripe_align_tb;
       s = ref_index / (rows * REF_BEATS);
       ref_count[s]++;
       if (rst_low_seen) ref_after_reset[s]++;
-      if (ref_tuser) $display("stripe_align: stripe %s reference mark taken at cycle %0d", stripe_name(s), cycle);
+      if (ref_tuser[0]) $display("stripe_align: stripe %s reference mark taken at cycle %0d", stripe_name(s), cycle);
       ref_index++;
       ref_tvalid <= 1'b0;
     end
@@ -269,7 +276,7 @@ module stripe_align_tb;
     end else if (traffic && ref_index < ref_base[STRIPES] && !(ref_tvalid && !ref_tready)) begin
       ref_tvalid <= 1'b1;
       ref_tdata <= ref_mem[ref_index];
-      ref_tuser <= (ref_index % (rows * REF_BEATS) == 0);
+      ref_tuser <= {number(ref_index / (rows * REF_BEATS)), ref_index % (rows * REF_BEATS) == 0};
       ref_tlast <= (ref_index % REF_BEATS == REF_BEATS - 1);
     end
   end
@@ -294,7 +301,7 @@ module stripe_align_tb;
       mv_index = mv_base[D];
     end else if (traffic && mv_index < mv_base[STRIPES] && !(mv_valid && !mv_ready)) begin
       mv_valid <= 1'b1;
-      mv_data <= mv_mem[mv_index];
+      mv_data <= mv_mem[mv_index] | {1'b0, number(mv_index / mv_base[1]), 11'b0};
     end
   end
 
@@ -327,11 +334,13 @@ module stripe_align_tb;
         column = out_index % OUT_COLUMNS;
         expected = out_mem[out_base[out_stripe] + out_index];
         beats_seen[out_stripe]++;
-        if (got !== expected || out_tuser !== (out_index == 0) || out_tlast !== (column == OUT_COLUMNS - 1)) begin
+        if (got !== expected || out_tuser !== {number(out_stripe), out_index == 0} ||
+            out_tlast !== (column == OUT_COLUMNS - 1)) begin
           if (mismatches[out_stripe] == 0)
             first_mismatch[out_stripe] = $sformatf(
-                "row %0d column %0d at cycle %0d: expected value %03h underrun %0d, got value %03h underrun %0d tuser %0d tlast %0d",
-                row, column, cycle, expected[9:0], expected[10], out_tdata, out_underrun, out_tuser, out_tlast);
+                "row %0d column %0d at cycle %0d: expected value %03h underrun %0d tuser %02h, got value %03h underrun %0d tuser %02h tlast %0d",
+                row, column, cycle, expected[9:0], expected[10], {number(out_stripe), out_index == 0}, out_tdata,
+                out_underrun, out_tuser, out_tlast);
           mismatches[out_stripe]++;
         end
         if (out_stripe == D && got === behind_mem[out_index]) behind_matches++;
