@@ -115,6 +115,145 @@ shows that the failure comes from the pairing of the streams alone. You
 regenerate the case with ``make stripe-align-case``, which ``make cases``
 also runs.
 
+Stripe-number runs
+------------------
+
+Six runs of the top-level testbench (``tb/tnr_tb.sv``, described in
+``tb/README.rst``) cover findings A1 to A5 of the review of the stripe
+numbers. They run in the sign-off's bench check like every other run. Each
+compares every output beat with the model (sample, out_underrun, and
+out_tuser with its stripe number) and reads UNDERRUNS after the last stripe,
+which must equal the model's count of underrun blocks exactly. Every other run
+now checks both as well.
+
+The stripes are 16 rows unless noted, and each scenario is chosen so that
+the interface fixes the underrun set. A stripe that gets no reference has
+every block flagged. A stale or skipped stripe is dropped at full rate (736
+reference beats and 195 vectors at 16 rows) long before the next stripe's
+block row 0 starts, eight current rows (4,352 cycles) after its cur_tuser,
+so that stripe has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 43 34 12
+
+   * - run
+     - what it drives
+     - what it checks
+     - finding
+   * - ``refshort``
+     - A 20-row stripe whose eager reference stops after 12 rows, so the next
+       mark is taken early. Once its output has left, a 4 ns rst_n, and the
+       next stripe starts at E3. A third stripe follows back to back.
+     - The early mark is taken before the reset. Stripe 1 has 139 underrun
+       blocks, stripe 2 has all 195 (its mark was cleared), stripe 3 none.
+       UNDERRUNS reads 334.
+     - A1
+   * - ``refskip``
+     - Three stripes numbered 14, 15 and 0. The reference source skips
+       stripe 15 and sends stripe 0's mark next, which is ahead across the
+       wrap.
+     - Stripe 15 has all 195 blocks flagged, stripes 14 and 0 none, and no
+       reference beat is taken before its own cur_tuser. UNDERRUNS reads 195.
+     - A1
+   * - ``powerup``
+     - A stripe whose cur_tuser falls inside the power-up reset, then 15
+       stripes skipped (ENABLE = 0) while the tables are written and read
+       back and IDLE is checked, then ENABLE set after the last skipped
+       stripe's snapshot. The enabled stripe carries number 0, like the lost
+       one.
+     - The enabled stripe is blended with its own reference and vectors, with
+       no underrun, and the tables read back as written. A table access
+       refused because it met a pending snapshot is repeated. UNDERRUNS
+       reads 0.
+     - A2, A4
+   * - ``rstcfg``
+     - A 20 ns cfg_rst_n in row 12 of a 16-row stripe. The next stripe is
+       skipped with the reset ROWS of 2160 and followed after 16 rows by the
+       same stripe once ROWS and ENABLE are restored.
+     - The registers read their reset values at E3, the skipped stripe ends at
+       the next cur_tuser, and the restored stripe matches the model with no
+       underrun. UNDERRUNS reads 0.
+     - A3
+   * - ``rowschange``
+     - Four back-to-back stripes (16, 20, 20 and 16 rows). The second is sent
+       with ENABLE = 0 and the third again with ENABLE = 1, both written after
+       the previous SNAP_COUNT increment.
+     - The skipped stripe drops its own streams, and the re-enabled stripe
+       matches the model with no underrun. UNDERRUNS reads 0.
+     - A4
+   * - ``clamp``
+     - Vectors drawn from -128 to 127 and -64 to 63 and saturated to the
+       fields, so -32, 31, -16 and 15 all appear and a horizontal -40 is sent
+       as -32.
+     - Every block uses the vector clamped to 8 and 4, which 140 of the 195
+       vectors would not give without the saturation.
+     - A5
+   * - ``workload``
+     - Three stripes numbered 14, 15 and 0 at the rated pace.
+     - out_tuser carries 14, 15 and 0.
+     - wrap
+
+Because the sign-off allows at most twelve bench runs, the new scenarios fold
+into the twelve. ``refshort`` keeps the short reference stripe of the former
+``refunderrun``, ``powerup`` replaces ``disabled``, whose idle check it
+repeats in a skipped stripe, ``heights`` sends the former ``h16`` and ``h20``
+stripes in one run, and ``clamp``, ``rstcfg`` and ``rowschange`` keep their
+names. Every slot is used, so a new run must replace or join one of these.
+
+Results on the RTL
+~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit 2e8742a in Verilator, every run passes except
+``refskip``. There the mark of stripe 0 is taken 20 cycles after the
+cur_tuser of stripe 15, as that stripe's snapshot returns, and 8,684 cycles
+before its own cur_tuser::
+
+    ERROR at cycle 11816 (11816.500 ns): reference row 0 beat 0 of stripe 2 taken before its cur_tuser
+    tnr_tb: UNDERRUNS reads 195, the model gives 195
+    BENCH FAIL
+
+The interface holds a mark that is ahead of the waiting stripe with ready
+low, and allows an early mark only where a data beat is due, which is not
+the case after a whole reference stripe. The output and UNDERRUNS are right,
+so the block holds the mark inside. The run stays in and fails until the RTL
+or the interface changes. Because every run must pass for coverage and
+mutants to be judged, those checks cannot run meanwhile (signoff/pending).
+
+The bench's twelve runs take 13.7 s of simulation in the sign-off's bench
+check (``rtl_simulation_s``) and 10 s when run alone, against 9.8 s before
+the stripe numbers. The longest run is ``powerup`` (159,821 cycles, 1.7 s).
+``make bench-sim`` runs the same twelve in the simulator of ``tools/`` in
+about 20 s, with the same verdicts.
+
+Each new check was seen to fail on a wrong input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - wrong input
+     - runs and result
+     - check
+   * - ``underruns.mem`` one lower for the all-underrun stripe
+     - ``refshort``: UNDERRUNS reads 334, expected 333, BENCH FAIL
+     - exact underrun count
+   * - ``underruns.mem`` one higher
+     - ``powerup`` (0 against 1), ``heights`` (0 against 3), ``rstcfg``
+       (0 against 1), BENCH FAIL
+     - exact underrun count
+   * - one out_underrun flag cleared in ``out.mem`` of stripe 15
+     - ``refskip``: mismatch at stripe 1 row 1 column 44, BENCH FAIL
+     - output flags
+   * - vectors at -32 and 31 replaced by an unsaturated -40 and 40
+     - ``clamp``: first mismatch at row 0 column 0 (145 against 136), BENCH
+       FAIL
+     - field saturation
+   * - RTL copy whose out_tuser gives number 15 as 14
+     - ``workload``: stripe 1 row 0 column 0, tuser 1f expected, 1d seen,
+       BENCH FAIL
+     - out_tuser number
+
 Scan shift
 ----------
 
@@ -329,5 +468,5 @@ number change                                                  effect at the por
                                                                granted about 30 cycles early
 ====== ======================================================= =====================================================
 
-The testbench checks the UNDERRUNS register only as zero against non-zero,
-not its exact count.
+The testbench now checks the UNDERRUNS register as an exact count against the
+model in every run.

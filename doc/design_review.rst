@@ -3,9 +3,10 @@ Causeway-TNR design review
 
 The architecture was reviewed against the requirements before design work
 started, and each finding below was shown with a failing case. Findings R1 to
-R13 come from that review of the plan, and S1 to S3 from a second review of
-the stream and register rules. The last column names the testbench run or the
-check that covers the finding.
+R13 come from that review of the plan, S1 to S3 from a second review of the
+stream and register rules, and A1 to A5 from the review of the stripe numbers
+that fixed S1. The last column names the testbench run or the check that
+covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ check that covers the finding.
      - serious
      - 13 quotient bits, rounded half up and saturated at 4095. D = 0 gives
        G = 0.
-     - model check, h16, h20
+     - model check, heights
    * - R3
      - One block-mean register fed all lanes. The next block's sum is ready at
        t + 32 while the last coefficients of this block form N at t + 33 to
@@ -40,7 +41,7 @@ check that covers the finding.
      - serious
      - Each sum travels with its block in a two-entry queue for each lane
        pair.
-     - workload, h16
+     - workload, heights
    * - R4
      - At LANES = 4, 67 blocks take 1,088 cycles, exactly the time of four
        input rows. Blocks at x = 0 and 264 reach no output column.
@@ -82,7 +83,7 @@ check that covers the finding.
        next stripe's snapshot, and a new ENABLE or ROWS reshapes it.
      - serious
      - Two snapshots selected by stripe parity.
-     - rowschange, disabled
+     - rowschange
    * - R10
      - A 25 fF SRAM clock pin added to a register leaf after the tree is built
        raises its TT slew from 50 to 116 ps (limit 60) and delays its
@@ -105,19 +106,20 @@ check that covers the finding.
      - minor
      - Drain once the band two before has left. Slots allocated by a count
        that runs on across stripes.
-     - h16, h20, rowschange
+     - heights, rowschange
    * - R13
      - The open-row words are full, so an underrun block lost its flag on its
        lower four rows.
      - minor
      - One flag per 4-column group beside the store.
-     - refunderrun, latemv
+     - refshort, latemv
    * - S1
      - A stripe whose cur_tuser is lost during rst_n leaves ``ref_`` and
        ``mv_`` one stripe behind, because the streams carry no stripe number.
      - serious
-     - Open. Listed as a known limitation in the interface.
-     - stripe-align (fails)
+     - A 4-bit stripe number on every stream, with reference and vector
+       stripes paired by number modulo 16.
+     - stripe-align
    * - S2
      - A vector that arrives after its block was fetched was taken by the next
        block, and the rest of the stripe used its neighbour's vectors.
@@ -131,3 +133,38 @@ check that covers the finding.
      - minor
      - The window is stated, and STATUS holds SNAP_COUNT.
      - rowschange
+   * - A1
+     - A reference stripe ends short, its next mark is taken early, and rst_n
+       clears it. Later marks then pass the waiting stripe and are dropped
+       whole, and it pairs with a reference 16 stripes later. A source that
+       skips a stripe on one stream does the same.
+     - serious
+     - Marks are compared modulo 16. A mark 1 to 12 behind is dropped, one 1
+       to 3 ahead is held and the waiting stripe runs as an underrun.
+     - refshort, refskip (fails)
+   * - A2
+     - The first stripe is lost in the power-up reset, and each stripe skipped
+       while the tables load drops only its own number. Stripe 16 then pairs
+       with the lost stripe's reference.
+     - serious
+     - A skipped stripe drops the stale stripes before its own number, then
+       its own.
+     - powerup
+   * - A3
+     - After cfg_rst_n, a skipped stripe runs for the reset ROWS of 2160 and
+       swallows the cur_tuser of the next 134 stripes of 16 rows.
+     - serious
+     - A skipped stripe ends at the next cur_tuser.
+     - rstcfg
+   * - A4
+     - The first stripe enabled after a skipped one drops the skipped stripe's
+       beats first, so its early block rows are flagged.
+     - minor
+     - A skipped stripe drops its own beats from its own snapshot.
+     - rowschange, powerup
+   * - A5
+     - With 6-bit and 5-bit vector fields, a horizontal -40 reads as +24 and is
+       clamped to +8 without a flag.
+     - minor
+     - The source saturates to -32 to 31 and -16 to 15 before packing.
+     - model check, clamp
