@@ -63,6 +63,7 @@ module tnr_mv_in (
   logic              stale;
   logic              drop_mark;
   logic              skip;
+  logic              port_skip;
   logic              move;
   logic              port_ahead;
   logic              drop_next;
@@ -126,7 +127,8 @@ module tnr_mv_in (
 
   // Compare a mark with the number of the granted stripe that waits for it, modulo 16. The waiting stripe
   // takes a mark of its own number, drops a mark 1 to 12 behind with its stripe, and is passed by a mark
-  // 1 to 3 ahead, which waits for its own stripe. A disabled stripe drops its own vectors up to the next mark.
+  // 1 to 3 ahead, which waits for its own stripe. A mark ahead that ready holds off at the port passes
+  // the waiting stripe from there. A disabled stripe drops its own vectors up to the next mark.
   assign mark      = beat_data_q[15];
   assign mark_distance = next_number - beat_data_q[14:11];
   assign marked    = beat_valid_q && mark;
@@ -134,7 +136,9 @@ module tnr_mv_in (
   assign stale     = (mark_distance != 4'd0) && (mark_distance <= 4'd12);
   assign start     = marked && grant_pending && match;
   assign drop_mark = marked && grant_pending && stale;
-  assign skip      = marked && grant_pending && !match && !stale;
+  assign port_skip = mv_valid && mv_data[15] && !mv_ready && !beat_valid_q && grant_pending
+                  && (4'(next_number - mv_data[14:11]) > 4'd12);
+  assign skip      = (marked && grant_pending && !match && !stale) || port_skip;
   assign move      = start || skip;
   assign hold      = marked && !start && !drop_mark;
   assign consume   = beat_valid_q && !hold;
@@ -251,7 +255,7 @@ module tnr_mv_in (
   // Raise ready only with room for one more vector, and between stripes only while a disabled stripe drops
   // its own vectors or once the next stripe is granted. A stripe ends with the vector taken now when that
   // vector will be its last, so the port looks one ahead. The room leaves out this cycle's lookup, which
-  // keeps the queue head off this path. A mark taken now is held unless it will meet a granted stripe at
+  // keeps the queue head off this path. A mark on the port, taken now or waiting, holds ready low unless it will meet a granted stripe at
   // or ahead of its number.
   assign stripe_next    = move ? next_stripe : stripe_q;
   assign in_stripe_next = start ? next_enable : (!drop_mark && !skip && in_stripe_q && !(consume && left_q == 17'd1));
@@ -263,7 +267,7 @@ module tnr_mv_in (
   assign port_distance  = table_number[!stripe_q[0]] - mv_data[14:11];
   assign port_ahead     = (port_distance > 4'd12);
   assign hold_next      = (beat_valid_q && !consume)
-                       || (accept && mv_data[15] && (move || granted == stripe_next || port_ahead));
+                       || (mv_valid && mv_data[15] && (move || granted == stripe_next || port_ahead));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -70,6 +70,7 @@ module tnr_ref_in (
   logic              stale;
   logic              drop_mark;
   logic              skip;
+  logic              port_skip;
   logic              move;
   logic              port_ahead;
   logic              drop_next;
@@ -128,14 +129,17 @@ module tnr_ref_in (
 
   // Compare a mark with the number of the granted stripe that waits for it, modulo 16. The waiting stripe
   // takes a mark of its own number, drops a mark 1 to 12 behind with its stripe, and is passed by a mark
-  // 1 to 3 ahead, which waits for its own stripe. A disabled stripe drops its own beats up to the next mark.
+  // 1 to 3 ahead, which waits for its own stripe. A mark ahead that ready holds off at the port passes
+  // the waiting stripe from there. A disabled stripe drops its own beats up to the next mark.
   assign mark_distance = next_number - beat_number_q;
   assign marked    = beat_valid_q && beat_mark_q;
   assign match     = (mark_distance == 4'd0);
   assign stale     = (mark_distance != 4'd0) && (mark_distance <= 4'd12);
   assign start     = marked && grant_pending && match;
   assign drop_mark = marked && grant_pending && stale;
-  assign skip      = marked && grant_pending && !match && !stale;
+  assign port_skip = ref_tvalid && ref_tuser[0] && !ref_tready && !beat_valid_q && grant_pending
+                  && (4'(next_number - ref_tuser[4:1]) > 4'd12);
+  assign skip      = (marked && grant_pending && !match && !stale) || port_skip;
   assign move      = start || skip;
   assign hold      = marked && !start && !drop_mark;
   assign consume   = beat_valid_q && !hold;
@@ -262,7 +266,7 @@ module tnr_ref_in (
   // Raise tready only with room for one more beat, and between stripes only while a disabled stripe drops
   // its own beats or once the next stripe is granted. A stripe ends with the beat taken now when that beat
   // will be its last, so the port looks one beat ahead. The room leaves out this cycle's pop, which keeps
-  // the write check off this path. A mark taken now is held unless it will meet a granted stripe at or
+  // the write check off this path. A mark on the port, taken now or waiting, holds ready low unless it will meet a granted stripe at or
   // ahead of its number.
   assign stripe_next    = move ? next_stripe : stripe;
   assign in_stripe_next = start ? next_enable
@@ -277,7 +281,7 @@ module tnr_ref_in (
   assign port_distance  = table_number[!stripe[0]] - ref_tuser[4:1];
   assign port_ahead     = (port_distance > 4'd12);
   assign hold_next      = (beat_valid_q && !consume)
-                       || (accept && ref_tuser[0] && (move || granted == stripe_next || port_ahead));
+                       || (ref_tvalid && ref_tuser[0] && (move || granted == stripe_next || port_ahead));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
