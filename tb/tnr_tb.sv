@@ -35,6 +35,7 @@ module tnr_tb;
   localparam int REF_LEAD_ROWS = 7;
   localparam int LATE_VECTOR_DELAY = 3200;
   localparam int MARK_WAIT = 64;
+  localparam int SHORT_REFERENCE_PAUSE = 32;
   localparam int POWERUP_SKIPPED = 15;
   localparam int TABLE_RETRIES = 50;
   localparam int STALL_LIMIT = 40000;
@@ -590,7 +591,9 @@ module tnr_tb;
 
   always @(posedge clk) begin
     bit presented;
+    bit short_stripe;
     presented = ref_tvalid;
+    short_stripe = 1'b0;
     if (ref_tvalid && ref_tready && clk_judge) begin
       if (!(stripe_started[ref_stripe] && stripe_start_cycle[ref_stripe] < cycle)) begin
         if (ref_row == 0 && ref_beat == 0 && ref_mark_may_be_early(ref_stripe)) begin
@@ -607,6 +610,7 @@ module tnr_tb;
         ref_beat = 0;
         ref_row++;
         if (ref_row == ref_rows_of[ref_stripe]) begin
+          short_stripe = ref_rows_of[ref_stripe] < rows_of[ref_stripe];
           ref_row = 0;
           ref_stripe++;
           skip_empty_reference();
@@ -615,6 +619,10 @@ module tnr_tb;
       presented = 1'b0;
       ref_tvalid <= 1'b0;
       if (ref_gaps && $urandom_range(9, 0) < 3) ref_hold = $urandom_range(6, 1);
+
+      // Pause after a short stripe so that the write queue drains and ref_tready is high for the
+      // data beat still due when the next mark comes. A mark that meets ready low waits at the port.
+      if (short_stripe) ref_hold = SHORT_REFERENCE_PAUSE;
     end
     if (!presented && clk_judge) begin
       if (ref_index == 0) skip_empty_reference();
