@@ -94,7 +94,7 @@ behind can be told from any other fault.
 Before the stripe numbers (RTL of commit 875f824) the check failed as finding
 S1 of the design review predicts: stripe D was blended with stripe C's
 reference and vectors, 2,358 of its 4,096 beats were wrong and none was
-flagged. On the RTL of commit 2e8742a it passes. Stripe C's reference mark is
+flagged. On the RTL of commits 2e8742a and ad1f461 it passes. Stripe C's reference mark is
 taken 49 cycles after the cur_tuser of stripe D and dropped with its stripe,
 stripe D's own mark follows 736 cycles later, and stripe D matches at every
 beat::
@@ -142,9 +142,11 @@ so that stripe has none.
      - what it checks
      - finding
    * - ``refshort``
-     - A 20-row stripe whose eager reference stops after 12 rows, so the next
-       mark is taken early. Once its output has left, a 4 ns rst_n, and the
-       next stripe starts at E3. A third stripe follows back to back.
+     - A 20-row stripe whose eager reference stops after 12 rows. The source
+       pauses 32 cycles, so that the next mark meets ref_tready high for the
+       data beat still due and is taken early. Once the stripe's output has
+       left, a 4 ns rst_n, and the next stripe starts at E3. A third stripe
+       follows back to back.
      - The early mark is taken before the reset. Stripe 1 has 139 underrun
        blocks, stripe 2 has all 195 (its mark was cleared), stripe 3 none.
        UNDERRUNS reads 334.
@@ -204,29 +206,34 @@ names. Every slot is used, so a new run must replace or join one of these.
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
-On the RTL of commit 2e8742a in Verilator, every run passes except
-``refskip``. There the mark of stripe 0 is taken 20 cycles after the
-cur_tuser of stripe 15, as that stripe's snapshot returns, and 8,684 cycles
-before its own cur_tuser::
+On the RTL of commit ad1f461 every run passes, in Verilator and in the
+simulator, also with seeds 2, 3, 5 and 7 and a random start state for
+``gaps``, ``refshort``, ``refskip`` and ``powerup``. The underrun counts are
+334 in ``refshort``, 195 in ``refskip``, 107 in ``latemv`` and 0 elsewhere.
+
+On the RTL of commit 2e8742a, ``refskip`` failed. The mark of stripe 0 was
+taken 20 cycles after the cur_tuser of stripe 15, as that stripe's snapshot
+returned, and 8,684 cycles before its own cur_tuser, where the interface
+holds a mark ahead with ready low::
 
     ERROR at cycle 11816 (11816.500 ns): reference row 0 beat 0 of stripe 2 taken before its cur_tuser
     tnr_tb: UNDERRUNS reads 195, the model gives 195
     BENCH FAIL
 
-The interface holds a mark that is ahead of the waiting stripe with ready
-low, and allows an early mark only where a data beat is due, which is not
-the case after a whole reference stripe. The output and UNDERRUNS are right,
-so the block holds the mark inside. The run stays in and fails until the RTL
-or the interface changes. Because every run must pass for coverage and
-mutants to be judged, those checks cannot run meanwhile (signoff/pending).
+Commit ad1f461 holds such a mark at the port. It also keeps ready low for a
+mark that meets ready low, so without its pause ``refshort`` presented the
+mark after the short stripe in a one-cycle dip of ref_tready (queue full,
+cycle 3805), the mark waited at the port, and stripe 2 was paired. The pause
+moves the mark to cycle 3837, where ready is high.
 
-The bench's twelve runs take 13.7 s of simulation in the sign-off's bench
-check (``rtl_simulation_s``) and 10 s when run alone, against 9.8 s before
-the stripe numbers. The longest run is ``powerup`` (159,821 cycles, 1.7 s).
+The bench's twelve runs take 14.7 s of simulation in the sign-off's bench
+check (``rtl_simulation_s``, with coverage running beside it) and about 10 s
+when run alone, against 9.8 s before the stripe numbers. Coverage reaches
+98.3% of the lines and 98.0% of the branches. The longest run is ``powerup`` (159,821 cycles, 1.7 s).
 ``make bench-sim`` runs the same twelve in the simulator of ``tools/`` in
 about 20 s, with the same verdicts.
 
-Each new check was seen to fail on a wrong input:
+Each new check was seen to fail on a wrong input, on the RTL of ad1f461:
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +260,10 @@ Each new check was seen to fail on a wrong input:
      - ``workload``: stripe 1 row 0 column 0, tuser 1f expected, 1d seen,
        BENCH FAIL
      - out_tuser number
+   * - reference source without the pause after the short stripe
+     - ``refshort``: the reference mark after the short stripe was not taken,
+       and stripe 2 is blended where the case expects underruns, BENCH FAIL
+     - early mark before rst_n
 
 Scan shift
 ----------
@@ -389,16 +400,16 @@ The RTL was taken at commit 84b7b75.
      - stripe D after an rst_n that stripe C's cur_tuser falls into, against
        the model with stripe D's own reference and vectors
      - 0 of 4,096 beats wrong, PASS
-     - RTL of 2e8742a in Verilator, 14 s to build with 4 jobs, 0.5 s to run
+     - RTL of ad1f461 in Verilator, 14 s to build with 4 jobs, 0.5 s to run
    * - stripe-align ``+restart``
      - the same, with the reference and vector sources restarted at stripe D
      - 0 of 4,096 beats wrong, PASS
-     - RTL of 2e8742a in Verilator
+     - RTL of ad1f461 in Verilator
    * - stripe-align on a wrong case
      - the same, with stripe D expected as its blend with stripe C's
        reference and vectors
      - FAIL, 2,358 beats wrong, first at row 0 column 2, exit 2
-     - RTL of 2e8742a in Verilator
+     - RTL of ad1f461 in Verilator
    * - stripe-align
      - the same as above
      - FAIL, 2,358 of 4,096 beats wrong (10a against 10c at row 0 column 2),

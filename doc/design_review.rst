@@ -141,7 +141,7 @@ covers the finding.
      - serious
      - Marks are compared modulo 16. A mark 1 to 12 behind is dropped, one 1
        to 3 ahead is held and the waiting stripe runs as an underrun.
-     - refshort, refskip (fails)
+     - refshort, refskip
    * - A2
      - The first stripe is lost in the power-up reset, and each stripe skipped
        while the tables load drops only its own number. Stripe 16 then pairs
