@@ -118,9 +118,9 @@ also runs.
 Stripe-number runs
 ------------------
 
-Six runs of the top-level testbench (``tb/tnr_tb.sv``, described in
-``tb/README.rst``) cover findings A1 to A5 of the review of the stripe
-numbers. They run in the sign-off's bench check like every other run. Each
+Six runs of the top-level testbench ``tb/tnr_tb.sv`` (listed in the
+testbench guide, section Runs) cover findings A1 to A5 of the review of the
+stripe numbers. They run in the sign-off's bench check like every other run. Each
 compares every output beat with the model (sample, out_underrun, and
 out_tuser with its stripe number) and reads UNDERRUNS after the last stripe,
 which must equal the model's count of underrun blocks exactly. Every other run
@@ -228,10 +228,10 @@ moves the mark to cycle 3837, where ready is high.
 
 The bench's twelve runs take 14.7 s of simulation in the sign-off's bench
 check (``rtl_simulation_s``, with coverage running beside it) and about 10 s
-when run alone, against 9.8 s before the stripe numbers. Coverage reaches
-98.3% of the lines and 98.0% of the branches. The longest run is ``powerup`` (159,821 cycles, 1.7 s).
-``make bench-sim`` runs the same twelve in the simulator of ``tools/`` in
-about 20 s, with the same verdicts.
+when run alone, against 9.8 s before the stripe numbers. The longest run is
+``powerup`` (159,821 cycles, 1.7 s). Coverage reaches 98.3% of the lines and
+98.0% of the branches. ``make bench-sim`` runs the same twelve runs in the
+simulator of ``tools/`` in about 20 s, with the same verdicts.
 
 Each new check was seen to fail on a wrong input, on the RTL of ad1f461:
 
