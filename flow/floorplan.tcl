@@ -33,8 +33,18 @@ set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {$width_step * round($aspect_ratio * $die_height / $width_step)}]
 set core_width [expr {$die_width - 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um at %.0f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $core_utilization}]]
+
+# Keep the frozen die
+if {$outline_frozen} {
+    lassign $frozen_die die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    puts [format "floorplan: frozen die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%" \
+        $die_width $die_height $core_width $core_height \
+        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -45,8 +45,10 @@ set max_slvt_share 0.35
 # Floorplan
 # The core holds the scan netlist's cells and the macros at this share, in the ratio below.
 set core_utilization 0.54
-# The RTL is frozen, so the outline is judged against the starting utilization.
+# The RTL is frozen, so the outline is judged against the starting utilization. The die was set at the
+# freeze and is kept through later RTL changes.
 set outline_frozen 1
+set frozen_die {213.84 142.56}
 set aspect_ratio 1.5
 set site asap7sc7p5t
 set row_height 0.270
