@@ -20,6 +20,19 @@ puts "place: global placement done at [expr {[clock seconds] - $start}] s"
 # Buffer every port that switches, since sign-off wants no logic right at a port
 buffer_ports
 
+# Keep each port net on its buffer, since later timing repair may otherwise remap logic onto it
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net isSpecial] || [lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
+    $net setDoNotTouch 1
+}
+
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement
 repair_design
