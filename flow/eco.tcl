@@ -11,23 +11,41 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set start [clock seconds]
 
-# Time the routed wires
-extract_wires $layout_dir/7_route.spef
-report_corners "eco: routed"
-
 # Collect the signal nets that the router's checker marks
-set markers $layout_dir/7_eco_markers.rpt
-drt::check_drc -output_file $markers
-set marked {}
-set report [open $markers]
-foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
-    if {[string match net:* $name]} continue
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && $name ni $marked} {
-        lappend marked $name
+proc marked_nets {markers} {
+    drt::check_drc -output_file $markers
+    set marked {}
+    set report [open $markers]
+    foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+        if {[string match net:* $name]} continue
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && $name ni $marked} {
+            lappend marked $name
+        }
     }
+    close $report
+    return $marked
 }
-close $report
+
+# Route the marked nets again first, because extraction refuses a layout with shorts
+set marked [marked_nets $layout_dir/7_eco_route_markers.rpt]
+if {[llength $marked] > 0} {
+    puts "eco: [llength $marked] nets marked after routing, routed again before timing"
+    global_route -start_incremental
+    foreach name $marked {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $layout_dir/7_eco_first_drc.rpt -verbose 1
+}
+
+# Time the routed wires
+extract_wires $layout_dir/7_eco_first.spef
+report_corners "eco: routed"
+set marked [marked_nets $layout_dir/7_eco_markers.rpt]
 
 # Find whether a corner misses setup, or hold by the margin above
 set setup_missed 0

@@ -12,6 +12,23 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_dont_use $dont_use
 set start [clock seconds]
 
+# Keep M5 off the pin edge of every macro. Each M4 pin there ends 24 nm from a supply strap inside the
+# macro, so only a wire along M4 reaches it cleanly, and a via dropped from M5 shorts to the strap.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_strip 0.1
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x2 [$box xMax]
+        set x1 [expr {$x2 - [dbu $pin_strip]}]
+    } else {
+        set x1 [$box xMin]
+        set x2 [expr {$x1 + [dbu $pin_strip]}]
+    }
+    odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]
+}
+
 # Route, and stop on any overflow
 set congestion $layout_dir/6_grt_congestion.rpt
 global_route -congestion_report_file $congestion -verbose

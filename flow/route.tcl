@@ -21,16 +21,24 @@ puts "route: $antennas antenna violations"
 write_db $layout_dir/7_route.odb
 puts "route: saved $layout_dir/7_route.odb after [expr {[clock seconds] - $start}] s"
 
-# Report timing on extracted wires
-extract_wires $layout_dir/7_route.spef
-set report $layout_dir/7_route_timing.txt
-report_clock_skew > $report
-foreach corner $corners {
-    report_checks -scenes $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-        -sort_by_slack -format end >> $report
-    report_checks -scenes $corner -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-        -sort_by_slack -format end >> $report
+# Leave any violations to the ECO stage, since extraction refuses a layout with shorts
+set report [open $layout_dir/7_route_drc.rpt]
+set violations [llength [regexp -all -inline {violation type:} [read $report]]]
+close $report
+if {$violations > 0} {
+    puts "route: $violations violations left for the ECO stage, timing not extracted"
+} else {
+    # Report timing on extracted wires
+    extract_wires $layout_dir/7_route.spef
+    set report $layout_dir/7_route_timing.txt
+    report_clock_skew > $report
+    foreach corner $corners {
+        report_checks -scenes $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+            -sort_by_slack -format end >> $report
+        report_checks -scenes $corner -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+            -sort_by_slack -format end >> $report
+    }
+    report_checks -scenes ss -path_delay max -group_path_count 3 -format full_clock_expanded \
+        -fields {slew cap fanout} >> $report
+    report_corners "route: extracted"
 }
-report_checks -scenes ss -path_delay max -group_path_count 3 -format full_clock_expanded \
-    -fields {slew cap fanout} >> $report
-report_corners "route: extracted"
