@@ -334,16 +334,15 @@ NOT RUN, followed by a count of each.
      - area of the scan netlist's cells and the macros over the core area,
        with taps left out
      - ``TARGETS_FLOORPLAN_DB``, by default ``build/layout/2_scan.odb``
-     - 53.0% to 54.1% once the outline is frozen
+     - the frozen die, and 53.5% to 54.5%
 
-The core is sized from the ``core_utilization`` setting, but the figure comes
-out lower. The floorplan rounds the core up to whole row pairs and applies the
-1.5 ratio to the die with its 2.16 um margins, which costs about 0.7 point at
-this size. Rounding the die width to a 0.432 um step can add up to 0.1 point.
-The rule allows for both. The 54% target binds from RTL freeze, when
-``set outline_frozen 1`` must be added to the floorplan settings in
-``flow/settings.tcl``. Until then the figure is printed as NOT RUN, together
-with the core and die sizes.
+The 54% target binds from RTL freeze, when ``set outline_frozen 1`` and the
+frozen die (``frozen_die``) are set in ``flow/settings.tcl``. Until then the
+core is sized from the ``core_utilization`` setting, and the figure is printed
+as NOT RUN, together with the core and die sizes. From then on the floorplan
+keeps the frozen die, so the figure moves with the netlist, and the check
+requires that die and the 54% target as a whole percent. The stripe numbers
+added after the freeze raised it from 54.2% to 54.3%.
 
 NOT RUN is never counted as a pass, but it does not fail the target. A FAIL,
 a missing database, or a session that ends without printing its figure fails

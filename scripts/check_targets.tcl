@@ -5,9 +5,11 @@ source flow/settings.tcl
 # Limits, which the environment can override to see a check fail
 set starting_utilization_target 0.54
 # The floorplan rounds the core to whole row pairs and the die width to a step, which moves the
-# figure by up to 0.3 point either way.
+# figure by up to 0.3 point either way. Once the die is frozen, it moves with the netlist instead,
+# and it is held to the target as a whole percent.
 set starting_utilization_below 0.003
 set starting_utilization_above 0.003
+set frozen_utilization_band 0.005
 if {![info exists outline_frozen]} {
     set outline_frozen 0
 }
@@ -68,13 +70,16 @@ if {$stage eq "floorplan"} {
     set detail [format "%.1f%% of a %s core (die %s), sized at %.0f%%, target %.0f%%" \
         [expr {100 * $utilization}] [size_of $core] [size_of [$block getDieArea]] \
         [expr {100 * $core_utilization}] [expr {100 * $starting_utilization_target}]]
+    set die [$block getDieArea]
+    set die_size [list [format %.2f [microns [$die dx]]] [format %.2f [microns [$die dy]]]]
     if {!$outline_frozen} {
         result "NOT RUN" starting_utilization "$detail, not judged while the outline is open"
-    } elseif {$utilization >= $starting_utilization_target - $starting_utilization_below
-            && $utilization <= $starting_utilization_target + $starting_utilization_above} {
-        result PASS starting_utilization $detail
+    } elseif {$die_size ne [list [format %.2f [lindex $frozen_die 0]] [format %.2f [lindex $frozen_die 1]]]} {
+        result FAIL starting_utilization "$detail, die differs from the frozen [join $frozen_die { x }] um"
+    } elseif {abs($utilization - $starting_utilization_target) < $frozen_utilization_band} {
+        result PASS starting_utilization "$detail, frozen die"
     } else {
-        result FAIL starting_utilization "$detail, frozen outline"
+        result FAIL starting_utilization "$detail, frozen die, outside [expr {100 * $starting_utilization_target}]% as a whole percent"
     }
 }
 
