@@ -44,8 +44,8 @@
       "+latemv",
       "+clamp",
       "+regs",
-      "+h16",
-      "+h20",
+      "+h16 +slot_timing",
+      "+h20 +slot_timing",
       "+rowschange",
       "+disabled",
       "+rstclk",

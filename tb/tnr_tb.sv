@@ -128,6 +128,7 @@ module tnr_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+    slot_timing_summary();
     if (first_mismatch != "") $display("tnr_tb: first mismatch: %s", first_mismatch);
     if (errors == 0) begin
       $display("tnr_tb: %s passed at cycle %0d", test_name, cycle);
@@ -1140,5 +1141,101 @@ module tnr_tb;
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
+
+
+  // ------------------------------------------------------------------------------------------------
+  // Reference slot release (+slot_timing)
+  // ------------------------------------------------------------------------------------------------
+
+  // Block row y frees the slots of stripe rows 0 to y - 1, and the last block row those of the whole
+  // stripe. A beat held off only by its slot must be taken exactly SLOT_RELEASE_EDGES edges after
+  // the edge that takes the last beat of current row y + 7. The model assumes no rst_n.
+  localparam int SLOT_RELEASE_EDGES = 2101;
+  localparam int SLOT_ROWS = 20;
+  localparam int SLOT_STALL_EDGES = 32;
+  localparam int REF_QUEUE_WORDS = 4;
+
+  bit slot_timing = 1'b0;
+  int slot_free = 0;
+  int slot_stripe = 0;
+  int slot_y = 0;
+  int slot_stall = 0;
+  int slot_stall_row = -1;
+  int slot_checked = 0;
+
+  initial slot_timing = $test$plusargs("slot_timing");
+
+  function automatic int slot_row_base(int s);
+    int base;
+    base = 0;
+    for (int t = 0; t < s; t++) if (enabled_of[t]) base += rows_of[t];
+    return base;
+  endfunction
+
+  // Sample at the falling edge, where the port holds what the next rising edge takes
+  always @(negedge clk) begin
+    int row;
+    int free_before;
+    longint last_beat;
+    bit released;
+
+    if (slot_timing && clk_judge && !finished) begin
+      // Step the model of the freed rows up to the coming edge
+      free_before = slot_free;
+      released = 1'b0;
+      while (slot_stripe < stripe_count) begin
+        if (!enabled_of[slot_stripe]) begin
+          slot_stripe++;
+          continue;
+        end
+        last_beat = cur_time[time_base[slot_stripe] + (slot_y + 7) * ROW_SAMPLES + ROW_SAMPLES - 1];
+        if (last_beat < 0 || last_beat + SLOT_RELEASE_EDGES > cycle) break;
+        if (last_beat + SLOT_RELEASE_EDGES == cycle) released = 1'b1;
+        slot_free = slot_row_base(slot_stripe) + ((slot_y == rows_of[slot_stripe] - 8) ? rows_of[slot_stripe] : slot_y);
+        slot_y += 4;
+        if (slot_y > rows_of[slot_stripe] - 8) begin
+          slot_y = 0;
+          slot_stripe++;
+        end
+      end
+
+      // Find the reference row that holds the port, if the queue holds only its words
+      row = -1;
+      if (ref_tvalid && ref_stripe < stripe_count && ref_beat >= REF_QUEUE_WORDS)
+        row = slot_row_base(ref_stripe) + ref_row;
+
+      // Judge a long wait at the edge that frees its row, and any edge that ends one
+      if (slot_stall >= SLOT_STALL_EDGES && slot_stall_row >= 0) begin
+        if (released && slot_stall_row - free_before >= SLOT_ROWS && slot_stall_row - slot_free < SLOT_ROWS) begin
+          slot_checked++;
+          if (ref_tready !== 1'b1)
+            fail($sformatf("ref_tready low at the edge %0d after the last beat of current row y + 7, which frees reference row %0d",
+                           SLOT_RELEASE_EDGES, slot_stall_row));
+          else
+            $display("tnr_tb: reference row %0d taken at cycle %0d after a wait of %0d cycles for its slot",
+                     slot_stall_row, cycle, slot_stall);
+        end else if (ref_tready === 1'b1) begin
+          fail($sformatf("ref_tready rises after %0d cycles on reference row %0d, which is not freed at this edge",
+                         slot_stall, slot_stall_row));
+        end
+      end
+
+      // Count the cycles that the beat waits
+      if (ref_tvalid && ref_tready === 1'b0) begin
+        if (row != slot_stall_row) slot_stall = 0;
+        slot_stall++;
+        slot_stall_row = row;
+      end else begin
+        slot_stall = 0;
+        slot_stall_row = -1;
+      end
+    end
+  end
+
+  task automatic slot_timing_summary();
+    if (!slot_timing) return;
+    $display("tnr_tb: %0d reference slot releases checked", slot_checked);
+    if (slot_checked == 0) fail("no reference beat waited for its slot, so the slot release was not checked");
+  endtask
 
 endmodule
