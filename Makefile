@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tests/checks.mk
 -include tests/scan.mk
 -include tests/stripe_align.mk
+-include tests/lockstep.mk
 
 # Layout files that the checks read
 PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
