@@ -11,6 +11,7 @@ include tools/tools.mk
 -include tests/scan.mk
 -include tests/stripe_align.mk
 -include tests/lockstep.mk
+-include tests/proofs.mk
 
 # Layout files that the checks read
 PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
