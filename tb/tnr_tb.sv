@@ -1209,7 +1209,7 @@ module tnr_tb;
         if (released && slot_stall_row - free_before >= SLOT_ROWS && slot_stall_row - slot_free < SLOT_ROWS) begin
           slot_checked++;
           if (ref_tready !== 1'b1)
-            fail($sformatf("ref_tready low at the edge %0d after the last beat of current row y + 7, which frees reference row %0d",
+            fail($sformatf("ref_tready is low %0d edges after the last beat of current row y + 7, which frees reference row %0d",
                            SLOT_RELEASE_EDGES, slot_stall_row));
           else
             $display("tnr_tb: reference row %0d taken at cycle %0d after a wait of %0d cycles for its slot",
