@@ -9,6 +9,9 @@ SLVT share and the starting utilization. You run them from the project root
 with ``make coef-path``, ``make xreset``, ``make stripe-align``,
 ``make scan-shift`` and ``make check-targets``. Each prints its progress and
 its result, and fails the make target on a failure or a missing input.
+Two more, ``make mutant-lockstep`` and ``make mutant-proof``, show that the
+mutants that the testbench leaves alive change nothing at the ports. They are
+run by hand and are not part of ``make signoff``.
 
 Coefficient path
 ----------------
@@ -277,6 +280,24 @@ The RTL was taken at commit 84b7b75.
      - the same, as if the outline were frozen
      - FAIL, 49.3% against 53.0% to 54.1%, exit 2
      - the same databases
+   * - mutant-lockstep
+     - every output of mutants 3, 29, 91 and 108 against the design's, at
+       every edge of every testbench run
+     - 0 differences in 489,057 clk cycles for each, all 48 runs pass, PASS
+     - RTL of 4a4baa0 in Verilator, about 40 s to build and 15 s to run for
+       each mutant
+   * - mutant-lockstep ``LOCKSTEP_MUTANTS=102``
+     - the same, on mutant 102
+     - FAIL, ref_tready differs in 5 of 12 runs
+     - RTL of 4a4baa0 in Verilator
+   * - mutant-proof
+     - rest_q of mutant 91 against a ghost of the unmutated register
+     - proved by k-induction at depth 10, PASS
+     - copy of the sequencer of 4a4baa0 in SymbiYosys, under 2 s
+   * - mutant-proof ``PROOF_PATCH=none``
+     - the same, on the unmutated sequencer
+     - FAIL at step 6 of the base case, exit 2
+     - the same
 
 On the routed netlist (commit 50f1bbd, ``build/layout/8_final.v``) the
 four-state reset check passes with 0 unknown outputs in 759 clk and 148
@@ -288,28 +309,152 @@ on the RTL only, because the testbench follows RTL register names.
 Mutant survivors
 ----------------
 
-The sign-off's mutant check passes in run 08 with 28 of 30 mutants caught in
-the draw over all modules and 17 of 20 in control logic. The prover replaced
-three more as equivalent and set one aside. These remain, with what each
-changes at the ports:
+The sign-off's mutant check passed in run 08 with five survivors. Mutant 102
+is now caught by the testbench. The other four change nothing at the ports,
+which the lockstep runs below show for the testbench's stimulus and, for
+mutant 91, a proof shows for every input.
 
-====== ======================================================= =====================================================
-number change                                                  effect at the ports
-====== ======================================================= =====================================================
-3      u_out.band_left: rows_left_q == 9 inverted              none found: the last band's drain never waits on this
-                                                               flag, because the last block row always ends about
-                                                               50 cycles after output row H - 9 leaves
-29     u_fdct_ref.gate_enable stuck at 1                       none: a clock-gate enable held open only clocks
-                                                               registers whose valid bits are low
-91     u_sequencer.rest_q bit 1 inverted                       none found: the bit toggles in idle cycles, and fetch
-                                                               beats fall on even cycles, where it is right
-102    u_sequencer.free_count_q - 1, bit 1 inverted            a reference row slot is released 2 cycles later, so
-                                                               ref_tready rises 2 cycles later; the specification
-                                                               gives no cycle for it
-108    u_out.prefetch_word condition inverted                  none found: it matters only if an output row ends
-                                                               while a read still waits, and the last word is
-                                                               granted about 30 cycles early
-====== ======================================================= =====================================================
+The check was run again with ``signoff run signoff/tnr.toml --only
+design,bench,mutants`` on commit 4a4baa0. It caught 28 of 30 mutants in the
+draw over all modules and 18 of 20 in control logic, against bars of 26 and
+14, and the draw was the same as in run 08.
 
-The testbench checks the UNDERRUNS register only as zero against non-zero,
-not its exact count.
+====== ======================================================= =================================== ==========================
+number change                                                  effect at the ports                 shown by
+====== ======================================================= =================================== ==========================
+102    u_sequencer.free_count_q - 1, bit 1 inverted            a reference beat that waits for its caught by the run
+                                                               row slot is taken 2 cycles late     ``h16,slot_timing``
+3      u_out.band_left: rows_left_q == 9 inverted              none, because no input lets the     lockstep runs
+                                                               last band's drain wait for the flag
+29     u_fdct_ref.gate_enable stuck at 1                       none, because the extra clock edges lockstep runs
+                                                               load only stages whose valid bit
+                                                               is low
+91     u_sequencer.rest_q bit 1 inverted below the row start   none, because the bit is right at   ``make mutant-proof``,
+                                                               every beat, where rest_q is read    lockstep runs
+108    u_out.prefetch_word condition inverted for read_row     none, because no output read waits  lockstep runs
+                                                               across a row end
+====== ======================================================= =================================== ==========================
+
+Slot release timing
+~~~~~~~~~~~~~~~~~~~
+
+A finished block row frees the reference row slots above it a fixed number of
+cycles after its last fetch. Block row y frees stripe rows 0 to y - 1, and the
+last block row (y = H - 8) frees the whole stripe. A reference beat that
+waits only for its slot is then taken exactly 2,101 clk edges after the edge
+that takes the last beat of current row y + 7. The count is made up of
+2 cycles until block row y starts, the 2,085 cycles of the block row, 10
+cycles until the slots are freed, and 4 cycles for the free flag of the
+queued word, its write, the queue count and the registered ref_tready. This
+holds whenever current beats come no faster than the rated pace, because
+block row y - 4 has then finished when block row y is due, and the next block
+row does not start before the write.
+
+With ``+slot_timing`` the testbench models which rows each block row frees,
+from the cycles at which it sent the current beats. When the reference source
+has held a beat on the port for 32 cycles or more with ref_tready low, and the
+queue can hold only words of that beat's row, ref_tready must be high exactly
+at the edge that frees the row and at no earlier edge. The run ends with a
+count of the releases it checked, and it fails if there were none. The model
+assumes that rst_n stays high, so the option is given to the runs ``h16`` and
+``h20`` only. Each of them checks two releases and still takes about 0.7 s.
+
+On mutant 102 both runs fail at the first release::
+
+    ERROR at cycle 13895 (13895.000 ns): ref_tready is low 2101 edges after the last beat of current row y + 7, which frees reference row 24
+    ERROR at cycle 13897 (13897.000 ns): ref_tready rises after 1585 cycles on reference row 24, which is not freed at this edge
+    BENCH FAIL
+
+The rows of the bench's cases are all freed by the last block row of the
+stripe before. Releases inside a stripe were checked once outside the bench,
+on a case of three 40-row stripes written to ``build/`` by the case
+generator, where all 17 releases came at edge 2,101. That case is not kept.
+
+Lockstep runs
+~~~~~~~~~~~~~
+
+``make mutant-lockstep`` builds the testbench on a pair of the design and one
+mutant. ``tests/lockstep/make_lockstep.py`` copies the RTL twice, applies
+``tests/lockstep/mutant_N.patch`` to the second copy, renames the modules of
+each copy and writes a top ``tnr`` that drives the ports from the design and
+compares every output of the mutant with the design's at every falling edge
+of its clock, valid or not. Both copies start from zeros, so that no output
+differs through random start values alone. Every run of the testbench then
+passes only if it prints ``BENCH PASS`` and no output differed. The patches
+restate each mutant in the RTL's own terms, and ``LOCKSTEP_MUTANTS`` selects
+them (3, 29, 91 and 108 by default).
+
+The top also counts, on the design, how often each mutant's condition occurs,
+so that a run that never reached it cannot pass unnoticed. Over the twelve
+runs, 489,057 clk cycles were compared for each mutant:
+
+====== ================================================================ ===========================================
+mutant condition                                                        over the twelve runs
+====== ================================================================ ===========================================
+3      the last band's drain waits for band_left                        never, and band_left leads the last block
+                                                                        row's end by at least 50 cycles
+29     the reference transform's gate is closed, so that the mutant     299,336 cycles
+       clocks its data registers where the design does not
+91     rest_q holds its value, so that the mutant's bit 1 toggles       483,142 cycles
+108    an output read waits while the row ends                          never, and no read waits more than 1 cycle
+====== ================================================================ ===========================================
+
+No output differed for any of the four, and every run passed. Mutant 102
+serves as the control. It differs in five runs (``workload``,
+``refunderrun``, ``h16,slot_timing``, ``h20,slot_timing`` and
+``rowschange``), first on ref_tready::
+
+    %Error: lockstep_top.sv:107: Assertion failed in tnr_tb.dut: lockstep: ref_tready is 1 on the design and 0 on the mutant at 13895000
+
+You run it with ``make mutant-lockstep LOCKSTEP_MUTANTS=102``. A build takes
+about 40 s and the twelve runs about 15 s for each mutant.
+
+Mutant 3 would show only if the last block row ended before output row H - 9
+had left. The last block row starts 2 cycles after the last current beat of
+the stripe, and output row H - 9 leaves on the tail timer, which starts at
+the same beat and runs at the rated pace whatever the source does, so the
+50-cycle lead is fixed. Mutant 108 would show only if a read of the next
+output word were still waiting when the row ends. The last word of a row is
+requested 30 cycles before the row ends. An output read gives way only to
+fetches, one cycle in four, and to sample writes, one word in 24 cycles, so it
+waits a few cycles at most, and in the runs never more than one. Both
+arguments rest on fixed timing that no input changes, and neither has a proof.
+
+Mutant 29 clocks the data registers of the reference transform in cycles in
+which no stage holds a valid value. Every register that it loads then is
+loaded again before its valid bit rises, and the blend lanes and the inverse
+transform take coefficients only in valid slots, so the ports cannot see it.
+A proof on the transform alone, with the clock gates written as enables, did
+not finish in 15 minutes of property-directed reachability and is not kept.
+
+Proof for mutant 91
+~~~~~~~~~~~~~~~~~~~
+
+``make mutant-proof`` patches a copy of ``rtl/tnr_sequencer.sv`` with mutant
+91, adds ``tests/proofs/rest_parity.sv`` to it and runs SymbiYosys with
+``tests/proofs/mutant_91.sby``. The added block keeps a ghost of the
+unmutated rest_q, stepped by the same conditions, and asserts two properties
+from the first cycle after a reset: in every cycle of a block row, the
+mutant's rest_q equals the ghost with bit 1 inverted in odd cycles, and at
+every beat it equals the ghost. Beats fall on cycles 8, 12, 16 and so on of
+the block row, so the second follows from the first. k-induction at depth 10
+proves both in under 2 s. Because rest_q is read only at beats (by the step of
+the sixths and by fetch_x_rest, which the reference window takes with
+fetch_valid), the mutant's sequencer differs from the design's only in
+fetch_x_rest while fetch_valid is low, which reaches nothing but the address
+pins of idle macros.
+
+``make mutant-proof PROOF_PATCH=none`` runs the same proof on the unmutated
+sequencer, which has no parity, and it fails at step 6 of the base case.
+
+Weaknesses
+~~~~~~~~~~
+
+- The slot release check runs only where rst_n stays high, and the bench's
+  cases reach only the releases by the last block row of a stripe.
+- The lockstep runs cover the testbench's stimulus only. Mutants 3, 29 and
+  108 rest on the arguments above and not on a proof.
+- The testbench has its limit of twelve runs, so the new check rides on
+  ``h16`` and ``h20`` rather than on a run of its own.
+- The testbench checks the UNDERRUNS register only as zero against non-zero,
+  not its exact count.
