@@ -44,8 +44,8 @@
       "+latemv",
       "+clamp",
       "+regs",
-      "+h16 +slot_timing",
-      "+h20 +slot_timing",
+      "+h16",
+      "+h20",
       "+rowschange",
       "+disabled",
       "+rstclk",

@@ -322,8 +322,8 @@ draw over all modules and 18 of 20 in control logic, against bars of 26 and
 ====== ======================================================= =================================== ==========================
 number change                                                  effect at the ports                 shown by
 ====== ======================================================= =================================== ==========================
-102    u_sequencer.free_count_q - 1, bit 1 inverted            a reference beat that waits for its caught by the run
-                                                               row slot is taken 2 cycles late     ``h16,slot_timing``
+102    u_sequencer.free_count_q - 1, bit 1 inverted            a reference beat that waits for its caught by the runs
+                                                               row slot is taken 2 cycles late     ``h16`` and ``h20``
 3      u_out.band_left: rows_left_q == 9 inverted              none, because no input lets the     lockstep runs
                                                                last band's drain wait for the flag
 29     u_fdct_ref.gate_enable stuck at 1                       none, because the extra clock edges lockstep runs
@@ -350,14 +350,16 @@ holds whenever current beats come no faster than the rated pace, because
 block row y - 4 has then finished when block row y is due, and the next block
 row does not start before the write.
 
-With ``+slot_timing`` the testbench models which rows each block row frees,
-from the cycles at which it sent the current beats. When the reference source
-has held a beat on the port for 32 cycles or more with ref_tready low, and the
-queue can hold only words of that beat's row, ref_tready must be high exactly
-at the edge that frees the row and at no earlier edge. The run ends with a
-count of the releases it checked, and it fails if there were none. The model
-assumes that rst_n stays high, so the option is given to the runs ``h16`` and
-``h20`` only. Each of them checks two releases and still takes about 0.7 s.
+In the runs ``h16`` and ``h20`` the testbench models which rows each block
+row frees, from the cycles at which it sent the current beats. When the
+reference source has held a beat on the port for 32 cycles or more with
+ref_tready low, and the queue can hold only words of that beat's row,
+ref_tready must be high exactly at the edge that frees the row and at no
+earlier edge. The run ends with a count of the releases it checked, and it
+fails if there were none. The model assumes that rst_n stays high, which
+rules out the reset runs, and the testbench already has the twelve runs that
+the sign-off allows, so the check is part of these two. Each of them checks
+two releases and still takes about 0.7 s.
 
 On mutant 102 both runs fail at the first release::
 
@@ -366,7 +368,7 @@ On mutant 102 both runs fail at the first release::
     BENCH FAIL
 
 The rows of the bench's cases are all freed by the last block row of the
-stripe before. Releases inside a stripe were checked once outside the bench,
+stripe before. Releases inside a stripe were checked once outside the testbench's runs,
 on a case of three 40-row stripes written to ``build/`` by the case
 generator, where all 17 releases came at edge 2,101. That case is not kept.
 
@@ -401,8 +403,7 @@ mutant condition                                                        over the
 
 No output differed for any of the four, and every run passed. Mutant 102
 serves as the control. It differs in five runs (``workload``,
-``refunderrun``, ``h16,slot_timing``, ``h20,slot_timing`` and
-``rowschange``), first on ref_tready::
+``refunderrun``, ``h16``, ``h20`` and ``rowschange``), first on ref_tready::
 
     %Error: lockstep_top.sv:107: Assertion failed in tnr_tb.dut: lockstep: ref_tready is 1 on the design and 0 on the mutant at 13895000
 
@@ -454,7 +455,7 @@ Weaknesses
   cases reach only the releases by the last block row of a stripe.
 - The lockstep runs cover the testbench's stimulus only. Mutants 3, 29 and
   108 rest on the arguments above and not on a proof.
-- The testbench has its limit of twelve runs, so the new check rides on
-  ``h16`` and ``h20`` rather than on a run of its own.
+- The testbench has its limit of twelve runs, so the new check is part of
+  ``h16`` and ``h20`` rather than a run of its own.
 - The testbench checks the UNDERRUNS register only as zero against non-zero,
   not its exact count.

@@ -1144,12 +1144,13 @@ module tnr_tb;
 
 
   // ------------------------------------------------------------------------------------------------
-  // Reference slot release (+slot_timing)
+  // Reference slot release
   // ------------------------------------------------------------------------------------------------
 
   // Block row y frees the slots of stripe rows 0 to y - 1, and the last block row those of the whole
   // stripe. A beat held off only by its slot must be taken exactly SLOT_RELEASE_EDGES edges after
-  // the edge that takes the last beat of current row y + 7. The model assumes no rst_n.
+  // the edge that takes the last beat of current row y + 7. The model assumes no rst_n, so only the
+  // runs of slot_timing_run check it.
   localparam int SLOT_RELEASE_EDGES = 2101;
   localparam int SLOT_ROWS = 20;
   localparam int SLOT_STALL_EDGES = 32;
@@ -1163,7 +1164,9 @@ module tnr_tb;
   int slot_stall_row = -1;
   int slot_checked = 0;
 
-  initial slot_timing = $test$plusargs("slot_timing");
+  function automatic bit slot_timing_run(string name);
+    return name == "h16" || name == "h20";
+  endfunction
 
   function automatic int slot_row_base(int s);
     int base;
@@ -1179,6 +1182,7 @@ module tnr_tb;
     longint last_beat;
     bit released;
 
+    slot_timing = slot_timing_run(test_name);
     if (slot_timing && clk_judge && !finished) begin
       // Step the model of the freed rows up to the coming edge
       free_before = slot_free;
@@ -1233,7 +1237,7 @@ module tnr_tb;
   end
 
   task automatic slot_timing_summary();
-    if (!slot_timing) return;
+    if (!slot_timing_run(test_name)) return;
     $display("tnr_tb: %0d reference slot releases checked", slot_checked);
     if (slot_checked == 0) fail("no reference beat waited for its slot, so the slot release was not checked");
   endtask
