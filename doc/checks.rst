@@ -323,7 +323,10 @@ draw over all modules and 18 of 20 in control logic, against bars of 26 and
 number change                                                  effect at the ports                 shown by
 ====== ======================================================= =================================== ==========================
 102    u_sequencer.free_count_q - 1, bit 1 inverted            a reference beat that waits for its caught by the runs
-                                                               row slot is taken 2 cycles late     ``h16`` and ``h20``
+                                                               row slot is taken 2 cycles late     ``workload``,
+                                                                                                   ``refunderrun``,
+                                                                                                   ``h16``, ``h20`` and
+                                                                                                   ``rowschange``
 3      u_out.band_left: rows_left_q == 9 inverted              none, because no input lets the     lockstep runs
                                                                last band's drain wait for the flag
 29     u_fdct_ref.gate_enable stuck at 1                       none, because the extra clock edges lockstep runs
@@ -350,27 +353,29 @@ holds whenever current beats come no faster than the rated pace, because
 block row y - 4 has then finished when block row y is due, and the next block
 row does not start before the write.
 
-In the runs ``h16`` and ``h20`` the testbench models which rows each block
-row frees, from the cycles at which it sent the current beats. When the
-reference source has held a beat on the port for 32 cycles or more with
-ref_tready low, and the queue can hold only words of that beat's row,
-ref_tready must be high exactly at the edge that frees the row and at no
-earlier edge. The run ends with a count of the releases it checked, and it
-fails if there were none. The model assumes that rst_n stays high, which
-rules out the reset runs, and the testbench already has the twelve runs that
-the sign-off allows, so the check is part of these two. Each of them checks
-two releases and still takes about 0.7 s.
+The testbench models which rows each block row frees, from the cycles at
+which it sent the current beats. When the reference source has held a beat on
+the port for 32 cycles or more with ref_tready low, and the queue can hold
+only words of that beat's row, ref_tready must be high exactly at the edge
+that frees the row and at no earlier edge. The model assumes that rst_n stays
+high, so every run but ``rstclk`` and ``rstcfg`` checks it. Each run prints
+the count of releases it checked. ``workload``, ``h16`` and ``h20`` check two
+each and fail if they check none, and ``refunderrun`` and ``rowschange``
+check one each. The testbench already has the twelve runs that the sign-off
+allows, so the check is part of these runs rather than a run of its own, and
+it adds no measurable time to them.
 
-On mutant 102 both runs fail at the first release::
+On mutant 102 all five runs fail at their first release, ``h16`` with::
 
     ERROR at cycle 13895 (13895.000 ns): ref_tready is low 2101 edges after the last beat of current row y + 7, which frees reference row 24
     ERROR at cycle 13897 (13897.000 ns): ref_tready rises after 1585 cycles on reference row 24, which is not freed at this edge
     BENCH FAIL
 
-The rows of the bench's cases are all freed by the last block row of the
-stripe before. Releases inside a stripe were checked once outside the testbench's runs,
-on a case of three 40-row stripes written to ``build/`` by the case
-generator, where all 17 releases came at edge 2,101. That case is not kept.
+In the testbench's cases every wait ends at a release by the last block row
+of the stripe before. Releases inside a stripe were checked once outside the
+testbench's runs, on a case of three 40-row stripes that the case generator
+wrote to ``build/``, where all 17 releases came at edge 2,101. That case is
+not kept.
 
 Lockstep runs
 ~~~~~~~~~~~~~
@@ -451,11 +456,10 @@ sequencer, which has no parity, and it fails at step 6 of the base case.
 Weaknesses
 ~~~~~~~~~~
 
-- The slot release check runs only where rst_n stays high, and the bench's
-  cases reach only the releases by the last block row of a stripe.
+- The slot release check runs only where rst_n stays high, and the
+  testbench's cases reach only the releases by the last block row of a
+  stripe.
 - The lockstep runs cover the testbench's stimulus only. Mutants 3, 29 and
   108 rest on the arguments above and not on a proof.
-- The testbench has its limit of twelve runs, so the new check is part of
-  ``h16`` and ``h20`` rather than a run of its own.
 - The testbench checks the UNDERRUNS register only as zero against non-zero,
   not its exact count.

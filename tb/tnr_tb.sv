@@ -1149,8 +1149,8 @@ module tnr_tb;
 
   // Block row y frees the slots of stripe rows 0 to y - 1, and the last block row those of the whole
   // stripe. A beat held off only by its slot must be taken exactly SLOT_RELEASE_EDGES edges after
-  // the edge that takes the last beat of current row y + 7. The model assumes no rst_n, so only the
-  // runs of slot_timing_run check it.
+  // the edge that takes the last beat of current row y + 7. The model assumes no rst_n, so the reset
+  // runs leave the check out.
   localparam int SLOT_RELEASE_EDGES = 2101;
   localparam int SLOT_ROWS = 20;
   localparam int SLOT_STALL_EDGES = 32;
@@ -1164,8 +1164,13 @@ module tnr_tb;
   int slot_stall_row = -1;
   int slot_checked = 0;
 
+  // Runs without an rst_n pulse, and those of them whose reference must wait for a slot
   function automatic bit slot_timing_run(string name);
-    return name == "h16" || name == "h20";
+    return name != "rstclk" && name != "rstcfg";
+  endfunction
+
+  function automatic bit slot_wait_run(string name);
+    return name == "workload" || name == "h16" || name == "h20";
   endfunction
 
   function automatic int slot_row_base(int s);
@@ -1239,7 +1244,8 @@ module tnr_tb;
   task automatic slot_timing_summary();
     if (!slot_timing_run(test_name)) return;
     $display("tnr_tb: %0d reference slot releases checked", slot_checked);
-    if (slot_checked == 0) fail("no reference beat waited for its slot, so the slot release was not checked");
+    if (slot_wait_run(test_name) && slot_checked == 0)
+      fail("no reference beat waited for its slot, so the slot release was not checked");
   endtask
 
 endmodule

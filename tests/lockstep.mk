@@ -29,8 +29,10 @@ $(LOCKSTEP_DIR)/%/obj/Vtnr_tb: tests/lockstep/mutant_%.patch tests/lockstep/make
 mutant-lockstep: $(foreach mutant,$(LOCKSTEP_MUTANTS),$(LOCKSTEP_DIR)/$(mutant)/obj/Vtnr_tb)
 	@status=0; \
 	for mutant in $(LOCKSTEP_MUTANTS); do \
+		rm -rf $(LOCKSTEP_DIR)/$$mutant/runs; \
+		mkdir -p $(LOCKSTEP_DIR)/$$mutant/runs; \
 		for run in $(LOCKSTEP_RUNS); do \
-			log=$(LOCKSTEP_DIR)/$$mutant/$$run.log; \
+			log=$(LOCKSTEP_DIR)/$$mutant/runs/$$run.log; \
 			$(LOCKSTEP_DIR)/$$mutant/obj/Vtnr_tb $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
 			if grep -q '^BENCH PASS' $$log && grep -q 'compared, 0 outputs differed' $$log; then \
 				result=PASS; \
