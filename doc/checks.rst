@@ -315,18 +315,19 @@ which the lockstep runs below show for the testbench's stimulus and, for
 mutant 91, a proof shows for every input.
 
 The check was run again with ``signoff run signoff/tnr.toml --only
-design,bench,mutants`` on commit 4a4baa0. It caught 28 of 30 mutants in the
+design,bench,mutants`` on commit 34e087f. It caught 28 of 30 mutants in the
 draw over all modules and 18 of 20 in control logic, against bars of 26 and
-14, and the draw was the same as in run 08.
+14, and the draw was the same as in run 08. Its mutant list names ``h16`` as
+the run that catches mutant 102, and the twelve runs took 9.8 s together.
 
 ====== ======================================================= =================================== ==========================
 number change                                                  effect at the ports                 shown by
 ====== ======================================================= =================================== ==========================
-102    u_sequencer.free_count_q - 1, bit 1 inverted            a reference beat that waits for its caught by the runs
-                                                               row slot is taken 2 cycles late     ``workload``,
+102    u_sequencer.free_count_q - 1, bit 1 inverted            a reference beat that waits for its caught by ``h16``, and
+                                                               row slot is taken 2 cycles late     fails ``workload``,
                                                                                                    ``refunderrun``,
-                                                                                                   ``h16``, ``h20`` and
-                                                                                                   ``rowschange``
+                                                                                                   ``h20`` and
+                                                                                                   ``rowschange`` too
 3      u_out.band_left: rows_left_q == 9 inverted              none, because no input lets the     lockstep runs
                                                                last band's drain wait for the flag
 29     u_fdct_ref.gate_enable stuck at 1                       none, because the extra clock edges lockstep runs
