@@ -284,16 +284,16 @@ The RTL was taken at commit 84b7b75.
      - every output of mutants 3, 29, 91 and 108 against the design's, at
        every edge of every testbench run
      - 0 differences in 489,057 clk cycles for each, all 48 runs pass, PASS
-     - RTL of 4a4baa0 in Verilator, about 40 s to build and 15 s to run for
-       each mutant
+     - RTL and testbench of 55cdbf3 in Verilator, about 40 s to build and
+       15 s to run for each mutant
    * - mutant-lockstep ``LOCKSTEP_MUTANTS=102``
      - the same, on mutant 102
      - FAIL, ref_tready differs in 5 of 12 runs
-     - RTL of 4a4baa0 in Verilator
+     - RTL and testbench of 55cdbf3 in Verilator
    * - mutant-proof
      - rest_q of mutant 91 against a ghost of the unmutated register
      - proved by k-induction at depth 10, PASS
-     - copy of the sequencer of 4a4baa0 in SymbiYosys, under 2 s
+     - copy of the sequencer of 55cdbf3 in SymbiYosys, under 2 s
    * - mutant-proof ``PROOF_PATCH=none``
      - the same, on the unmutated sequencer
      - FAIL at step 6 of the base case, exit 2
@@ -429,10 +429,14 @@ arguments rest on fixed timing that no input changes, and neither has a proof.
 
 Mutant 29 clocks the data registers of the reference transform in cycles in
 which no stage holds a valid value. Every register that it loads then is
-loaded again before its valid bit rises, and the blend lanes and the inverse
-transform take coefficients only in valid slots, so the ports cannot see it.
-A proof on the transform alone, with the clock gates written as enables, did
-not finish in 15 minutes of property-directed reachability and is not kept.
+loaded again before its valid bit rises. The blend lanes carry the
+coefficients of those cycles only in slots marked invalid, and the inverse
+transform takes valid ones alone, so the ports cannot see them.
+A proof on the transform alone, a miter of the design's and the mutant's
+tnr_fdct with the clock gates written as enables, did not finish. Property
+directed reachability proved all properties but the one on the coefficients
+and was stopped after 12 minutes, and k-induction at depth 60 had not closed
+after 17 minutes. The miter is not kept.
 
 Proof for mutant 91
 ~~~~~~~~~~~~~~~~~~~
@@ -445,11 +449,11 @@ from the first cycle after a reset: in every cycle of a block row, the
 mutant's rest_q equals the ghost with bit 1 inverted in odd cycles, and at
 every beat it equals the ghost. Beats fall on cycles 8, 12, 16 and so on of
 the block row, so the second follows from the first. k-induction at depth 10
-proves both in under 2 s. Because rest_q is read only at beats (by the step of
-the sixths and by fetch_x_rest, which the reference window takes with
-fetch_valid), the mutant's sequencer differs from the design's only in
-fetch_x_rest while fetch_valid is low, which reaches nothing but the address
-pins of idle macros.
+proves both in under 2 s. rest_q is read by the step of the sixths, only at
+beats, and by fetch_x_rest, which copies it in every cycle. The mutant's
+sequencer therefore differs from the design's only in fetch_x_rest while
+fetch_valid is low, and the reference window carries such values only in
+slots that it never uses.
 
 ``make mutant-proof PROOF_PATCH=none`` runs the same proof on the unmutated
 sequencer, which has no parity, and it fails at step 6 of the base case.
