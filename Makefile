@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tests/checks.mk
 -include tests/scan.mk
 -include tests/stripe_align.mk
+-include tests/bench.mk
 -include tests/lockstep.mk
 -include tests/proofs.mk
 

@@ -69,10 +69,11 @@ Stripe alignment after reset
 
 The testbench ``tests/stripe_align/stripe_align_tb.sv`` drives ``tnr`` at its
 ports with the case ``tests/cases/stripe_align``, four stripes A to D of 16
-rows with all their reference rows and vectors. It loads the noise table,
-sets ROWS to 16 and CTRL.ENABLE to 1, and sends the current stripes back to
-back at one sample every second cycle. The reference and vector sources send
-whenever ready is high.
+rows with all their reference rows and vectors. The stripes carry the numbers
+0 to 3 on all three streams. The testbench loads the noise table, sets ROWS to
+16 and CTRL.ENABLE to 1, and sends the current stripes back to back at one
+sample every second cycle. The reference and vector sources send whenever
+ready is high.
 
 rst_n falls in row 12 of stripe B, after the last output beat of stripe A, and
 rises after the last current beat of stripe C. Stripe C, with its cur_tuser,
@@ -84,23 +85,31 @@ streams.
 The output of stripe A, and the beats of stripe B that leave before the
 reset, must equal the model bit for bit. Every beat from the cur_tuser of
 stripe D on must equal the model's output for stripe D blended with its own
-reference and vectors, which is what the specification asks. The first
-mismatch is printed with its row, column and cycle. The testbench also counts
-the beats that equal ``behind.mem``, the blend of stripe D with stripe C's
-reference and vectors, so that the known fault can be told from any other.
+reference and vectors, with no underrun, and every out_tuser must carry the
+stripe's number. This is what the interface asks in its section Reset between
+streams: stripe C's marks are one behind stripe D, so they are dropped with
+their stripes, and stripe D's own reference arrives long before block row 0
+waits for it. The first mismatch is printed with its row, column and cycle.
+The testbench also counts the beats that equal ``behind.mem``, the blend of
+stripe D with stripe C's reference and vectors, so that a block one stripe
+behind can be told from any other fault.
 
-On the RTL of commit 875f824 the check fails, and it stays in as a listed
-miss. It shows finding S1 of the design review, which is open. After the
-reset the block drops the last 117 vectors of stripe B, takes stripe C's
-reference mark 49 cycles after the cur_tuser of stripe D, and blends stripe D
-with stripe C's reference and vectors. Stripe A and the 136 early beats of
-stripe B match. In stripe D, 2,358 of 4,096 beats are wrong, all 4,096 equal
-``behind.mem``, and no beat has out_underrun set. The first mismatch is beat 2
-of the stripe::
+Before the stripe numbers (RTL of commit 875f824) the check failed as finding
+S1 of the design review predicts: stripe D was blended with stripe C's
+reference and vectors, 2,358 of its 4,096 beats were wrong and none was
+flagged. On the RTL of commits 2e8742a and ad1f461 it passes. Stripe C's reference mark is
+taken 49 cycles after the cur_tuser of stripe D and dropped with its stripe,
+stripe D's own mark follows 736 cycles later, and stripe D matches at every
+beat::
 
-    stripe_align: stripe D first mismatch: row 0 column 2 at cycle 35690: expected value 10c underrun 0, got value 10a underrun 0 tuser 0 tlast 0
-    stripe_align: stripe D equals its blend with stripe C's reference and vectors at 4096 of 4096 beats
-    FAIL stripe_align: 1 failed checks
+    stripe_align: stripe D: 0 of 4096 beats wrong
+    stripe_align: stripe D equals its blend with stripe C's reference and vectors at 1738 of 4096 beats
+    PASS stripe_align: stripe D blended with its own reference and vectors
+
+The 1,738 beats are those where the two blends happen to agree. With
+``STRIPE_ALIGN_CASE`` set to a copy of the case whose ``out.mem`` holds
+``behind.mem`` for stripe D, the check fails at the first beat where they
+differ (row 0, column 2, 10a expected and 10c seen).
 
 ``STRIPE_ALIGN_ARGS=+restart`` makes the reference and vector sources drop
 their beats while rst_n is low and start again at stripe D, as the interface
@@ -108,6 +117,156 @@ asks of a source after rst_n. Stripe D then matches at every beat, which
 shows that the failure comes from the pairing of the streams alone. You
 regenerate the case with ``make stripe-align-case``, which ``make cases``
 also runs.
+
+Stripe-number runs
+------------------
+
+Six runs of the top-level testbench ``tb/tnr_tb.sv`` (listed in the
+testbench guide, section Runs) cover findings A1 to A5 of the review of the
+stripe numbers. They run in the sign-off's bench check like every other run. Each
+compares every output beat with the model (sample, out_underrun, and
+out_tuser with its stripe number) and reads UNDERRUNS after the last stripe,
+which must equal the model's count of underrun blocks exactly. Every other run
+now checks both as well.
+
+The stripes are 16 rows unless noted, and each scenario is chosen so that
+the interface fixes the underrun set. A stripe that gets no reference has
+every block flagged. A stale or skipped stripe is dropped at full rate (736
+reference beats and 195 vectors at 16 rows) long before the next stripe's
+block row 0 starts, eight current rows (4,352 cycles) after its cur_tuser,
+so that stripe has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 43 34 12
+
+   * - run
+     - what it drives
+     - what it checks
+     - finding
+   * - ``refshort``
+     - A 20-row stripe whose eager reference stops after 12 rows. The source
+       pauses 32 cycles, so that the next mark meets ref_tready high for the
+       data beat still due and is taken early. Once the stripe's output has
+       left, a 4 ns rst_n, and the next stripe starts at E3. A third stripe
+       follows back to back.
+     - The early mark is taken before the reset. Stripe 1 has 139 underrun
+       blocks, stripe 2 has all 195 (its mark was cleared), stripe 3 none.
+       UNDERRUNS reads 334.
+     - A1
+   * - ``refskip``
+     - Three stripes numbered 14, 15 and 0. The reference source skips
+       stripe 15 and sends stripe 0's mark next, which is ahead across the
+       wrap.
+     - Stripe 15 has all 195 blocks flagged, stripes 14 and 0 none, and no
+       reference beat is taken before its own cur_tuser. UNDERRUNS reads 195.
+     - A1
+   * - ``powerup``
+     - A stripe whose cur_tuser falls inside the power-up reset, then 15
+       stripes skipped (ENABLE = 0) while the tables are written and read
+       back and IDLE is checked, then ENABLE set after the last skipped
+       stripe's snapshot. The enabled stripe carries number 0, like the lost
+       one.
+     - The enabled stripe is blended with its own reference and vectors, with
+       no underrun, and the tables read back as written. A table access
+       refused because it met a pending snapshot is repeated. UNDERRUNS
+       reads 0.
+     - A2, A4
+   * - ``rstcfg``
+     - A 20 ns cfg_rst_n in row 12 of a 16-row stripe. The next stripe is
+       skipped with the reset ROWS of 2160 and followed after 16 rows by the
+       same stripe once ROWS and ENABLE are restored.
+     - The registers read their reset values at E3, the skipped stripe ends at
+       the next cur_tuser, and the restored stripe matches the model with no
+       underrun. UNDERRUNS reads 0.
+     - A3
+   * - ``rowschange``
+     - Four back-to-back stripes (16, 20, 20 and 16 rows). The second is sent
+       with ENABLE = 0 and the third again with ENABLE = 1, both written after
+       the previous SNAP_COUNT increment.
+     - The skipped stripe drops its own streams, and the re-enabled stripe
+       matches the model with no underrun. UNDERRUNS reads 0.
+     - A4
+   * - ``clamp``
+     - Vectors drawn from -128 to 127 and -64 to 63 and saturated to the
+       fields, so -32, 31, -16 and 15 all appear and a horizontal -40 is sent
+       as -32.
+     - Every block uses the vector clamped to 8 and 4, which 140 of the 195
+       vectors would not give without the saturation.
+     - A5
+   * - ``workload``
+     - Three stripes numbered 14, 15 and 0 at the rated pace.
+     - out_tuser carries 14, 15 and 0.
+     - wrap
+
+Because the sign-off allows at most twelve bench runs, the new scenarios fold
+into the twelve. ``refshort`` keeps the short reference stripe of the former
+``refunderrun``, ``powerup`` replaces ``disabled``, whose idle check it
+repeats in a skipped stripe, ``heights`` sends the former ``h16`` and ``h20``
+stripes in one run, and ``clamp``, ``rstcfg`` and ``rowschange`` keep their
+names. Every slot is used, so a new run must replace or join one of these.
+
+Results on the RTL
+~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit ad1f461 every run passes, in Verilator and in the
+simulator, also with seeds 2, 3, 5 and 7 and a random start state for
+``gaps``, ``refshort``, ``refskip`` and ``powerup``. The underrun counts are
+334 in ``refshort``, 195 in ``refskip``, 107 in ``latemv`` and 0 elsewhere.
+
+On the RTL of commit 2e8742a, ``refskip`` failed. The mark of stripe 0 was
+taken 20 cycles after the cur_tuser of stripe 15, as that stripe's snapshot
+returned, and 8,684 cycles before its own cur_tuser, where the interface
+holds a mark ahead with ready low::
+
+    ERROR at cycle 11816 (11816.500 ns): reference row 0 beat 0 of stripe 2 taken before its cur_tuser
+    tnr_tb: UNDERRUNS reads 195, the model gives 195
+    BENCH FAIL
+
+Commit ad1f461 holds such a mark at the port. It also keeps ready low for a
+mark that meets ready low, so without its pause ``refshort`` presented the
+mark after the short stripe in a one-cycle dip of ref_tready (queue full,
+cycle 3805), the mark waited at the port, and stripe 2 was paired. The pause
+moves the mark to cycle 3837, where ready is high.
+
+The bench's twelve runs take 14.7 s of simulation in the sign-off's bench
+check (``rtl_simulation_s``, with coverage running beside it) and about 10 s
+when run alone, against 9.8 s before the stripe numbers. The longest run is
+``powerup`` (159,821 cycles, 1.7 s). Coverage reaches 98.3% of the lines and
+98.0% of the branches. ``make bench-sim`` runs the same twelve runs in the
+simulator of ``tools/`` in about 20 s, with the same verdicts.
+
+Each new check was seen to fail on a wrong input, on the RTL of ad1f461:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - wrong input
+     - runs and result
+     - check
+   * - ``underruns.mem`` one lower for the all-underrun stripe
+     - ``refshort``: UNDERRUNS reads 334, expected 333, BENCH FAIL
+     - exact underrun count
+   * - ``underruns.mem`` one higher
+     - ``powerup`` (0 against 1), ``heights`` (0 against 3), ``rstcfg``
+       (0 against 1), BENCH FAIL
+     - exact underrun count
+   * - one out_underrun flag cleared in ``out.mem`` of stripe 15
+     - ``refskip``: mismatch at stripe 1 row 1 column 44, BENCH FAIL
+     - output flags
+   * - vectors at -32 and 31 replaced by an unsaturated -40 and 40
+     - ``clamp``: first mismatch at row 0 column 0 (145 against 136), BENCH
+       FAIL
+     - field saturation
+   * - RTL copy whose out_tuser gives number 15 as 14
+     - ``workload``: stripe 1 row 0 column 0, tuser 1f expected, 1d seen,
+       BENCH FAIL
+     - out_tuser number
+   * - reference source without the pause after the short stripe
+     - ``refshort``: the reference mark after the short stripe was not taken,
+       and stripe 2 is blended where the case expects underruns, BENCH FAIL
+     - early mark before rst_n
 
 Scan shift
 ----------
@@ -243,13 +402,22 @@ The RTL was taken at commit 84b7b75.
    * - stripe-align
      - stripe D after an rst_n that stripe C's cur_tuser falls into, against
        the model with stripe D's own reference and vectors
-     - FAIL, 2,358 of 4,096 beats wrong, first at row 0 column 2 (10a
-       against 10c). Listed miss, finding S1.
-     - RTL of 875f824 in Verilator, 15 s to build with 4 jobs, 0.4 s to run
+     - 0 of 4,096 beats wrong, PASS
+     - RTL of ad1f461 in Verilator, 14 s to build with 4 jobs, 0.5 s to run
    * - stripe-align ``+restart``
      - the same, with the reference and vector sources restarted at stripe D
      - 0 of 4,096 beats wrong, PASS
-     - RTL of 875f824 in Verilator
+     - RTL of ad1f461 in Verilator
+   * - stripe-align on a wrong case
+     - the same, with stripe D expected as its blend with stripe C's
+       reference and vectors
+     - FAIL, 2,358 beats wrong, first at row 0 column 2, exit 2
+     - RTL of ad1f461 in Verilator
+   * - stripe-align
+     - the same as above
+     - FAIL, 2,358 of 4,096 beats wrong (10a against 10c at row 0 column 2),
+       all equal to ``behind.mem``, none flagged
+     - RTL of 875f824, before the stripe numbers
    * - scan-shift
      - length and polarity of every chain after a shift of 2,049 bits
      - one chain of 1,968 flops, six of 1,969 (inverted) and one of 120 on
@@ -466,5 +634,3 @@ Weaknesses
   stripe.
 - The lockstep runs cover the testbench's stimulus only. Mutants 3, 29 and
   108 rest on the arguments above and not on a proof.
-- The testbench checks the UNDERRUNS register only as zero against non-zero,
-  not its exact count.
