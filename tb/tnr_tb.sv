@@ -647,6 +647,7 @@ module tnr_tb;
 
   function automatic bit mv_allowed();
     if (mv_stripe >= stripe_count) return 1'b0;
+    if (mv_block == 0 && mv_mark_waits(mv_stripe)) return 1'b0;
     if (mv_block < mv_in_time_of[mv_stripe]) return !mv_gaps || stripe_started[mv_stripe];
     return stripe_input_done[mv_stripe] && stripe_output_done[mv_stripe];
   endfunction
@@ -668,10 +669,10 @@ module tnr_tb;
       mv_index++;
       mv_block++;
 
-      // Send late vectors in pairs that end on the stripe's last one. That vector is then taken in the
-      // cycle after the one before it, and the next stripe's mark is offered in the cycle after that.
+      // Send late vectors in pairs, and the stripe's last three back to back. The last one is then taken
+      // in the cycle after the one before it, and the next stripe's mark is offered in the cycle after that.
       if (mv_late_pairs && mv_block > mv_in_time_of[mv_stripe] && mv_block < mv_total_of[mv_stripe] &&
-          (mv_total_of[mv_stripe] - mv_block) % 2 == 0)
+          late_vector_pause(mv_total_of[mv_stripe] - mv_block))
         mv_hold = 3;
       if (mv_block == mv_total_of[mv_stripe]) begin
         vectors_done_cycle[mv_stripe] = cycle;
@@ -1421,8 +1422,93 @@ module tnr_tb;
     end
   end
 
+  // ------------------------------------------------------------------------------------------------
+  // Ready between stripes
+  // ------------------------------------------------------------------------------------------------
+
+  // After the last beat or vector of a stripe that the block takes whole, ref_tready and mv_ready stay
+  // low up to the next stripe's cur_tuser, whether or not the source offers a beat. Stripes after which
+  // a mark may be taken early open no gap, and the check ends at the first rst_n pulse after power-up.
+  int ready_ref_seen = 0;
+  int ready_mv_seen = 0;
+  int ready_ref_next = -1;
+  int ready_mv_next = -1;
+  int ready_gaps_checked = 0;
+  bit ready_ref_failed = 1'b0;
+  bit ready_mv_failed = 1'b0;
+
+  // Pause after a late vector that leaves this many, so that the last three come back to back
+  function automatic bit late_vector_pause(int left);
+    return (left % 2 == 0 && left != 2) || left == 3;
+  endfunction
+
+  // Hold the first vector of each stripe of regs until its cur_tuser, so that mv_valid is low between
+  // stripes
+  function automatic bit mv_mark_waits(int t);
+    return test_name == "regs" && !(stripe_started[t] && stripe_start_cycle[t] < cycle);
+  endfunction
+
+  // Take the last three late vectors of a stripe at consecutive edges, since the block discards late
+  // vectors at the full rate
+  int late_run_block = -1;
+  longint late_run_edge = -1;
+
+  always @(negedge clk) begin
+    if (mv_late_pairs && clk_judge && !finished && mv_valid && mv_stripe < stripe_count &&
+        mv_block >= mv_in_time_of[mv_stripe] && mv_total_of[mv_stripe] - mv_block <= 2) begin
+      if (mv_block == late_run_block + 1 && cycle == late_run_edge + 1 && mv_ready !== 1'b1)
+        fail($sformatf("mv_ready is low for late vector %0d of stripe %0d, offered right after the one before",
+                       mv_block, mv_stripe));
+    end
+    if (mv_valid && mv_ready === 1'b1) begin
+      late_run_block = mv_block;
+      late_run_edge = cycle;
+    end
+  end
+
+  function automatic bit gap_open(int next);
+    return next >= 0 && next < stripe_count && !(stripe_started[next] && stripe_start_cycle[next] < cycle);
+  endfunction
+
+  bit ready_rst_high = 1'b0;
+  bit ready_timing = 1'b1;
+
+  always @(negedge clk) begin
+    if (clk_judge && rst_n) ready_rst_high = 1'b1;
+    if (ready_rst_high && !rst_n) ready_timing = 1'b0;
+    if (!ready_timing) begin
+      ready_ref_next = -1;
+      ready_mv_next = -1;
+    end
+
+    // Open a gap when a stream moves past a stripe that it sent whole
+    if (ready_timing && clk_judge && !finished && ref_stripe != ready_ref_seen) begin
+      ready_ref_next = (ref_stripe < stripe_count && !ref_mark_may_be_early(ref_stripe)) ? ref_stripe : -1;
+      ready_ref_failed = 1'b0;
+      if (gap_open(ready_ref_next)) ready_gaps_checked++;
+    end
+    if (ready_timing && clk_judge && !finished && mv_stripe != ready_mv_seen) begin
+      ready_mv_next = (mv_stripe < stripe_count && !mv_mark_may_be_early(mv_stripe)) ? mv_stripe : -1;
+      ready_mv_failed = 1'b0;
+      if (gap_open(ready_mv_next)) ready_gaps_checked++;
+    end
+    ready_ref_seen = ref_stripe;
+    ready_mv_seen = mv_stripe;
+
+    // Judge every edge of an open gap, up to the one that takes the next cur_tuser
+    if (gap_open(ready_ref_next) && ref_tready !== 1'b0 && !ready_ref_failed) begin
+      ready_ref_failed = 1'b1;
+      fail($sformatf("ref_tready is high between stripes, before the cur_tuser of stripe %0d", ready_ref_next));
+    end
+    if (gap_open(ready_mv_next) && mv_ready !== 1'b0 && !ready_mv_failed) begin
+      ready_mv_failed = 1'b1;
+      fail($sformatf("mv_ready is high between stripes, before the cur_tuser of stripe %0d", ready_mv_next));
+    end
+  end
+
   task automatic slot_timing_summary();
-    $display("tnr_tb: %0d reference slot releases checked", slot_checked);
+    $display("tnr_tb: %0d reference slot releases checked, ready low checked in %0d gaps between stripes",
+             slot_checked, ready_gaps_checked);
     if (slot_wait_run(test_name) && slot_checked == 0)
       fail("no reference beat waited for its slot, so the slot release was not checked");
   endtask
