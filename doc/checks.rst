@@ -477,25 +477,34 @@ on the RTL only, because the testbench follows RTL register names.
 Mutant survivors
 ----------------
 
-The sign-off's mutant check passed in run 08 with five survivors. Mutant 102
-is now caught by the testbench. The other four change nothing at the ports,
-which the lockstep runs below show for the testbench's stimulus and, for
-mutant 91, a proof shows for every input.
+The sign-off's mutant check passed in run 08 with five survivors (3, 29, 91,
+102 and 108). The stripe numbers then changed the RTL of the stream inputs,
+and the same seed drew eight survivors: 2, 3, 11, 29, 90, 91, 103 and 107.
+The numbers below are those of the later draw, except where a mutant is
+named by its run 08 number. Mutant 102 of run 08 is mutant 105 of the later
+draw, and mutant 108 of run 08 is no longer drawn.
 
 The check was run again with ``signoff run signoff/tnr.toml --only
-design,bench,mutants`` on commit 34e087f. It caught 28 of 30 mutants in the
+design,bench,mutants`` on commit 57dd344. It caught 28 of 30 mutants in the
 draw over all modules and 18 of 20 in control logic, against bars of 26 and
-14, and the draw was the same as in run 08. Its mutant list names ``h16`` as
-the run that catches mutant 102, and the twelve runs took 9.8 s together.
+14, and the twelve runs took 16.7 s together. Four survivors remain. Three of
+them change nothing at the ports, which the lockstep runs below show for the
+testbench's stimulus and, for mutant 91, a proof shows for every input.
+Mutant 103 changes the port but is not reached by any run.
 
 ====== ======================================================= =================================== ==========================
 number change                                                  effect at the ports                 shown by
 ====== ======================================================= =================================== ==========================
-102    u_sequencer.free_count_q - 1, bit 1 inverted            a reference beat that waits for its caught by ``h16``, and
-                                                               row slot is taken 2 cycles late     fails ``workload``,
-                                                                                                   ``refunderrun``,
-                                                                                                   ``h20`` and
+105    u_sequencer.free_count_q - 1, bit 1 inverted (102 in    a reference beat that waits for its caught by ``refskip``,
+       run 08)                                                 row slot is taken 2 cycles late     and by ``workload``,
+                                                                                                   ``heights`` and
                                                                                                    ``rowschange`` too
+2      u_ref_in.in_stripe_q held at 1 after the last row       ref_tready rises between stripes    caught by ``workload``
+90     u_ref_in: rows_left_q == 1 stuck at 0 in in_stripe_q    the same                            caught by ``workload``
+107    u_mv_in.mv_ready: !between_next || drop_next stuck at 1 mv_ready rises between stripes      caught by ``regs``
+11     u_mv_in.last_taken: left_q == 2 compared with 3         mv_ready drops for one cycle before caught by ``latemv``
+                                                               the second-last of three late
+                                                               vectors
 3      u_out.band_left: rows_left_q == 9 inverted              none, because no input lets the     lockstep runs
                                                                last band's drain wait for the flag
 29     u_fdct_ref.gate_enable stuck at 1                       none, because the extra clock edges lockstep runs
@@ -503,8 +512,12 @@ number change                                                  effect at the por
                                                                is low
 91     u_sequencer.rest_q bit 1 inverted below the row start   none, because the bit is right at   ``make mutant-proof``,
                                                                every beat, where rest_q is read    lockstep runs
+103    u_ref_in.hold_next: move || granted == stripe_next      a mark that meets ref_tready low    survives, see below
+       stuck at 0                                              after a short or skipped stripe is
+                                                               taken early instead of waiting at
+                                                               the port
 108    u_out.prefetch_word condition inverted for read_row     none, because no output read waits  lockstep runs
-                                                               across a row end
+       (run 08)                                                across a row end
 ====== ======================================================= =================================== ==========================
 
 Slot release timing
@@ -526,15 +539,17 @@ The testbench models which rows each block row frees, from the cycles at
 which it sent the current beats. When the reference source has held a beat on
 the port for 32 cycles or more with ref_tready low, and the queue can hold
 only words of that beat's row, ref_tready must be high exactly at the edge
-that frees the row and at no earlier edge. The model assumes that rst_n stays
-high, so every run but ``rstclk`` and ``rstcfg`` checks it. Each run prints
-the count of releases it checked. ``workload``, ``h16`` and ``h20`` check two
-each and fail if they check none, and ``refunderrun`` and ``rowschange``
-check one each. The testbench already has the twelve runs that the sign-off
+that frees the row and at no earlier edge. An rst_n pulse restarts the
+block's row count, which the model does not follow, so every run checks it up
+to the first pulse after power-up. Each run prints the count of releases it
+checked: five in ``heights``, two in ``workload`` and one each in
+``refskip`` and ``rowschange``. ``workload`` and ``heights`` fail if they
+check none. The testbench already has the twelve runs that the sign-off
 allows, so the check is part of these runs rather than a run of its own, and
 it adds no measurable time to them.
 
-On mutant 102 all five runs fail at their first release, ``h16`` with::
+On mutant 105 (102 of run 08) all four runs fail at their first release,
+``heights`` with::
 
     ERROR at cycle 13895 (13895.000 ns): ref_tready is low 2101 edges after the last beat of current row y + 7, which frees reference row 24
     ERROR at cycle 13897 (13897.000 ns): ref_tready rises after 1585 cycles on reference row 24, which is not freed at this edge
@@ -545,6 +560,52 @@ of the stripe before. Releases inside a stripe were checked once outside the
 testbench's runs, on a case of three 40-row stripes that the case generator
 wrote to ``build/``, where all 17 releases came at edge 2,101. That case is
 not kept.
+
+Ready between stripes and late vectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface holds off the first beat and the first vector of a stripe with
+ready low until its cur_tuser and snapshot (section Streams). The testbench
+checks this in every cycle, whether or not the source offers a beat. From the
+edge after the last beat (or vector) of a stripe that the block takes whole
+up to the edge that takes the next stripe's cur_tuser, ref_tready (or
+mv_ready) must be low. A stripe that ends short, is skipped, lost, abandoned
+or not paired, or has late vectors, opens no such gap, because the block may
+then take the next mark early. The check ends at the first rst_n pulse after
+power-up, like the slot release check. Each run prints the count of gaps it
+checked.
+
+The paced reference source of ``workload`` leaves ref_tvalid low between
+stripes, and mutants 2 and 90, which keep in_stripe_q set after the last row,
+raise ref_tready there::
+
+    ERROR at cycle 9682 (9682.000 ns): ref_tready is high between stripes, before the cur_tuser of stripe 1
+
+No run left mv_valid low between stripes, so in ``regs``, whose stripes are
+separated by an idle gap, the vector source now holds each stripe's first
+vector until its cur_tuser. Mutant 107 then fails it::
+
+    ERROR at cycle 31122 (31122.000 ns): mv_ready is high between stripes, before the cur_tuser of stripe 1
+
+In ``latemv`` the vector source now sends the last three late vectors of a
+stripe back to back, and pairs before them as it did. The block discards late
+vectors at the port's full rate, so each of the three must be taken at the
+edge after the one before. Mutant 11 ends the stripe one vector early and
+holds the last one back for a cycle::
+
+    ERROR at cycle 20735 (20735.000 ns): mv_ready is low for late vector 259 of stripe 0, offered right after the one before
+
+The interface does not yet say that late vectors are taken at the full rate.
+
+Mutant 103 lets a marked beat on the port raise ref_tready while a data beat
+is still due (after a short stripe) or while a skipped stripe drops its beats.
+In the design such a mark is taken only if ready was already high when it
+came, and otherwise it waits at the port until its stripe is granted. No run
+offers a mark in that state while ready is low: ``refshort`` pauses its
+source after the short stripe so that the mark meets ready high, and the
+skipped stripes drop their beats with ready high. A check that an early mark
+is taken in the first cycle it is offered would catch the mutant once a run
+offers one against a full write queue. That run is not written yet.
 
 Lockstep runs
 ~~~~~~~~~~~~~
@@ -633,4 +694,8 @@ Weaknesses
   testbench's cases reach only the releases by the last block row of a
   stripe.
 - The lockstep runs cover the testbench's stimulus only. Mutants 3, 29 and
-  108 rest on the arguments above and not on a proof.
+  108 (run 08) rest on the arguments above and not on a proof.
+- Mutant 103 survives, because no run offers an early mark against a full
+  write queue.
+- ``regs`` and ``latemv`` changed their vector sources for these checks, as
+  described above.
