@@ -451,17 +451,17 @@ The RTL was taken at commit 84b7b75.
    * - mutant-lockstep
      - every output of mutants 3, 29, 91 and 108 against the design's, at
        every edge of every testbench run
-     - 0 differences in 489,057 clk cycles for each, all 48 runs pass, PASS
-     - RTL and testbench of 55cdbf3 in Verilator, about 40 s to build and
+     - 0 differences in 645,584 clk cycles for each, all 48 runs pass, PASS
+     - RTL and testbench of ebf97b2 in Verilator, about 40 s to build and
        15 s to run for each mutant
    * - mutant-lockstep ``LOCKSTEP_MUTANTS=102``
      - the same, on mutant 102
      - FAIL, ref_tready differs in 5 of 12 runs
-     - RTL and testbench of 55cdbf3 in Verilator
+     - RTL and testbench of ebf97b2 in Verilator
    * - mutant-proof
      - rest_q of mutant 91 against a ghost of the unmutated register
      - proved by k-induction at depth 10, PASS
-     - copy of the sequencer of 55cdbf3 in SymbiYosys, under 2 s
+     - copy of the sequencer of ebf97b2 in SymbiYosys, under 2 s
    * - mutant-proof ``PROOF_PATCH=none``
      - the same, on the unmutated sequencer
      - FAIL at step 6 of the base case, exit 2
@@ -605,7 +605,9 @@ offers a mark in that state while ready is low: ``refshort`` pauses its
 source after the short stripe so that the mark meets ready high, and the
 skipped stripes drop their beats with ready high. A check that an early mark
 is taken in the first cycle it is offered would catch the mutant once a run
-offers one against a full write queue. That run is not written yet.
+offers one against a full write queue. That run is not written yet. The
+lockstep runs on ``tests/lockstep/mutant_103.patch`` confirm that no run
+reaches the condition: no output differs in any of the twelve.
 
 Lockstep runs
 ~~~~~~~~~~~~~
@@ -619,26 +621,28 @@ of its clock, valid or not. Both copies start from zeros, so that no output
 differs through random start values alone. Every run of the testbench then
 passes only if it prints ``BENCH PASS`` and no output differed. The patches
 restate each mutant in the RTL's own terms, and ``LOCKSTEP_MUTANTS`` selects
-them (3, 29, 91 and 108 by default).
+them (3, 29, 91 and 108 by default). The files of 3, 29, 91, 102 and 108 are
+named by their run 08 numbers, and ``mutant_103.patch`` by the later draw's.
 
 The top also counts, on the design, how often each mutant's condition occurs,
 so that a run that never reached it cannot pass unnoticed. Over the twelve
-runs, 489,057 clk cycles were compared for each mutant:
+runs, 645,584 clk cycles were compared for each mutant:
 
 ====== ================================================================ ===========================================
 mutant condition                                                        over the twelve runs
 ====== ================================================================ ===========================================
 3      the last band's drain waits for band_left                        never, and band_left leads the last block
                                                                         row's end by at least 50 cycles
-29     the reference transform's gate is closed, so that the mutant     299,336 cycles
+29     the reference transform's gate is closed, so that the mutant     443,163 cycles
        clocks its data registers where the design does not
-91     rest_q holds its value, so that the mutant's bit 1 toggles       483,142 cycles
+91     rest_q holds its value, so that the mutant's bit 1 toggles       639,273 cycles
 108    an output read waits while the row ends                          never, and no read waits more than 1 cycle
 ====== ================================================================ ===========================================
 
-No output differed for any of the four, and every run passed. Mutant 102
-serves as the control. It differs in five runs (``workload``,
-``refunderrun``, ``h16``, ``h20`` and ``rowschange``), first on ref_tready::
+No output differed for any of the four, and every run passed. Mutant 102 of
+run 08 serves as the control. It differs in five runs (``workload``,
+``refshort``, ``refskip``, ``heights`` and ``rowschange``), first on
+ref_tready::
 
     %Error: lockstep_top.sv:107: Assertion failed in tnr_tb.dut: lockstep: ref_tready is 1 on the design and 0 on the mutant at 13895000
 
