@@ -487,7 +487,8 @@ draw, and mutant 108 of run 08 is no longer drawn.
 The check was run again with ``signoff run signoff/tnr.toml --only
 design,bench,mutants`` on commit 57dd344. It caught 28 of 30 mutants in the
 draw over all modules and 18 of 20 in control logic, against bars of 26 and
-14, and the twelve runs took 16.7 s together. Four survivors remain. Three of
+14, and the twelve runs took 16.7 s together. They also pass in the
+four-state simulator (``make bench-sim``). Four survivors remain. Three of
 them change nothing at the ports, which the lockstep runs below show for the
 testbench's stimulus and, for mutant 91, a proof shows for every input.
 Mutant 103 changes the port but is not reached by any run.
