@@ -136,6 +136,7 @@ module tnr_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+    slot_timing_summary();
     if (first_mismatch != "") $display("tnr_tb: first mismatch: %s", first_mismatch);
     if (errors == 0) begin
       $display("tnr_tb: %s passed at cycle %0d", test_name, cycle);
@@ -646,6 +647,7 @@ module tnr_tb;
 
   function automatic bit mv_allowed();
     if (mv_stripe >= stripe_count) return 1'b0;
+    if (mv_block == 0 && mv_mark_waits(mv_stripe)) return 1'b0;
     if (mv_block < mv_in_time_of[mv_stripe]) return !mv_gaps || stripe_started[mv_stripe];
     return stripe_input_done[mv_stripe] && stripe_output_done[mv_stripe];
   endfunction
@@ -667,10 +669,10 @@ module tnr_tb;
       mv_index++;
       mv_block++;
 
-      // Send late vectors in pairs that end on the stripe's last one. That vector is then taken in the
-      // cycle after the one before it, and the next stripe's mark is offered in the cycle after that.
+      // Send late vectors in pairs, and the stripe's last three back to back. The last one is then taken
+      // in the cycle after the one before it, and the next stripe's mark is offered in the cycle after that.
       if (mv_late_pairs && mv_block > mv_in_time_of[mv_stripe] && mv_block < mv_total_of[mv_stripe] &&
-          (mv_total_of[mv_stripe] - mv_block) % 2 == 0)
+          late_vector_pause(mv_total_of[mv_stripe] - mv_block))
         mv_hold = 3;
       if (mv_block == mv_total_of[mv_stripe]) begin
         vectors_done_cycle[mv_stripe] = cycle;
@@ -1319,5 +1321,196 @@ module tnr_tb;
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
+
+  // ------------------------------------------------------------------------------------------------
+  // Reference slot release
+  // ------------------------------------------------------------------------------------------------
+
+  // Block row y frees the slots of stripe rows 0 to y - 1, and the last block row those of the whole
+  // stripe. A beat held off only by its slot must be taken exactly SLOT_RELEASE_EDGES edges after
+  // the edge that takes the last beat of current row y + 7. An rst_n pulse restarts the block's row
+  // count, which the model does not follow, so the check ends at the first pulse after power-up.
+  localparam int SLOT_RELEASE_EDGES = 2101;
+  localparam int SLOT_ROWS = 20;
+  localparam int SLOT_STALL_EDGES = 32;
+  localparam int REF_QUEUE_WORDS = 4;
+
+  bit slot_rst_high = 1'b0;
+  bit slot_timing = 1'b1;
+  int slot_free = 0;
+  int slot_stripe = 0;
+  int slot_y = 0;
+  int slot_stall = 0;
+  int slot_stall_row = -1;
+  int slot_checked = 0;
+
+  // Runs whose reference must wait for a slot before any rst_n pulse
+  function automatic bit slot_wait_run(string name);
+    return name == "workload" || name == "heights";
+  endfunction
+
+  function automatic int slot_row_base(int s);
+    int base;
+    base = 0;
+    for (int t = 0; t < s; t++) if (enabled_of[t]) base += rows_of[t];
+    return base;
+  endfunction
+
+  // Sample at the falling edge, where the port holds what the next rising edge takes
+  always @(negedge clk) begin
+    int row;
+    int free_before;
+    longint last_beat;
+    bit released;
+
+    if (clk_judge && rst_n) slot_rst_high = 1'b1;
+    if (slot_timing && slot_rst_high && !rst_n) begin
+      slot_timing = 1'b0;
+      $display("tnr_tb: the slot release check ends at the rst_n pulse at cycle %0d", cycle);
+    end
+
+    if (slot_timing && clk_judge && !finished) begin
+      // Step the model of the freed rows up to the coming edge
+      free_before = slot_free;
+      released = 1'b0;
+      while (slot_stripe < stripe_count) begin
+        if (!enabled_of[slot_stripe]) begin
+          slot_stripe++;
+          continue;
+        end
+        last_beat = cur_time[time_base[slot_stripe] + (slot_y + 7) * ROW_SAMPLES + ROW_SAMPLES - 1];
+        if (last_beat < 0 || last_beat + SLOT_RELEASE_EDGES > cycle) break;
+        if (last_beat + SLOT_RELEASE_EDGES == cycle) released = 1'b1;
+        slot_free = slot_row_base(slot_stripe) + ((slot_y == rows_of[slot_stripe] - 8) ? rows_of[slot_stripe] : slot_y);
+        slot_y += 4;
+        if (slot_y > rows_of[slot_stripe] - 8) begin
+          slot_y = 0;
+          slot_stripe++;
+        end
+      end
+
+      // Find the reference row that holds the port, if the queue holds only its words
+      row = -1;
+      if (ref_tvalid && ref_stripe < stripe_count && ref_beat >= REF_QUEUE_WORDS)
+        row = slot_row_base(ref_stripe) + ref_row;
+
+      // Judge a long wait at the edge that frees its row, and any edge that ends one
+      if (slot_stall >= SLOT_STALL_EDGES && slot_stall_row >= 0) begin
+        if (released && slot_stall_row - free_before >= SLOT_ROWS && slot_stall_row - slot_free < SLOT_ROWS) begin
+          slot_checked++;
+          if (ref_tready !== 1'b1)
+            fail($sformatf("ref_tready is low %0d edges after the last beat of current row y + 7, which frees reference row %0d",
+                           SLOT_RELEASE_EDGES, slot_stall_row));
+          else
+            $display("tnr_tb: reference row %0d taken at cycle %0d after a wait of %0d cycles for its slot",
+                     slot_stall_row, cycle, slot_stall);
+        end else if (ref_tready === 1'b1) begin
+          fail($sformatf("ref_tready rises after %0d cycles on reference row %0d, which is not freed at this edge",
+                         slot_stall, slot_stall_row));
+        end
+      end
+
+      // Count the cycles that the beat waits
+      if (ref_tvalid && ref_tready === 1'b0) begin
+        if (row != slot_stall_row) slot_stall = 0;
+        slot_stall++;
+        slot_stall_row = row;
+      end else begin
+        slot_stall = 0;
+        slot_stall_row = -1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------------------------------
+  // Ready between stripes
+  // ------------------------------------------------------------------------------------------------
+
+  // After the last beat or vector of a stripe that the block takes whole, ref_tready and mv_ready stay
+  // low up to the next stripe's cur_tuser, whether or not the source offers a beat. Stripes after which
+  // a mark may be taken early open no gap, and the check ends at the first rst_n pulse after power-up.
+  int ready_ref_seen = 0;
+  int ready_mv_seen = 0;
+  int ready_ref_next = -1;
+  int ready_mv_next = -1;
+  int ready_gaps_checked = 0;
+  bit ready_ref_failed = 1'b0;
+  bit ready_mv_failed = 1'b0;
+
+  // Pause after a late vector that leaves this many, so that the last three come back to back
+  function automatic bit late_vector_pause(int left);
+    return (left % 2 == 0 && left != 2) || left == 3;
+  endfunction
+
+  // Hold the first vector of each stripe of regs until its cur_tuser, so that mv_valid is low between
+  // stripes
+  function automatic bit mv_mark_waits(int t);
+    return test_name == "regs" && !(stripe_started[t] && stripe_start_cycle[t] < cycle);
+  endfunction
+
+  // Take the last three late vectors of a stripe at consecutive edges, since the block discards late
+  // vectors at the full rate
+  int late_run_block = -1;
+  longint late_run_edge = -1;
+
+  always @(negedge clk) begin
+    if (mv_late_pairs && clk_judge && !finished && mv_valid && mv_stripe < stripe_count &&
+        mv_block >= mv_in_time_of[mv_stripe] && mv_total_of[mv_stripe] - mv_block <= 2) begin
+      if (mv_block == late_run_block + 1 && cycle == late_run_edge + 1 && mv_ready !== 1'b1)
+        fail($sformatf("mv_ready is low for late vector %0d of stripe %0d, offered right after the one before",
+                       mv_block, mv_stripe));
+    end
+    if (mv_valid && mv_ready === 1'b1) begin
+      late_run_block = mv_block;
+      late_run_edge = cycle;
+    end
+  end
+
+  function automatic bit gap_open(int next);
+    return next >= 0 && next < stripe_count && !(stripe_started[next] && stripe_start_cycle[next] < cycle);
+  endfunction
+
+  bit ready_rst_high = 1'b0;
+  bit ready_timing = 1'b1;
+
+  always @(negedge clk) begin
+    if (clk_judge && rst_n) ready_rst_high = 1'b1;
+    if (ready_rst_high && !rst_n) ready_timing = 1'b0;
+    if (!ready_timing) begin
+      ready_ref_next = -1;
+      ready_mv_next = -1;
+    end
+
+    // Open a gap when a stream moves past a stripe that it sent whole
+    if (ready_timing && clk_judge && !finished && ref_stripe != ready_ref_seen) begin
+      ready_ref_next = (ref_stripe < stripe_count && !ref_mark_may_be_early(ref_stripe)) ? ref_stripe : -1;
+      ready_ref_failed = 1'b0;
+      if (gap_open(ready_ref_next)) ready_gaps_checked++;
+    end
+    if (ready_timing && clk_judge && !finished && mv_stripe != ready_mv_seen) begin
+      ready_mv_next = (mv_stripe < stripe_count && !mv_mark_may_be_early(mv_stripe)) ? mv_stripe : -1;
+      ready_mv_failed = 1'b0;
+      if (gap_open(ready_mv_next)) ready_gaps_checked++;
+    end
+    ready_ref_seen = ref_stripe;
+    ready_mv_seen = mv_stripe;
+
+    // Judge every edge of an open gap, up to the one that takes the next cur_tuser
+    if (gap_open(ready_ref_next) && ref_tready !== 1'b0 && !ready_ref_failed) begin
+      ready_ref_failed = 1'b1;
+      fail($sformatf("ref_tready is high between stripes, before the cur_tuser of stripe %0d", ready_ref_next));
+    end
+    if (gap_open(ready_mv_next) && mv_ready !== 1'b0 && !ready_mv_failed) begin
+      ready_mv_failed = 1'b1;
+      fail($sformatf("mv_ready is high between stripes, before the cur_tuser of stripe %0d", ready_mv_next));
+    end
+  end
+
+  task automatic slot_timing_summary();
+    $display("tnr_tb: %0d reference slot releases checked, ready low checked in %0d gaps between stripes",
+             slot_checked, ready_gaps_checked);
+    if (slot_wait_run(test_name) && slot_checked == 0)
+      fail("no reference beat waited for its slot, so the slot release was not checked");
+  endtask
 
 endmodule
