@@ -120,6 +120,14 @@ next row is still in use. To avoid underruns, the source must have reference
 row y + 11 complete before current row y + 7 completes, and it can always
 meet this by sending whenever ref_tready is high.
 
+A row slot is freed once the last block row that reads it has been fetched.
+Block row y frees the slots of stripe rows 0 to y - 1, and the last block row
+of a stripe (y = H - 8) frees the whole stripe. If edge E takes the last beat
+of current row y + 7, a reference beat that waits only for a slot freed by
+block row y is taken at edge E + 2,101 when the source holds it on the port,
+and ref_tready is low before that edge. This holds at every legal current
+rate, from one rst_n to the next.
+
 Vectors are taken where mv_valid and mv_ready are both high, one for each
 block in block order (block row by block row, bx = 0 to 64), so a stripe has
 65 (H/4 - 1) vectors. mv_data[15] marks the first vector of a stripe, and
@@ -342,7 +350,8 @@ Late or missing vectors
 
 Vectors are counted by block. A block whose vector has not arrived when it is
 fetched is an underrun. A vector that arrives after its block was fetched is
-accepted and discarded, so the next vector still reaches its own block.
+accepted at the port's full rate and discarded, so the next vector still
+reaches its own block.
 A vector that arrives in its block's lookup cycle, or in the cycle before, is
 late.
 Vectors of a stripe that arrive after its last block was fetched are
