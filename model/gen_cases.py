@@ -184,7 +184,8 @@ CASES = {
     # name: stripes, tables, noise sigma, vector style
     "workload": ([(20, None, None, 1, 1), (16, None, None, 1, 1), (20, None, None, 1, 1)], [table_rising], 12, "mixed"),
     "gaps": ([(20, None, None, 1, 1)], [table_flat], 20, "mixed"),
-    "refshort": ([(20, 12, None, 1, 1), (16, None, None, 1, 0), (16, None, None, 1, 1)], [table_rising], 12, "mixed"),
+    "refshort": ([(20, 12, None, 1, 1), (16, None, None, 1, 0), (16, 10, None, 1, 1), (16, 0, None, 1, 0),
+                 (16, 0, None, 1, 0), (16, None, None, 1, 1)], [table_rising], 12, "mixed"),
     "refskip": ([(16, None, None, 1, 1), (16, 0, None, 1, 0), (16, None, None, 1, 1)], [table_rising], 12, "mixed"),
     "latemv": ([(20, None, 153, 1, 1), (20, None, None, 1, 1)], [table_mean_only], 12, "mixed"),
     "clamp": ([(16, None, None, 1, 1)], [table_strong], 16, "extreme"),

@@ -555,6 +555,11 @@ module tnr_tb;
   int ref_row = 0;
   int ref_beat = 0;
   int ref_hold = 0;
+  int ref_waits = 0;
+  longint ref_wait_start = 0;
+  int short_references = 0;
+  bit mark_on_low_ready = 1'b0;
+  int low_ready_offers = 0;
   bit early_ref_mark [MAX_STRIPES];
 
   // Pass over the stripes that the source skips on ref_
@@ -590,6 +595,13 @@ module tnr_tb;
     return cur_stripe == ref_stripe && stripe_started[ref_stripe] && cur_row + REF_LEAD_ROWS >= ref_row;
   endfunction
 
+  task automatic offer_ref_beat();
+    ref_tvalid <= 1'b1;
+    ref_tdata <= ref_mem[ref_address(ref_stripe, ref_row, ref_beat)];
+    ref_tuser <= {beat_number(ref_stripe, ref_row == 0 && ref_beat == 0), ref_row == 0 && ref_beat == 0};
+    ref_tlast <= (ref_beat == REF_BEATS - 1);
+  endtask
+
   always @(posedge clk) begin
     bit presented;
     bit short_stripe;
@@ -600,6 +612,12 @@ module tnr_tb;
         if (ref_row == 0 && ref_beat == 0 && ref_mark_may_be_early(ref_stripe)) begin
           early_ref_mark[ref_stripe] = 1'b1;
           $display("tnr_tb: reference mark of stripe %0d taken early at cycle %0d", ref_stripe, cycle);
+
+          // Only a mark that meets ref_tready already high may be taken early. One that meets it low
+          // must wait at the port for its own stripe.
+          if (ref_waits > 0)
+            fail($sformatf("reference mark of stripe %0d taken early, although it met ref_tready low at cycle %0d",
+                           ref_stripe, ref_wait_start));
         end else begin
           fail($sformatf("reference row %0d beat %0d of stripe %0d taken before its cur_tuser",
                          ref_row, ref_beat, ref_stripe));
@@ -618,21 +636,44 @@ module tnr_tb;
         end
       end
       presented = 1'b0;
+      ref_waits = 0;
       ref_tvalid <= 1'b0;
       if (ref_gaps && $urandom_range(9, 0) < 3) ref_hold = $urandom_range(6, 1);
 
-      // Pause after a short stripe so that the write queue drains and ref_tready is high for the
-      // data beat still due when the next mark comes. A mark that meets ready low waits at the port.
-      if (short_stripe) ref_hold = SHORT_REFERENCE_PAUSE;
+      // Pause after the first short stripe so that the write queue drains and ref_tready is high for
+      // the data beat still due when the next mark comes. After a later one, offer the next mark in a
+      // cycle with ref_tready low, so that the block must hold it at the port.
+      if (short_stripe) begin
+        short_references++;
+        if (short_references == 1) ref_hold = SHORT_REFERENCE_PAUSE;
+        else mark_on_low_ready = 1'b1;
+      end
+    end else if (ref_tvalid && clk_judge) begin
+      if (ref_waits == 0) ref_wait_start = cycle;
+      ref_waits++;
     end
-    if (!presented && clk_judge) begin
+    if (!presented && clk_judge && !mark_on_low_ready) begin
       if (ref_index == 0) skip_empty_reference();
       if (ref_hold > 0) ref_hold--;
-      else if (ref_allowed()) begin
-        ref_tvalid <= 1'b1;
-        ref_tdata <= ref_mem[ref_address(ref_stripe, ref_row, ref_beat)];
-        ref_tuser <= {beat_number(ref_stripe, ref_row == 0 && ref_beat == 0), ref_row == 0 && ref_beat == 0};
-        ref_tlast <= (ref_beat == REF_BEATS - 1);
+      else if (ref_allowed()) offer_ref_beat();
+    end
+  end
+
+  // Offer the mark after a short stripe at a falling edge where ref_tready is low. The write queue
+  // fills while beats stream, so ready drops within a few cycles of the last beat.
+  int low_ready_search = 0;
+
+  always @(negedge clk) begin
+    if (mark_on_low_ready && ref_allowed()) begin
+      if (ref_tready === 1'b0) begin
+        offer_ref_beat();
+        mark_on_low_ready = 1'b0;
+        low_ready_offers++;
+        $display("tnr_tb: reference mark of stripe %0d offered at cycle %0d with ref_tready low", ref_stripe, cycle);
+      end else if (++low_ready_search == SHORT_REFERENCE_PAUSE) begin
+        fail($sformatf("ref_tready stays high for %0d cycles after a short reference stripe", low_ready_search));
+        offer_ref_beat();
+        mark_on_low_ready = 1'b0;
       end
     end
   end
@@ -1511,6 +1552,8 @@ module tnr_tb;
              slot_checked, ready_gaps_checked);
     if (slot_wait_run(test_name) && slot_checked == 0)
       fail("no reference beat waited for its slot, so the slot release was not checked");
+    if (test_name == "refshort" && low_ready_offers == 0)
+      fail("no reference mark was offered with ref_tready low after a short stripe");
   endtask
 
 endmodule
