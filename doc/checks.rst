@@ -148,11 +148,14 @@ so that stripe has none.
      - A 20-row stripe whose eager reference stops after 12 rows. The source
        pauses 32 cycles, so that the next mark meets ref_tready high for the
        data beat still due and is taken early. Once the stripe's output has
-       left, a 4 ns rst_n, and the next stripe starts at E3. A third stripe
-       follows back to back.
+       left, a 4 ns rst_n, and the next stripe starts at E3. Four more
+       stripes follow back to back. The reference of stripe 3 stops after 10
+       of 16 rows, stripes 4 and 5 get none, and the mark of stripe 6 is
+       offered in a cycle with ref_tready low.
      - The early mark is taken before the reset. Stripe 1 has 139 underrun
-       blocks, stripe 2 has all 195 (its mark was cleared), stripe 3 none.
-       UNDERRUNS reads 334.
+       blocks, stripe 2 has all 195 (its mark was cleared), stripe 3 has
+       134, stripes 4 and 5 have all 195 and stripe 6 none. The mark of
+       stripe 6 waits at the port for its own stripe. UNDERRUNS reads 858.
      - A1
    * - ``refskip``
      - Three stripes numbered 14, 15 and 0. The reference source skips
@@ -487,10 +490,27 @@ The check was run again with ``signoff run signoff/tnr.toml --only
 design,bench,mutants`` on commit 57dd344. It caught 28 of 30 mutants in the
 draw over all modules and 18 of 20 in control logic, against bars of 26 and
 14, and the twelve runs took 16.7 s together. They also pass in the
-four-state simulator (``make bench-sim``). Four survivors remain. Three of
-them change nothing at the ports, which the lockstep runs below show for the
-testbench's stimulus and, for mutant 91, a proof shows for every input.
-Mutant 103 changes the port but is not reached by any run.
+four-state simulator (``make bench-sim``). Mutant 103 changed the ports but
+was reached by no run.
+
+After the check on marks that meet ready low and the longer ``refshort``
+(section Marks that meet ready low), ``signoff run signoff/tnr.toml --only
+design,bench,coverage,mutants`` on commit f7a1f75 caught 28 of 30 in the draw
+over all modules and 19 of 20 in control logic. Mutant 103 is caught by
+``refshort``. The twelve runs took 13.6 s of simulation in the bench check
+(``rtl_simulation_s``) and 11.4 s when run alone, and coverage reached 98.3%
+of the lines and 98.0% of the branches. Three survivors remain (3, 29 and
+91), and none of them changes the ports, which the lockstep runs below show
+for the testbench's stimulus and, for mutant 91, a proof shows for every
+input.
+
+======================== ================ ================
+result                   commit 57dd344   commit f7a1f75
+======================== ================ ================
+all modules              28 of 30         28 of 30
+control logic            18 of 20         19 of 20
+survivors                3, 29, 91, 103   3, 29, 91
+======================== ================ ================
 
 ====== ======================================================= =================================== ==========================
 number change                                                  effect at the ports                 shown by
@@ -512,10 +532,10 @@ number change                                                  effect at the por
                                                                is low
 91     u_sequencer.rest_q bit 1 inverted below the row start   none, because the bit is right at   ``make mutant-proof``,
                                                                every beat, where rest_q is read    lockstep runs
-103    u_ref_in.hold_next: move || granted == stripe_next      a mark that meets ref_tready low    survives, see below
-       stuck at 0                                              after a short or skipped stripe is
-                                                               taken early instead of waiting at
-                                                               the port
+103    u_ref_in.hold_next: move || granted == stripe_next      a mark three stripes ahead that     caught by ``refshort``
+       stuck at 0                                              meets ref_tready low after a short
+                                                               stripe is taken early instead of
+                                                               waiting at the port
 108    u_out.prefetch_word condition inverted for read_row     none, because no output read waits  lockstep runs
        (run 08)                                                across a row end
 ====== ======================================================= =================================== ==========================
@@ -597,17 +617,48 @@ holds the last one back for a cycle::
 
 The interface does not yet say that late vectors are taken at the full rate.
 
-Mutant 103 lets a marked beat on the port raise ref_tready while a data beat
-is still due (after a short stripe) or while a skipped stripe drops its beats.
-In the design such a mark is taken only if ready was already high when it
-came, and otherwise it waits at the port until its stripe is granted. No run
-offers a mark in that state while ready is low: ``refshort`` pauses its
-source after the short stripe so that the mark meets ready high, and the
-skipped stripes drop their beats with ready high. A check that an early mark
-is taken in the first cycle it is offered would catch the mutant once a run
-offers one against a full write queue. That run is not written yet. The
-lockstep runs on ``tests/lockstep/mutant_103.patch`` confirm that no run
-reaches the condition: no output differs in any of the twelve.
+Marks that meet ready low
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface lets the block take a mark early only where ref_tready is
+already high for a data beat that is due. A mark that meets ref_tready low
+must wait at the port until its own stripe is granted. The testbench checks
+this in every run. A reference mark taken before its stripe's cur_tuser fails
+the run if it was on the port at an earlier edge with ref_tready low.
+
+Mutant 103 lets such a mark raise ref_tready once the write queue has room,
+while a short stripe still expects data beats. The mutant still holds most
+marks, because the port also compares the mark with the table entry of the
+next stripe. While no next stripe is granted, that entry holds the stripe
+granted before the short one, and a mark one or two stripes after the short
+stripe compares as ahead of it and is held anyway. Only a mark three stripes
+after the short one, the most that the interface allows ahead of the current
+stream, compares as behind and depends on the term that the mutant removes. A first version of the case, with the next
+stripe's mark offered right after the short stripe, therefore passed on the
+mutant.
+
+``refshort`` now has six stripes. After the short reference of stripe 3 the
+source skips the references of stripes 4 and 5 and offers the mark of stripe
+6 at a falling edge where ref_tready is low. While beats stream, ref_tready
+is low one cycle in five because the queue is full, so such an edge comes
+within a few cycles of the last beat, and the run fails if none comes within
+32. The first short stripe keeps its pause, so that its mark is still taken
+early and cleared by rst_n. The design holds the mark of stripe 6 at the port
+from cycle 31389, passes stripes 4 and 5 from there, and takes it once stripe
+6 is granted. The mutant takes it at the next edge (the testbench counts
+stripes from 0, so the sixth stripe is stripe 5)::
+
+    tnr_tb: reference mark of stripe 5 offered at cycle 31389 with ref_tready low
+    ERROR at cycle 31390 (31390.500 ns): reference mark of stripe 5 taken early, although it met ref_tready low at cycle 31389
+
+The run then also fails on the reference beats that follow the mark and on
+the underrun flags of stripe 3. The lockstep run on
+``tests/lockstep/mutant_103.patch`` differs in ``refshort`` alone::
+
+    %Error: lockstep_top.sv:107: Assertion failed in tnr_tb.dut: lockstep: ref_tready is 0 on the design and 1 on the mutant at 31390000
+
+The case grew from 46,491 to 72,601 cycles, and ``refshort`` now takes about
+1 s.
 
 Lockstep runs
 ~~~~~~~~~~~~~
@@ -626,16 +677,16 @@ named by their run 08 numbers, and ``mutant_103.patch`` by the later draw's.
 
 The top also counts, on the design, how often each mutant's condition occurs,
 so that a run that never reached it cannot pass unnoticed. Over the twelve
-runs, 645,584 clk cycles were compared for each mutant:
+runs, 671,694 clk cycles were compared for each mutant:
 
 ====== ================================================================ ===========================================
 mutant condition                                                        over the twelve runs
 ====== ================================================================ ===========================================
 3      the last band's drain waits for band_left                        never, and band_left leads the last block
                                                                         row's end by at least 50 cycles
-29     the reference transform's gate is closed, so that the mutant     443,163 cycles
+29     the reference transform's gate is closed, so that the mutant     450,220 cycles
        clocks its data registers where the design does not
-91     rest_q holds its value, so that the mutant's bit 1 toggles       639,273 cycles
+91     rest_q holds its value, so that the mutant's bit 1 toggles       664,789 cycles
 108    an output read waits while the row ends                          never, and no read waits more than 1 cycle
 ====== ================================================================ ===========================================
 
@@ -699,7 +750,8 @@ Weaknesses
   stripe.
 - The lockstep runs cover the testbench's stimulus only. Mutants 3, 29 and
   108 (run 08) rest on the arguments above and not on a proof.
-- Mutant 103 survives, because no run offers an early mark against a full
-  write queue.
+- Mutant 103 is caught only by a mark three stripes ahead after a short
+  stripe. No run offers a mark against ref_tready low while a disabled stripe
+  drops its beats, the other state in which the mutant raises ready.
 - ``regs`` and ``latemv`` changed their vector sources for these checks, as
   described above.
