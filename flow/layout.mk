@@ -25,11 +25,12 @@ define layout_stage
 	@echo "layout: $(1)"
 	@$(LAYOUT_ENV) $(2) bash -o pipefail -c 'start=$$(date +%s); \
 		$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1)$(3).log \
-		| { grep -E "^(floorplan|macro|pins|scan|pdn|place|cts|grt|route|eco|finish|views|slack|Design area|worst slack|tns)" || true; }; \
+		| { grep -E "^(floorplan|macro|pins|scan|pdn|place|cts|grt|route|eco|finish|views|slack|hold|Design area|worst slack|tns)" || true; }; \
 		status=$$?; echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status'
 endef
 
-.PHONY: floorplan scan-swap pdn place cts global-route route eco finish gds slack-table views handoff layout check-floorplan layout-picture
+.PHONY: floorplan scan-swap pdn place cts global-route route eco finish gds slack-table views handoff layout check-floorplan layout-picture \
+	hold-buffers hold-margin
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan-swap: $(LAYOUT_DIR)/2_scan.odb
@@ -81,6 +82,15 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 # Coefficient path slack on the final database
 $(SLACK_TABLE): $(LAYOUT_DIR)/8_final.odb flow/slack_table.tcl
 	$(call layout_stage,slack_table)
+
+# Hold buffers by class and the worst hold paths of each, on the final database and its extraction
+hold-buffers: $(LAYOUT_DIR)/8_final.odb flow/hold_buffers.tcl
+	$(call layout_stage,hold_buffers,HOLD_SPEF=$(LAYOUT_DIR)/7_eco.spef HOLD_SLACKS=$(LAYOUT_DIR)/hold_slacks.tsv)
+
+# Hold slack of the flow's extraction against that of a sign-off run, endpoint by endpoint
+HOLD_SIGNOFF ?= build/signoff/tnr/timing
+hold-margin: hold-buffers scripts/hold_margin.py
+	$(PYTHON_EXE) scripts/hold_margin.py $(LAYOUT_DIR)/hold_slacks.tsv $(HOLD_SIGNOFF) --within 50 --label extracted
 
 # Timing views, each corner in a session of its own, from constraints without the driving cell,
 # which the models would otherwise count into every arc
