@@ -115,6 +115,9 @@ foreach entry $macro_clock_pins {
     incr index
 }
 
+# Stitch the chains again by clock leaf
+source flow/scan_restitch.tcl
+
 # Legalize the tree
 detailed_placement
 global_connect

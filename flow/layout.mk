@@ -60,7 +60,7 @@ $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl flow/scan_stit
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/4_place.odb
 
-$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl flow/scan_rules.tcl
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl flow/scan_rules.tcl flow/scan_restitch.tcl
 	$(call layout_stage,cts)
 
 $(LAYOUT_DIR)/6_grt.odb: $(LAYOUT_DIR)/5_cts.odb flow/global_route.tcl
