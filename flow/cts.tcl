@@ -76,9 +76,9 @@ foreach inst [$block getInsts] {
 }
 
 # Hang each SRAM clock pin on a leaf buffer of its own, a copy of the nearest register leaf
-# driven from the same net, so that the pin is balanced with the registers. The buffer stands
-# just outside the macro edge that holds the pin.
+# driven from the same net. The buffer stands just outside the macro edge that holds the pin.
 set index 0
+set sram_leaves {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm clock_net
     set port [[lindex [$clock_net getBTerms] 0] getName]
@@ -109,6 +109,7 @@ foreach entry $macro_clock_pins {
     }
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
+    lappend sram_leaves $buffer
     puts [format "cts: %s/%s on %s, copied from %s %.1f um away" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$master getName] \
         [$nearest getName] [microns $nearest_distance]]
@@ -128,6 +129,45 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "cts: tree"
+
+# Clock each SRAM ahead of the flops that write it. Its inputs need 50 ps of hold, which a
+# flop's clock-to-output alone does not give when both are clocked together, so each SRAM
+# leaf is moved up the tree, one buffer at a time, until the worst hold slack into its macro
+# at either corner reaches the margin without hold buffers. Setup into the SRAMs has several
+# hundred ps to spare.
+for {set step 0} {$step < $sram_clock_steps} {incr step} {
+    set moved 0
+    foreach buffer $sram_leaves {
+        set macro ""
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro [$iterm getInst]
+            }
+        }
+        set pins [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
+        set slack ""
+        foreach corner $corners {
+            set path [lindex [find_timing_paths -scenes $corner -path_delay min -to $pins] 0]
+            if {$slack eq "" || [get_property $path slack] < $slack} {
+                set slack [get_property $path slack]
+            }
+        }
+        if {$slack >= $hold_margin} continue
+        set input [$buffer findITerm A]
+        set parent [driver_of [$input getNet]]
+        if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
+        set upper [[[$parent getInst] findITerm A] getNet]
+        if {[llength [$upper getBTerms]] > 0} continue
+        $input disconnect
+        $input connect $upper
+        puts [format "cts: %s moved up to %s, hold into %s was %.1f ps" [$buffer getName] \
+            [$upper getName] [$macro getName] $slack]
+        incr moved
+    }
+    if {$moved == 0} break
+    estimate_parasitics -placement
+}
+report_corners "cts: SRAM clocks"
 
 # Repair slew and load, setup at the slow corner and hold at both
 repair_design

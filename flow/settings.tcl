@@ -140,6 +140,8 @@ set max_placed_utilization 0.70
 # Clock tree
 # Clock wires are estimated on M5, whose resistance is under half of the platform's clock figure.
 set clock_wire_layer M5
+# An SRAM leaf is moved up the register tree by at most this many buffers.
+set sram_clock_steps 4
 # Hold is repaired with this much in hand at both corners, since the extracted wires differ from the estimate.
 set hold_margin 10
 
