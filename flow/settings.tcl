@@ -142,15 +142,16 @@ set max_placed_utilization 0.70
 set clock_wire_layer M5
 # An SRAM leaf is moved up the register tree by at most this many buffers.
 set sram_clock_steps 4
-# Hold is repaired with this much in hand at both corners, since the extracted wires differ from the estimate.
-set hold_margin 10
+# Hold is repaired on the estimates to the routed ECO's margin, so that few endpoints are left to it.
+set hold_margin 6
 
 # Routing capacity
 set routing_adjustment 0.25
 
 # Routed ECO
-# Hold is repaired to a small margin only, which covers the difference between this extraction and sign-off's.
-set eco_hold_margin 3
+# On run 08's database, sign-off's extraction read hold up to 5.4 ps below this flow's on the same
+# endpoints, so the ECO repairs hold to 6 ps.
+set eco_hold_margin 6
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
