@@ -20,6 +20,20 @@ puts "place: global placement done at [expr {[clock seconds] - $start}] s"
 # Buffer every port that switches, since sign-off wants no logic right at a port
 buffer_ports
 
+# Keep the nets between the ports and their buffers, so that no later repair joins logic to a port
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getName] ni $clock_ports && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+    }
+}
+
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement
 repair_design
