@@ -174,7 +174,10 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
+tighten_input_hold
 repair_timing -hold -hold_margin $hold_margin
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 puts "cts: repair done at [expr {[clock seconds] - $start}] s"
 
 # Legalize and tie new cells to the supplies

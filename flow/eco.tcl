@@ -30,6 +30,7 @@ foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
 close $report
 
 # Find whether a corner misses setup, or hold by the margin above
+tighten_input_hold
 set setup_missed 0
 set hold_missed 0
 foreach scene [sta::scenes] {
@@ -51,6 +52,8 @@ if {$setup_missed} {
 if {$hold_missed} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 global_connect

@@ -25,7 +25,10 @@ repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -global_routing
+tighten_input_hold
 repair_timing -hold -hold_margin $hold_margin
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 global_connect

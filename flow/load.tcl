@@ -50,6 +50,25 @@ proc set_wire_values {} {
     set_layer_rc -layer M9 -resistance $m9_resistance
 }
 
+# Tighten the minimum input delays by the ports' extra hold margin, for repair only
+proc tighten_input_hold {} {
+    global port_hold_extra reset_ports
+    set references [dict create]
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {$name in $reset_ports} continue
+        set path [lindex [find_timing_paths -from $port -path_delay min] 0]
+        if {$path eq ""} continue
+        set clock [get_property $path startpoint_clock]
+        if {$clock eq "" || $clock eq "NULL"} continue
+        set clock_name [get_full_name $clock]
+        if {![dict exists $references $clock_name]} {
+            dict set references $clock_name [at_mean_arrival $clock_name]
+        }
+        set_input_delay {*}[dict get $references $clock_name] -min [expr {-$port_hold_extra}] $port
+    }
+}
+
 # Convert units
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]

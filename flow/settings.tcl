@@ -145,6 +145,11 @@ set sram_clock_steps 4
 # Hold is repaired on the estimates to the routed ECO's margin, so that few endpoints are left to it.
 set hold_margin 6
 
+# Input ports are repaired to this much more, because their budget counts from one register's
+# clock arrival, which this extraction and sign-off's read apart with no common path to cancel
+# it. On run 09, sign-off read input hold up to 10.2 ps below this flow, registers 4.1 ps.
+set port_hold_extra 5
+
 # Routing capacity
 set routing_adjustment 0.25
 
