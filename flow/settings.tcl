@@ -147,15 +147,15 @@ set hold_margin 6
 
 # Input ports are repaired to this much more, because their budget counts from one register's
 # clock arrival, which this extraction and sign-off's read apart with no common path to cancel
-# it. On run 09, sign-off read input hold up to 10.2 ps below this flow, registers 4.1 ps.
+# it. In run 09, sign-off read input hold up to 10.2 ps below this flow.
 set port_hold_extra 5
 
 # Routing capacity
 set routing_adjustment 0.25
 
 # Routed ECO
-# On run 08's database, sign-off's extraction read hold up to 5.4 ps below this flow's on the same
-# endpoints, so the ECO repairs hold to 6 ps.
+# In runs 08 and 09, sign-off read hold between registers up to 4.9 ps below this flow's
+# extraction on the same endpoints, so the ECO repairs hold to 6 ps.
 set eco_hold_margin 6
 
 # Fill

@@ -9,7 +9,7 @@ import sys
 
 
 def signoff_slacks(timing_dir, mode, corner):
-    """Read the worst hold slack of each endpoint from a sign-off run, in ps."""
+    """Read the worst hold slack of each endpoint from a sign-off run, in ps, with its start."""
     slacks = {}
     facts = pathlib.Path(timing_dir) / mode / corner / "sta.tsv"
     with open(facts) as stream:
@@ -18,8 +18,9 @@ def signoff_slacks(timing_dir, mode, corner):
                 continue
             slack = float(row[4]) * 1000.0
             pin = row[5]
-            if pin not in slacks or slack < slacks[pin]:
-                slacks[pin] = slack
+            start = row[6] if len(row) > 6 else ""
+            if pin not in slacks or slack < slacks[pin][0]:
+                slacks[pin] = (slack, start)
     return slacks
 
 
@@ -39,7 +40,7 @@ def main():
     parser.add_argument("flow", help="endpoint slacks written by flow/hold_buffers.tcl")
     parser.add_argument("signoff", help="timing folder of a sign-off run")
     parser.add_argument("--mode", default="func")
-    parser.add_argument("--within", type=float, default=20.0,
+    parser.add_argument("--within", type=float, default=50.0,
                         help="compare endpoints whose flow slack is under this, in ps")
     parser.add_argument("--label", default="")
     arguments = parser.parse_args()
@@ -48,20 +49,26 @@ def main():
     worst = None
     for corner in ("SS", "FF"):
         signoff = signoff_slacks(arguments.signoff, arguments.mode, corner)
-        differences = sorted(signoff[pin] - slack for pin, slack in flow[corner].items()
-                             if slack < arguments.within and pin in signoff)
-        if not differences:
-            print(f"hold-margin: {corner} has no endpoint under {arguments.within} ps in both")
-            continue
-        count = len(differences)
-        low = differences[0]
-        tenth = differences[max(0, count // 1000)]
-        print(f"hold-margin: {arguments.label} {corner} {count} endpoints under {arguments.within:.0f} ps, "
-              f"sign-off minus flow: least {low:+.2f}, 0.1% {tenth:+.2f}, "
-              f"median {statistics.median(differences):+.2f}, most {differences[-1]:+.2f} ps, "
-              f"{sum(1 for value in differences if value < 0)} worse at sign-off")
-        worst = low if worst is None else min(worst, low)
+        groups = {"registers": [], "input ports": []}
+        for pin, slack in flow[corner].items():
+            if slack >= arguments.within or pin not in signoff:
+                continue
+            signoff_slack, start = signoff[pin]
+            group = "registers" if "/" in start else "input ports"
+            groups[group].append(signoff_slack - slack)
+        for group, differences in groups.items():
+            if not differences:
+                continue
+            differences.sort()
+            count = len(differences)
+            low = differences[0]
+            print(f"hold-margin: {arguments.label} {corner} {group}, {count} endpoints under "
+                  f"{arguments.within:.0f} ps, sign-off minus flow: least {low:+.2f}, "
+                  f"0.1% {differences[count // 1000]:+.2f}, median {statistics.median(differences):+.2f}, "
+                  f"most {differences[-1]:+.2f} ps")
+            worst = low if worst is None else min(worst, low)
     if worst is None:
+        print(f"hold-margin: no endpoint under {arguments.within} ps in both")
         sys.exit(1)
     print(f"hold-margin: {arguments.label} sign-off reads at most {max(0.0, -worst):.2f} ps less than the flow")
 
