@@ -9,6 +9,9 @@ SLVT share and the starting utilization. You run them from the project root
 with ``make coef-path``, ``make xreset``, ``make stripe-align``,
 ``make scan-shift`` and ``make check-targets``. Each prints its progress and
 its result, and fails the make target on a failure or a missing input.
+Two more, ``make mutant-lockstep`` and ``make mutant-proof``, show that the
+mutants that the testbench leaves alive change nothing at the ports. They are
+run by hand and are not part of ``make signoff``.
 
 Coefficient path
 ----------------
@@ -66,10 +69,11 @@ Stripe alignment after reset
 
 The testbench ``tests/stripe_align/stripe_align_tb.sv`` drives ``tnr`` at its
 ports with the case ``tests/cases/stripe_align``, four stripes A to D of 16
-rows with all their reference rows and vectors. It loads the noise table,
-sets ROWS to 16 and CTRL.ENABLE to 1, and sends the current stripes back to
-back at one sample every second cycle. The reference and vector sources send
-whenever ready is high.
+rows with all their reference rows and vectors. The stripes carry the numbers
+0 to 3 on all three streams. The testbench loads the noise table, sets ROWS to
+16 and CTRL.ENABLE to 1, and sends the current stripes back to back at one
+sample every second cycle. The reference and vector sources send whenever
+ready is high.
 
 rst_n falls in row 12 of stripe B, after the last output beat of stripe A, and
 rises after the last current beat of stripe C. Stripe C, with its cur_tuser,
@@ -81,23 +85,31 @@ streams.
 The output of stripe A, and the beats of stripe B that leave before the
 reset, must equal the model bit for bit. Every beat from the cur_tuser of
 stripe D on must equal the model's output for stripe D blended with its own
-reference and vectors, which is what the specification asks. The first
-mismatch is printed with its row, column and cycle. The testbench also counts
-the beats that equal ``behind.mem``, the blend of stripe D with stripe C's
-reference and vectors, so that the known fault can be told from any other.
+reference and vectors, with no underrun, and every out_tuser must carry the
+stripe's number. This is what the interface asks in its section Reset between
+streams: stripe C's marks are one behind stripe D, so they are dropped with
+their stripes, and stripe D's own reference arrives long before block row 0
+waits for it. The first mismatch is printed with its row, column and cycle.
+The testbench also counts the beats that equal ``behind.mem``, the blend of
+stripe D with stripe C's reference and vectors, so that a block one stripe
+behind can be told from any other fault.
 
-On the RTL of commit 875f824 the check fails, and it stays in as a listed
-miss. It shows finding S1 of the design review, which is open. After the
-reset the block drops the last 117 vectors of stripe B, takes stripe C's
-reference mark 49 cycles after the cur_tuser of stripe D, and blends stripe D
-with stripe C's reference and vectors. Stripe A and the 136 early beats of
-stripe B match. In stripe D, 2,358 of 4,096 beats are wrong, all 4,096 equal
-``behind.mem``, and no beat has out_underrun set. The first mismatch is beat 2
-of the stripe::
+Before the stripe numbers (RTL of commit 875f824) the check failed as finding
+S1 of the design review predicts: stripe D was blended with stripe C's
+reference and vectors, 2,358 of its 4,096 beats were wrong and none was
+flagged. On the RTL of commits 2e8742a and ad1f461 it passes. Stripe C's reference mark is
+taken 49 cycles after the cur_tuser of stripe D and dropped with its stripe,
+stripe D's own mark follows 736 cycles later, and stripe D matches at every
+beat::
 
-    stripe_align: stripe D first mismatch: row 0 column 2 at cycle 35690: expected value 10c underrun 0, got value 10a underrun 0 tuser 0 tlast 0
-    stripe_align: stripe D equals its blend with stripe C's reference and vectors at 4096 of 4096 beats
-    FAIL stripe_align: 1 failed checks
+    stripe_align: stripe D: 0 of 4096 beats wrong
+    stripe_align: stripe D equals its blend with stripe C's reference and vectors at 1738 of 4096 beats
+    PASS stripe_align: stripe D blended with its own reference and vectors
+
+The 1,738 beats are those where the two blends happen to agree. With
+``STRIPE_ALIGN_CASE`` set to a copy of the case whose ``out.mem`` holds
+``behind.mem`` for stripe D, the check fails at the first beat where they
+differ (row 0, column 2, 10a expected and 10c seen).
 
 ``STRIPE_ALIGN_ARGS=+restart`` makes the reference and vector sources drop
 their beats while rst_n is low and start again at stripe D, as the interface
@@ -105,6 +117,156 @@ asks of a source after rst_n. Stripe D then matches at every beat, which
 shows that the failure comes from the pairing of the streams alone. You
 regenerate the case with ``make stripe-align-case``, which ``make cases``
 also runs.
+
+Stripe-number runs
+------------------
+
+Six runs of the top-level testbench ``tb/tnr_tb.sv`` (listed in the
+testbench guide, section Runs) cover findings A1 to A5 of the review of the
+stripe numbers. They run in the sign-off's bench check like every other run. Each
+compares every output beat with the model (sample, out_underrun, and
+out_tuser with its stripe number) and reads UNDERRUNS after the last stripe,
+which must equal the model's count of underrun blocks exactly. Every other run
+now checks both as well.
+
+The stripes are 16 rows unless noted, and each scenario is chosen so that
+the interface fixes the underrun set. A stripe that gets no reference has
+every block flagged. A stale or skipped stripe is dropped at full rate (736
+reference beats and 195 vectors at 16 rows) long before the next stripe's
+block row 0 starts, eight current rows (4,352 cycles) after its cur_tuser,
+so that stripe has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 43 34 12
+
+   * - run
+     - what it drives
+     - what it checks
+     - finding
+   * - ``refshort``
+     - A 20-row stripe whose eager reference stops after 12 rows. The source
+       pauses 32 cycles, so that the next mark meets ref_tready high for the
+       data beat still due and is taken early. Once the stripe's output has
+       left, a 4 ns rst_n, and the next stripe starts at E3. A third stripe
+       follows back to back.
+     - The early mark is taken before the reset. Stripe 1 has 139 underrun
+       blocks, stripe 2 has all 195 (its mark was cleared), stripe 3 none.
+       UNDERRUNS reads 334.
+     - A1
+   * - ``refskip``
+     - Three stripes numbered 14, 15 and 0. The reference source skips
+       stripe 15 and sends stripe 0's mark next, which is ahead across the
+       wrap.
+     - Stripe 15 has all 195 blocks flagged, stripes 14 and 0 none, and no
+       reference beat is taken before its own cur_tuser. UNDERRUNS reads 195.
+     - A1
+   * - ``powerup``
+     - A stripe whose cur_tuser falls inside the power-up reset, then 15
+       stripes skipped (ENABLE = 0) while the tables are written and read
+       back and IDLE is checked, then ENABLE set after the last skipped
+       stripe's snapshot. The enabled stripe carries number 0, like the lost
+       one.
+     - The enabled stripe is blended with its own reference and vectors, with
+       no underrun, and the tables read back as written. A table access
+       refused because it met a pending snapshot is repeated. UNDERRUNS
+       reads 0.
+     - A2, A4
+   * - ``rstcfg``
+     - A 20 ns cfg_rst_n in row 12 of a 16-row stripe. The next stripe is
+       skipped with the reset ROWS of 2160 and followed after 16 rows by the
+       same stripe once ROWS and ENABLE are restored.
+     - The registers read their reset values at E3, the skipped stripe ends at
+       the next cur_tuser, and the restored stripe matches the model with no
+       underrun. UNDERRUNS reads 0.
+     - A3
+   * - ``rowschange``
+     - Four back-to-back stripes (16, 20, 20 and 16 rows). The second is sent
+       with ENABLE = 0 and the third again with ENABLE = 1, both written after
+       the previous SNAP_COUNT increment.
+     - The skipped stripe drops its own streams, and the re-enabled stripe
+       matches the model with no underrun. UNDERRUNS reads 0.
+     - A4
+   * - ``clamp``
+     - Vectors drawn from -128 to 127 and -64 to 63 and saturated to the
+       fields, so -32, 31, -16 and 15 all appear and a horizontal -40 is sent
+       as -32.
+     - Every block uses the vector clamped to 8 and 4, which 140 of the 195
+       vectors would not give without the saturation.
+     - A5
+   * - ``workload``
+     - Three stripes numbered 14, 15 and 0 at the rated pace.
+     - out_tuser carries 14, 15 and 0.
+     - wrap
+
+Because the sign-off allows at most twelve bench runs, the new scenarios fold
+into the twelve. ``refshort`` keeps the short reference stripe of the former
+``refunderrun``, ``powerup`` replaces ``disabled``, whose idle check it
+repeats in a skipped stripe, ``heights`` sends the former ``h16`` and ``h20``
+stripes in one run, and ``clamp``, ``rstcfg`` and ``rowschange`` keep their
+names. Every slot is used, so a new run must replace or join one of these.
+
+Results on the RTL
+~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit ad1f461 every run passes, in Verilator and in the
+simulator, also with seeds 2, 3, 5 and 7 and a random start state for
+``gaps``, ``refshort``, ``refskip`` and ``powerup``. The underrun counts are
+334 in ``refshort``, 195 in ``refskip``, 107 in ``latemv`` and 0 elsewhere.
+
+On the RTL of commit 2e8742a, ``refskip`` failed. The mark of stripe 0 was
+taken 20 cycles after the cur_tuser of stripe 15, as that stripe's snapshot
+returned, and 8,684 cycles before its own cur_tuser, where the interface
+holds a mark ahead with ready low::
+
+    ERROR at cycle 11816 (11816.500 ns): reference row 0 beat 0 of stripe 2 taken before its cur_tuser
+    tnr_tb: UNDERRUNS reads 195, the model gives 195
+    BENCH FAIL
+
+Commit ad1f461 holds such a mark at the port. It also keeps ready low for a
+mark that meets ready low, so without its pause ``refshort`` presented the
+mark after the short stripe in a one-cycle dip of ref_tready (queue full,
+cycle 3805), the mark waited at the port, and stripe 2 was paired. The pause
+moves the mark to cycle 3837, where ready is high.
+
+The bench's twelve runs take 14.7 s of simulation in the sign-off's bench
+check (``rtl_simulation_s``, with coverage running beside it) and about 10 s
+when run alone, against 9.8 s before the stripe numbers. The longest run is
+``powerup`` (159,821 cycles, 1.7 s). Coverage reaches 98.3% of the lines and
+98.0% of the branches. ``make bench-sim`` runs the same twelve runs in the
+simulator of ``tools/`` in about 20 s, with the same verdicts.
+
+Each new check was seen to fail on a wrong input, on the RTL of ad1f461:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - wrong input
+     - runs and result
+     - check
+   * - ``underruns.mem`` one lower for the all-underrun stripe
+     - ``refshort``: UNDERRUNS reads 334, expected 333, BENCH FAIL
+     - exact underrun count
+   * - ``underruns.mem`` one higher
+     - ``powerup`` (0 against 1), ``heights`` (0 against 3), ``rstcfg``
+       (0 against 1), BENCH FAIL
+     - exact underrun count
+   * - one out_underrun flag cleared in ``out.mem`` of stripe 15
+     - ``refskip``: mismatch at stripe 1 row 1 column 44, BENCH FAIL
+     - output flags
+   * - vectors at -32 and 31 replaced by an unsaturated -40 and 40
+     - ``clamp``: first mismatch at row 0 column 0 (145 against 136), BENCH
+       FAIL
+     - field saturation
+   * - RTL copy whose out_tuser gives number 15 as 14
+     - ``workload``: stripe 1 row 0 column 0, tuser 1f expected, 1d seen,
+       BENCH FAIL
+     - out_tuser number
+   * - reference source without the pause after the short stripe
+     - ``refshort``: the reference mark after the short stripe was not taken,
+       and stripe 2 is blended where the case expects underruns, BENCH FAIL
+     - early mark before rst_n
 
 Scan shift
 ----------
@@ -175,16 +337,15 @@ NOT RUN, followed by a count of each.
      - area of the scan netlist's cells and the macros over the core area,
        with taps left out
      - ``TARGETS_FLOORPLAN_DB``, by default ``build/layout/2_scan.odb``
-     - 53.0% to 54.1% once the outline is frozen
+     - the frozen die, and 53.5% to 54.5%
 
-The core is sized from the ``core_utilization`` setting, but the figure comes
-out lower. The floorplan rounds the core up to whole row pairs and applies the
-1.5 ratio to the die with its 2.16 um margins, which costs about 0.7 point at
-this size. Rounding the die width to a 0.432 um step can add up to 0.1 point.
-The rule allows for both. The 54% target binds from RTL freeze, when
-``set outline_frozen 1`` must be added to the floorplan settings in
-``flow/settings.tcl``. Until then the figure is printed as NOT RUN, together
-with the core and die sizes.
+The 54% target binds from RTL freeze, when ``set outline_frozen 1`` and the
+frozen die (``frozen_die``) are set in ``flow/settings.tcl``. Until then the
+core is sized from the ``core_utilization`` setting, and the figure is printed
+as NOT RUN, together with the core and die sizes. From then on the floorplan
+keeps the frozen die, so the figure moves with the netlist, and the check
+requires that die and the 54% target as a whole percent. The stripe numbers
+added after the freeze raised it from 54.2% to 54.3%.
 
 NOT RUN is never counted as a pass, but it does not fail the target. A FAIL,
 a missing database, or a session that ends without printing its figure fails
@@ -240,13 +401,22 @@ The RTL was taken at commit 84b7b75.
    * - stripe-align
      - stripe D after an rst_n that stripe C's cur_tuser falls into, against
        the model with stripe D's own reference and vectors
-     - FAIL, 2,358 of 4,096 beats wrong, first at row 0 column 2 (10a
-       against 10c). Listed miss, finding S1.
-     - RTL of 875f824 in Verilator, 15 s to build with 4 jobs, 0.4 s to run
+     - 0 of 4,096 beats wrong, PASS
+     - RTL of ad1f461 in Verilator, 14 s to build with 4 jobs, 0.5 s to run
    * - stripe-align ``+restart``
      - the same, with the reference and vector sources restarted at stripe D
      - 0 of 4,096 beats wrong, PASS
-     - RTL of 875f824 in Verilator
+     - RTL of ad1f461 in Verilator
+   * - stripe-align on a wrong case
+     - the same, with stripe D expected as its blend with stripe C's
+       reference and vectors
+     - FAIL, 2,358 beats wrong, first at row 0 column 2, exit 2
+     - RTL of ad1f461 in Verilator
+   * - stripe-align
+     - the same as above
+     - FAIL, 2,358 of 4,096 beats wrong (10a against 10c at row 0 column 2),
+       all equal to ``behind.mem``, none flagged
+     - RTL of 875f824, before the stripe numbers
    * - scan-shift
      - length and polarity of every chain after a shift of 2,049 bits
      - one chain of 1,968 flops, six of 1,969 (inverted) and one of 120 on
@@ -277,6 +447,24 @@ The RTL was taken at commit 84b7b75.
      - the same, as if the outline were frozen
      - FAIL, 49.3% against 53.0% to 54.1%, exit 2
      - the same databases
+   * - mutant-lockstep
+     - every output of mutants 3, 29, 91 and 108 against the design's, at
+       every edge of every testbench run
+     - 0 differences in 645,584 clk cycles for each, all 48 runs pass, PASS
+     - RTL and testbench of ebf97b2 in Verilator, about 40 s to build and
+       15 s to run for each mutant
+   * - mutant-lockstep ``LOCKSTEP_MUTANTS=102``
+     - the same, on mutant 102
+     - FAIL, ref_tready differs in 5 of 12 runs
+     - RTL and testbench of ebf97b2 in Verilator
+   * - mutant-proof
+     - rest_q of mutant 91 against a ghost of the unmutated register
+     - proved by k-induction at depth 10, PASS
+     - copy of the sequencer of ebf97b2 in SymbiYosys, under 2 s
+   * - mutant-proof ``PROOF_PATCH=none``
+     - the same, on the unmutated sequencer
+     - FAIL at step 6 of the base case, exit 2
+     - the same
 
 On the routed netlist (commit 50f1bbd, ``build/layout/8_final.v``) the
 four-state reset check passes with 0 unknown outputs in 759 clk and 148
@@ -288,28 +476,230 @@ on the RTL only, because the testbench follows RTL register names.
 Mutant survivors
 ----------------
 
-The sign-off's mutant check passes in run 08 with 28 of 30 mutants caught in
-the draw over all modules and 17 of 20 in control logic. The prover replaced
-three more as equivalent and set one aside. These remain, with what each
-changes at the ports:
+The sign-off's mutant check passed in run 08 with five survivors (3, 29, 91,
+102 and 108). The stripe numbers then changed the RTL of the stream inputs,
+and the same seed drew eight survivors: 2, 3, 11, 29, 90, 91, 103 and 107.
+The numbers below are those of the later draw, except where a mutant is
+named by its run 08 number. Mutant 102 of run 08 is mutant 105 of the later
+draw, and mutant 108 of run 08 is no longer drawn.
 
-====== ======================================================= =====================================================
-number change                                                  effect at the ports
-====== ======================================================= =====================================================
-3      u_out.band_left: rows_left_q == 9 inverted              none found: the last band's drain never waits on this
-                                                               flag, because the last block row always ends about
-                                                               50 cycles after output row H - 9 leaves
-29     u_fdct_ref.gate_enable stuck at 1                       none: a clock-gate enable held open only clocks
-                                                               registers whose valid bits are low
-91     u_sequencer.rest_q bit 1 inverted                       none found: the bit toggles in idle cycles, and fetch
-                                                               beats fall on even cycles, where it is right
-102    u_sequencer.free_count_q - 1, bit 1 inverted            a reference row slot is released 2 cycles later, so
-                                                               ref_tready rises 2 cycles later; the specification
-                                                               gives no cycle for it
-108    u_out.prefetch_word condition inverted                  none found: it matters only if an output row ends
-                                                               while a read still waits, and the last word is
-                                                               granted about 30 cycles early
-====== ======================================================= =====================================================
+The check was run again with ``signoff run signoff/tnr.toml --only
+design,bench,mutants`` on commit 57dd344. It caught 28 of 30 mutants in the
+draw over all modules and 18 of 20 in control logic, against bars of 26 and
+14, and the twelve runs took 16.7 s together. They also pass in the
+four-state simulator (``make bench-sim``). Four survivors remain. Three of
+them change nothing at the ports, which the lockstep runs below show for the
+testbench's stimulus and, for mutant 91, a proof shows for every input.
+Mutant 103 changes the port but is not reached by any run.
 
-The testbench checks the UNDERRUNS register only as zero against non-zero,
-not its exact count.
+====== ======================================================= =================================== ==========================
+number change                                                  effect at the ports                 shown by
+====== ======================================================= =================================== ==========================
+105    u_sequencer.free_count_q - 1, bit 1 inverted (102 in    a reference beat that waits for its caught by ``refskip``,
+       run 08)                                                 row slot is taken 2 cycles late     and by ``workload``,
+                                                                                                   ``heights`` and
+                                                                                                   ``rowschange`` too
+2      u_ref_in.in_stripe_q held at 1 after the last row       ref_tready rises between stripes    caught by ``workload``
+90     u_ref_in: rows_left_q == 1 stuck at 0 in in_stripe_q    the same                            caught by ``workload``
+107    u_mv_in.mv_ready: !between_next || drop_next stuck at 1 mv_ready rises between stripes      caught by ``regs``
+11     u_mv_in.last_taken: left_q == 2 compared with 3         mv_ready drops for one cycle before caught by ``latemv``
+                                                               the second-last of three late
+                                                               vectors
+3      u_out.band_left: rows_left_q == 9 inverted              none, because no input lets the     lockstep runs
+                                                               last band's drain wait for the flag
+29     u_fdct_ref.gate_enable stuck at 1                       none, because the extra clock edges lockstep runs
+                                                               load only stages whose valid bit
+                                                               is low
+91     u_sequencer.rest_q bit 1 inverted below the row start   none, because the bit is right at   ``make mutant-proof``,
+                                                               every beat, where rest_q is read    lockstep runs
+103    u_ref_in.hold_next: move || granted == stripe_next      a mark that meets ref_tready low    survives, see below
+       stuck at 0                                              after a short or skipped stripe is
+                                                               taken early instead of waiting at
+                                                               the port
+108    u_out.prefetch_word condition inverted for read_row     none, because no output read waits  lockstep runs
+       (run 08)                                                across a row end
+====== ======================================================= =================================== ==========================
+
+Slot release timing
+~~~~~~~~~~~~~~~~~~~
+
+A finished block row frees the reference row slots above it a fixed number of
+cycles after its last fetch. Block row y frees stripe rows 0 to y - 1, and the
+last block row (y = H - 8) frees the whole stripe. A reference beat that
+waits only for its slot is then taken exactly 2,101 clk edges after the edge
+that takes the last beat of current row y + 7. The count is made up of
+2 cycles until block row y starts, the 2,085 cycles of the block row, 10
+cycles until the slots are freed, and 4 cycles for the free flag of the
+queued word, its write, the queue count and the registered ref_tready. This
+holds whenever current beats come no faster than the rated pace, because
+block row y - 4 has then finished when block row y is due, and the next block
+row does not start before the write.
+
+The testbench models which rows each block row frees, from the cycles at
+which it sent the current beats. When the reference source has held a beat on
+the port for 32 cycles or more with ref_tready low, and the queue can hold
+only words of that beat's row, ref_tready must be high exactly at the edge
+that frees the row and at no earlier edge. An rst_n pulse restarts the
+block's row count, which the model does not follow, so every run checks it up
+to the first pulse after power-up. Each run prints the count of releases it
+checked: five in ``heights``, two in ``workload`` and one each in
+``refskip`` and ``rowschange``. ``workload`` and ``heights`` fail if they
+check none. The testbench already has the twelve runs that the sign-off
+allows, so the check is part of these runs rather than a run of its own, and
+it adds no measurable time to them.
+
+On mutant 105 (102 of run 08) all four runs fail at their first release,
+``heights`` with::
+
+    ERROR at cycle 13895 (13895.000 ns): ref_tready is low 2101 edges after the last beat of current row y + 7, which frees reference row 24
+    ERROR at cycle 13897 (13897.000 ns): ref_tready rises after 1585 cycles on reference row 24, which is not freed at this edge
+    BENCH FAIL
+
+In the testbench's cases every wait ends at a release by the last block row
+of the stripe before. Releases inside a stripe were checked once outside the
+testbench's runs, on a case of three 40-row stripes that the case generator
+wrote to ``build/``, where all 17 releases came at edge 2,101. That case is
+not kept.
+
+Ready between stripes and late vectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface holds off the first beat and the first vector of a stripe with
+ready low until its cur_tuser and snapshot (section Streams). The testbench
+checks this in every cycle, whether or not the source offers a beat. From the
+edge after the last beat (or vector) of a stripe that the block takes whole
+up to the edge that takes the next stripe's cur_tuser, ref_tready (or
+mv_ready) must be low. A stripe that ends short, is skipped, lost, abandoned
+or not paired, or has late vectors, opens no such gap, because the block may
+then take the next mark early. The check ends at the first rst_n pulse after
+power-up, like the slot release check. Each run prints the count of gaps it
+checked.
+
+The paced reference source of ``workload`` leaves ref_tvalid low between
+stripes, and mutants 2 and 90, which keep in_stripe_q set after the last row,
+raise ref_tready there::
+
+    ERROR at cycle 9682 (9682.000 ns): ref_tready is high between stripes, before the cur_tuser of stripe 1
+
+No run left mv_valid low between stripes, so in ``regs``, whose stripes are
+separated by an idle gap, the vector source now holds each stripe's first
+vector until its cur_tuser. Mutant 107 then fails it::
+
+    ERROR at cycle 31122 (31122.000 ns): mv_ready is high between stripes, before the cur_tuser of stripe 1
+
+In ``latemv`` the vector source now sends the last three late vectors of a
+stripe back to back, and pairs before them as it did. The block discards late
+vectors at the port's full rate, so each of the three must be taken at the
+edge after the one before. Mutant 11 ends the stripe one vector early and
+holds the last one back for a cycle::
+
+    ERROR at cycle 20735 (20735.000 ns): mv_ready is low for late vector 259 of stripe 0, offered right after the one before
+
+The interface does not yet say that late vectors are taken at the full rate.
+
+Mutant 103 lets a marked beat on the port raise ref_tready while a data beat
+is still due (after a short stripe) or while a skipped stripe drops its beats.
+In the design such a mark is taken only if ready was already high when it
+came, and otherwise it waits at the port until its stripe is granted. No run
+offers a mark in that state while ready is low: ``refshort`` pauses its
+source after the short stripe so that the mark meets ready high, and the
+skipped stripes drop their beats with ready high. A check that an early mark
+is taken in the first cycle it is offered would catch the mutant once a run
+offers one against a full write queue. That run is not written yet. The
+lockstep runs on ``tests/lockstep/mutant_103.patch`` confirm that no run
+reaches the condition: no output differs in any of the twelve.
+
+Lockstep runs
+~~~~~~~~~~~~~
+
+``make mutant-lockstep`` builds the testbench on a pair of the design and one
+mutant. ``tests/lockstep/make_lockstep.py`` copies the RTL twice, applies
+``tests/lockstep/mutant_N.patch`` to the second copy, renames the modules of
+each copy and writes a top ``tnr`` that drives the ports from the design and
+compares every output of the mutant with the design's at every falling edge
+of its clock, valid or not. Both copies start from zeros, so that no output
+differs through random start values alone. Every run of the testbench then
+passes only if it prints ``BENCH PASS`` and no output differed. The patches
+restate each mutant in the RTL's own terms, and ``LOCKSTEP_MUTANTS`` selects
+them (3, 29, 91 and 108 by default). The files of 3, 29, 91, 102 and 108 are
+named by their run 08 numbers, and ``mutant_103.patch`` by the later draw's.
+
+The top also counts, on the design, how often each mutant's condition occurs,
+so that a run that never reached it cannot pass unnoticed. Over the twelve
+runs, 645,584 clk cycles were compared for each mutant:
+
+====== ================================================================ ===========================================
+mutant condition                                                        over the twelve runs
+====== ================================================================ ===========================================
+3      the last band's drain waits for band_left                        never, and band_left leads the last block
+                                                                        row's end by at least 50 cycles
+29     the reference transform's gate is closed, so that the mutant     443,163 cycles
+       clocks its data registers where the design does not
+91     rest_q holds its value, so that the mutant's bit 1 toggles       639,273 cycles
+108    an output read waits while the row ends                          never, and no read waits more than 1 cycle
+====== ================================================================ ===========================================
+
+No output differed for any of the four, and every run passed. Mutant 102 of
+run 08 serves as the control. It differs in five runs (``workload``,
+``refshort``, ``refskip``, ``heights`` and ``rowschange``), first on
+ref_tready::
+
+    %Error: lockstep_top.sv:107: Assertion failed in tnr_tb.dut: lockstep: ref_tready is 1 on the design and 0 on the mutant at 13895000
+
+You run it with ``make mutant-lockstep LOCKSTEP_MUTANTS=102``. A build takes
+about 40 s and the twelve runs about 15 s for each mutant.
+
+Mutant 3 would show only if the last block row ended before output row H - 9
+had left. The last block row starts 2 cycles after the last current beat of
+the stripe, and output row H - 9 leaves on the tail timer, which starts at
+the same beat and runs at the rated pace whatever the source does, so the
+50-cycle lead is fixed. Mutant 108 would show only if a read of the next
+output word were still waiting when the row ends. The last word of a row is
+requested 30 cycles before the row ends. An output read gives way only to
+fetches, one cycle in four, and to sample writes, one word in 24 cycles, so it
+waits a few cycles at most, and in the runs never more than one. Both
+arguments rest on fixed timing that no input changes, and neither has a proof.
+
+Mutant 29 clocks the data registers of the reference transform in cycles in
+which no stage holds a valid value. Every register that it loads then is
+loaded again before its valid bit rises. The blend lanes carry the
+coefficients of those cycles only in slots marked invalid, and the inverse
+transform takes valid ones alone, so the ports cannot see them.
+A proof on the transform alone, a miter of the design's and the mutant's
+tnr_fdct with the clock gates written as enables, did not finish. Property
+directed reachability proved all properties but the one on the coefficients
+and was stopped after 12 minutes, and k-induction at depth 60 had not closed
+after 17 minutes. The miter is not kept.
+
+Proof for mutant 91
+~~~~~~~~~~~~~~~~~~~
+
+``make mutant-proof`` patches a copy of ``rtl/tnr_sequencer.sv`` with mutant
+91, adds ``tests/proofs/rest_parity.sv`` to it and runs SymbiYosys with
+``tests/proofs/mutant_91.sby``. The added block keeps a ghost of the
+unmutated rest_q, stepped by the same conditions, and asserts two properties
+from the first cycle after a reset: in every cycle of a block row, the
+mutant's rest_q equals the ghost with bit 1 inverted in odd cycles, and at
+every beat it equals the ghost. Beats fall on cycles 8, 12, 16 and so on of
+the block row, so the second follows from the first. k-induction at depth 10
+proves both in under 2 s. rest_q is read by the step of the sixths, only at
+beats, and by fetch_x_rest, which copies it in every cycle. The mutant's
+sequencer therefore differs from the design's only in fetch_x_rest while
+fetch_valid is low, and the reference window carries such values only in
+slots that it never uses.
+
+``make mutant-proof PROOF_PATCH=none`` runs the same proof on the unmutated
+sequencer, which has no parity, and it fails at step 6 of the base case.
+
+Weaknesses
+~~~~~~~~~~
+
+- The slot release check runs only where rst_n stays high, and the
+  testbench's cases reach only the releases by the last block row of a
+  stripe.
+- The lockstep runs cover the testbench's stimulus only. Mutants 3, 29 and
+  108 (run 08) rest on the arguments above and not on a proof.
+- Mutant 103 survives, because no run offers an early mark against a full
+  write queue.
+- ``regs`` and ``latemv`` changed their vector sources for these checks, as
+  described above.

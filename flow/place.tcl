@@ -20,7 +20,7 @@ puts "place: global placement done at [expr {[clock seconds] - $start}] s"
 # Buffer every port that switches, since sign-off wants no logic right at a port
 buffer_ports
 
-# Keep the nets between the ports and their buffers, so that no later repair joins logic to a port
+# Keep each port net on its buffer, since later timing repair may otherwise remap logic onto it
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -29,9 +29,8 @@ foreach clock [all_clocks] {
 }
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net ne "NULL" && [$bterm getName] ni $clock_ports && ![$net isSpecial]} {
-        $net setDoNotTouch 1
-    }
+    if {[$net isSpecial] || [lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
+    $net setDoNotTouch 1
 }
 
 # Repair slew, load and fanout, then setup
