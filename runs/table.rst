@@ -23,4 +23,5 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 06-decks           10d31ba  DRC and LVS    +42.8      0   +7.1      0        0         17,118
 07-ir-drop         222331e  sign-off       +38.6 flow 0   +8.8 flow 0        0         17,144
 08-frozen-signoff  6b1cb73  sign-off       +48.6      0   +7.9      0        0         17,025
+09-hold-repair     77ac55b  sign-off       +36.0      0   +6.9      0        0         16,470
 ================== ======== ============== ========== === ========= ======== ========= ==========
