@@ -137,9 +137,10 @@ Sign-off's verdict for the run after the fix::
 
 Setup at SS fell from +44.6 ps to +36.0 ps on the same RTL. The worst path, from
 ``u_block_pipe.u_idct.row_part_phase_q[0]`` to ``weight_q[15]``, holds no hold buffer, and its
-launch leaf is 45 ps later than its capture leaf (261 against 216 ps). The first pass, from the
-same tree, ended at +48.2 ps, so the loss follows the repairs' different moves rather than a
-cause found here.
+launch leaf is 45 ps later than its capture leaf (261 against 216 ps). The first pass, on the
+flow before main's layout changes, ended at +48.2 ps, and the run after the input-port allowance
+on that flow at +30.5 ps, so the figure moves with the repairs' different moves rather than with
+a cause found here.
 
 The port class is what remains, and it grew with the 11 ps that input paths are now repaired to.
 Input budgets have a zero minimum from the mean clock arrival, and the registers that take
