@@ -48,6 +48,7 @@ report_corners "eco: routed"
 set marked [marked_nets $layout_dir/7_eco_markers.rpt]
 
 # Find whether a corner misses setup, or hold by the margin above
+tighten_input_hold
 set setup_missed 0
 set hold_missed 0
 foreach scene [sta::scenes] {
@@ -69,6 +70,8 @@ if {$setup_missed} {
 if {$hold_missed} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 global_connect

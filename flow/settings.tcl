@@ -142,15 +142,23 @@ set max_placed_utilization 0.70
 # Clock tree
 # Clock wires are estimated on M5, whose resistance is under half of the platform's clock figure.
 set clock_wire_layer M5
-# Hold is repaired with this much in hand at both corners, since the extracted wires differ from the estimate.
-set hold_margin 10
+# An SRAM leaf is moved up the register tree by at most this many buffers.
+set sram_clock_steps 4
+# Hold is repaired on the estimates to the routed ECO's margin, so that few endpoints are left to it.
+set hold_margin 6
+
+# Input ports are repaired to this much more, because their budget counts from one register's
+# clock arrival, which this extraction and sign-off's read apart with no common path to cancel
+# it. In run 09, sign-off read input hold up to 10.2 ps below this flow.
+set port_hold_extra 5
 
 # Routing capacity
 set routing_adjustment 0.25
 
 # Routed ECO
-# Hold is repaired to a small margin only, which covers the difference between this extraction and sign-off's.
-set eco_hold_margin 3
+# In runs 08 and 09, sign-off read hold between registers up to 4.9 ps below this flow's
+# extraction on the same endpoints, so the ECO repairs hold to 6 ps.
+set eco_hold_margin 6
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
