@@ -343,9 +343,22 @@ scan_en is high.
 Every clock gate is an integrated clock-gate cell behind ``tnr_clock_gate``,
 with its test enable on scan_en. Flops are swapped for scan flops after the
 floorplan and stitched by location into eight chains after the first global
-placement. A chain never mixes clocks and never ends on the first stage of a
-synchronizer. Each SRAM clock pin (25 fF) is a sink of the clock tree build
-with a leaf buffer of its own, which keeps the clock slew at TT within 60 ps.
+placement. Once the clock tree is built, each clock's flops are stitched
+again in the order of a walk down its tree, so that neighbouring flops of a
+chain share a leaf and a scan hop needs no hold buffer. A chain never mixes
+clocks and never ends on the first stage of a synchronizer. Each SRAM clock
+pin (25 fF) is a sink of the clock tree build with a leaf buffer of its own,
+which keeps the clock slew at TT within 60 ps. That leaf buffer is then moved
+up the tree until hold into the SRAM is met, so each SRAM is clocked ahead of
+the flops that write it. This costs nothing, because the SRAM inputs have
+over 500 ps of setup slack.
+
+Hold is repaired in the layout flow to 6 ps, because sign-off read hold
+between registers at most 4.9 ps below the flow's own extraction on the same
+endpoints (runs 08 and 09). Paths from input ports are repaired to 11 ps,
+because their budgets count from the clock arrival at a reference register,
+which the two extractions read up to 10.2 ps apart with no common clock path
+to cancel it (run 09).
 
 Timing targets
 --------------
