@@ -1,40 +1,49 @@
 # Causeway-TNR
 
-Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,549 cells after synthesis (63,974 placed, with the clock tree and hold buffers) and ten SRAM macros, closed at 1.0 GHz.
+Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block (run 08, commit 6b1cb73): the reference window's four SRAMs and the current window's two at the south-west, the open-row store at the south-east, the noise tables in the north, and the west, north and east pin edges.
+The picture shows the routed block (run 10, commit 010e1da): the reference window's four SRAMs and the current window's two at the south-west, the open-row store at the south-east, the noise tables in the north, and the west, north and east pin edges.
 
 ## Status
 
-**The block is not signed off.** The whole sign-off of commit 6b1cb73, run as `make signoff` from a fresh checkout (run 08), ends in SIGNOFF PASS in both modes at every corner, and every own check on the routed netlist passes but one. The stripe-alignment check fails: when rst_n hides the cur_tuser of a stripe whose reference and vector streams have not started, the next stripe is blended with the lost stripe's reference and vectors, because the streams carry no stripe number (design review finding S1). It is the one open item in `signoff/pending`, and the interface document states the rule that the stripe reader must follow until it is fixed.
+**The block is signed off at commit 010e1da.** `make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of that commit (run 10, [runs/10-stripe-numbers-signoff.rst](runs/10-stripe-numbers-signoff.rst)), rebuilt the design from the RTL to GDS and the hand-off views and ended in SIGNOFF PASS in both modes at every corner, with 28 checks passed and six not applicable. Every own check on the routed netlist passed, the stripe-alignment check included, and `signoff/pending` is empty. Its figures are in `runs/signoff.csv`, which the next whole run compares with.
 
-The RTL was frozen at commit 875f824. The outline follows from it at 54% starting utilization: the scan netlist's 9,396 um2 of cells and the 6,355 um2 of macros give a 209.52 x 138.24 um core in a 213.84 x 142.56 um die (30,485 um2). After the freeze an RTL change needs a reason from a report, a review or a failing test. LANES is 2, set from the counted cells (run 00); the RTL does not support 4.
+The RTL was frozen at commit 875f824 and changed once after that, for design review finding S1: a stripe lost in rst_n left the reference and vector streams one stripe behind. The streams now carry a 4-bit stripe number, and the reference and vector stripes are paired by it (commits 2e8742a and ad1f461, reviewed as findings A1 to A5 in [doc/design_review.rst](doc/design_review.rst)). The die stayed at the frozen 213.84 x 142.56 um (30,485 um2, core 209.52 x 138.24 um), and the starting utilization of the new scan netlist is 54.3%. Run 09 then removed the causes of most hold buffers (scan hops across clock leaves and late SRAM clocks), from 9,052 to 918. LANES is 2, set from the counted cells (run 00). Any other value stops elaboration with a message, because the block pipeline and the sequencer implement two lanes only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk at 1.0 GHz, setup at SS (0.63 V, 100 C) | slack >= 0 | +48.6 ps | 08 |
-| hold at SS and FF | slack >= 0 | +12.8 ps at SS, +7.9 ps at FF | 08 |
-| cfg_clk at 200 MHz, asynchronous to clk | crossings bounded by 1.0 ns | slack, crossings and constrained checks pass | 08 |
-| uncertainty 30 ps (clk) and 150 ps (cfg_clk) for setup, 10 ps for hold | as stated | sdc check passes | 08 |
-| port budgets: 400 ps cur_ and mv_, 500 ps ref_, 400 ps outputs, 2.0 ns reg_ | from the mean clock arrival | sdc and slack pass, port registers within 14 ps | 08 |
-| starting utilization | 54% | 54.2% | 08 |
-| signal routing on M1 to M7, power on M8 and M9 | as stated | routing passes, signals on M2 to M7 | 08 |
-| static IR drop per rail | 3% | 1.60% VDD, 1.62% VSS | 08 |
-| SLVT share of cells | 35% | 4.7% | 08 |
-| register fanout after repair | 24 | electrical check passes | 08 |
-| clock slew at TT | 60 ps | 23.4 ps | 08 |
-| coefficient path | 18 cycles | 15 cycles, worst stage +63.3 ps | 08 |
-| sample latency | 16 stripe rows | 12.01 rows (d = 3 cycles) | 08 |
-| throughput at LANES = 2 | 500 samples per 1,000 cycles | 500 | 08 |
-| cells | about 50,000, at most 100,000 | 51,549 synthesized, 63,974 placed | 08 |
-| DRC and LVS | no marker beyond a stock block's | 0 | 08 |
-| coverage of lines and branches | 90% | 98.3% and 98.1% | 08 |
-| mutants caught, all and control | 85% and 70% | 93.3% and 85.0% | 08 |
-| stripes stay aligned after rst_n | interface rules | fails (open, S1) | stripe-align |
+| clk at 1.0 GHz, setup at SS (0.63 V, 100 C) | slack >= 0 | +36.0 ps | 10 |
+| hold at SS and FF | slack >= 0 | +21.4 ps at SS, +6.9 ps at FF | 10 |
+| cfg_clk at 200 MHz, asynchronous to clk | crossings bounded by 1.0 ns | slack, crossings and constrained checks pass | 10 |
+| uncertainty 30 ps (clk) and 150 ps (cfg_clk) for setup, 10 ps for hold | as stated | sdc check passes | 10 |
+| port budgets: 400 ps cur_ and mv_, 500 ps ref_, 400 ps outputs, 2.0 ns reg_ | from the mean clock arrival | sdc and slack pass, port registers within 18.1 ps | 10 |
+| starting utilization | 54% | 54.3% on the frozen die | 10 |
+| signal routing on M1 to M7, power on M8 and M9 | as stated | routing passes, signals on M2 to M7 | 10 |
+| static IR drop per rail | 3% | 1.59% VDD, 1.60% VSS | 10 |
+| SLVT share of cells | 35% | 2.0% | 10 |
+| register fanout after repair | 24 | electrical check passes | 10 |
+| clock slew at TT | 60 ps | 27.1 ps | 10 |
+| coefficient path | 18 cycles | 15 cycles | 10 |
+| sample latency | 16 stripe rows | 12.01 rows (d = 3 cycles) | 10 |
+| throughput at LANES = 2 | 500 samples per 1,000 cycles | 500 | 10 |
+| cells | about 50,000, at most 100,000 | 51,826 synthesized, 55,869 placed | 10 |
+| die area | at most 30,486 um2 | 30,485 um2 | 10 |
+| DRC and LVS | no marker beyond a stock block's | 0 | 10 |
+| coverage of lines and branches | 90% | 98.3% and 98.0% | 10 |
+| mutants caught, all and control | 85% and 70% | 93.3% and 95.0% | 10 |
+| stripes stay aligned after rst_n | interface rules | stripe-align passes | 10 |
 
 Slacks through the SRAMs rest on the kit's typical-only SRAM timing views and are estimates, and so are power and IR drop, which take the SRAMs' power from the stated figures.
+
+Open and weak points:
+
+- Three mutants of the draw survive (3, 29 and 91). Each is shown to change nothing at the ports, 91 by a proof and 3 and 29 by lockstep runs and a written argument ([doc/checks.rst](doc/checks.rst), Mutant survivors).
+- Setup at SS fell from +48.6 ps (run 08) to +36.0 ps with the hold repair. The worst path, inside the inverse transform, holds no hold buffer, and no cause beyond the repairs' different moves was found (run 09).
+- Hold at FF is +6.9 ps, above the flow's derived 6 ps margin. 429 hold buffers remain on input-port paths, whose registers sit on leaves about 16 ps after the mean clock arrival.
+- The DRC deck's unjudged stock-rule markers are 53,062. The judged rules are clean.
+- The coefficient path is measured in cycles on the RTL only. On the routed design the per-stage slack table stands in.
 
 ## Documents
 
