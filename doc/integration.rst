@@ -37,7 +37,7 @@ typical-only SRAM views, so its slack at SS and FF is an estimate.
 Outline and pins
 ----------------
 
-The die is 213.84 x 142.56 um at the frozen outline (54% starting
+The die is 213.84 x 142.56 um at the frozen outline (54.3% starting
 utilization), with the core 2.16 um inside it. Pins are placed by edge:
 
 ====== ===================================================================
@@ -74,15 +74,15 @@ for a path into the block ends at that arrival:
 ============================ ==========
 figure (sign-off, SS)        value
 ============================ ==========
-clk insertion delay, mean    235 ps
-cfg_clk insertion delay      92 ps
-clk skew                     29 ps
-port register spread         14 ps
+clk insertion delay, mean    240 ps
+cfg_clk insertion delay      81 ps
+clk skew                     41 ps
+port register spread         18 ps
 ============================ ==========
 
 The top must balance the clock to its own flops against these arrivals. The
 timing models already contain the insertion delay. The figures are from the
-whole sign-off of commit 6b1cb73.
+whole sign-off of commit 010e1da (run 10).
 
 Resets
 ------
