@@ -57,7 +57,9 @@ samples a second at 1 GHz  500 M           1,000 M
 At LANES = 4 two lane pairs work on adjacent blocks in lockstep, so a block row
 takes 33 slots of 32 cycles and each table read serves two lanes. Three lanes
 would not divide 64 coefficients evenly and are not supported. LANES = 2 is
-the built configuration.
+the built configuration, and the only one that the RTL implements, because
+the block pipeline and the sequencer are written for one lane pair. Any other
+value stops elaboration with a message.
 
 One instance must carry 3840 x 2160 x 2 x 60 / 3 x 272/256 = 352.5 Msamples/s,
 so LANES = 2 leaves a 30% margin. The block row is 96 cycles (4.4%) shorter
