@@ -271,6 +271,15 @@ Each new check was seen to fail on a wrong input, on the RTL of ad1f461:
        and stripe 2 is blended where the case expects underruns, BENCH FAIL
      - early mark before rst_n
 
+Lane count
+----------
+
+The top refuses a LANES value that the RTL does not implement. An
+elaboration with LANES = 4 stops with the message below, which was seen with
+the synthesis front end (``read_slang`` with ``-G LANES=4``)::
+
+    rtl/tnr.sv:188:5: error: $error encountered: tnr: LANES = 4 is not supported, the block pipeline and the sequencer implement LANES = 2 only
+
 Scan shift
 ----------
 
