@@ -3,7 +3,7 @@
 BUILD ?= build
 VERILATOR ?= verilator
 
-.PHONY: coef-path xreset
+.PHONY: coef-path coef-path-netlist xreset
 
 # Coefficient path depth on the block pipeline
 COEF_PATH_DIR := $(BUILD)/coef_path
@@ -70,3 +70,26 @@ xreset: $(if $(NETLIST),$(BUILD)/xreset/cells/asap7_L.v $(BUILD)/xreset/cells/as
 	$(call SIMULATE_FILES,$(XRESET_DIR)/files.f,xreset_tb,$(XRESET_SEED),$(XRESET_ARGS)) \
 		> $(XRESET_DIR)/sim.log 2>&1; status=$$?; cat $(XRESET_DIR)/sim.log; test $$status -eq 0
 	grep -q '^PASS xreset' $(XRESET_DIR)/sim.log
+
+# Coefficient path depth at the ports of a netlist, the routed one unless NETLIST is given
+COEF_NETLIST_DIR := $(BUILD)/coef_path_netlist
+COEF_NETLIST = $(or $(NETLIST),$(FINAL_NETLIST))
+COEF_NETLIST_DEPTH ?= 15
+COEF_NETLIST_SEED ?= 1
+COEF_NETLIST_ARGS ?=
+COEF_NETLIST_FILES = $(COEF_NETLIST) $(BUILD)/xreset/cells/asap7_L.v $(BUILD)/xreset/cells/asap7_SL.v \
+	$(MACRO_MODELS) tb/tnr_tb.sv tests/coef_path/coef_path_top_tb.sv
+
+coef-path-netlist: $(BUILD)/xreset/cells/asap7_L.v $(BUILD)/xreset/cells/asap7_SL.v
+	@test -n "$(COEF_NETLIST)" || { echo "coef-path: no netlist given"; exit 1; }
+	@for file in $(COEF_NETLIST_FILES); do \
+		test -f $$file || { echo "coef-path: missing $$file"; exit 1; }; \
+	done
+	rm -rf $(COEF_NETLIST_DIR)
+	mkdir -p $(COEF_NETLIST_DIR)
+	python3 tests/coef_path/find_registers.py $(COEF_NETLIST) $(COEF_NETLIST_DIR)/registers.svh
+	printf '%s\n' +incdir+$(COEF_NETLIST_DIR) $(COEF_NETLIST_FILES) > $(COEF_NETLIST_DIR)/files.f
+	@echo "coef-path: simulating $(COEF_NETLIST) in the workload run, expecting $(COEF_NETLIST_DEPTH) cycles $(COEF_NETLIST_ARGS)"
+	$(call SIMULATE_FILES,$(COEF_NETLIST_DIR)/files.f,coef_path_top_tb,$(COEF_NETLIST_SEED),+workload +depth=$(COEF_NETLIST_DEPTH) $(COEF_NETLIST_ARGS)) \
+		> $(COEF_NETLIST_DIR)/sim.log 2>&1; status=$$?; cat $(COEF_NETLIST_DIR)/sim.log; test $$status -eq 0
+	grep -q '^PASS coef_path_top' $(COEF_NETLIST_DIR)/sim.log
