@@ -6,8 +6,8 @@ the depth of the coefficient path, whether any control output is unknown
 after reset in a four-state simulation, the stripe alignment after a reset of
 the clk domain, the shift through every scan chain, and the targets for the
 SLVT share and the starting utilization. You run them from the project root
-with ``make coef-path``, ``make xreset``, ``make stripe-align``,
-``make scan-shift`` and ``make check-targets``. Each prints its progress and
+with ``make coef-path``, ``make coef-path-netlist``, ``make xreset``,
+``make stripe-align``, ``make scan-shift`` and ``make check-targets``. Each prints its progress and
 its result, and fails the make target on a failure or a missing input.
 Two more, ``make mutant-lockstep`` and ``make mutant-proof``, show that the
 mutants that the testbench leaves alive change nothing at the ports. They are
@@ -35,6 +35,77 @@ lane that reads them in the wrong cycle fails the match.
 The result is printed as ``FIGURE coef_path_cycles N``. You can pass other
 plusargs with ``COEF_PATH_ARGS``, for example ``+seed=2`` for other blocks or
 ``+limit=10`` to see the check fail.
+
+On the routed netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+``make coef-path-netlist`` measures the same depth on the routed netlist
+(``build/layout/8_final.v``), or on the netlist given as ``NETLIST=FILE``. The
+block pipeline has no ports of its own in a flat netlist, so the testbench
+``tests/coef_path/coef_path_top_tb.sv`` drives ``tnr`` at its ports through
+the top-level testbench in its ``workload`` run. The netlist runs in four
+states with specify blocks off, with the kit's cell models copied under the
+LVT and SLVT names as for the reset check, and with the macro models of
+``models/``. Its clock gates use the kit's own models.
+
+Synthesis keeps the register names of the RTL and appends the register type,
+for example ``u_block_pipe.u_lane0.st15_z_q[3]$_DFF_P_``.
+``tests/coef_path/find_registers.py`` looks up every bit of the registers
+below, all in ``u_block_pipe``, by that name, skips the numbered clones that the router adds, and writes
+one assignment a bit from the flop's output. The scan flops have a QN output
+only, so the value is taken inverted. A bit that is not found, or found twice,
+fails the target before the simulation starts.
+
+=============================== =================================== ====
+register                        role                                bits
+=============================== =================================== ====
+``u_fdct_cur.coef_valid_q``     coefficient pair valid              1
+``u_fdct_cur.coef_pair_q``      row pair of the pair                2
+``u_fdct_cur.coef_col_q``       column of the pair                  3
+``u_fdct_cur.coef_q``           current coefficients C              32
+``u_fdct_ref.coef_q``           reference coefficients R            32
+``u_lane0.st15_z_q``            lane 0 output Z                     16
+``u_lane1.st15_z_q``            lane 1 output Z                     16
+=============================== =================================== ====
+
+The testbench takes the noise table from the case's ``tables.mem`` and the
+block sums from its ``cur.mem``. Block bx of block row 0 covers stripe rows 0
+to 7 and stripe columns 4 (bx + 1) to 4 (bx + 1) + 7. For the first eight
+blocks of stripe 0 (512 values) it computes the expected blend of each
+coefficient pair as it leaves the forward transform, and searches delays of 1
+to 40 cycles as the RTL check does. Exactly one delay must match, it must not
+exceed 18 cycles, and it must equal ``COEF_NETLIST_DEPTH`` (15 by default,
+the depth of the RTL). The workload case has no underrun block, so every
+reference is taken as present. ``COEF_NETLIST_ARGS`` passes plusargs, for
+example ``+case_dir=DIR`` for the tables and samples of another case.
+
+On the routed netlist of commit 010e1da the check passes in 8 s::
+
+    coef-path: 14303 kept register names in build/layout/8_final.v
+    coef_path: first coefficient at cycle 7498
+    coef_path: 256 coefficient cycles recorded, 504 of 512 gains strictly between 0 and 1
+    FIGURE coef_path_netlist_cycles 15
+    PASS coef_path_top: 15 cycles, limit 18
+
+The synthesized netlist (``NETLIST=build/synth/tnr.v``) also gives 15 cycles,
+like the RTL. Because it takes seconds, ``make signoff`` runs it with the other
+own checks. Each of the following inputs was seen to fail it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - wrong input
+     - result
+   * - ``COEF_NETLIST_DEPTH=14``
+     - ``FAIL coef_path_top: 15 cycles, expected 14``
+   * - a netlist copy in which ``u_lane1.st15_z_q[7]`` is renamed
+     - ``register bit not found: u_block_pipe.u_lane1.st15_z_q[7] (0 cells)``,
+       before the simulation
+   * - ``COEF_NETLIST_ARGS=+case_dir=tests/cases/clamp``, the tables and
+       samples of another case
+     - ``FAIL coef_path_top: 0 delays match, the closest has 302 mismatching
+       values``
 
 Reset in four states
 --------------------
