@@ -279,6 +279,12 @@ R + G D, rounded and saturated                     1
 total                                              15
 ================================================== ======
 
+In run 10, the whole sign-off of commit 010e1da, every output sample of the
+twelve testbench runs left d = 3 cycles after its input beat, on the RTL and
+on the routed netlist alike, which gives a sample latency of 12.01 stripe
+rows. The coefficient path measured 15 cycles on the RTL in the same run, and
+the same 15 cycles at the ports of that run's routed netlist.
+
 The spare cycles are kept for register balancing after placed timing. Stage
 registers of the lanes keep their names through synthesis, and registers
 cloned by the placer keep the original name as a prefix, so that the routed

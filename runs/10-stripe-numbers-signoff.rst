@@ -62,8 +62,8 @@ own checks, section Mutant survivors).
 Own checks
 ----------
 
-Every own check passed on the routed netlist: the floorplan check 11 of 11, the coefficient path
-at 15 cycles (limit 18), the four-state reset check, the scan shift through all eight chains, the
+Every own check passed: the floorplan check 11 of 11, the coefficient path at 15 cycles (limit
+18) on the block pipeline's RTL, and on the routed netlist the four-state reset check, the scan shift through all eight chains, the
 targets (starting utilization 54.3% on the frozen die, SLVT share 2.0%) and the stripe alignment
 check, whose stripe D is now blended with its own reference and vectors::
 
@@ -75,6 +75,11 @@ check, whose stripe D is now blended with its own reference and vectors::
     PASS stripe_align: stripe D blended with its own reference and vectors
 
 ``signoff/pending`` is empty.
+
+The coefficient path was measured afterwards at the ports of this run's routed netlist as well,
+with ``make coef-path-netlist``, which was added to the own checks after this run. It gave the
+same 15 cycles. The sample latency on the routed netlist comes from the sign-off's gate-level
+runs of this run, each of which printed d = 3 cycles (12.01 stripe rows).
 
 Not run
 -------
