@@ -13,6 +13,7 @@ FINAL_DEF = $(LAYOUT_DIR)/8_final.def
 FINAL_NETLIST = $(LAYOUT_DIR)/8_final.v
 FINAL_GDS = $(LAYOUT_DIR)/tnr.gds
 SLACK_TABLE = $(LAYOUT_DIR)/coef_path_slack.txt
+CLONE_LIST = $(LAYOUT_DIR)/clones.txt
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
 	PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)"
@@ -29,7 +30,7 @@ define layout_stage
 		status=$$?; echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status'
 endef
 
-.PHONY: floorplan scan-swap pdn place cts global-route route eco finish gds slack-table views handoff layout check-floorplan layout-picture \
+.PHONY: clones floorplan scan-swap pdn place cts global-route route eco finish gds slack-table views handoff layout check-floorplan layout-picture \
 	hold-buffers hold-margin
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -72,8 +73,18 @@ $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_grt.odb flow/route.tcl
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_route.odb flow/eco.tcl
 	$(call layout_stage,eco)
 
+# The final stage fails when a register has lost its synthesized name. Its outputs are then
+# removed, so that the next make runs the stage and the check again.
 $(LAYOUT_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_DIR)/7_eco.odb flow/finish.tcl
 	$(call layout_stage,finish)
+	@$(PYTHON_EXE) scripts/clones.py $(LAYOUT_NETLIST) $(FINAL_NETLIST) > $(CLONE_LIST) \
+		|| { cat $(CLONE_LIST); rm -f $(LAYOUT_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_NETLIST); exit 1; }
+	@tail -1 $(CLONE_LIST)
+
+# Registers of the routed netlist that are not in the synthesized one, with their originals
+clones: scripts/clones.py
+	@$(PYTHON_EXE) scripts/clones.py $(LAYOUT_NETLIST) $(FINAL_NETLIST) > $(CLONE_LIST); \
+		status=$$?; cat $(CLONE_LIST); exit $$status
 
 # Merge the cell layouts into the final DEF
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+# Register names after layout
+
+import argparse
+import re
+import sys
+
+# Flip-flop masters of the kit, plain and scan
+FLOP_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)\w*$")
+
+# A clone keeps its original's whole name and adds a suffix, as repair names it
+CLONE_SUFFIX = re.compile(r"^[_.]\w*$")
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.MULTILINE)
+
+
+def registers(path):
+    with open(path) as netlist:
+        text = netlist.read()
+    found = set()
+    for master, name in INSTANCE.findall(text):
+        if FLOP_MASTER.match(master):
+            found.add(name[1:] if name.startswith("\\") else name)
+    return found
+
+
+def original_of(name, synthesized):
+    best = None
+    for end in range(len(name) - 1, 0, -1):
+        if name[:end] in synthesized and CLONE_SUFFIX.match(name[end:]):
+            best = name[:end]
+            break
+    return best
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("synthesized")
+    parser.add_argument("routed")
+    args = parser.parse_args()
+
+    # Read both netlists
+    synthesized = registers(args.synthesized)
+    routed = registers(args.routed)
+    print(f"clones: {len(synthesized)} registers in {args.synthesized}")
+    print(f"clones: {len(routed)} registers in {args.routed}")
+    if not synthesized or not routed:
+        print("clones: FAIL, a netlist has no registers")
+        return 1
+
+    # Trace every new name to the register it came from
+    new = sorted(routed - synthesized)
+    originals = {name: original_of(name, synthesized) for name in new}
+    untraced = [name for name in new if originals[name] is None]
+    print(f"{'Register after layout':<60}  Original")
+    for name in new:
+        print(f"{name:<60}  {originals[name] or 'none'}")
+    if not new:
+        print("(none)")
+
+    # Count registers that layout removed
+    removed = synthesized - routed
+    removed_cloned = removed & set(originals.values())
+    print(f"clones: {len(new)} new names, {len(new) - len(untraced)} traced, "
+          f"{len(removed)} synthesized registers gone ({len(removed_cloned)} of them replaced by clones)")
+
+    if untraced:
+        print(f"clones: FAIL, {len(untraced)} registers carry no synthesized register's name")
+        return 1
+    print("clones: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
