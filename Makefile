@@ -13,6 +13,7 @@ include tools/tools.mk
 -include tests/bench.mk
 -include tests/lockstep.mk
 -include tests/proofs.mk
+-include tests/views.mk
 
 # Layout files that the checks read
 PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
