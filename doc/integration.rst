@@ -14,25 +14,99 @@ Hand-off views
 --------------
 
 ``make handoff`` rebuilds every view from the RTL into ``build/handoff/``.
+The views that you receive come from the routed database of commit 010e1da,
+which signed off in the whole sign-off run recorded as run 10
+(``runs/10-stripe-numbers-signoff.rst``).
 
-======================== ====================================================
-file                     content
-======================== ====================================================
-``tnr.gds``              layout, with the four fakeram masters as empty cells
-``tnr.lef``              abstract with pins, obstructions and supply pins
-``tnr_ss.lib``           timing model at SS (0.63 V, 100 C)
-``tnr_ff.lib``           timing model at FF
-``tnr.v``                routed netlist, without taps and fill
-``tnr.spef``             parasitics of the routed layout
-``tnr_func.sdc``         functional constraints
-``tnr_shift.sdc``        scan shift constraints
-``coef_path_slack.txt``  setup slack of each stage of the coefficient path
-======================== ====================================================
+======================== ======== ===================================================
+file                     corner   how the chip reads it
+======================== ======== ===================================================
+``tnr.gds``              none     merged into the chip's GDS, with the four fakeram
+                                  masters as empty cells
+``tnr.lef``              none     abstract for placement and routing, with pins,
+                                  obstructions and the VDD and VSS pins on M9
+``tnr_ss.lib``           SS       timing model for setup and hold at 0.63 V, 100 C
+``tnr_ff.lib``           FF       timing model for hold at the fast corner
+``tnr.v``                none     routed netlist, without taps and fill, for flat
+                                  timing and gate-level simulation
+``tnr.spef``             SS       parasitics of the routed layout, for flat timing
+``tnr_func.sdc``         none     the block's functional constraints
+``tnr_shift.sdc``        none     the block's scan shift constraints
+``coef_path_slack.txt``  SS       setup slack of each stage of the coefficient path
+======================== ======== ===================================================
 
 Each timing model is written in a session of its own, with one corner loaded,
 from constraints without the ports' driving cell, so that the fast model keeps
-the fast clock-to-output. Every path through an SRAM rests on the kit's
-typical-only SRAM views, so its slack at SS and FF is an estimate.
+the fast clock-to-output. You should load one model for each corner of your
+own analysis and never both in one corner. The models start at an ideal edge
+on the clock pins and already contain the block's clock insertion delay and
+its 5% on-chip variation, so you must not derate them again.
+
+Every path through an SRAM rests on the kit's typical-only SRAM views, so its
+slack at SS and FF is an estimate. This covers the SRAMs' minimum period
+(0.843 ns) and the macro share of the power at the typical corner (58.7 mW
+of 81.9 mW in run 10). The worst port paths in the table below start and end
+at registers of the block, so they rest on no SRAM view.
+
+Views read back
+~~~~~~~~~~~~~~~
+
+``make views-check`` reads ``tnr.lef`` and each model in a fresh session,
+with a wrapper (``tests/views/tnr_chip.v``) that instantiates the block and
+passes every port through. The wrapper's ports get the block's own functional
+constraints, with the budgets moved by the mean register arrival of the
+sign-off, because the models count from the clock pin. The target then
+compares the worst slack of the inputs and outputs with the sign-off's own
+figures in ``build/signoff/tnr/``. It fails on a missing file, on a figure
+that it cannot read, on a pin count that differs between the LEF and the
+model, on an input other than the six unread ones that has no path, and on a
+difference of more than 10 ps at a port or 25 ps in the latest insertion
+delay.
+
+The 10 ps allow for the model's tables, which are taken from the flow's own
+extraction and at fixed slews, while the sign-off extracts the block itself.
+The 25 ps on the insertion delay allow for the driving cell of the clock
+port, which the sign-off counts and the models leave out, and for the late
+derate, which the models carry and the sign-off's mean arrivals do not. The
+earliest insertion in a model is only listed, because it also covers the
+SRAM clock pins, which hang higher in the tree than any register. The views of
+run 10 gave these figures (ps):
+
+====== =========================== ======== ======= ==========
+corner figure                      sign-off views   difference
+====== =========================== ======== ======= ==========
+SS     input setup (ref_tuser[2])  56.9     61.4    4.6
+SS     input hold (scan_in[0])     29.5     35.0    5.6
+SS     output setup (out_tuser[3]) 244.3    243.8   -0.5
+SS     output hold (reg_rdata[28]) 88.8     93.6    4.8
+SS     clk insertion, latest       263.0    263.7   0.7
+SS     cfg_clk insertion, latest   81.1     65.9    -15.2
+SS     clk insertion, earliest     221.8    142.6   listed
+FF     input setup (ref_tuser[1])  228.8    230.0   1.2
+FF     input hold (reg_wdata[10])  12.3     12.9    0.6
+FF     output setup (out_tuser[3]) 404.5    405.6   1.1
+FF     output hold (reg_rdata[28]) 41.7     44.4    2.7
+FF     clk insertion, latest       158.0    158.8   0.8
+FF     cfg_clk insertion, latest   46.7     40.6    -6.1
+FF     clk insertion, earliest     129.0    83.8    listed
+====== =========================== ======== ======= ==========
+
+Note that the models read hold at the inputs up to 5.6 ps better than the
+sign-off, so you should keep that much hold margin into the block. The inputs
+cur_tlast, ref_tlast and ref_tdata[63:60] are not read by the block and have
+no timing arcs. The resets are left out of the comparison, because their
+bound of one clk period ignores clock latency.
+
+Register names
+~~~~~~~~~~~~~~
+
+Every register of ``tnr.v`` keeps the name that synthesis gave it, and a
+register that repair clones keeps its original's whole name with a suffix.
+The final layout stage fails when a register of the routed netlist carries no
+synthesized register's name, and ``make clones`` prints the registers with
+new names and their originals. The layout of run 10 has none. The slack table
+of the coefficient path sorts registers by the start of their names, so a
+clone is counted with the stage of its original.
 
 Outline and pins
 ----------------
@@ -92,13 +166,29 @@ each must be low for at least four periods of its own clock. Asserting rst_n
 alone idles the clk domain and keeps the registers, and asserting cfg_rst_n
 alone returns the registers to their defaults.
 
-The stripe reader numbers the stripes that it sends to the block modulo 16 and
-sends the number with each stripe mark on cur_tuser, ref_tuser and mv_data,
-and the block pairs the three streams by that number. If rst_n hides the
-cur_tuser of a stripe, its reference and vector stripes are dropped and the
-next stripe is blended with its own, so the stripe reader need not be reset
-with the block. It must restart its streams only after a reset that hides
-the starts of more than 12 consecutive stripes.
+Stripe reader and register master
+---------------------------------
+
+The stripe reader and the register master must follow three rules of the
+Causeway-TNR interface document:
+
+- The stripe reader numbers the stripes that it sends to the block modulo 16
+  and sends the number with each stripe mark on cur_tuser, ref_tuser and
+  mv_data. The block pairs the three streams by that number, and each stream
+  must stay within 12 stripes behind and 3 stripes ahead of the current
+  stream (section Stripe numbers).
+- If rst_n hides the cur_tuser of a stripe, its reference and vector stripes
+  are dropped and the next stripe is blended with its own, so the stripe
+  reader need not be reset with the block. It must restart its streams only
+  after a reset that hides the starts of more than 12 consecutive stripes
+  (sections Stripe numbers and Resets).
+- The register master must load the noise tables only while the block is
+  idle. A read or write of NT_DATA is granted only while CTRL.ENABLE is 0, no
+  stripe is in progress and no snapshot is pending, and otherwise it ends
+  with reg_err and has no effect. You repeat the access until it completes
+  without reg_err, and you load all 64 entries before the first stripe is
+  enabled, because the tables are not reset (sections Registers and Table
+  access and block processing).
 
 Scan
 ----
