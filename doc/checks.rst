@@ -342,6 +342,22 @@ Each new check was seen to fail on a wrong input, on the RTL of ad1f461:
        and stripe 2 is blended where the case expects underruns, BENCH FAIL
      - early mark before rst_n
 
+Register names and views
+------------------------
+
+``make clones`` lists every register of the routed netlist whose name is not
+one of the synthesized netlist's, with the register that it traces to by name
+prefix, and fails if one traces to none. It also runs at the end of the final
+layout stage, which then deletes its outputs, so a clone that loses its
+original's name stops the flow. On run 10 it found 14,303 registers in each
+netlist and no clone.
+
+``make views-check`` reads the hand-off LEF and the SS and FF Liberty models
+back in a fresh timing session around a wrapper of the block, times its ports
+and compares them with the whole sign-off's report. The comparison and its
+tolerances are given in the Causeway-TNR integration notes, section Views
+read back. Both run among the own checks of ``make signoff``.
+
 Lane count
 ----------
 
