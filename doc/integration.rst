@@ -16,7 +16,9 @@ Hand-off views
 ``make handoff`` rebuilds every view from the RTL into ``build/handoff/``.
 The views that you receive come from the routed database of commit 010e1da,
 which signed off in the whole sign-off run recorded as run 10
-(``runs/10-stripe-numbers-signoff.rst``).
+(``runs/10-stripe-numbers-signoff.rst``). The release commit of version 1.0,
+23d99bb, rebuilds the same DEF and netlist and passed the release run
+(run 11).
 
 ======================== ======== ===================================================
 file                     corner   how the chip reads it

@@ -25,4 +25,5 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 08-frozen-signoff  6b1cb73  sign-off       +48.6      0   +7.9      0        0         17,025
 09-hold-repair     77ac55b  sign-off       +36.0      0   +6.9      0        0         16,470
 10-stripe-numbers  010e1da  sign-off       +36.0      0   +6.9      0        0         16,470
+11-release         23d99bb  release        +36.0      0   +6.9      0        0         16,470
 ================== ======== ============== ========== === ========= ======== ========= ==========

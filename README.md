@@ -8,7 +8,9 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**The block is signed off at commit 010e1da.** `make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of that commit (run 10, [runs/10-stripe-numbers-signoff.rst](runs/10-stripe-numbers-signoff.rst)), rebuilt the design from the RTL to GDS and the hand-off views and ended in SIGNOFF PASS in both modes at every corner, with 28 checks passed and six not applicable. Every own check on the routed netlist passed, the stripe-alignment check included, and `signoff/pending` is empty. Its figures are in `runs/signoff.csv`, which the next whole run compares with.
+**Causeway-TNR 1.0 is released at commit 23d99bb (tag `v1.0`).** `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of that commit (run 11, [runs/11-release.rst](runs/11-release.rst)), ended in SIGNOFF PASS at the release bars with 29 checks passed, its figures equal to the record, nothing pending and every own check passing. It rebuilt the same layout as run 10.
+
+The block was first signed off at commit 010e1da. `make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of that commit (run 10, [runs/10-stripe-numbers-signoff.rst](runs/10-stripe-numbers-signoff.rst)), rebuilt the design from the RTL to GDS and the hand-off views and ended in SIGNOFF PASS in both modes at every corner, with 28 checks passed and six not applicable. Every own check passed, the stripe-alignment check included, and `signoff/pending` is empty. Its figures are in `runs/signoff.csv`, which the next whole run compares with.
 
 The RTL was frozen at commit 875f824 and changed once after that, for design review finding S1: a stripe lost in rst_n left the reference and vector streams one stripe behind. The streams now carry a 4-bit stripe number, and the reference and vector stripes are paired by it (commits 2e8742a and ad1f461, reviewed as findings A1 to A5 in [doc/design_review.rst](doc/design_review.rst)). The die stayed at the frozen 213.84 x 142.56 um (30,485 um2, core 209.52 x 138.24 um), and the starting utilization of the new scan netlist is 54.3%. Run 09 then removed the causes of most hold buffers (scan hops across clock leaves and late SRAM clocks), from 9,052 to 918. LANES is 2, set from the counted cells (run 00). Any other value stops elaboration with a message, because the block pipeline and the sequencer implement two lanes only.
 
@@ -25,15 +27,16 @@ The RTL was frozen at commit 875f824 and changed once after that, for design rev
 | SLVT share of cells | 35% | 2.0% | 10 |
 | register fanout after repair | 24 | electrical check passes | 10 |
 | clock slew at TT | 60 ps | 27.1 ps | 10 |
-| coefficient path | 18 cycles | 15 cycles | 10 |
-| sample latency | 16 stripe rows | 12.01 rows (d = 3 cycles) | 10 |
+| coefficient path | 18 cycles | 15 cycles on the RTL and at the ports of the routed netlist | 10, 11 |
+| sample latency | 16 stripe rows | 12.01 rows (d = 3 cycles) on the RTL and the routed netlist | 10 |
 | throughput at LANES = 2 | 500 samples per 1,000 cycles | 500 | 10 |
 | cells | about 50,000, at most 100,000 | 51,826 synthesized, 55,869 placed | 10 |
 | die area | at most 30,486 um2 | 30,485 um2 | 10 |
 | DRC and LVS | no marker beyond a stock block's | 0 | 10 |
 | coverage of lines and branches | 90% | 98.3% and 98.0% | 10 |
 | mutants caught, all and control | 85% and 70% | 93.3% and 95.0% | 10 |
-| stripes stay aligned after rst_n | interface rules | stripe-align passes | 10 |
+| stripes stay aligned after rst_n | interface rules | stripe-align passes | 10, 11 |
+| hand-off views read back | within 10 ps of sign-off at the ports | views-check passes, largest difference 5.6 ps | 11 |
 
 Slacks through the SRAMs rest on the kit's typical-only SRAM timing views and are estimates, and so are power and IR drop, which take the SRAMs' power from the stated figures.
 
@@ -53,6 +56,10 @@ Open and weak points:
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers each.
 - [doc/checks.rst](doc/checks.rst): the project's own checks beside sign-off.
 - [runs/table.rst](runs/table.rst): every layout run that decided something, with its record.
+
+## Hand-off views
+
+`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
 
 ## Running
 
