@@ -14,6 +14,7 @@ include tools/tools.mk
 -include tests/lockstep.mk
 -include tests/proofs.mk
 -include tests/views.mk
+-include eco/eco01.mk
 
 # Layout files that the checks read
 PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
