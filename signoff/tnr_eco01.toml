@@ -130,3 +130,9 @@ to_ns = "power_to_ns"
 what = "unread_input"
 names = ["cur_tlast", "ref_tlast", "ref_tdata[60]", "ref_tdata[61]", "ref_tdata[62]", "ref_tdata[63]"]
 reason = "rows are counted against the stripe's ROWS snapshot, so tlast is not read, and bits 63:60 of a reference beat carry no sample"
+
+# The ECO's start: release 1.0's final database
+[frozen]
+start = "$build/layout/8_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "ECO 01 adds its cells in free sites of release 1.0's routed layout and moves or removes no start cell"
