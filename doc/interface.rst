@@ -206,9 +206,14 @@ address name        access fields
 0x04    ROWS        RW     [12:0] stripe height H, reset 2160
 0x08    STATUS      RO     [0] IDLE, [1] BUSY, [15:8] SNAP_COUNT, reset 0
 0x0C    UNDERRUNS   RO     [31:0] underrun blocks, saturating, reset 0
-0x10    NT_INDEX    RW     [5:0] coefficient index of a table access, reset 0
-0x14    NT_DATA     RW     [27:0] {b, a} of the noise table at NT_INDEX
+0x10    NT_INDEX    RW     [5:0] INDEX, coefficient index of a table access, reset 0
+                           [8] TABLE, table of a read or single write, reset 0 (1.1)
+                           [9] SINGLE, write table TABLE alone, reset 0 (1.1)
+0x14    NT_DATA     RW     [27:0] {b, a} of entry INDEX of the noise tables
 ======= =========== ====== =========================================================
+
+Fields marked 1.1 are new in release 1.1. Release 1.0 has no TABLE or SINGLE,
+so bits 8 and 9 of NT_INDEX read as 0 there and writes to them are ignored.
 
 Fields not listed read as 0 and ignore writes. IDLE is set while ENABLE is 0
 and no stripe is in progress, and BUSY while a stripe is in progress. A stripe
@@ -217,12 +222,35 @@ skipped stripe never is. SNAP_COUNT counts the snapshots taken, modulo 256.
 UNDERRUNS counts the blocks processed with R = C since the last cfg_rst_n.
 
 A write to ROWS of a value that is not a multiple of 4 from 16 to 4096
-completes with reg_err and changes nothing. A write to NT_DATA writes both
-noise tables at NT_INDEX, and a read returns table 0. Any other address, and a
-write to STATUS or UNDERRUNS, completes with reg_err.
+completes with reg_err and changes nothing. Any other address, and a write to
+STATUS or UNDERRUNS, completes with reg_err.
+
+Noise tables
+~~~~~~~~~~~~
+
+The block holds two noise tables of 64 entries. Lane 0 reads table 0 and
+lane 1 reads table 1, so the entry of coefficient q is read from table
+(q / 8) mod 2, as the specification gives in its section Noise level and gain.
+An NT_DATA access reaches entry INDEX, and TABLE and SINGLE choose the tables:
+
+====== ====== ====================================== ============================
+TABLE  SINGLE NT_DATA write                          NT_DATA read
+====== ====== ====================================== ============================
+0      0      both tables                            table 0
+1      0      both tables                            table 1
+0      1      table 0 only                           table 0
+1      1      table 1 only                           table 1
+====== ====== ====================================== ============================
+
+The block gives the function of release 1.0 only while both tables hold equal
+entries, which you get by loading them with SINGLE = 0. With SINGLE = 1 you
+can load the tables apart, for example to test each table on its own, and a
+stripe is then blended with a different entry on odd vertical frequencies.
 
 The noise tables are not reset and keep their contents through both resets,
-so you must load all 64 entries before the first stripe is enabled.
+so you must load all 64 entries of both tables before the first stripe is
+enabled. INDEX, TABLE and SINGLE are reset to 0 by cfg_rst_n and keep their
+values through rst_n alone, like every other register.
 
 Access rules
 ~~~~~~~~~~~~
@@ -231,8 +259,8 @@ The requester holds reg_req, reg_we, reg_addr and reg_wdata until reg_ack,
 which is high for exactly one cycle. reg_err and reg_rdata are valid in that
 cycle. A new request is taken only after reg_req has been seen low, so the
 requester drops reg_req for at least one cycle between accesses. Table
-accesses wait for a handshake with the clk domain, so the acknowledge latency
-depends on the access:
+accesses wait for a handshake with the clk domain, which carries INDEX, TABLE
+and SINGLE with the request, so the acknowledge latency depends on the access:
 
 ================================================ ===========================
 access                                           cfg_clk cycles to reg_ack
@@ -325,9 +353,10 @@ Reset during a register access
 
 A request that meets cfg_rst_n either completes before the reset reaches the
 register logic or gets no reg_ack. A table write in flight may or may not
-reach the table, so you repeat it after the reset. A reg_req that is still
-high at the first legal edge after the reset is taken as a new request
-against the reset values.
+reach the tables, so you repeat it after the reset. TABLE and SINGLE are then
+0, and you write NT_INDEX again before you repeat a single write. A reg_req
+that is still high at the first legal edge after the reset is taken as a new
+request against the reset values.
 
 A request that meets rst_n alone completes normally if it is a plain register
 access. A table access that meets rst_n completes with reg_err, and the entry
@@ -379,3 +408,30 @@ waits, and they are dropped with their stripes. The next stripe's blocks are
 underruns until its own reference rows and vectors have arrived, and from
 then on it is blended with its own reference and vectors. You need not
 restart the streams after rst_n, within the limit of section Stripe numbers.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0 with one change at the register port, the read
+select for the second noise table. In 1.0 table 1 can be written but never
+read, and a fault in it shows only in the output, through the coefficients of
+odd vertical frequencies.
+
+======================== ================================ ================================
+behaviour                release 1.0                      release 1.1
+======================== ================================ ================================
+NT_INDEX bits 8 and 9    read as 0, writes ignored        TABLE and SINGLE
+NT_DATA read             table 0                          table TABLE
+NT_DATA write            both tables                      both tables, or table TABLE
+                                                          alone while SINGLE is 1
+======================== ================================ ================================
+
+The ports, the addresses, the access rules, the acknowledge latencies, the
+refusal with reg_err while the block is enabled or clk is in reset, and the
+table contents through both resets are as in release 1.0.
+
+A driver written for release 1.0 works unchanged on 1.1 as long as it writes
+0 to bits 9:8 of NT_INDEX. One that writes ones there sets SINGLE and TABLE,
+so its table writes reach table 1 alone and its reads return table 1. Its
+read-back of NT_INDEX changes too. After a write of 0xFFFF_FFEA, release 1.0
+reads back 0x2A and release 1.1 reads back 0x32A.
