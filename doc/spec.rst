@@ -127,7 +127,10 @@ q = 8k + l, with k the vertical and l the horizontal frequency.
 Noise level and gain
 ~~~~~~~~~~~~~~~~~~~~
 
-Entry q of the noise table holds a in bits 15:0 and b in bits 27:16. For each
+The block has two noise tables. Lane 0 blends the even vertical frequencies
+and reads table 0, and lane 1 blends the odd ones and reads table 1, so the
+entry of coefficient q is read from table (q / 8) mod 2, which is k mod 2.
+Entry q of that table holds a in bits 15:0 and b in bits 27:16. For each
 coefficient of a block::
 
     D  = C - R
@@ -148,6 +151,12 @@ The term (b Ssum) >> 10 equals b times the block mean over 16. Because X is
 twice the orthonormal DCT, white noise of variance sigma^2 on the current
 frame adds 4 sigma^2 to D2 on average. You match it with a = 4 sigma^2, and
 a variance that rises by beta a code of mean with b = 64 beta.
+
+The reference model keeps the two tables apart and reads each coefficient's
+entry from its own table, so a stripe run with different entries in the two
+tables is checked bit-exact at the ports. Release 1.0 writes both tables on
+every write, so its tables always hold equal entries. How the register port
+reaches each table is given in the interface document, section Noise tables.
 
 Inverse transform and window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,8 +219,8 @@ fakeram_256x128 (2)               12 input rows, then two   12 samples of one ro
                                                             odd in macro 1
 fakeram_256x64 (4)                20 reference rows         6 samples, word w in    20 x 46 = 920 of
                                                             bank w mod 4            1,024 words
-fakeram7_64x28 (2)                noise tables, two equal   {b, a} of index q       64 of 64 words
-                                  copies
+fakeram7_64x28 (2)                noise tables 0 and 1,     {b, a} of index q       64 of 64 words
+                                  one for each lane
 fakeregfile_128x64 (2)            4 open rows of partial    4 sums of 16 bits       256 of 256 words
                                   sums over 256 columns
 ================================= ========================= ======================= ===================
@@ -224,6 +233,12 @@ reference segment at any column spans two or three consecutive words in
 different banks. Each segment is therefore one access. Transform reads have
 priority, and writes wait in queues of two words (current, one word every 24
 cycles) and four words (reference, held back by ref_tready).
+
+A register access reaches both noise tables in the same cycle. Its write is
+enabled in each table by SINGLE and TABLE, and its read data passes a 2:1 mux,
+selected by TABLE, on its way back to the registers. The lanes read the tables
+directly and never pass that mux, so the coefficient path is the same as in
+release 1.0.
 
 The fakeregfile_128x64 is a 1R1W macro with separate read and write ports
 (rclk and wclk, each with its own 7-bit address and enable) and a per-bit
