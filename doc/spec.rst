@@ -297,8 +297,16 @@ total                                              15
 In run 10, the whole sign-off of commit 010e1da, every output sample of the
 twelve testbench runs left d = 3 cycles after its input beat, on the RTL and
 on the routed netlist alike, which gives a sample latency of 12.01 stripe
-rows. The coefficient path measured 15 cycles on the RTL in the same run, and
-the same 15 cycles at the ports of that run's routed netlist.
+rows. The coefficient path measured 15 cycles in the same run, on the RTL and
+at the ports of that run's routed netlist.
+
+The two checks differ in what they cover. The RTL check runs the block
+pipeline on its own, through six blocks that include a zero difference and a
+missing reference. The check on the routed netlist drives the block at its
+ports with the workload case and follows the first 8 blocks of its first
+stripe (512 coefficients), which all left the lanes 15 cycles after the
+forward transform. It does not cover the later blocks of the routed netlist,
+and for those the slack table of each stage stands in.
 
 The spare cycles are kept for register balancing after placed timing. Stage
 registers of the lanes keep their names through synthesis, and registers
