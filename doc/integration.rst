@@ -18,7 +18,8 @@ The views that you receive come from the routed database of commit 010e1da,
 which signed off in the whole sign-off run recorded as run 10
 (``runs/10-stripe-numbers-signoff.rst``). The release commit of version 1.0,
 23d99bb, rebuilds the same DEF and netlist and passed the release run
-(run 11).
+(run 11). These are the views of release 1.0, and release 1.1 has views of
+its own (section Release 1.1).
 
 ======================== ======== ===================================================
 file                     corner   how the chip reads it
@@ -188,9 +189,9 @@ Causeway-TNR interface document:
   idle. A read or write of NT_DATA is granted only while CTRL.ENABLE is 0, no
   stripe is in progress and no snapshot is pending, and otherwise it ends
   with reg_err and has no effect. You repeat the access until it completes
-  without reg_err, and you load all 64 entries before the first stripe is
-  enabled, because the tables are not reset (sections Registers and Table
-  access and block processing).
+  without reg_err, and you load all 64 entries of both tables before the
+  first stripe is enabled, because the tables are not reset (sections Noise
+  tables and Table access and block processing).
 
 Scan
 ----
@@ -202,3 +203,36 @@ an inverted output, so a chain may invert its data, and the test program must
 take each chain's length and polarity from the chain report that
 ``make scan-shift`` writes (``build/scan_shift/chains.txt``). In functional
 mode scan_out carries the last flop of its chain and has no defined value.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 01, the read select for the second noise
+table. For the chip it changes the register map alone.
+
+NT_INDEX gains TABLE in bit 8 and SINGLE in bit 9, and an NT_DATA access
+reaches the table that they choose. A read returns table TABLE, where 1.0
+always returned table 0, and a write with SINGLE set reaches table TABLE
+alone (interface document, sections Noise tables and Changes in release
+1.1).
+
+Lane 0 reads table 0 and lane 1 reads table 1, so the block gives release
+1.0's function only while both tables hold equal entries. Your software must
+load the tables with SINGLE = 0, which writes both as 1.0 did, or use
+SINGLE = 1 to load each table apart with the same entries. A driver written
+for 1.0 that writes ones into bits 9:8 of NT_INDEX sets SINGLE and TABLE
+and loads table 1 alone, so it must be changed to write 0 there.
+
+The ports, pins, pin order, outline and timing budgets are those of release
+1.0. The new registers are scan flops on the chain of their own clock, with the names
+that synthesis of the changed RTL gives them, so the chain lengths of 1.1
+differ from those of 1.0 and the test program must take them from the chain
+report of release 1.1.
+
+``make eco01-handoff`` builds the views of release 1.1 into
+``build/eco01/handoff/`` from the ECO database, which is release 1.0's routed
+database with the ECO applied. They are the same files as in section
+Hand-off views and are read the same way. ``make handoff`` still builds
+release 1.0's views into ``build/handoff/``. The figures in this document are
+release 1.0's. The slacks, cell counts, chain lengths and read-back figures
+of release 1.1 are to be filled from run 12.
