@@ -46,7 +46,7 @@ Open and weak points:
 - Setup at SS fell from +48.6 ps (run 08) to +36.0 ps with the hold repair. The worst path, inside the inverse transform, holds no hold buffer, and no cause beyond the repairs' different moves was found (run 09).
 - Hold at FF is +6.9 ps, above the flow's derived 6 ps margin. 429 hold buffers remain on input-port paths, whose registers sit on leaves about 16 ps after the mean clock arrival.
 - The DRC deck's unjudged stock-rule markers are 53,062. The judged rules are clean.
-- The coefficient path is measured in cycles on the RTL only. On the routed design the per-stage slack table stands in.
+- The coefficient path measures 15 cycles on the RTL and at the ports of the routed netlist, but the netlist check follows only the first 8 blocks of the workload case. For the later blocks of the routed design the per-stage slack table stands in.
 
 ## Documents
 
