@@ -27,12 +27,12 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_FLAGS ?=
 
 # Steps of the test command, in order
-CHECK_STEPS ?= signoff-checks synth place equivalence early check-floorplan scan-shift check-targets
+CHECK_STEPS ?= signoff-checks eco01-signoff-checks synth place equivalence early check-floorplan scan-shift check-targets
 
 # The project's own checks beside the sign-off command
 OWN_CHECKS ?= check-floorplan coef-path coef-path-netlist xreset scan-shift check-targets stripe-align clones views-check
 
-.PHONY: synth equivalence early signoff-checks check signoff
+.PHONY: synth equivalence early signoff-checks check signoff signoff-base
 
 # Synthesis
 synth: $(BUILD)/synth/tnr.v
@@ -70,8 +70,15 @@ check:
 	@echo "check: $$(grep -c '^PASS' $(BUILD)/check/steps.txt) passed, $$(grep -c '^FAIL' $(BUILD)/check/steps.txt) failed"
 	@! grep -q '^FAIL' $(BUILD)/check/steps.txt
 
-# Everything, from a clean checkout to GDS and the whole sign-off
-signoff: synth layout handoff
+# Everything, from a clean checkout to GDS and the whole sign-off of release 1.0 and of ECO 01
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco01-signoff || status=1; \
+	exit $$status
+
+# Release 1.0 alone
+signoff-base: synth layout handoff
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) NETLIST=$(FINAL_NETLIST) TARGETS_DB=$(LAYOUT_DIR)/8_final.odb || status=1; \

@@ -54,3 +54,52 @@ eco01-gds: $(ECO01_LAYOUT)/tnr.gds
 
 $(ECO01_LAYOUT)/tnr.gds: $(ECO01_LAYOUT)/8_final.def flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $< $@
+
+# Run a layout script on the ECO's database, with its log beside it: SCRIPT, ENVIRONMENT, LOG
+define eco01_stage
+	@mkdir -p $(ECO01_LAYOUT)
+	@echo "layout: $(1) on the ECO"
+	@LAYOUT_DIR=$(ECO01_LAYOUT) LAYOUT_SDC=$(ECO01_SRC)/constraints/func.sdc $(2) bash -o pipefail -c 'start=$$(date +%s); \
+		$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(ECO01_LAYOUT)/$(3).log \
+		| { grep -E "^(views|slack|Design area|worst slack|tns)" || true; }; \
+		status=$$?; echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status'
+endef
+
+# Hand-off views of release 1.1, each corner in a session of its own
+ECO01_HANDOFF := $(ECO01_DIR)/handoff
+
+.PHONY: eco01-handoff
+
+$(ECO01_LAYOUT)/views.sdc: $(ECO01_SRC)/design.json
+	grep -v set_driving_cell $(ECO01_SRC)/constraints/func.sdc > $@
+
+$(ECO01_HANDOFF)/tnr_ss.lib $(ECO01_HANDOFF)/tnr.lef $(ECO01_HANDOFF)/tnr.spef &: $(ECO01_LAYOUT)/8_final.odb $(ECO01_LAYOUT)/views.sdc flow/views.tcl
+	$(call eco01_stage,views,VIEW_CORNER=ss VIEW_SDC=$(ECO01_LAYOUT)/views.sdc HANDOFF_DIR=$(ECO01_HANDOFF),views_ss)
+
+$(ECO01_HANDOFF)/tnr_ff.lib: $(ECO01_LAYOUT)/8_final.odb $(ECO01_LAYOUT)/views.sdc flow/views.tcl
+	$(call eco01_stage,views,VIEW_CORNER=ff VIEW_SDC=$(ECO01_LAYOUT)/views.sdc HANDOFF_DIR=$(ECO01_HANDOFF),views_ff)
+
+$(ECO01_LAYOUT)/coef_path_slack.txt: $(ECO01_LAYOUT)/8_final.odb flow/slack_table.tcl
+	$(call eco01_stage,slack_table,,slack_table)
+
+eco01-handoff: $(ECO01_HANDOFF)/tnr_ss.lib $(ECO01_HANDOFF)/tnr_ff.lib $(ECO01_LAYOUT)/tnr.gds $(ECO01_LAYOUT)/coef_path_slack.txt
+	cp $(ECO01_LAYOUT)/tnr.gds $(ECO01_HANDOFF)/tnr.gds
+	cp $(ECO01_LAYOUT)/8_final.v $(ECO01_HANDOFF)/tnr.v
+	cp $(ECO01_SRC)/constraints/func.sdc $(ECO01_HANDOFF)/tnr_func.sdc
+	cp $(ECO01_SRC)/constraints/shift.sdc $(ECO01_HANDOFF)/tnr_shift.sdc
+	cp $(ECO01_LAYOUT)/coef_path_slack.txt $(ECO01_HANDOFF)/
+	ls -l $(ECO01_HANDOFF)
+
+# Sign-off of ECO 01 on its own configuration, then the own checks on its netlist
+.PHONY: eco01-signoff
+eco01-signoff: eco01-synth eco01-layout eco01-handoff
+	status=0; \
+	signoff run $(ECO01_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco01-own-checks || status=1; \
+	exit $$status
+
+# Lock, design and bench checks of the patched copy, for every landing
+ECO01_SIGNOFF_CHECKS ?= lock,design,bench
+.PHONY: eco01-signoff-checks
+eco01-signoff-checks: eco01-src
+	signoff run $(ECO01_CONFIG) --only $(ECO01_SIGNOFF_CHECKS)

@@ -93,9 +93,9 @@ proc touch {net} {
 
 proc new_net {name} {
     global prefix
-    set net [odb::dbNet_create [ord::get_db_block] ${prefix}_$name]
+    set net [odb::dbNet_create [ord::get_db_block] ${prefix}_net_$name]
     if {$net eq "NULL"} {
-        error "eco01: net ${prefix}_$name exists"
+        error "eco01: net ${prefix}_net_$name exists"
     }
     touch $net
     return $net
@@ -255,8 +255,8 @@ foreach field {select single} {
     add_cell pipe_${field}_next AOI22x1_ASAP7_75t_L [list A1 $take_request A2 [qn u_regs.nt_$field] B1 $take_request_n B2 $q_n Y $next] $pipe_at
     add_cell $name SDFHx1_ASAP7_75t_L [list CLK $pipe_clock SE $pipe_enable D $next QN $q_n] $pipe_at
 }
-set select_n [[ord::get_db_block] findNet ${prefix}_pipe_select_n]
-set single_n [[ord::get_db_block] findNet ${prefix}_pipe_single_n]
+set select_n [[ord::get_db_block] findNet ${prefix}_net_pipe_select_n]
+set single_n [[ord::get_db_block] findNet ${prefix}_net_pipe_single_n]
 
 # Table writes: each table's write enable gated by SINGLE and TABLE
 # The router may have buffered the shared write enable apart for each table, so each gate takes
