@@ -24,7 +24,7 @@ def sat(value):
 
 # Scalar model
 
-def scalar_stripe(current, reference, words, table, ref_rows, mv_count):
+def scalar_stripe(current, reference, words, tables, ref_rows, mv_count):
     """Plain loops over the arithmetic, one sample and one coefficient at a time."""
     height = len(current)
     T = model.DCT.tolist()
@@ -61,7 +61,8 @@ def scalar_stripe(current, reference, words, table, ref_rows, mv_count):
             Z = [[0] * 8 for _ in range(8)]
             for k in range(8):
                 for l in range(8):
-                    entry = int(table[8 * k + l])
+                    # Take odd vertical frequencies from table 1, which lane 1 reads
+                    entry = int(tables[k % 2][8 * k + l])
                     a, b = entry & 0xFFFF, entry >> 16
                     N = a + shift(b * total, 10)
                     D = C[k][l] - R[k][l]
@@ -141,17 +142,17 @@ def check_scalar(rng, inject):
     mx = rng.integers(-128, 128, model.block_count(height))
     my = rng.integers(-64, 64, model.block_count(height))
     words = np.array([model.encode_vector(int(x), int(y)) for x, y in zip(mx, my)])
-    a = rng.integers(0, 65536, 64)
-    b = rng.integers(0, 4096, 64)
-    a[::5] = 0
-    table = (b << 16) | a
+    a = rng.integers(0, 65536, (2, 64))
+    b = rng.integers(0, 4096, (2, 64))
+    a[:, ::5] = 0
+    tables = (b << 16) | a
     ref_rows, mv_count = 10, 150
 
-    expected, expected_flags = scalar_stripe(current, reference, words, table, ref_rows, mv_count)
+    expected, expected_flags = scalar_stripe(current, reference, words, tables, ref_rows, mv_count)
     if inject:
         current = current.copy()
         current[9, 77] ^= 0x40
-    out, flags = run(current, reference, words, table, ref_rows, mv_count)
+    out, flags = run(current, reference, words, tables, ref_rows, mv_count)
     differ = np.count_nonzero(out != expected) + np.count_nonzero(flags != expected_flags)
     return differ == 0, f"{differ} of {2 * out.size} values differ from the scalar loops, {flags.sum()} flagged"
 

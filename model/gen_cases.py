@@ -175,6 +175,10 @@ def table_scattered(rng):
     return make_table(a, b)
 
 
+def table_falling(rng):
+    return make_table(9000 - 600 * frequency() + rng.integers(1, 400, 64), 300 - 20 * frequency())
+
+
 # Cases
 # A stripe is (height, reference rows sent, vectors in time, enable, reference paired). A stripe
 # whose reference is not paired with it (its mark cleared by rst_n, or passed by a mark ahead)
@@ -197,6 +201,33 @@ CASES = {
 }
 
 
+# Table 1 of the stripes that use the last table, in the runs that load the two tables apart. It is
+# drawn from a generator of its own, so that the files of release 1.0 stay as they are.
+APART = {
+    "regs": table_falling,
+}
+
+
+def report_apart(current, sent, words, tables, second, poisoned, underrun):
+    """Show that a second table that differs in every entry changes the stripe, whichever table is swapped."""
+    if np.any((tables[-1] ^ second) & 0xFFFFFFF == 0) or np.any((poisoned ^ second) & 0xFFFFFFF == 0):
+        raise SystemExit("second table repeats an entry of another table, choose another seed")
+    apart, _ = model.process_stripe(current, sent, words, np.stack([tables[-1], second]), underrun)
+    wrong = {
+        "equal tables": tables[-1],
+        "swapped tables": np.stack([second, tables[-1]]),
+        "table 1 not written": np.stack([tables[-1], poisoned]),
+    }
+    counts = []
+    for name, other in wrong.items():
+        samples, _ = model.process_stripe(current, sent, words, other, underrun)
+        counts.append(int(np.count_nonzero(samples != apart)))
+        print(f"  tables apart: {counts[-1]} of {apart.size} samples differ with {name}")
+    if min(counts) < apart.size // 10:
+        raise SystemExit("second table hardly changes the stripe, choose another table")
+    return apart
+
+
 def report_saturation(mx, my, words):
     """Show that the field limits appear and that saturation changes what the block reads."""
     read_mx, read_my = model.decode_vectors(words)
@@ -217,6 +248,8 @@ def make_case(name, folder, seed):
     stripes, table_makers, sigma, style = CASES[name]
     rng = np.random.default_rng(seed)
     tables = [make(rng) for make in table_makers]
+    second = APART[name](np.random.default_rng([seed, 1])) if name in APART else None
+    apart_words = []
 
     header = [len(stripes)]
     current_words, reference_words, vector_words, output_words = [], [], [], []
@@ -262,6 +295,12 @@ def make_case(name, folder, seed):
             sent[:ref_rows] = reference[:ref_rows]
             samples, flags = model.process_stripe(current, sent, words, table, underrun)
             output_words.append((flags.astype(np.int64) << 10 | samples).reshape(-1))
+
+            # Blend the stripes of the last table again with table 1 apart
+            if second is not None:
+                if s >= len(tables) - 1:
+                    samples = report_apart(current, sent, words, tables, second, ~tables[0], underrun)
+                apart_words.append((flags.astype(np.int64) << 10 | samples).reshape(-1))
         else:
             underrun_counts.append(0)
         print(f"  stripe {s}: H={height} ref_rows={ref_rows} mv_count={mv_count} enable={enable} paired={paired}"
@@ -278,6 +317,9 @@ def make_case(name, folder, seed):
     write_mem(folder / "mv.mem", np.concatenate(vector_words), 4)
     write_mem(folder / "out.mem", np.concatenate(output_words), 3)
     write_mem(folder / "underruns.mem", underrun_counts, 8)
+    if second is not None:
+        write_mem(folder / "tables3.mem", second, 7)
+        write_mem(folder / "out_apart.mem", np.concatenate(apart_words), 3)
     return sum(underrun_counts)
 
 

@@ -122,8 +122,19 @@ def inverse_dct(coefficients):
 
 # Blend
 
-def noise_level(table, block_sum):
-    table = np.asarray(table, dtype=np.int64).reshape(8, 8)
+# Lane 0 blends the even vertical frequencies and reads table 0, lane 1 the odd ones and table 1
+TABLE_OF_ENTRY = (np.arange(64) // 8) % 2
+
+
+def table_pair(tables):
+    """Both noise tables. A single table stands for two equal copies."""
+    tables = np.asarray(tables, dtype=np.int64)
+    return (tables, tables) if tables.ndim == 1 else (tables[0], tables[1])
+
+
+def noise_level(tables, block_sum):
+    even, odd = table_pair(tables)
+    table = np.where(TABLE_OF_ENTRY == 1, odd, even).reshape(8, 8)
     a = table & 0xFFFF
     b = (table >> 16) & 0xFFF
     return a + round_shift(b * block_sum[..., None, None], 10)
@@ -176,7 +187,7 @@ def footprint(underrun, height):
 
 # Stripe
 
-def process_stripe(current, reference, words, table, underrun):
+def process_stripe(current, reference, words, tables, underrun):
     """Return the output samples (H x 256) and their out_underrun flags."""
     current = np.asarray(current, dtype=np.int64)
     reference = np.asarray(reference, dtype=np.int64)
@@ -194,7 +205,7 @@ def process_stripe(current, reference, words, table, underrun):
     reference_coefficients = forward_dct(gather_reference(reference, mx, my))
     reference_coefficients = np.where(underrun[:, :, None, None], current_coefficients, reference_coefficients)
 
-    noise = noise_level(table, current_blocks.sum(axis=(2, 3)))
+    noise = noise_level(tables, current_blocks.sum(axis=(2, 3)))
     blended = blend(current_coefficients, reference_coefficients, noise)
 
     windowed = apply_window(inverse_dct(blended), height)
@@ -232,12 +243,17 @@ def pack_reference(frame):
 HEADER_WORDS = 5
 
 
-def load_case(folder):
-    """Split a case folder into one dictionary a stripe."""
+def load_case(folder, apart=False):
+    """Split a case folder into one dictionary a stripe.
+
+    With apart set, the stripes that use the last table read table 1 from tables3.mem.
+    """
     folder = pathlib.Path(folder)
     tables = [read_mem(folder / "tables.mem")]
     if (folder / "tables2.mem").exists():
         tables.append(read_mem(folder / "tables2.mem"))
+    if apart:
+        tables[-1] = np.stack([tables[-1], read_mem(folder / "tables3.mem")])
     header = read_mem(folder / "stripes.mem")
     current = read_mem(folder / "cur.mem")
     reference = read_mem(folder / "ref.mem")
@@ -288,26 +304,33 @@ def expected_output(stripes):
     return output, np.array(counts, dtype=np.int64)
 
 
+def check_output(folder, name, apart):
+    """Recompute one expected-output file of a case and compare. Return True when it matches."""
+    stripes = load_case(folder, apart)
+    expected, counts = expected_output(stripes)
+    stored = read_mem(pathlib.Path(folder) / name)
+    stored_counts = read_mem(pathlib.Path(folder) / "underruns.mem")
+    if not np.array_equal(counts, stored_counts):
+        print(f"{folder}/{name}: MISMATCH in underrun counts ({counts.tolist()} computed, {stored_counts.tolist()} stored)")
+        return False
+    if expected.shape == stored.shape and np.array_equal(expected, stored):
+        print(f"{folder}/{name}: {len(stripes)} stripes, {stored.size} samples and {counts.sum()} underrun blocks match")
+        return True
+    mismatch = np.count_nonzero(expected[:stored.size] != stored[:expected.size])
+    print(f"{folder}/{name}: MISMATCH ({expected.size} computed, {stored.size} stored, {mismatch} differ)")
+    return False
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Recompute out.mem of test cases and compare.")
+    parser = argparse.ArgumentParser(description="Recompute the expected outputs of test cases and compare.")
     parser.add_argument("cases", nargs="+", help="case folders")
     args = parser.parse_args()
 
     failures = 0
     for folder in args.cases:
-        stripes = load_case(folder)
-        expected, counts = expected_output(stripes)
-        stored = read_mem(pathlib.Path(folder) / "out.mem")
-        stored_counts = read_mem(pathlib.Path(folder) / "underruns.mem")
-        if not np.array_equal(counts, stored_counts):
-            failures += 1
-            print(f"{folder}: MISMATCH in underrun counts ({counts.tolist()} computed, {stored_counts.tolist()} stored)")
-        elif expected.shape == stored.shape and np.array_equal(expected, stored):
-            print(f"{folder}: {len(stripes)} stripes, {stored.size} samples and {counts.sum()} underrun blocks match")
-        else:
-            failures += 1
-            mismatch = np.count_nonzero(expected[:stored.size] != stored[:expected.size])
-            print(f"{folder}: MISMATCH ({expected.size} computed, {stored.size} stored, {mismatch} differ)")
+        failures += not check_output(folder, "out.mem", False)
+        if (pathlib.Path(folder) / "out_apart.mem").exists():
+            failures += not check_output(folder, "out_apart.mem", True)
     return 1 if failures else 0
 
 
