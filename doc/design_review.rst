@@ -4,9 +4,10 @@ Causeway-TNR design review
 The architecture was reviewed against the requirements before design work
 started, and each finding below was shown with a failing case. Findings R1 to
 R13 come from that review of the plan, S1 to S3 from a second review of the
-stream and register rules, and A1 to A5 from the review of the stripe numbers
-that fixed S1. The last column names the testbench run or the check that
-covers the finding.
+stream and register rules, A1 to A5 from the review of the stripe numbers
+that fixed S1, and E1 to E3 from the review of ECO 01, the read select for
+the second noise table. The last column names the testbench run or the check
+that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,30 @@ covers the finding.
      - minor
      - The source saturates to -32 to 31 and -16 to 15 before packing.
      - model check, clamp
+   * - E1
+     - Every NT_DATA write still went to both tables, so table 1 always
+       equalled table 0. Write entry 5, then read it with TABLE = 1: an RTL
+       whose select is tied to 0 or inverted returns the same word and passes
+       every testbench run, gate simulation and equivalence check.
+     - serious
+     - NT_INDEX gains SINGLE, with which a write goes to table TABLE alone.
+       The specification states that lane 0 reads table 0 and lane 1 table 1,
+       and the model keeps two tables.
+     - regs (tables loaded apart and read back, a stripe with the tables
+       apart), rstclk, rstcfg
+   * - E2
+     - The ECO stage had no repair step. The read mux select drives 28 loads
+       against the fanout limit of 24, and the new reg_wdata paths into the
+       TABLE flop are of the class that had the worst hold of 1.0.
+     - minor
+     - Fanout, slew and hold repair on the ECO's own nets only, to the input
+       hold margin of 11 ps on the new reg_wdata paths and 6 ps elsewhere.
+     - sign-off of the ECO database (run 12)
+   * - E3
+     - The start database is filled, so no site is free for a new cell unless
+       something is removed, and the frozen placement check compares logic
+       cells only.
+     - minor
+     - The ECO removes the fill where its cells go and refills afterwards.
+       Taps and every logic cell stay in place.
+     - sign-off of the ECO database (run 12)
