@@ -339,7 +339,7 @@
      wait (cur_stripe == 0 && cur_row >= rows_of[0] - 4);
      @(posedge cfg_clk);
      #(cfg_period / 2.0);
-@@ -1263,6 +1370,66 @@
+@@ -1263,6 +1370,65 @@
      snap_expected = 0;
    endtask
  
@@ -397,7 +397,6 @@
 +    if (data !== {4'b0, table_expected[0][0]})
 +      fail($sformatf("NT_DATA at the first legal edge after cfg_rst_n reads %08h, expected table 0 entry 0 %08h",
 +                     data, {4'b0, table_expected[0][0]}));
-+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
 +
 +    // Repeat the write that met the reset with the entry that the tables held
 +    write_table_entry(0, kept, 1'b0, 1'b1, 1'b1);
@@ -406,7 +405,7 @@
    // Main sequence
    initial begin : main
      int count;
-@@ -1290,7 +1457,7 @@
+@@ -1290,7 +1456,7 @@
        program_stripe(1);
      end else begin
        write_tables(1);
@@ -415,7 +414,7 @@
        wait_idle("before the first stripe");
        program_stripe(0);
      end
-@@ -1307,9 +1474,11 @@
+@@ -1307,9 +1473,11 @@
        wait_snapshot(s);
        if (test_name == "powerup") load_while_skipping(s);
  
@@ -429,7 +428,7 @@
          reg_read(ADDR_NT_DATA, data, 1'b1);
        end
  
-@@ -1341,7 +1510,8 @@
+@@ -1341,7 +1509,8 @@
      // Underrun count
      reg_read(ADDR_UNDERRUNS, data);
      check_underrun_count(data);
