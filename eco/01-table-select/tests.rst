@@ -156,7 +156,7 @@ Mutants
 on the patched copy caught 28 of 30 mutants drawn over all modules (one more
 proved equivalent and 13 set aside by rule) and 19 of 20 in control logic
 (three more proved equivalent), against bars of 26 and 14. Coverage reached
-98.5% of the lines and 98.2% of the branches, and the twelve runs took 14.1 s
+98.5% of the lines and 98.2% of the branches, and the twelve runs took 16.3 s
 of simulation. The survivors are 3, 29 and 91, the survivors of release 1.0
 in logic that the ECO does not change, and each is shown to change nothing
 at the ports (Own checks, section Mutant survivors). The draw
