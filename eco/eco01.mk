@@ -12,14 +12,14 @@ RELEASED_SOURCES := $(shell find rtl tb constraints models -type f | sort)
 # Patched copy of the released sources
 eco01-src: $(ECO01_SRC)/design.json
 
-$(ECO01_SRC)/design.json: $(wildcard $(ECO01)/*.patch) $(wildcard $(ECO01)/design.json) scripts/eco_copy.py \
+$(ECO01_SRC)/design.json $(ECO01_SRC)/sources.sha256 &: $(wildcard $(ECO01)/*.patch) $(wildcard $(ECO01)/design.json) scripts/eco_copy.py \
 		design.json $(RELEASED_SOURCES)
 	python3 scripts/eco_copy.py $(ECO01) $(ECO01_SRC)
 
 # Synthesis of the patched copy, with the released script and constraints
 eco01-synth: $(ECO01_DIR)/synth/tnr.v
 
-$(ECO01_DIR)/synth/tnr.v: $(ECO01_SRC)/design.json tools/synth.tcl tools/tools.mk
+$(ECO01_DIR)/synth/tnr.v: $(ECO01_SRC)/sources.sha256 tools/synth.tcl tools/tools.mk
 	rm -rf $(ECO01_DIR)/synth
 	mkdir -p $(ECO01_DIR)/synth
 	$(SYNTHESIZE) $(ECO01_DIR)/synth $(ECO01_SRC)/constraints/func.sdc $(ECO01_RTL) > $(ECO01_DIR)/synth/synth.log 2>&1 \
@@ -70,7 +70,7 @@ ECO01_HANDOFF := $(ECO01_DIR)/handoff
 
 .PHONY: eco01-handoff
 
-$(ECO01_LAYOUT)/views.sdc: $(ECO01_SRC)/design.json
+$(ECO01_LAYOUT)/views.sdc: $(ECO01_SRC)/sources.sha256
 	grep -v set_driving_cell $(ECO01_SRC)/constraints/func.sdc > $@
 
 $(ECO01_HANDOFF)/tnr_ss.lib $(ECO01_HANDOFF)/tnr.lef $(ECO01_HANDOFF)/tnr.spef &: $(ECO01_LAYOUT)/8_final.odb $(ECO01_LAYOUT)/views.sdc flow/views.tcl

@@ -8,6 +8,7 @@ the copy. The released files are left as they are.
     python3 scripts/eco_copy.py ECO_FOLDER OUT_FOLDER
 """
 
+import hashlib
 import json
 import shutil
 import subprocess
@@ -22,7 +23,8 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     eco = Path(sys.argv[1])
-    out = Path(sys.argv[2])
+    target = Path(sys.argv[2])
+    out = target.with_name(target.name + ".new")
     patches = sorted(eco.glob("*.patch"))
     if not patches:
         sys.exit(f"eco_copy: no patch in {eco}")
@@ -69,7 +71,24 @@ def main():
     with open(out / "design.json", "w") as f:
         json.dump(design, f, indent=2)
         f.write("\n")
-    print(f"eco_copy: {len(patches)} patches applied in {out}")
+
+    # Replace only the files whose content changed, so that make redoes only what depends on them
+    text = (out / "design.json").read_text().replace(prefix, target.as_posix().rstrip("/") + "/")
+    (out / "design.json").write_text(text)
+    target.mkdir(parents=True, exist_ok=True)
+    subprocess.run(["rsync", "-rc", "--delete", f"{out}/", f"{target}/"], check=True)
+    shutil.rmtree(out)
+
+    # Stamp the design's sources by content, for synthesis and layout to depend on
+    digest = hashlib.sha256()
+    for path in sorted(p for folder in ("rtl", "constraints", "models") for p in (target / folder).rglob("*")):
+        if path.is_file():
+            digest.update(path.relative_to(target).as_posix().encode())
+            digest.update(path.read_bytes())
+    stamp = target / "sources.sha256"
+    if not stamp.exists() or stamp.read_text().strip() != digest.hexdigest():
+        stamp.write_text(digest.hexdigest() + "\n")
+    print(f"eco_copy: {len(patches)} patches applied in {target}")
 
 
 if __name__ == "__main__":

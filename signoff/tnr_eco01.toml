@@ -136,3 +136,29 @@ reason = "rows are counted against the stripe's ROWS snapshot, so tlast is not r
 start = "$build/layout/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO 01 adds its cells in free sites of release 1.0's routed layout and moves or removes no start cell"
+
+# Bounds on the frozen figures
+# The edit list of flow/eco01.tcl adds 76 cells (six scan flops and 70 gates), and the repair of
+# the ECO's own nets may add buffers, which the select's fanout and the new hold paths need.
+[[goal]]
+figure = "cells_added"
+max = 100
+
+# Every start cell stays, in its place and at its size: the ECO only adds.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The ECO changes the pins of 184 nets and routes only those, but the router may take up a few
+# neighbours' wires where a changed net needs the track.
+[[goal]]
+figure = "nets_rerouted"
+max = 250
