@@ -103,3 +103,8 @@ ECO01_SIGNOFF_CHECKS ?= lock,design,bench
 .PHONY: eco01-signoff-checks
 eco01-signoff-checks: eco01-src
 	signoff run $(ECO01_CONFIG) --only $(ECO01_SIGNOFF_CHECKS)
+
+# Picture of the ECO's cells for the documents
+.PHONY: eco01-picture
+eco01-picture: $(ECO01_LAYOUT)/8_final.def flow/picture_eco01.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/eco01.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init flow/picture_eco01.tcl

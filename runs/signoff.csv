@@ -18,3 +18,22 @@ tnr,setup_slack_ns,0.036009
 tnr,synth_cells,51826
 tnr,timed_endpoints,59380
 tnr,wire_length_um,378731
+tnr-eco01,bench_cycles,42161
+tnr-eco01,bench_latency_cycles,3
+tnr-eco01,bench_latency_rows,12.01
+tnr-eco01,bench_power_from_ns,13973
+tnr-eco01,bench_power_to_ns,33555
+tnr-eco01,bench_samples_per_kcycle,500
+tnr-eco01,cell_area_um2,10006
+tnr-eco01,core_area_um2,28964
+tnr-eco01,die_area_um2,30485
+tnr-eco01,excepted_endpoints,488
+tnr-eco01,exceptions,14
+tnr-eco01,hold_slack_ns,0.006853
+tnr-eco01,max_delays_ns,1
+tnr-eco01,period_ns,1
+tnr-eco01,power_mw,81.8963
+tnr-eco01,setup_slack_ns,0.036009
+tnr-eco01,synth_cells,51845
+tnr-eco01,timed_endpoints,59404
+tnr-eco01,wire_length_um,380955
