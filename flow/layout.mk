@@ -82,9 +82,13 @@ $(LAYOUT_DIR)/8_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_DIR)/7_eco.o
 	@tail -1 $(CLONE_LIST)
 
 # Registers of the routed netlist that are not in the synthesized one, with their originals
+CLONES_SYNTHESIZED ?= $(LAYOUT_NETLIST)
+CLONES_ROUTED ?= $(FINAL_NETLIST)
+CLONES_LIST ?= $(CLONE_LIST)
+
 clones: scripts/clones.py
-	@$(PYTHON_EXE) scripts/clones.py $(LAYOUT_NETLIST) $(FINAL_NETLIST) > $(CLONE_LIST); \
-		status=$$?; cat $(CLONE_LIST); exit $$status
+	@$(PYTHON_EXE) scripts/clones.py $(CLONES_SYNTHESIZED) $(CLONES_ROUTED) > $(CLONES_LIST); \
+		status=$$?; cat $(CLONES_LIST); exit $$status
 
 # Merge the cell layouts into the final DEF
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
@@ -124,8 +128,10 @@ handoff: $(HANDOFF_DIR)/tnr_ss.lib $(HANDOFF_DIR)/tnr_ff.lib $(FINAL_GDS) $(FINA
 	ls -l $(HANDOFF_DIR)
 
 # Hold the placed design to the floorplan and scan targets
-check-floorplan: $(PLACED_DEF)
-	LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -exit -no_init -threads 8 scripts/check_floorplan.tcl
+FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
+	LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$(FLOORPLAN_CHECK_DEF) $(OPENROAD) -exit -no_init -threads 8 scripts/check_floorplan.tcl
 
 # Picture for the documents
 layout-picture: $(FINAL_DEF)
