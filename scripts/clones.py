@@ -2,6 +2,7 @@
 # Register names after layout
 
 import argparse
+import os
 import re
 import sys
 
@@ -40,6 +41,10 @@ def main():
     args = parser.parse_args()
 
     # Read both netlists
+    for path in (args.synthesized, args.routed):
+        if not os.path.isfile(path):
+            print(f"clones: FAIL, {path} is missing")
+            return 1
     synthesized = registers(args.synthesized)
     routed = registers(args.routed)
     print(f"clones: {len(synthesized)} registers in {args.synthesized}")
