@@ -2,7 +2,13 @@
 
 BUILD := build
 CONFIG := signoff/tnr.toml
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Sources, which the checks of an ECO take from its patched copy
+DESIGN_JSON ?= design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DIR ?= rtl
+MODELS_DIR ?= models
+TESTBENCH_DIR ?= tb
 
 include tools/tools.mk
 -include model/cases.mk

@@ -2,6 +2,9 @@
 
 BUILD ?= build
 VERILATOR ?= verilator
+RTL_DIR ?= rtl
+MODELS_DIR ?= models
+TESTBENCH_DIR ?= tb
 
 .PHONY: coef-path coef-path-netlist xreset
 
@@ -10,15 +13,15 @@ COEF_PATH_DIR := $(BUILD)/coef_path
 COEF_PATH_ARGS ?=
 COEF_PATH_SOURCES := \
 	tests/coef_path/coef_path_tb.sv \
-	rtl/tnr_block_pipe.sv \
-	rtl/tnr_fdct.sv \
-	rtl/tnr_idct.sv \
-	rtl/tnr_blend_lane.sv \
-	rtl/tnr_noise_table.sv \
-	rtl/tnr_sram_64x28.sv \
-	rtl/tnr_clock_gate.sv \
-	models/fakeram7_64x28.v \
-	models/ICGx1_ASAP7_75t_L.v
+	$(RTL_DIR)/tnr_block_pipe.sv \
+	$(RTL_DIR)/tnr_fdct.sv \
+	$(RTL_DIR)/tnr_idct.sv \
+	$(RTL_DIR)/tnr_blend_lane.sv \
+	$(RTL_DIR)/tnr_noise_table.sv \
+	$(RTL_DIR)/tnr_sram_64x28.sv \
+	$(RTL_DIR)/tnr_clock_gate.sv \
+	$(MODELS_DIR)/fakeram7_64x28.v \
+	$(MODELS_DIR)/ICGx1_ASAP7_75t_L.v
 
 $(COEF_PATH_DIR)/obj/Vcoef_path_tb: $(COEF_PATH_SOURCES) tests/checks.mk
 	rm -rf $(COEF_PATH_DIR)/obj
@@ -41,13 +44,13 @@ XRESET_ARGS ?=
 XRESET_DIR := $(BUILD)/xreset/$(if $(NETLIST),netlist,rtl)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := \
-	models/fakeram_256x128.v \
-	models/fakeram_256x64.v \
-	models/fakeram7_64x28.v \
-	models/fakeregfile_128x64.v
+	$(MODELS_DIR)/fakeram_256x128.v \
+	$(MODELS_DIR)/fakeram_256x64.v \
+	$(MODELS_DIR)/fakeram7_64x28.v \
+	$(MODELS_DIR)/fakeregfile_128x64.v
 
 ifeq ($(NETLIST),)
-XRESET_FILES = $(RTL) $(MACRO_MODELS) models/ICGx1_ASAP7_75t_L.v
+XRESET_FILES = $(RTL) $(MACRO_MODELS) $(MODELS_DIR)/ICGx1_ASAP7_75t_L.v
 else
 XRESET_FILES = $(NETLIST) $(BUILD)/xreset/cells/asap7_L.v $(BUILD)/xreset/cells/asap7_SL.v $(MACRO_MODELS)
 endif
@@ -78,7 +81,7 @@ COEF_NETLIST_DEPTH ?= 15
 COEF_NETLIST_SEED ?= 1
 COEF_NETLIST_ARGS ?=
 COEF_NETLIST_FILES = $(COEF_NETLIST) $(BUILD)/xreset/cells/asap7_L.v $(BUILD)/xreset/cells/asap7_SL.v \
-	$(MACRO_MODELS) tb/tnr_tb.sv tests/coef_path/coef_path_top_tb.sv
+	$(MACRO_MODELS) $(TESTBENCH_DIR)/tnr_tb.sv tests/coef_path/coef_path_top_tb.sv
 
 coef-path-netlist: $(BUILD)/xreset/cells/asap7_L.v $(BUILD)/xreset/cells/asap7_SL.v
 	@test -n "$(COEF_NETLIST)" || { echo "coef-path: no netlist given"; exit 1; }

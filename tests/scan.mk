@@ -2,6 +2,7 @@
 
 BUILD ?= build
 YOSYS ?= yosys
+MODELS_DIR ?= models
 
 .PHONY: scan-shift check-targets
 
@@ -15,11 +16,11 @@ SCAN_ARGS ?=
 SCAN_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 SCAN_MODELS := \
-	models/ICGx1_ASAP7_75t_L.v \
-	models/fakeram_256x128.v \
-	models/fakeram_256x64.v \
-	models/fakeram7_64x28.v \
-	models/fakeregfile_128x64.v
+	$(MODELS_DIR)/ICGx1_ASAP7_75t_L.v \
+	$(MODELS_DIR)/fakeram_256x128.v \
+	$(MODELS_DIR)/fakeram_256x64.v \
+	$(MODELS_DIR)/fakeram7_64x28.v \
+	$(MODELS_DIR)/fakeregfile_128x64.v
 
 # Make cell models from the kit's Liberty
 # Liberty has no function for the clock gate, so the model in models/ stands in for it.
@@ -31,10 +32,10 @@ $(SCAN_DIR)/cells.v: tests/scan.mk
 	$(YOSYS) -q -s $(SCAN_DIR)/cells.ys > $(SCAN_DIR)/cells.log 2>&1 || (tail -20 $(SCAN_DIR)/cells.log; exit 1)
 
 # Copy the clock-gate model under every gate size and flavour that the netlist uses
-$(SCAN_DIR)/gates.v: $(SCAN_NETLIST) models/ICGx1_ASAP7_75t_L.v
+$(SCAN_DIR)/gates.v: $(SCAN_NETLIST) $(MODELS_DIR)/ICGx1_ASAP7_75t_L.v
 	mkdir -p $(@D)
 	for cell in $$(grep -o '\bICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(SCAN_NETLIST) | sort -u | grep -vx 'ICGx1_ASAP7_75t_L'); do \
-		sed "s/ICGx1_ASAP7_75t_L/$$cell/g" models/ICGx1_ASAP7_75t_L.v; \
+		sed "s/ICGx1_ASAP7_75t_L/$$cell/g" $(MODELS_DIR)/ICGx1_ASAP7_75t_L.v; \
 	done > $@
 
 scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/gates.v

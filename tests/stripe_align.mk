@@ -3,6 +3,7 @@
 BUILD ?= build
 VERILATOR ?= verilator
 PYTHON ?= python3
+MODELS_DIR ?= models
 
 .PHONY: stripe-align stripe-align-case
 
@@ -12,11 +13,11 @@ STRIPE_ALIGN_ARGS ?=
 STRIPE_ALIGN_SOURCES = \
 	tests/stripe_align/stripe_align_tb.sv \
 	$(RTL) \
-	models/fakeram_256x128.v \
-	models/fakeram_256x64.v \
-	models/fakeram7_64x28.v \
-	models/fakeregfile_128x64.v \
-	models/ICGx1_ASAP7_75t_L.v
+	$(MODELS_DIR)/fakeram_256x128.v \
+	$(MODELS_DIR)/fakeram_256x64.v \
+	$(MODELS_DIR)/fakeram7_64x28.v \
+	$(MODELS_DIR)/fakeregfile_128x64.v \
+	$(MODELS_DIR)/ICGx1_ASAP7_75t_L.v
 
 $(STRIPE_ALIGN_DIR)/obj/Vstripe_align_tb: $(STRIPE_ALIGN_SOURCES) tests/stripe_align.mk
 	rm -rf $(STRIPE_ALIGN_DIR)/obj
