@@ -74,8 +74,10 @@ set ratio [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
 result [expr {abs($ratio - $aspect_ratio) < 0.01}] outline [format "die %.2f x %.2f um, ratio %.3f" \
     [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $ratio]
 result [expr {$core_utilization <= 0.54}] utilization_setting "core sized at [expr {100 * $core_utilization}]%, at most 54%"
+# Leave fill out, so that a final DEF is measured like a placed one
 set used 0.0
 foreach inst [concat $cells $macros] {
+    if {[[$inst getMaster] getName] in $fill_cells} continue
     lassign [box_of $inst] x0 y0 x1 y1
     set used [expr {$used + ($x1 - $x0) * ($y1 - $y0)}]
 }
