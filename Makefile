@@ -21,6 +21,7 @@ include tools/tools.mk
 -include tests/proofs.mk
 -include tests/views.mk
 -include eco/eco01.mk
+-include eco/eco01_checks.mk
 
 # Layout files that the checks read
 PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
