@@ -37,7 +37,8 @@ SIGNOFF_FLAGS ?=
 CHECK_STEPS ?= signoff-checks synth place equivalence early check-floorplan scan-shift check-targets
 
 # The project's own checks beside the sign-off command
-OWN_CHECKS ?= check-floorplan coef-path coef-path-netlist xreset scan-shift check-targets stripe-align clones views-check
+OWN_CHECKS ?= check-floorplan coef-path coef-path-netlist xreset scan-shift check-targets stripe-align clones views-check \
+	mutant-lockstep mutant-proof
 
 .PHONY: synth equivalence early signoff-checks check signoff
 
