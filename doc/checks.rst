@@ -10,8 +10,9 @@ with ``make coef-path``, ``make coef-path-netlist``, ``make xreset``,
 ``make stripe-align``, ``make scan-shift`` and ``make check-targets``. Each prints its progress and
 its result, and fails the make target on a failure or a missing input.
 Two more, ``make mutant-lockstep`` and ``make mutant-proof``, show that the
-mutants that the testbench leaves alive change nothing at the ports. They are
-run by hand and are not part of ``make signoff``.
+mutants that the testbench leaves alive change nothing at the ports.
+``make signoff`` runs all of them after the sign-off command, on the routed
+netlist and the final database, so that a release run renews their results.
 
 Coefficient path
 ----------------
@@ -851,3 +852,117 @@ Weaknesses
   drops its beats, the other state in which the mutant raises ready.
 - ``regs`` and ``latemv`` changed their vector sources for these checks, as
   described above.
+
+Checks on ECO 01
+----------------
+
+ECO 01 is made on release 1.0's routed database, and its RTL change is
+applied to a copy of the released sources in ``build/eco01/src`` (Causeway-TNR
+architecture, section ECO 01: read select for the second noise table). You run
+the own checks on the ECO with ``make eco01-own-checks``. The target makes the
+patched copy if it is missing or out of date, and then runs the checks with
+``make -k`` in a make of its own, so that every check runs and reports as it
+does in ``make signoff`` and the target fails if any of them fails. It builds
+none of the ECO's synthesis, layout, hand-off or sign-off.
+
+The make of the checks is given the ECO's files through the checks' own
+variables, and ``BUILD`` is set to ``build/eco01/checks``, so that each check
+writes to a folder of its own there and never over 1.0's results.
+``make signoff`` runs 1.0's checks with their defaults, on the same files and
+with the same outputs as before.
+
+================= ==================================================================
+check             ECO input
+================= ==================================================================
+check-floorplan   ``build/eco01/layout/8_final.def``
+coef-path         block pipeline and models of the patched copy
+coef-path-netlist ``build/eco01/layout/8_final.v``, with the copy's testbench
+xreset            ``build/eco01/layout/8_final.v``
+scan-shift        ``build/eco01/layout/8_final.v``, all eight chains
+check-targets     ``build/eco01/layout/8_final.odb`` for the SLVT share, and 1.0's
+                  ``build/layout/2_scan.odb`` for the starting utilization
+stripe-align      RTL and models of the patched copy
+clones            ``build/eco01/layout/8_final.v`` against ``build/eco01/synth/tnr.v``
+views-check       ``build/eco01/handoff`` against ``build/signoff/tnr-eco01``, with
+                  ``signoff/tnr_eco01.toml``
+================= ==================================================================
+
+The folders can be set for a trial on other files:
+
+=================== ============================== ========================================
+variable            default                        holds
+=================== ============================== ========================================
+ECO01_LAYOUT        ``build/eco01/layout``         ``8_final.odb``, ``8_final.def``,
+                                                   ``8_final.v``
+ECO01_HANDOFF       ``build/eco01/handoff``        LEF and both Liberty models
+ECO01_SYNTH_NETLIST ``build/eco01/synth/tnr.v``    netlist of the patched RTL
+ECO01_SIGNOFF       ``build/signoff/tnr-eco01``    the ECO sign-off's report and timing
+ECO01_FLOORPLAN_DB  ``build/layout/2_scan.odb``    floorplan with the scan flops
+ECO01_OWN_CHECKS    all nine checks                the checks to run
+=================== ============================== ========================================
+
+A missing input fails its check. The layout's own variables are left as they
+are, so make has no rule for an ECO file that is missing and stops that check,
+instead of starting a layout stage. Without the ECO's layout every check but
+coef-path and stripe-align fails, each naming its missing file, for example::
+
+    make[1]: *** No rule to make target 'build/eco01/layout/8_final.def', needed by 'check-floorplan'.
+    xreset: missing build/eco01/layout/8_final.v
+    check-targets: missing build/eco01/layout/8_final.odb
+    clones: FAIL, build/eco01/layout/8_final.v is missing
+    views-check: FAIL, build/eco01/handoff/tnr.lef is missing
+
+The ECO writes no placed DEF, so the floorplan check reads the final one. Fill
+is left out of its utilization, and the figure then includes the clock tree
+and the repair buffers (56.9% on 1.0's final DEF, against 55.9% placed). The
+ECO keeps 1.0's floorplan and outline, which its sign-off freezes, so its
+starting utilization is read from 1.0's floorplan database. The coefficient
+path testbench leaves the new nt_select and nt_single inputs of the block
+pipeline open, and Verilator drives them low, which writes both tables as in
+1.0.
+
+Before the ECO's layout existed, the checks were run on the patched copy and,
+for the layout files, on a folder holding 1.0's final database, netlist,
+hand-off views and a timing run of 1.0's sign-off
+(``signoff run signoff/tnr.toml --only timing``) in their place:
+
+=================== ============================================= ========
+check               result                                        time
+=================== ============================================= ========
+check-floorplan     11 passed, utilization 56.9%                  102 s
+coef-path           15 cycles against 18, PASS                    13 s
+coef-path-netlist   15 cycles, PASS                               4 s
+xreset              0 unknown in 759 clk and 148 cfg_clk samples  2 s
+scan-shift          eight chains (2,021 or 2,022 flops on clk,    12 s
+                    153 on cfg_clk), PASS
+check-targets       SLVT 2.0%, starting utilization 54.3%, PASS   2 s
+stripe-align        stripe D 0 of 4,096 beats wrong, PASS         16 s
+clones              14,303 routed and 14,309 synthesized          2 s
+                    registers, no clone, PASS
+views-check         12 figures within tolerance at SS and FF,     3 s
+                    PASS
+=================== ============================================= ========
+
+coef-path and stripe-align ran on the patched RTL, and clones compared 1.0's
+routed netlist with the patched RTL's synthesized one, whose six new registers
+are the ones that the ECO adds.
+
+Mutant evidence
+~~~~~~~~~~~~~~~
+
+``make signoff`` runs ``mutant-lockstep`` and ``mutant-proof`` among the own
+checks of 1.0. On the release, the lockstep runs of mutants 3, 29, 91 and 108
+take 175 s (all 48 runs pass, with no output differing) and the proof takes
+2 s. The other nine own checks take about 75 s together, of which the
+floorplan check takes 26 s.
+
+They are not part of ``make eco01-own-checks``, because the ECO's survivors
+are not known yet. The mutated lines of 3, 29 and 91 are unchanged in the
+patched copy, and their patches apply to it with line offsets alone, but the
+ECO's mutant check has not run. With 1.0's testbench it stops at the bench,
+because NT_INDEX now returns TABLE and SINGLE::
+
+    fail run/regs: BENCH FAIL, after: ERROR at cycle 8076 (8076.370 ns): address 10 reads 0000032a, expected 0000002a under mask ffffffff
+
+Once the ECO's testbench change is in its patch and its mutant check names
+the same survivors, the two checks can be run on the patched copy as well.
