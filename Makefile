@@ -2,7 +2,13 @@
 
 BUILD := build
 CONFIG := signoff/tnr.toml
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Sources, which the checks of an ECO take from its patched copy
+DESIGN_JSON ?= design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DIR ?= rtl
+MODELS_DIR ?= models
+TESTBENCH_DIR ?= tb
 
 include tools/tools.mk
 -include model/cases.mk
@@ -15,6 +21,7 @@ include tools/tools.mk
 -include tests/proofs.mk
 -include tests/views.mk
 -include eco/eco01.mk
+-include eco/eco01_checks.mk
 
 # Layout files that the checks read
 PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
@@ -30,7 +37,8 @@ SIGNOFF_FLAGS ?=
 CHECK_STEPS ?= signoff-checks eco01-signoff-checks synth place equivalence early check-floorplan scan-shift check-targets
 
 # The project's own checks beside the sign-off command
-OWN_CHECKS ?= check-floorplan coef-path coef-path-netlist xreset scan-shift check-targets stripe-align clones views-check
+OWN_CHECKS ?= check-floorplan coef-path coef-path-netlist xreset scan-shift check-targets stripe-align clones views-check \
+	mutant-lockstep mutant-proof
 
 .PHONY: synth equivalence early signoff-checks check signoff signoff-base
 
