@@ -498,6 +498,7 @@ foreach corner $corners {
         -sort_by_slack -format end >> $report
 }
 report_check_types -violators -max_slew -max_capacitance -max_fanout >> $report
+report_design_area
 report_corners "eco01: extracted"
 
 # Save the database, the DEF and the netlist without taps and fill

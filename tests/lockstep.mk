@@ -8,21 +8,24 @@ PYTHON ?= python3
 
 LOCKSTEP_DIR := $(BUILD)/lockstep
 LOCKSTEP_MUTANTS ?= 3 29 91 108
-LOCKSTEP_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+DESIGN_JSON ?= design.json
+MODELS_DIR ?= models
+TESTBENCH_DIR ?= tb
+LOCKSTEP_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 LOCKSTEP_MODELS = \
-	models/fakeram_256x128.v \
-	models/fakeram_256x64.v \
-	models/fakeram7_64x28.v \
-	models/fakeregfile_128x64.v \
-	models/ICGx1_ASAP7_75t_L.v
+	$(MODELS_DIR)/fakeram_256x128.v \
+	$(MODELS_DIR)/fakeram_256x64.v \
+	$(MODELS_DIR)/fakeram7_64x28.v \
+	$(MODELS_DIR)/fakeregfile_128x64.v \
+	$(MODELS_DIR)/ICGx1_ASAP7_75t_L.v
 
 # Both copies start from zeros, so that no output differs from random start values alone.
-$(LOCKSTEP_DIR)/%/obj/Vtnr_tb: tests/lockstep/mutant_%.patch tests/lockstep/make_lockstep.py $(RTL) tb/tnr_tb.sv $(LOCKSTEP_MODELS)
+$(LOCKSTEP_DIR)/%/obj/Vtnr_tb: tests/lockstep/mutant_%.patch tests/lockstep/make_lockstep.py $(RTL) $(TESTBENCH_DIR)/tnr_tb.sv $(LOCKSTEP_MODELS)
 	@echo "mutant-lockstep: building the testbench on the design and mutant $*"
-	$(PYTHON) tests/lockstep/make_lockstep.py --patch $< --out $(LOCKSTEP_DIR)/$*
+	$(PYTHON) tests/lockstep/make_lockstep.py --patch $< --out $(LOCKSTEP_DIR)/$* --design $(DESIGN_JSON)
 	$(VERILATOR) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		--x-initial 0 --x-assign 0 --top-module tnr_tb -Mdir $(LOCKSTEP_DIR)/$*/obj \
-		$(LOCKSTEP_MODELS) -f $(LOCKSTEP_DIR)/$*/sources.f tb/tnr_tb.sv \
+		$(LOCKSTEP_MODELS) -f $(LOCKSTEP_DIR)/$*/sources.f $(TESTBENCH_DIR)/tnr_tb.sv \
 		> $(LOCKSTEP_DIR)/$*/build.log 2>&1 || (tail -20 $(LOCKSTEP_DIR)/$*/build.log; exit 1)
 
 # Every run of the testbench must pass with no output of the mutant differing from the design's

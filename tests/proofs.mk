@@ -1,6 +1,7 @@
 # Proof that mutant 91 changes no read of rest_q
 
 BUILD ?= build
+RTL_DIR ?= rtl
 SBY ?= sby
 
 .PHONY: mutant-proof
@@ -10,10 +11,10 @@ PROOF_PATCH ?= tests/lockstep/mutant_91.patch
 
 # Patch a copy of the sequencer, add the ghost register and its assertions, and prove them by induction.
 # PROOF_PATCH=none proves the same on the unmutated sequencer, which must fail.
-mutant-proof: tests/proofs/rest_parity.sv tests/proofs/mutant_91.sby rtl/tnr_sequencer.sv
+mutant-proof: tests/proofs/rest_parity.sv tests/proofs/mutant_91.sby $(RTL_DIR)/tnr_sequencer.sv
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)/src/rtl
-	cp rtl/tnr_sequencer.sv $(PROOF_DIR)/src/rtl/
+	cp $(RTL_DIR)/tnr_sequencer.sv $(PROOF_DIR)/src/rtl/
 	@if [ "$(PROOF_PATCH)" != none ]; then \
 		echo "mutant-proof: applying $(PROOF_PATCH)"; \
 		patch -d $(PROOF_DIR)/src -p1 -s < $(PROOF_PATCH) || exit 1; \

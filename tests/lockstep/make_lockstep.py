@@ -69,7 +69,7 @@ def copy_sources(files, destination, prefix, patch=None):
     shutil.rmtree(destination, ignore_errors=True)
     (work / "rtl").mkdir(parents=True)
     for name in files:
-        shutil.copy(name, work / name)
+        shutil.copy(name, work / "rtl" / Path(name).name)
 
     # Apply the mutant to the copy, never to rtl/
     if patch is not None:
@@ -80,7 +80,7 @@ def copy_sources(files, destination, prefix, patch=None):
     written = []
     for name in files:
         target = destination / Path(name).name
-        target.write_text(rename((work / name).read_text(), prefix))
+        target.write_text(rename((work / "rtl" / Path(name).name).read_text(), prefix))
         written.append(target)
     return written
 
@@ -148,11 +148,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--design", default=Path("design.json"), type=Path)
     args = parser.parse_args()
 
-    design = json.loads(Path("design.json").read_text())
-    files = [name for name in design["files"] if name.startswith("rtl/")]
-    top_file = Path(f"rtl/{design['top']}.sv")
+    # Take the RTL that the design names, released or a patched copy
+    design = json.loads(args.design.read_text())
+    files = [name for name in design["files"] if Path(name).parent.name == "rtl"]
+    tops = [Path(name) for name in files if Path(name).name == f"{design['top']}.sv"]
+    if len(tops) != 1:
+        sys.exit(f"make_lockstep: {args.design} names no single {design['top']}.sv")
+    top_file = tops[0]
 
     print(f"make_lockstep: design and {args.patch.name} into {args.out}")
     sources = copy_sources(files, args.out / "design", "design_")
