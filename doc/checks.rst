@@ -570,8 +570,10 @@ On the routed netlist (commit 50f1bbd, ``build/layout/8_final.v``) the
 four-state reset check passes with 0 unknown outputs in 759 clk and 148
 cfg_clk samples, and the scan shift passes on all eight chains (seven of 2,015
 or 2,016 flops on clk and one of 153 on cfg_clk). ``make signoff`` runs both
-checks on the routed netlist. The coefficient path has been measured
-on the RTL only, because the testbench follows RTL register names.
+checks on the routed netlist. The coefficient path is measured on the RTL
+(``make coef-path``) and at the ports of the routed netlist for the first 8
+blocks of the workload case (``make coef-path-netlist``, which finds the
+stage registers by their kept names). Both give 15 cycles.
 
 Mutant survivors
 ----------------
