@@ -26,4 +26,5 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 09-hold-repair     77ac55b  sign-off       +36.0      0   +6.9      0        0         16,470
 10-stripe-numbers  010e1da  sign-off       +36.0      0   +6.9      0        0         16,470
 11-release         23d99bb  release        +36.0      0   +6.9      0        0         16,470
+12-eco01           2a22446  sign-off       +36.0      0   +6.9      0        0         not kept
 ================== ======== ============== ========== === ========= ======== ========= ==========

@@ -8,6 +8,41 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
+**Causeway-TNR 1.1 is release 1.0 with ECO 01, the read select for the second noise table.** NT_INDEX gains the fields TABLE (bit 8) and SINGLE (bit 9), so that each noise table can be written and read on its own; nothing else changes at the ports ([doc/interface.rst](doc/interface.rst), section Changes in release 1.1). The ECO is a scripted stage on release 1.0's final routed database: it adds 80 cells in free sites (six scan flops on their neighbours' clock leaves and chains), moves, removes and resizes no start cell, and routes 201 nets again ([eco/01-table-select/README.rst](eco/01-table-select/README.rst), run 12 in [runs/12-eco01.rst](runs/12-eco01.rst)).
+
+RELEASE_11_STATUS
+
+| Target | Limit | Measured in 1.1 | Run |
+|---|---|---|---|
+| clk at 1.0 GHz, setup at SS (0.63 V, 100 C) | slack >= 0 | +36.0 ps (ECO paths +527.8 ps) | 12 |
+| hold at SS and FF | slack >= 0 | +21.4 ps at SS, +6.9 ps at FF (ECO paths +45.9 and +15.9 ps) | 12 |
+| cfg_clk at 200 MHz, asynchronous to clk | crossings bounded by 1.0 ns | slack, crossings and constrained checks pass | 12 |
+| port budgets and pins | as in 1.0 | sdc and slack pass; ports, pins, pin order and outline frozen | 12 |
+| placement of 1.0 | no start cell moved, removed or resized | frozen check passes: 0, 0 and 0 | 12 |
+| ECO size | at most 100 cells added, 250 nets rerouted | 80 added, 201 rerouted | 12 |
+| static IR drop per rail | 3% | 1.59% VDD, 1.61% VSS | 12 |
+| SLVT share of cells | 35% | 2.0% | 12 |
+| register fanout after repair | 24 | electrical check passes, the select split to 24 or fewer | 12 |
+| clock slew at TT | 60 ps | 27.1 ps | 12 |
+| coefficient path | 18 cycles | 15 cycles on the RTL and at the ports of the routed netlist | 12 |
+| sample latency | 16 stripe rows | 12.01 rows (d = 3 cycles) | 12 |
+| throughput at LANES = 2 | 500 samples per 1,000 cycles | 500 | 12 |
+| cells | about 50,000, at most 100,000 | 51,845 synthesized, 55,949 placed | 12 |
+| die area | at most 30,486 um2 | 30,485 um2 (1.0's outline) | 12 |
+| DRC and LVS | no marker beyond a stock block's | 0 | 12 |
+| coverage of lines and branches | 90% | 98.5% and 98.2% | 12 |
+| mutants caught, all and control | 85% and 70% | 93.3% and 95.0% | 12 |
+| both tables readable and writable apart | interface rules | regs, rstclk and rstcfg runs pass, bit-exact with the tables apart | 12 |
+| hand-off views read back | within 10 ps of sign-off at the ports | views-check passes, largest difference 5.2 ps | 12 |
+
+Release 1.0 stays buildable and signed off. Its RTL, testbench, constraints and models are unchanged, `make layout` rebuilds its routed database with the DEF of run 11 (SHA-256 2981b019...df8e), and `make handoff` gives its views in `build/handoff/`. The ECO's patches are applied to a copy in `build/eco01/src`, and 1.1's views come from `make eco01-handoff` in `build/eco01/handoff/`. `make signoff` signs off both: release 1.0 with `signoff/tnr.toml` and its own checks, then ECO 01 with `signoff/tnr_eco01.toml` and the same own checks on the ECO's netlist.
+
+![ECO 01 cells](doc/eco01.png)
+
+The picture shows the ECO's cells (highlighted) between the two noise tables in the north of the block (run 12): the TABLE and SINGLE registers and their decode above the even table, the read-word mux beside the sequencer's read register, and the write and address gates at the odd table's pin edge.
+
+### Release 1.0
+
 **Causeway-TNR 1.0 is released at commit 23d99bb (tag `v1.0`).** `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of that commit (run 11, [runs/11-release.rst](runs/11-release.rst)), ended in SIGNOFF PASS at the release bars with 29 checks passed, its figures equal to the record, nothing pending and every own check passing. It rebuilt the same layout as run 10.
 
 The block was first signed off at commit 010e1da. `make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of that commit (run 10, [runs/10-stripe-numbers-signoff.rst](runs/10-stripe-numbers-signoff.rst)), rebuilt the design from the RTL to GDS and the hand-off views and ended in SIGNOFF PASS in both modes at every corner, with 28 checks passed and six not applicable. Every own check passed, the stripe-alignment check included, and `signoff/pending` is empty. Its figures are in `runs/signoff.csv`, which the next whole run compares with.
