@@ -233,6 +233,18 @@ report of release 1.1.
 ``build/eco01/handoff/`` from the ECO database, which is release 1.0's routed
 database with the ECO applied. They are the same files as in section
 Hand-off views and are read the same way. ``make handoff`` still builds
-release 1.0's views into ``build/handoff/``. The figures in this document are
-release 1.0's. The slacks, cell counts, chain lengths and read-back figures
-of release 1.1 are to be filled from run 12.
+release 1.0's views into ``build/handoff/``. The other figures in this
+document are release 1.0's. Those of release 1.1 (run 12) differ as follows:
+
+=========================== ======================= =======================
+figure                      release 1.0             release 1.1
+=========================== ======================= =======================
+placed cells                55,869                  55,949
+scan chain 3 (clk)          2,021 flops             2,025 flops
+scan chain 7 (cfg_clk)      153 flops               155 flops
+worst setup and hold        +36.0 ps SS, +6.9 ps FF unchanged
+view read-back at the ports within 5.6 ps           within 5.2 ps
+=========================== ======================= =======================
+
+Every other chain keeps its length and polarity, and chains 3 and 7 keep
+their polarity, because each gained an even number of flops.

@@ -98,8 +98,8 @@ Open and weak points:
 
 ## Running
 
-The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
+The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's configuration on the patched copy. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
 
-`make signoff` rebuilds the design from the RTL to GDS and the hand-off views, runs the whole sign-off and then the project's own checks on the routed netlist. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence` and `make early`.
+`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), and then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`). It fails if either does. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`.
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, Verilator, OpenROAD, Yosys and KLayout. The tools used for synthesis, place and route, four-state simulation and equivalence, with their versions and the steps each runs, are listed in [tools/README.rst](tools/README.rst).
