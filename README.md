@@ -75,13 +75,18 @@ The RTL was frozen at commit 875f824 and changed once after that, for design rev
 
 Slacks through the SRAMs rest on the kit's typical-only SRAM timing views and are estimates, and so are power and IR drop, which take the SRAMs' power from the stated figures.
 
-Open and weak points:
+### Open and weak points
 
-- Three mutants of the draw survive (3, 29 and 91). Each is shown to change nothing at the ports, 91 by a proof and 3 and 29 by lockstep runs and a written argument ([doc/checks.rst](doc/checks.rst), Mutant survivors).
+These hold for both releases unless they name one.
+
+- Three mutants of the draw survive (3, 29 and 91), in 1.0 and in 1.1, in logic that the ECO does not change. Each is shown to change nothing at the ports, 91 by a proof and 3 and 29 by lockstep runs and a written argument ([doc/checks.rst](doc/checks.rst), Mutant survivors). `make signoff` now reruns the lockstep runs and the proof on both releases' RTL.
+- The mutant draw of 1.1 put no mutant in the lines that the ECO adds. Hand-made faults in that logic (select tied or inverted, each write enable held, SINGLE lost, TABLE or SINGLE without reset) each failed a run, but they were run once and are not part of a check ([eco/01-table-select/tests.rst](eco/01-table-select/tests.rst)).
+- A NT_DATA request taken at the first cfg_clk edge after a short rst_n pulse completes with reg_err after 3 cfg_clk cycles, not the 1 cycle that the interface document's latency table gives, because the clk reset has not yet crossed. Release 1.0 does the same. The rstclk run checks reg_err for that access and the 1-cycle refusal once the reset has crossed.
 - Setup at SS fell from +48.6 ps (run 08) to +36.0 ps with the hold repair. The worst path, inside the inverse transform, holds no hold buffer, and no cause beyond the repairs' different moves was found (run 09).
 - Hold at FF is +6.9 ps, above the flow's derived 6 ps margin. 429 hold buffers remain on input-port paths, whose registers sit on leaves about 16 ps after the mean clock arrival.
-- The DRC deck's unjudged stock-rule markers are 53,062. The judged rules are clean.
-- The coefficient path measures 15 cycles on the RTL and at the ports of the routed netlist, but the netlist check follows only the first 8 blocks of the workload case. For the later blocks of the routed design the per-stage slack table stands in.
+- The DRC deck's unjudged stock-rule markers are 53,062 in 1.0 and 53,070 in 1.1. The judged rules are clean.
+- The coefficient path measures 15 cycles on the RTL and at the ports of the routed netlist, but the netlist check follows only the first 8 blocks of the workload case. For the later blocks of the routed design the per-stage slack table stands in. On the patched RTL of 1.1 the RTL check's testbench leaves TABLE and SINGLE unconnected, which the simulator reads as 0.
+- For 1.1 the starting utilization is read from 1.0's floorplan database, because the ECO keeps that floorplan, and the floorplan check reads the ECO's final DEF with fill left out.
 
 ## Documents
 
@@ -91,10 +96,11 @@ Open and weak points:
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers each.
 - [doc/checks.rst](doc/checks.rst): the project's own checks beside sign-off.
 - [runs/table.rst](runs/table.rst): every layout run that decided something, with its record.
+- [eco/01-table-select/README.rst](eco/01-table-select/README.rst): ECO 01, its patches, its layout stage and how to build it.
 
 ## Hand-off views
 
-`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
+`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. For release 1.1, `make eco01-handoff` builds the same files into `build/eco01/handoff/` from the ECO database, and `make handoff` still builds release 1.0's. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
 
 ## Running
 
