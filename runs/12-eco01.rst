@@ -7,7 +7,7 @@ database of release 1.0 and signs the result off with its own configuration
 was first rebuilt by ``make layout``, and its DEF has the SHA-256 of run 11's
 (``2981b019...df8e``), so the ECO starts from the released layout. The patched RTL was synthesized
 with the released script (51,845 cells, 14,309 registers, six more than 1.0), and the ECO stage
-(``flow/eco01.tcl``) took 109 s.
+(``flow/eco01.tcl``) took 109 s. The ECO's DEF has the SHA-256 ``6305079b...9745``.
 
 The sign-off's verdict::
 
