@@ -887,6 +887,8 @@ stripe-align      RTL and models of the patched copy
 clones            ``build/eco01/layout/8_final.v`` against ``build/eco01/synth/tnr.v``
 views-check       ``build/eco01/handoff`` against ``build/signoff/tnr-eco01``, with
                   ``signoff/tnr_eco01.toml``
+mutant-lockstep   RTL, models and testbench of the patched copy
+mutant-proof      sequencer of the patched copy
 ================= ==================================================================
 
 The folders can be set for a trial on other files:
@@ -900,7 +902,7 @@ ECO01_HANDOFF       ``build/eco01/handoff``        LEF and both Liberty models
 ECO01_SYNTH_NETLIST ``build/eco01/synth/tnr.v``    netlist of the patched RTL
 ECO01_SIGNOFF       ``build/signoff/tnr-eco01``    the ECO sign-off's report and timing
 ECO01_FLOORPLAN_DB  ``build/layout/2_scan.odb``    floorplan with the scan flops
-ECO01_OWN_CHECKS    all nine checks                the checks to run
+ECO01_OWN_CHECKS    all eleven checks              the checks to run
 =================== ============================== ========================================
 
 A missing input fails its check. The layout's own variables are left as they
@@ -923,37 +925,35 @@ path testbench leaves the new nt_select and nt_single inputs of the block
 pipeline open, and Verilator drives them low, which writes both tables as in
 1.0.
 
-Before the ECO's layout existed, the checks were run on the patched copy and,
-for the layout files, on a folder holding 1.0's final database, netlist,
-hand-off views and a timing run of 1.0's sign-off
-(``signoff run signoff/tnr.toml --only timing``) in their place:
+In run 13 the checks ran on the ECO's own files and all passed:
 
-=================== ============================================= ========
-check               result                                        time
-=================== ============================================= ========
-check-floorplan     11 passed, utilization 56.9%                  102 s
-coef-path           15 cycles against 18, PASS                    13 s
-coef-path-netlist   15 cycles, PASS                               4 s
-xreset              0 unknown in 759 clk and 148 cfg_clk samples  2 s
-scan-shift          eight chains (2,021 or 2,022 flops on clk,    12 s
-                    153 on cfg_clk), PASS
-check-targets       SLVT 2.0%, starting utilization 54.3%, PASS   2 s
-stripe-align        stripe D 0 of 4,096 beats wrong, PASS         16 s
-clones              14,303 routed and 14,309 synthesized          2 s
-                    registers, no clone, PASS
-views-check         12 figures within tolerance at SS and FF,     3 s
-                    PASS
-=================== ============================================= ========
+=================== =============================================
+check               result
+=================== =============================================
+check-floorplan     11 passed, utilization 56.9% on the final DEF
+coef-path           15 cycles against 18 on the patched RTL
+coef-path-netlist   15 cycles at the ports of the ECO's netlist
+xreset              no unknown output
+scan-shift          eight chains, 14,309 flops (2,025 on chain 3,
+                    155 on chain 7)
+check-targets       SLVT 2.0%, starting utilization 54.3%
+stripe-align        stripe D blended with its own stream
+clones              14,309 registers on both sides, no new name
+views-check         ports within 5.2 ps of the ECO's sign-off
+mutant-lockstep     48 of 48 runs, no output differing
+mutant-proof        proved by k-induction
+=================== =============================================
 
-coef-path and stripe-align ran on the patched RTL, and clones compared 1.0's
-routed netlist with the patched RTL's synthesized one, whose six new registers
-are the ones that the ECO adds.
+Before the ECO's layout existed, the machinery was tried on a folder that held
+1.0's final database, netlist and views in the place of the ECO's, and every
+check passed there too.
 
 Mutant evidence
 ~~~~~~~~~~~~~~~
 
 ``make signoff`` runs ``mutant-lockstep`` and ``mutant-proof`` among the own
-checks of 1.0. On the release, the lockstep runs of mutants 3, 29, 91 and 108
+checks of 1.0, and again on the patched copy among those of the ECO, whose
+mutant draw leaves the same survivors. On the release, the lockstep runs of mutants 3, 29, 91 and 108
 take 175 s (all 48 runs pass, with no output differing) and the proof takes
 2 s. The other nine own checks take about 75 s together, of which the
 floorplan check takes 26 s.
