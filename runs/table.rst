@@ -28,4 +28,5 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 11-release         23d99bb  release        +36.0      0   +6.9      0        0         16,470
 12-eco01           2a22446  sign-off       +36.0      0   +6.9      0        0         not kept
 13-record          bf3c6f1  sign-off       +36.0      0   +6.9      0        0         16,480
+14-release         8c3a48a  release        +36.0      0   +6.9      0        0         16,480
 ================== ======== ============== ========== === ========= ======== ========= ==========

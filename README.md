@@ -8,7 +8,9 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Causeway-TNR 1.1 is release 1.0 with ECO 01, the read select for the second noise table.** NT_INDEX gains the fields TABLE (bit 8) and SINGLE (bit 9), so that each noise table can be written and read on its own; nothing else changes at the ports ([doc/interface.rst](doc/interface.rst), section Changes in release 1.1). The ECO is a scripted stage on release 1.0's final routed database: it adds 80 cells in free sites (six scan flops on their neighbours' clock leaves and chains), moves, removes and resizes no start cell, and routes 201 nets again ([eco/01-table-select/README.rst](eco/01-table-select/README.rst), run 12 in [runs/12-eco01.rst](runs/12-eco01.rst)).
+**Causeway-TNR 1.1 is released at commit 8c3a48a (tag `v1.1`), and is release 1.0 with ECO 01, the read select for the second noise table.** NT_INDEX gains the fields TABLE (bit 8) and SINGLE (bit 9), so that each noise table can be written and read on its own. Nothing else changes at the ports ([doc/interface.rst](doc/interface.rst), section Changes in release 1.1). The ECO is a scripted stage on release 1.0's final routed database: it adds 80 cells in free sites (six scan flops on their neighbours' clock leaves and chains), moves, removes and resizes no start cell, and routes 201 nets again ([eco/01-table-select/README.rst](eco/01-table-select/README.rst), run 12 in [runs/12-eco01.rst](runs/12-eco01.rst)).
+
+`make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of 8c3a48a (run 14, [runs/14-release.rst](runs/14-release.rst)), ended in SIGNOFF PASS at the release bars for release 1.0 (29 checks) and for ECO 01 (30 checks), each with its figures within the record, nothing pending and every own check passing on both netlists.
 
 `make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of commit bf3c6f1 (run 13, [runs/13-record.rst](runs/13-record.rst)), rebuilt release 1.0 with the same DEF as run 11 and ECO 01 with the same DEF as run 12, and ended in SIGNOFF PASS for both configurations (28 checks for 1.0, 29 for the ECO, both modes at every corner) with every own check passing on both netlists and `signoff/pending` empty.
 
