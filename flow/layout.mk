@@ -6,6 +6,9 @@ LAYOUT_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 HANDOFF_DIR ?= build/handoff
+# A speed grade's own settings for the stages, read over flow/settings.tcl, and its constraints
+LAYOUT_SETTINGS ?=
+HANDOFF_SDC_DIR ?= constraints
 
 PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/4_place.v
@@ -16,8 +19,8 @@ SLACK_TABLE = $(LAYOUT_DIR)/coef_path_slack.txt
 CLONE_LIST = $(LAYOUT_DIR)/clones.txt
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-	PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)"
-LAYOUT_COMMON = flow/settings.tcl flow/load.tcl flow/layout.mk
+	PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+LAYOUT_COMMON = flow/settings.tcl flow/load.tcl flow/layout.mk $(LAYOUT_SETTINGS)
 
 # Run one stage with its log beside the database. A second argument sets more of the environment,
 # and a third is added to the log's name.
@@ -122,8 +125,8 @@ $(HANDOFF_DIR)/tnr_ff.lib: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/views.sdc flo
 handoff: $(HANDOFF_DIR)/tnr_ss.lib $(HANDOFF_DIR)/tnr_ff.lib $(FINAL_GDS) $(FINAL_NETLIST) $(SLACK_TABLE)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/tnr.gds
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/tnr.v
-	cp constraints/func.sdc $(HANDOFF_DIR)/tnr_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/tnr_shift.sdc
+	cp $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_DIR)/tnr_func.sdc
+	cp $(HANDOFF_SDC_DIR)/shift.sdc $(HANDOFF_DIR)/tnr_shift.sdc
 	cp $(SLACK_TABLE) $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 

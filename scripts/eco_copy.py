@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Make the patched copy of the design that an ECO signs off.
+"""Make the patched copy of the design that an ECO or a speed grade signs off.
 
-Copies the released sources into a folder under the build, applies the ECO's patches there with
-patch -p1 in name order, and writes the copy's design.json with every source path pointing into
-the copy. The released files are left as they are.
+Copies the released sources into a folder under the build, applies each folder's patches there
+with patch -p1 in name order, folder after folder, and writes the copy's design.json with every
+source path pointing into the copy. A folder's constraints/ replaces the copy's files of the same
+names, and its design.json replaces the keys that it gives. The released files are left as they
+are.
 
-    python3 scripts/eco_copy.py ECO_FOLDER OUT_FOLDER
+    python3 scripts/eco_copy.py FOLDER [FOLDER ...] OUT_FOLDER
 """
 
 import hashlib
@@ -20,14 +22,15 @@ COPIED = ["rtl", "tb", "constraints", "models"]
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
-    eco = Path(sys.argv[1])
-    target = Path(sys.argv[2])
+    folders = [Path(a) for a in sys.argv[1:-1]]
+    target = Path(sys.argv[-1])
     out = target.with_name(target.name + ".new")
-    patches = sorted(eco.glob("*.patch"))
-    if not patches:
-        sys.exit(f"eco_copy: no patch in {eco}")
+    for folder in folders:
+        if not (sorted(folder.glob("*.patch")) or (folder / "constraints").is_dir() or (folder / "design.json").exists()):
+            sys.exit(f"eco_copy: no patch, constraints or design.json in {folder}")
+    patches = [p for folder in folders for p in sorted(folder.glob("*.patch"))]
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
@@ -45,6 +48,12 @@ def main():
         if leftovers:
             sys.exit(f"eco_copy: {patch} left {leftovers[0]}")
 
+    # Constraints of a folder's own replace the copy's
+    for folder in folders:
+        if (folder / "constraints").is_dir():
+            for path in sorted((folder / "constraints").glob("*.sdc")):
+                shutil.copyfile(path, out / "constraints" / path.name)
+
     # Point the design's sources into the copy
     design = json.load(open("design.json"))
     prefix = out.as_posix().rstrip("/") + "/"
@@ -60,14 +69,15 @@ def main():
     for macro in design["macros"]:
         macro["model"] = moved(macro["model"])
     design["flow"]["sdc"] = [moved(p) for p in design["flow"]["sdc"]]
-    extra = eco / "design.json"
-    if extra.exists():
-        # Keys that the ECO changes, such as the bench's runs
-        for key, value in json.load(open(extra)).items():
-            if isinstance(value, dict):
-                design[key].update(value)
-            else:
-                design[key] = value
+    for folder in folders:
+        extra = folder / "design.json"
+        if extra.exists():
+            # Keys that the folder changes, such as the clock periods
+            for key, value in json.load(open(extra)).items():
+                if isinstance(value, dict):
+                    design[key].update(value)
+                else:
+                    design[key] = value
     with open(out / "design.json", "w") as f:
         json.dump(design, f, indent=2)
         f.write("\n")
