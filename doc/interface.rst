@@ -260,23 +260,61 @@ which is high for exactly one cycle. reg_err and reg_rdata are valid in that
 cycle. A new request is taken only after reg_req has been seen low, so the
 requester drops reg_req for at least one cycle between accesses. Table
 accesses wait for a handshake with the clk domain, which carries INDEX, TABLE
-and SINGLE with the request, so the acknowledge latency depends on the access:
+and SINGLE with the request, so the acknowledge latency depends on the access.
+It counts from the cfg_clk edge that takes the request to the edge at which
+you see reg_ack:
 
-================================================ ===========================
-access                                           cfg_clk cycles to reg_ack
-================================================ ===========================
-CTRL, ROWS, STATUS, UNDERRUNS, NT_INDEX          1
-bad address, write to a read-only register       1
-bad ROWS value                                   1
-NT_DATA while ENABLE = 1 or rst_n is asserted    1
-NT_DATA within 40 clk cycles after rst_n rises   1
-NT_DATA refused by the clk domain                4
-NT_DATA granted                                  4 to 5
-================================================ ===========================
+============================================================= =========================
+access                                                        cfg_clk cycles to reg_ack
+============================================================= =========================
+CTRL, ROWS, STATUS, UNDERRUNS, NT_INDEX                       1
+bad address, write to a read-only register                    1
+bad ROWS value                                                1
+NT_DATA while ENABLE = 1                                      1
+NT_DATA at the first three cfg_clk edges after rst_n falls    1 to 4, with reg_err
+NT_DATA later while rst_n is asserted                         1
+NT_DATA at the first cfg_clk edge after a short rst_n pulse   2 to 3, with reg_err
+NT_DATA at the second cfg_clk edge after a short rst_n pulse  1 to 2, with reg_err
+NT_DATA later, within 40 clk cycles after rst_n rises         1
+NT_DATA refused by the clk domain                             4
+NT_DATA granted                                               4 to 5
+============================================================= =========================
 
 One cycle more is needed when the previous acknowledge is still falling. A
-snapshot returns 15 to 19 clk cycles after its cur_tuser is accepted, and the
-first snapshot after rst_n waits out a 32-cycle reset stretch.
+snapshot is taken 15 to 19 clk cycles after its cur_tuser is accepted at
+1.0 GHz, and the first snapshot after rst_n waits out a 32-cycle reset
+stretch.
+
+The register port refuses a table access at once only after rst_n has
+crossed to it, which it has by the fourth cfg_clk edge after rst_n falls. A
+table access that the port takes before then goes to the clk domain, which
+no longer answers it. The access completes with reg_err once the reset has
+crossed, and you see reg_ack at the fourth or fifth cfg_clk edge after rst_n
+falls. A short rst_n pulse of four clk periods ends before the reset has
+crossed, so the first cfg_clk edge after rst_n rises is the first or second
+edge after it fell. An NT_DATA request taken there completes with reg_err
+after 2 to 3 cycles rather than at once. The reset stretch keeps the refusal
+at one cycle from the crossing until at least 40 clk cycles after rst_n
+rises.
+
+Counts that cross between clk and cfg_clk are set in nanoseconds by cfg_clk.
+A count in clk cycles therefore moves with the clk period of the speed grade,
+while the counts in cfg_clk cycles stay the same:
+
+=================================================== ======= ============ ============
+count                                               unit    1.0 GHz      1.2 GHz
+                                                            (releases    (release
+                                                            1.0, 1.1)    1.2)
+=================================================== ======= ============ ============
+snapshot taken after its cur_tuser is accepted      clk     15 to 19     17 to 22
+snapshot taken after its cur_tuser is accepted      ns      14.0 to 19.0 13.4 to 18.3
+NT_DATA refused by the clk domain                   cfg_clk 4            4
+NT_DATA granted                                     cfg_clk 4 to 5       4 to 5
+NT_DATA at the first edge after a short rst_n pulse cfg_clk 2 to 3       2 to 3
+=================================================== ======= ============ ============
+
+``make crossing-counts`` checks every count of both tables against the design
+at either grade.
 
 Snapshot
 ~~~~~~~~
@@ -285,9 +323,11 @@ At every accepted cur_tuser the clk domain takes a snapshot of ENABLE and
 ROWS through a four-phase handshake, and the stripe runs on that snapshot to
 its end. Two snapshots are kept, selected by stripe parity, because the tail
 of one stripe overlaps the start of the next. SNAP_COUNT increments when the
-snapshot is taken. IDLE, BUSY and UNDERRUNS are returned with every snapshot
-and every table access, and a read of STATUS or UNDERRUNS gives the values of
-the last one.
+snapshot is taken. Counted from the clk edge that accepts the cur_tuser to
+the first clk edge at or after the increment, that is 15 to 19 clk cycles at
+1.0 GHz and 17 to 22 at 1.2 GHz (section Access rules). IDLE, BUSY and
+UNDERRUNS are returned with every snapshot and every table access, and a read
+of STATUS or UNDERRUNS gives the values of the last one.
 
 Resets
 ------
