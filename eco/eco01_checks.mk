@@ -5,8 +5,8 @@ ECO01_HANDOFF ?= $(ECO01_DIR)/handoff
 ECO01_SYNTH_NETLIST ?= $(ECO01_DIR)/synth/tnr.v
 ECO01_SIGNOFF ?= $(BUILD)/signoff/tnr-eco01
 ECO01_CHECKS_DIR := $(ECO01_DIR)/checks
-ECO01_OWN_CHECKS ?= check-floorplan coef-path coef-path-netlist xreset scan-shift check-targets stripe-align clones views-check \
-	mutant-lockstep mutant-proof
+ECO01_OWN_CHECKS ?= check-floorplan coef-path coef-path-tables coef-path-netlist xreset scan-shift check-targets stripe-align clones \
+	views-check mutant-lockstep mutant-proof
 
 # The ECO keeps release 1.0's floorplan and outline, so the starting utilization is read from 1.0's
 # floorplan database. The SLVT share is taken from the ECO's own database.
@@ -29,7 +29,8 @@ ECO01_CHECK_SETTINGS = \
 	CLONES_ROUTED=$(ECO01_LAYOUT)/8_final.v \
 	CLONES_LIST=$(ECO01_CHECKS_DIR)/clones/clones.txt \
 	VIEWS_HANDOFF=$(ECO01_HANDOFF) \
-	VIEWS_SIGNOFF=$(ECO01_SIGNOFF)
+	VIEWS_SIGNOFF=$(ECO01_SIGNOFF) \
+	COEF_PATH_DEFINES=+define+TABLE_SELECT
 
 .PHONY: eco01-own-checks
 

@@ -6,11 +6,13 @@ RTL_DIR ?= rtl
 MODELS_DIR ?= models
 TESTBENCH_DIR ?= tb
 
-.PHONY: coef-path coef-path-netlist xreset
+.PHONY: coef-path coef-path-tables coef-path-netlist xreset coef-path-defines
 
 # Coefficient path depth on the block pipeline
 COEF_PATH_DIR := $(BUILD)/coef_path
 COEF_PATH_ARGS ?=
+# +define+TABLE_SELECT drives the table select of a patched pipeline
+COEF_PATH_DEFINES ?=
 COEF_PATH_SOURCES := \
 	tests/coef_path/coef_path_tb.sv \
 	$(RTL_DIR)/tnr_block_pipe.sv \
@@ -23,11 +25,16 @@ COEF_PATH_SOURCES := \
 	$(MODELS_DIR)/fakeram7_64x28.v \
 	$(MODELS_DIR)/ICGx1_ASAP7_75t_L.v
 
-$(COEF_PATH_DIR)/obj/Vcoef_path_tb: $(COEF_PATH_SOURCES) tests/checks.mk
+# Rewrite the defines file only when the defines change, so that the bench is rebuilt then
+$(COEF_PATH_DIR)/defines.txt: coef-path-defines
+	@mkdir -p $(@D)
+	@echo '$(COEF_PATH_DEFINES)' | cmp -s - $@ || echo '$(COEF_PATH_DEFINES)' > $@
+
+$(COEF_PATH_DIR)/obj/Vcoef_path_tb: $(COEF_PATH_SOURCES) $(COEF_PATH_DIR)/defines.txt tests/checks.mk
 	rm -rf $(COEF_PATH_DIR)/obj
 	mkdir -p $(COEF_PATH_DIR)
-	@echo "coef-path: building the bench"
-	$(VERILATOR) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-LATCH -Wno-WIDTHEXPAND \
+	@echo "coef-path: building the bench $(COEF_PATH_DEFINES)"
+	$(VERILATOR) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-LATCH -Wno-WIDTHEXPAND $(COEF_PATH_DEFINES) \
 		--top-module coef_path_tb -Mdir $(COEF_PATH_DIR)/obj $(COEF_PATH_SOURCES) \
 		> $(COEF_PATH_DIR)/build.log 2>&1 || (tail -20 $(COEF_PATH_DIR)/build.log; exit 1)
 
@@ -36,6 +43,18 @@ coef-path: $(COEF_PATH_DIR)/obj/Vcoef_path_tb
 	$(COEF_PATH_DIR)/obj/Vcoef_path_tb $(COEF_PATH_ARGS) > $(COEF_PATH_DIR)/run.log 2>&1; \
 		status=$$?; cat $(COEF_PATH_DIR)/run.log; test $$status -eq 0
 	grep -q '^PASS coef_path' $(COEF_PATH_DIR)/run.log
+
+# The same depth with each noise table loaded on its own, on a pipeline with the table select
+coef-path-tables: coef-path
+	@echo "coef-path: running the bench with the tables apart $(COEF_PATH_ARGS)"
+	$(COEF_PATH_DIR)/obj/Vcoef_path_tb +tables_apart $(COEF_PATH_ARGS) > $(COEF_PATH_DIR)/tables.log 2>&1; \
+		status=$$?; cat $(COEF_PATH_DIR)/tables.log; test $$status -eq 0
+	grep -q '^PASS coef_path' $(COEF_PATH_DIR)/tables.log
+	@together=$$(grep '^FIGURE coef_path_cycles' $(COEF_PATH_DIR)/run.log); \
+	apart=$$(grep '^FIGURE coef_path_cycles' $(COEF_PATH_DIR)/tables.log); \
+	test -n "$$together" && test "$$together" = "$$apart" \
+		|| { echo "coef-path: tables apart give '$$apart', together '$$together'"; exit 1; }; \
+	echo "coef-path: tables apart measure $${apart##* } cycles, as together"
 
 # Four-state reset check on the RTL, or on a netlist given as NETLIST=FILE
 NETLIST ?=

@@ -41,11 +41,26 @@ module coef_path_tb;
   logic                 nt_we = 1'b0;
   logic                 nt_re = 1'b0;
   logic [5:0]           nt_index = '0;
+  logic                 nt_select = 1'b0;
+  logic                 nt_single = 1'b0;
   logic [27:0]          nt_wdata = '0;
   logic [27:0]          nt_rdata;
   logic                 nt_rvalid;
 
-  always #0.5 clk = ~clk;
+  real                  period_ns = 1.0;
+  bit                   tables_apart = 1'b0;
+
+  // Split the period into whole picoseconds, so that a period such as 0.833 ns is kept exactly
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    period_ps = int'(period_ns * 1000.0);
+    forever begin
+      #(real'(period_ps / 2) / 1000.0) clk = 1'b1;
+      #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1'b0;
+    end
+  end
 
   tnr_block_pipe #(.LANES(LANES)) dut (
     .clk            (clk),
@@ -75,13 +90,18 @@ module coef_path_tb;
     .nt_we          (nt_we),
     .nt_re          (nt_re),
     .nt_index       (nt_index),
+`ifdef TABLE_SELECT
+    .nt_select      (nt_select),
+    .nt_single      (nt_single),
+`endif
     .nt_wdata       (nt_wdata),
     .nt_rdata       (nt_rdata),
     .nt_rvalid      (nt_rvalid)
   );
 
   // Keep the stimulus and both ends of the path
-  logic [27:0]     table_entry [64];
+  // Table 0 is the even table, which lane 0 reads, and table 1 the odd one.
+  logic [27:0]     table_entry [2][64];
   logic [9:0]      cur_sample [BLOCKS][8][8];
   logic [9:0]      ref_sample [BLOCKS][8][8];
   bit              block_missing [BLOCKS];
@@ -134,10 +154,12 @@ module coef_path_tb;
   // Draw the blocks and the tables
   // Block 2 has an identical reference and block 3 a missing one, so both
   // D = 0 cases pass the lanes between blocks with small and large differences.
+  // The odd table is drawn after the blocks, so that the run with equal tables
+  // keeps the stimulus of the run before the tables could be loaded apart.
   task automatic make_stimulus();
     int spread;
     for (int q = 0; q < 64; q++)
-      table_entry[q] = {12'($urandom_range(4095)), 16'($urandom_range(65535))};
+      table_entry[0][q] = {12'($urandom_range(4095)), 16'($urandom_range(65535))};
     for (int b = 0; b < BLOCKS; b++) begin
       spread = (b == 4) ? 400 : 24;
       block_missing[b] = (b == 3);
@@ -153,18 +175,58 @@ module coef_path_tb;
         end
       end
     end
+    for (int q = 0; q < 64; q++) begin
+      table_entry[1][q] = table_entry[0][q];
+      if (tables_apart) begin
+        table_entry[1][q] = {12'($urandom_range(4095)), 16'($urandom_range(65535))};
+        if (table_entry[1][q] == table_entry[0][q])
+          table_entry[1][q] = ~table_entry[0][q];
+      end
+    end
   endtask
 
-  // Load both noise tables through the register port
+  // Load both noise tables through the register port, together or one at a time
+  // Apart, the even table is written first, so that a write that reaches both
+  // tables or the wrong one leaves the odd table's entries in the even table.
   task automatic write_tables();
-    for (int q = 0; q < 64; q++) begin
-      @(negedge clk);
-      nt_we    = 1'b1;
-      nt_index = 6'(q);
-      nt_wdata = table_entry[q];
+    for (int t = 0; t < (tables_apart ? 2 : 1); t++) begin
+      for (int q = 0; q < 64; q++) begin
+        @(negedge clk);
+        nt_we     = 1'b1;
+        nt_single = tables_apart;
+        nt_select = 1'(t);
+        nt_index  = 6'(q);
+        nt_wdata  = table_entry[t][q];
+      end
     end
     @(negedge clk);
-    nt_we = 1'b0;
+    nt_we     = 1'b0;
+    nt_single = 1'b0;
+    nt_select = 1'b0;
+  endtask
+
+  // Read every entry of both tables back through the register port
+  // Each read is judged at the falling edge after its access, before the
+  // memory's word goes unknown again.
+  task automatic read_tables(output int mismatches);
+    mismatches = 0;
+    for (int t = 0; t < 2; t++) begin
+      for (int q = 0; q < 64; q++) begin
+        @(negedge clk);
+        nt_re     = 1'b1;
+        nt_select = 1'(t);
+        nt_index  = 6'(q);
+        @(negedge clk);
+        if (nt_rvalid !== 1'b1 || nt_rdata !== table_entry[t][q]) begin
+          if (mismatches < 4)
+            $display("coef_path: table %0d entry %0d reads %h valid %b, expected %h", t, q, nt_rdata, nt_rvalid,
+                     table_entry[t][q]);
+          mismatches++;
+        end
+        nt_re = 1'b0;
+      end
+    end
+    nt_select = 1'b0;
   endtask
 
   // Send the blocks back to back, one row every BEAT_CYCLES cycles
@@ -211,7 +273,7 @@ module coef_path_tb;
         for (int lane = 0; lane < LANES; lane++) begin
           index = {dut.u_fdct_cur.coef_pair_q, 1'(lane), dut.u_fdct_cur.coef_col_q};
           coef_expected[lane][cycle] = blend(dut.u_fdct_cur.coef_q[lane], dut.u_fdct_ref.coef_q[lane],
-                                             table_entry[index], block_sum[block], block_missing[block]);
+                                             table_entry[lane][index], block_sum[block], block_missing[block]);
         end
         coef_count++;
       end
@@ -237,20 +299,42 @@ module coef_path_tb;
     int match_count;
     int mismatches;
     int best_mismatches;
+    int read_mismatches;
     int seed;
+    string loading;
 
     if (!$value$plusargs("limit=%d", limit))
       limit = DEFAULT_LIMIT;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    tables_apart = $test$plusargs("tables_apart");
+    loading = tables_apart ? "apart" : "together";
+
+    // Refuse tables apart on a pipeline without the table select
+`ifndef TABLE_SELECT
+    if (tables_apart) begin
+      $display("FAIL coef_path: +tables_apart needs the bench built with TABLE_SELECT on a pipeline with nt_select");
+      $fatal(1, "no table select");
+    end
+`endif
 
     // Reset and load the tables
     make_stimulus();
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    $display("coef_path: reset released, loading noise tables");
+    $display("coef_path: reset released, clk period %0.3f ns, loading the noise tables %s", period_ns, loading);
     write_tables();
+
+    // Check that each table holds its own entries
+    if (tables_apart) begin
+      read_tables(read_mismatches);
+      $display("coef_path: both tables read back, %0d of 128 entries wrong", read_mismatches);
+      if (read_mismatches != 0) begin
+        $display("FAIL coef_path: %0d table entries read back wrong", read_mismatches);
+        $fatal(1, "tables not apart");
+      end
+    end
 
     // Run the blocks through and let the last one leave the lanes
     repeat (8) @(negedge clk);

@@ -12,6 +12,8 @@ module coef_path_top_tb;
   localparam int DEFAULT_LIMIT = 18;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int MAX_SAMPLES = 1 << 18;
+  // The testbench rounds each half period to the picosecond.
+  localparam real PERIOD_TOLERANCE_NS = 0.0015;
 
   // The top-level testbench drives every port of tnr
   tnr_tb bench ();
@@ -86,6 +88,16 @@ module coef_path_top_tb;
   always @(posedge bench.clk)
     cycle <= cycle + 1;
 
+  // Time the first two rising edges, to check the period that the testbench runs at
+  realtime            edge_time [2];
+  int                 edges_timed = 0;
+
+  always @(posedge bench.clk)
+    if (edges_timed < 2) begin
+      edge_time[edges_timed] = $realtime;
+      edges_timed++;
+    end
+
   // Record both ends of the path between the edges
   always @(negedge bench.clk) begin
     int block;
@@ -130,6 +142,8 @@ module coef_path_top_tb;
     int match_count;
     int mismatches;
     int best_mismatches;
+    real period_ns;
+    real measured_ns;
 
     if (!$value$plusargs("case_dir=%s", case_dir))
       case_dir = "tests/cases/workload";
@@ -137,8 +151,19 @@ module coef_path_top_tb;
       limit = DEFAULT_LIMIT;
     if (!$value$plusargs("depth=%d", expected_depth))
       expected_depth = -1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
     read_case(case_dir);
     $display("coef_path: case %s, first %0d blocks of stripe 0", case_dir, BLOCKS);
+
+    // Check the clk period against the one asked for
+    wait (edges_timed == 2);
+    measured_ns = edge_time[1] - edge_time[0];
+    $display("coef_path: clk period %0.3f ns, %0.3f ns asked", measured_ns, period_ns);
+    if (measured_ns < period_ns - PERIOD_TOLERANCE_NS || measured_ns > period_ns + PERIOD_TOLERANCE_NS) begin
+      $display("FAIL coef_path_top: clk runs at %0.3f ns, not the %0.3f ns asked", measured_ns, period_ns);
+      $fatal(1, "clock period");
+    end
 
     // Wait for the blocks and let the last one leave the lanes
     wait (coef_count == BLOCKS * COEF_CYCLES);
