@@ -19,6 +19,9 @@ if {[info exists ::env(TARGETS_OUTLINE_FROZEN)] && $::env(TARGETS_OUTLINE_FROZEN
 if {[info exists ::env(TARGETS_MAX_SLVT_SHARE)] && $::env(TARGETS_MAX_SLVT_SHARE) ne ""} {
     set max_slvt_share $::env(TARGETS_MAX_SLVT_SHARE)
 }
+if {[info exists ::env(TARGETS_STARTING_UTILIZATION)] && $::env(TARGETS_STARTING_UTILIZATION) ne ""} {
+    set starting_utilization_target $::env(TARGETS_STARTING_UTILIZATION)
+}
 
 # Database and results
 set stage $::env(TARGETS_STAGE)

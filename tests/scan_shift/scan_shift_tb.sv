@@ -4,7 +4,7 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
-  localparam real HALF_PERIOD_NS = 5.0;
+  localparam real SHIFT_PERIOD_NS = 10.0;
   // cfg_clk is asynchronous to clk, so its edges are set apart from clk's.
   localparam real CFG_CLK_OFFSET_NS = 2.3;
   localparam int ALTERNATING_BITS = 32;
@@ -28,11 +28,25 @@ module scan_shift_tb;
   logic reg_err;
   logic [31:0] reg_rdata;
 
-  always #(HALF_PERIOD_NS) clk = ~clk;
+  // Shift clk at the shift mode's period unless +period_ns gives another, cfg_clk at the shift period
+  // The clk period is split into whole picoseconds, so that a period such as 0.833 ns is kept exactly.
+  real period_ns = SHIFT_PERIOD_NS;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = SHIFT_PERIOD_NS;
+    period_ps = int'(period_ns * 1000.0);
+    $display("scan_shift: clk period %0.3f ns, cfg_clk period %0.3f ns", period_ps / 1000.0, SHIFT_PERIOD_NS);
+    forever begin
+      #(real'(period_ps / 2) / 1000.0) clk = 1'b1;
+      #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1'b0;
+    end
+  end
 
   initial begin
     #(CFG_CLK_OFFSET_NS);
-    forever #(HALF_PERIOD_NS) cfg_clk = ~cfg_clk;
+    forever #(SHIFT_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
   end
 
   // Shift mode with both resets released and every other input low

@@ -69,7 +69,23 @@ module stripe_align_tb;
   tnr dut (.*);
 
   // Clocks
-  always #0.5 clk = ~clk;
+  // The clk period is split into whole picoseconds, so that a period such as 0.833 ns is kept
+  // exactly. high_ns runs from a rising edge to the next falling one.
+  real period_ns = 1.0;
+  real high_ns = 0.5;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    period_ps = int'(period_ns * 1000.0);
+    high_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    $display("stripe_align: clk period %0.3f ns", period_ps / 1000.0);
+    forever begin
+      #(real'(period_ps / 2) / 1000.0) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
 
   initial begin
     #1.3;
@@ -362,7 +378,7 @@ module stripe_align_tb;
   initial begin : reset_sequence
     wait (traffic && cur_stripe == B && cur_row == RESET_ROW && cur_column >= RESET_COLUMN);
     @(posedge clk);
-    #0.5;
+    #(high_ns);
     if (beats_seen[A] != rows * OUT_COLUMNS)
       fail($sformatf("stripe A has sent %0d of %0d output beats when rst_n falls", beats_seen[A],
                      rows * OUT_COLUMNS));
@@ -374,7 +390,7 @@ module stripe_align_tb;
     // Wait for the last beat of stripe C
     wait (cur_stripe == D);
     @(posedge clk);
-    #0.5;
+    #(high_ns);
     rst_n = 1'b1;
     $display("stripe_align: rst_n high at cycle %0d", cycle);
   end
@@ -387,7 +403,7 @@ module stripe_align_tb;
     repeat (10) @(posedge cfg_clk);
     cfg_rst_n = 1'b1;
     repeat (3) @(posedge clk);
-    #0.5;
+    #(high_ns);
     rst_n = 1'b1;
     repeat (4) @(posedge cfg_clk);
 

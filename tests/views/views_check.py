@@ -73,6 +73,50 @@ def read_signoff(signoff_dir, tag):
     return found
 
 
+def read_constraints(config_path, config):
+    """Functional clocks and port budgets of the configuration and its limits, in ps."""
+    tables = [config]
+    if "include" in config:
+        if not os.path.isfile(config["include"]):
+            fail(f"{config['include']}, included by {config_path}, is missing")
+        with open(config["include"], "rb") as limits_file:
+            tables.append(tomllib.load(limits_file))
+    clocks = {}
+    ports = {}
+    for table in tables:
+        timing = table.get("timing", {})
+        for clock in timing.get("clock", []):
+            if "func" in clock.get("modes", []):
+                clocks[clock["name"]] = clock
+        for port in timing.get("port", []):
+            if "func" in port.get("modes", []):
+                ports.setdefault(port["name"], {}).update(port)
+
+    # Name each budget after the wrapper's port group that it bounds
+    # An uncertainty pair gives hold first, then setup.
+    found = {}
+    for clock, prefix in (("clk", "CLK"), ("cfg_clk", "CFG_CLK")):
+        if clock not in clocks or "period_ns" not in clocks[clock] or len(clocks[clock].get("uncertainty_ns", [])) != 2:
+            fail(f"{config_path} gives no functional period and uncertainties for {clock}")
+        hold, setup = clocks[clock]["uncertainty_ns"]
+        found[f"VIEW_{prefix}_PERIOD"] = clocks[clock]["period_ns"]
+        found[f"VIEW_{prefix}_SETUP_UNCERTAINTY"] = setup
+        found[f"VIEW_{prefix}_HOLD_UNCERTAINTY"] = hold
+    for name, group, key in (("cur_*", "STREAM_INPUT", "input_ns"), ("ref_*", "REFERENCE_INPUT", "input_ns"),
+                             ("out_*", "STREAM_OUTPUT", "output_ns"), ("reg_*", "REGISTER_INPUT", "input_ns"),
+                             ("reg_*", "REGISTER_OUTPUT", "output_ns")):
+        if len(ports.get(name, {}).get(key, [])) != 2:
+            fail(f"{config_path} gives no functional {key} for {name}")
+        found[f"VIEW_{group}"] = ports[name][key][1]
+
+    # Check that the ports folded into a group share its budget
+    for name, key, group in (("mv_*", "input_ns", "STREAM_INPUT"), ("mv_*", "output_ns", "STREAM_OUTPUT"),
+                             ("ref_*", "output_ns", "STREAM_OUTPUT")):
+        if ports.get(name, {}).get(key, [None, None])[1] != found[f"VIEW_{group}"]:
+            fail(f"{config_path} gives {name} a {key} budget other than the wrapper's group {group.lower()}")
+    return {variable: f"{1000 * value:.3f}" for variable, value in found.items()}
+
+
 def read_views(figures_file):
     if not os.path.isfile(figures_file):
         fail(f"{figures_file} is missing")
@@ -102,6 +146,10 @@ def main():
     for entry in config.get("allow", []):
         if entry.get("what") == "unread_input":
             unread.update(entry["names"])
+    constraints = read_constraints(args.config, config)
+    print(f"views-check: clk period {constraints['VIEW_CLK_PERIOD']} ps, stream inputs {constraints['VIEW_STREAM_INPUT']} ps, "
+          f"reference inputs {constraints['VIEW_REFERENCE_INPUT']} ps, outputs {constraints['VIEW_STREAM_OUTPUT']} ps "
+          f"from {args.config}")
 
     # Check the hand-off files
     for name in ("tnr.lef", "tnr_ss.lib", "tnr_ff.lib"):
@@ -120,7 +168,8 @@ def main():
         if os.path.exists(figures_file):
             os.remove(figures_file)
         environment = dict(os.environ, VIEW_CORNER=corner, HANDOFF_DIR=args.handoff, VIEW_FIGURES=figures_file,
-                           ARRIVAL_CLK=str(signoff["mean_clk"][0]), ARRIVAL_CFG_CLK=str(signoff["mean_cfg_clk"][0]))
+                           ARRIVAL_CLK=str(signoff["mean_clk"][0]), ARRIVAL_CFG_CLK=str(signoff["mean_cfg_clk"][0]),
+                           **constraints)
         print(f"views-check: timing the wrapper at {tag}")
         log_file = os.path.join(args.work, f"{corner}.log")
         with open(log_file, "w") as log:

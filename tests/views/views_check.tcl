@@ -25,12 +25,13 @@ foreach terminal [[[[ord::get_db_block] findInst u_tnr] getMaster] getMTerms] {
 set model_pins [llength [get_pins u_tnr/*]]
 puts "views-check: $corner: $lef_pins LEF pins, $model_pins model pins"
 
-# Clocks as in the functional mode
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
-set_clock_uncertainty -hold 10 [get_clocks {clk cfg_clk}]
+# Clocks as in the functional mode of the sign-off configuration
+create_clock -name clk -period $::env(VIEW_CLK_PERIOD) [get_ports clk]
+create_clock -name cfg_clk -period $::env(VIEW_CFG_CLK_PERIOD) [get_ports cfg_clk]
+set_clock_uncertainty -setup $::env(VIEW_CLK_SETUP_UNCERTAINTY) [get_clocks clk]
+set_clock_uncertainty -setup $::env(VIEW_CFG_CLK_SETUP_UNCERTAINTY) [get_clocks cfg_clk]
+set_clock_uncertainty -hold $::env(VIEW_CLK_HOLD_UNCERTAINTY) [get_clocks clk]
+set_clock_uncertainty -hold $::env(VIEW_CFG_CLK_HOLD_UNCERTAINTY) [get_clocks cfg_clk]
 set_propagated_clock [all_clocks]
 
 # Read each clock's insertion delay from the model, at the ideal edge that the model was written for
@@ -60,23 +61,23 @@ set late_cfg_clk [expr {1.05 * $arrival_cfg_clk}]
 set early_cfg_clk [expr {0.95 * $arrival_cfg_clk}]
 
 set stream_inputs [get_ports {cur_tvalid cur_tdata[*] cur_tlast cur_tuser[*] mv_valid mv_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -max [expr {400 + $late_clk}] $stream_inputs
+set_input_delay -clock clk -max [expr {$::env(VIEW_STREAM_INPUT) + $late_clk}] $stream_inputs
 set_input_delay -clock clk -min $early_clk $stream_inputs
 
 set reference_inputs [get_ports {ref_tvalid ref_tdata[*] ref_tlast ref_tuser[*]}]
-set_input_delay -clock clk -max [expr {500 + $late_clk}] $reference_inputs
+set_input_delay -clock clk -max [expr {$::env(VIEW_REFERENCE_INPUT) + $late_clk}] $reference_inputs
 set_input_delay -clock clk -min $early_clk $reference_inputs
 
 set stream_outputs [get_ports {ref_tready mv_ready out_tvalid out_tdata[*] out_tlast out_tuser[*] out_underrun scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -max [expr {400 - $arrival_clk}] $stream_outputs
+set_output_delay -clock clk -max [expr {$::env(VIEW_STREAM_OUTPUT) - $arrival_clk}] $stream_outputs
 set_output_delay -clock clk -min [expr {-$arrival_clk}] $stream_outputs
 
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
-set_input_delay -clock cfg_clk -max [expr {2000 + $late_cfg_clk}] $register_inputs
+set_input_delay -clock cfg_clk -max [expr {$::env(VIEW_REGISTER_INPUT) + $late_cfg_clk}] $register_inputs
 set_input_delay -clock cfg_clk -min $early_cfg_clk $register_inputs
 
 set register_outputs [get_ports {reg_ack reg_err reg_rdata[*] scan_out[7]}]
-set_output_delay -clock cfg_clk -max [expr {2000 - $arrival_cfg_clk}] $register_outputs
+set_output_delay -clock cfg_clk -max [expr {$::env(VIEW_REGISTER_OUTPUT) - $arrival_cfg_clk}] $register_outputs
 set_output_delay -clock cfg_clk -min [expr {-$arrival_cfg_clk}] $register_outputs
 
 # Leave the resets out, whose bound ignores clock latency

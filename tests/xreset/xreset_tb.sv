@@ -48,7 +48,21 @@ module xreset_tb;
   logic [7:0]  scan_in = 'x;
   logic [7:0]  scan_out;
 
-  always #0.5 clk = ~clk;
+  real period_ns = 1.0;
+
+  // Split the clk period into whole picoseconds, so that a period such as 0.833 ns is kept exactly
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    period_ps = int'(period_ns * 1000.0);
+    $display("xreset: clk period %0.3f ns", period_ps / 1000.0);
+    forever begin
+      #(real'(period_ps / 2) / 1000.0) clk = 1'b1;
+      #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1'b0;
+    end
+  end
+
   always #2.5 cfg_clk = ~cfg_clk;
 
   tnr dut (
