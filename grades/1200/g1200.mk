@@ -59,3 +59,9 @@ g1200-signoff: g1200-handoff $(FINAL_DEF)
 G1200_SIGNOFF_CHECKS ?= lock,design,bench
 g1200-signoff-checks: g1200-src
 	signoff run $(G1200_CONFIG) --only $(G1200_SIGNOFF_CHECKS)
+
+# Picture of the grade's routed block for the documents
+.PHONY: g1200-picture
+g1200-picture: $(G1200_LAYOUT)/8_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/g1200.png PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init flow/picture.tcl
