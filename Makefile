@@ -41,7 +41,7 @@ CHECK_STEPS ?= signoff-checks eco01-signoff-checks g1200-signoff-checks synth pl
 
 # The project's own checks beside the sign-off command
 OWN_CHECKS ?= check-floorplan coef-path coef-path-netlist xreset scan-shift check-targets stripe-align clones views-check \
-	mutant-lockstep mutant-proof
+	mutant-lockstep mutant-proof crossing-counts
 
 .PHONY: synth equivalence early signoff-checks check signoff signoff-base
 

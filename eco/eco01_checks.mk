@@ -6,7 +6,7 @@ ECO01_SYNTH_NETLIST ?= $(ECO01_DIR)/synth/tnr.v
 ECO01_SIGNOFF ?= $(BUILD)/signoff/tnr-eco01
 ECO01_CHECKS_DIR := $(ECO01_DIR)/checks
 ECO01_OWN_CHECKS ?= check-floorplan coef-path coef-path-tables coef-path-netlist xreset scan-shift check-targets stripe-align clones \
-	views-check mutant-lockstep mutant-proof
+	views-check mutant-lockstep mutant-proof crossing-counts
 
 # The ECO keeps release 1.0's floorplan and outline, so the starting utilization is read from 1.0's
 # floorplan database. The SLVT share is taken from the ECO's own database.

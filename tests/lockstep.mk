@@ -8,6 +8,8 @@ PYTHON ?= python3
 
 LOCKSTEP_DIR := $(BUILD)/lockstep
 LOCKSTEP_MUTANTS ?= 3 29 91 108
+# Added to every run, as the sign-off adds the clk period
+LOCKSTEP_ARGS ?=
 DESIGN_JSON ?= design.json
 MODELS_DIR ?= models
 TESTBENCH_DIR ?= tb
@@ -36,7 +38,7 @@ mutant-lockstep: $(foreach mutant,$(LOCKSTEP_MUTANTS),$(LOCKSTEP_DIR)/$(mutant)/
 		mkdir -p $(LOCKSTEP_DIR)/$$mutant/runs; \
 		for run in $(LOCKSTEP_RUNS); do \
 			log=$(LOCKSTEP_DIR)/$$mutant/runs/$$run.log; \
-			$(LOCKSTEP_DIR)/$$mutant/obj/Vtnr_tb $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
+			$(LOCKSTEP_DIR)/$$mutant/obj/Vtnr_tb $$(echo $$run | tr ',' ' ') $(LOCKSTEP_ARGS) > $$log 2>&1; \
 			if grep -q '^BENCH PASS' $$log && grep -q 'compared, 0 outputs differed' $$log; then \
 				result=PASS; \
 			else \

@@ -4,7 +4,7 @@ G1200_SYNTH_NETLIST ?= $(G1200_DIR)/synth/tnr.v
 G1200_SIGNOFF ?= $(BUILD)/signoff/tnr_g1200
 G1200_CHECKS_DIR := $(G1200_DIR)/checks
 G1200_OWN_CHECKS ?= check-floorplan coef-path coef-path-tables coef-path-netlist xreset scan-shift check-targets stripe-align clones \
-	views-check mutant-lockstep mutant-proof
+	views-check mutant-lockstep mutant-proof crossing-counts
 
 # Clock periods of the simulations
 # clk is read from the grade's design.json when the checks start. Shift mode keeps release 1.0's
@@ -47,7 +47,8 @@ G1200_CHECK_SETTINGS = \
 	COEF_NETLIST_ARGS='+period_ns=$(G1200_CLK_PERIOD) +limit=$(G1200_COEF_PATH_LIMIT)' \
 	XRESET_ARGS=+period_ns=$(G1200_CLK_PERIOD) \
 	STRIPE_ALIGN_ARGS=+period_ns=$(G1200_CLK_PERIOD) \
-	SCAN_ARGS=+period_ns=$(G1200_SHIFT_PERIOD)
+	SCAN_ARGS=+period_ns=$(G1200_SHIFT_PERIOD) \
+	LOCKSTEP_ARGS=+period_ns=$(G1200_CLK_PERIOD)
 
 .PHONY: g1200-own-checks
 
