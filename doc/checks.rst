@@ -6,9 +6,11 @@ the depth of the coefficient path, whether any control output is unknown
 after reset in a four-state simulation, the stripe alignment after a reset of
 the clk domain, the shift through every scan chain, and the targets for the
 SLVT share and the starting utilization. You run them from the project root
-with ``make coef-path``, ``make coef-path-netlist``, ``make xreset``,
-``make stripe-align``, ``make scan-shift`` and ``make check-targets``. Each prints its progress and
-its result, and fails the make target on a failure or a missing input.
+with ``make coef-path``, ``make coef-path-tables``, ``make coef-path-netlist``,
+``make xreset``, ``make stripe-align``, ``make scan-shift``, ``make check-targets`` and
+``make crossing-counts``. Each prints its progress and its result, and fails the make target on a
+failure or a missing input. The simulations take the clk period as ``+period_ns`` (1.0 ns unless
+a grade gives another).
 Two more, ``make mutant-lockstep`` and ``make mutant-proof``, show that the
 mutants that the testbench leaves alive change nothing at the ports.
 ``make signoff`` runs all of them after the sign-off command, on the routed
@@ -920,10 +922,14 @@ The ECO writes no placed DEF, so the floorplan check reads the final one. Fill
 is left out of its utilization, and the figure then includes the clock tree
 and the repair buffers (56.9% on 1.0's final DEF, against 55.9% placed). The
 ECO keeps 1.0's floorplan and outline, which its sign-off freezes, so its
-starting utilization is read from 1.0's floorplan database. The coefficient
-path testbench leaves the new nt_select and nt_single inputs of the block
-pipeline open, and Verilator drives them low, which writes both tables as in
-1.0.
+starting utilization is read from 1.0's floorplan database. On the patched
+copy the coefficient path testbench is built with ``+define+TABLE_SELECT``
+and drives the new nt_select and nt_single inputs of the block pipeline, at 0
+in ``coef-path``. ``coef-path-tables`` then loads the two tables with
+different entries, with SINGLE set, reads all 128 entries back and expects
+each lane's blend from its own table at the same depth. A write select or a
+read mux wired to the wrong table fails it (128 entries read back wrong, or no
+delay that matches).
 
 In run 13 the checks ran on the ECO's own files and all passed:
 
@@ -968,3 +974,63 @@ because NT_INDEX now returns TABLE and SINGLE::
 
 Once the ECO's testbench change is in its patch and its mutant check names
 the same survivors, the two checks can be run on the patched copy as well.
+
+Counts across the clocks
+------------------------
+
+``make crossing-counts`` runs ``tests/crossings/crossings_tb.sv`` at the ports
+of the design that ``DESIGN_JSON`` names, at that design's clk period. Over 20
+cfg_clk phases and every clk offset within a cfg_clk period it measures the
+clk cycles from an accepted cur_tuser to the SNAP_COUNT increment, and the
+cfg_clk cycles to reg_ack of every row of the interface document's access
+table, rst_n cases included. Each count must lie within the document's range
+for that clk period (section Access rules), and a period for which the
+document gives no counts fails. A range that leaves out the measured counts
+fails the check, for example ``+range_snapshot=15:18`` at 1.0 ns.
+
+================================================ =============== ===============
+count                                            1.0 ns          833 ps
+================================================ =============== ===============
+snapshot after cur_tuser, clk cycles             15 to 19        17 to 22
+NT_DATA refused, granted, cfg_clk cycles         4, 4 to 5       4, 4 to 5
+NT_DATA at the first edge after a short rst_n    2 to 3, reg_err 2 to 3, reg_err
+================================================ =============== ===============
+
+Releases 1.0 and 1.1 measure the same. The snapshot's arrival in the clk
+domain is internal and is not measured.
+
+Checks on speed grade 1200
+--------------------------
+
+You run the own checks on the grade with ``make g1200-own-checks``, which
+works as ``make eco01-own-checks`` does, with ``BUILD`` set to
+``build/g1200/checks`` and every input taken from ``build/g1200``: the
+grade's copy, its synthesized and routed netlists, its own floorplan
+database, its hand-off views and ``build/signoff/tnr_g1200``. The simulations
+run clk at the grade's 833 ps, read from the copy's design.json, and the scan
+shift at the grade's 10 ns. The lockstep runs of the mutant survivors take the
+same period. check-targets holds the grade's starting utilization to its
+55%, and coef-path-netlist expects the RTL's 15 cycles.
+
+On the layout of run 16 every check passed:
+
+=================== ===============================================================
+check               result
+=================== ===============================================================
+check-floorplan     11 passed, 57.8% placed on the final DEF, limit 70%
+coef-path           15 cycles against 18, and 15 with the tables apart
+coef-path-netlist   15 cycles at the ports of the routed netlist, clk at 834 ps
+xreset              no unknown output
+scan-shift          eight chains, 2,022 flops on each clk chain, 155 on chain 7
+check-targets       starting utilization 55.0%, SLVT 9.0%
+stripe-align        stripe D blended with its own stream, no beat wrong
+clones              14,309 registers on both sides, no new name
+views-check         ports within 4.9 ps of the grade's sign-off
+mutant-lockstep     48 of 48 runs at 833 ps, no output differing
+mutant-proof        proved by k-induction
+crossing-counts     every count within the document's range at 833 ps
+=================== ===============================================================
+
+The held testbench rounds its half period to the picosecond, so the netlist
+check runs clk at 834 ps when 833 are asked. It checks the period to within
+1.5 ps.

@@ -5,9 +5,10 @@ The architecture was reviewed against the requirements before design work
 started, and each finding below was shown with a failing case. Findings R1 to
 R13 come from that review of the plan, S1 to S3 from a second review of the
 stream and register rules, A1 to A5 from the review of the stripe numbers
-that fixed S1, and E1 to E3 from the review of ECO 01, the read select for
-the second noise table. The last column names the testbench run or the check
-that covers the finding.
+that fixed S1, E1 to E3 from the review of ECO 01, the read select for
+the second noise table, and G1 to G5 from the review of speed grade 1200,
+clk at 1.2 GHz. The last column names the testbench run or the check that
+covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,56 @@ that covers the finding.
      - The ECO removes the fill where its cells go and refills afterwards.
        Taps and every logic cell stay in place.
      - sign-off of the ECO database (run 12)
+   * - G1
+     - The ready decisions miss their input budgets at the grade's clock.
+       ref_tuser[2] had +56.9 ps of input setup slack at SS in 1.0 with
+       500 ps outside, and mv_data[11] about +62 ps with 400 ps. At 833 ps
+       they lose 83 and 100 ps. A register before the compare would take a
+       second marked beat early.
+     - serious
+     - The grade's constraints give the inputs 1.0's share of the period
+       (333 ps on ``cur_`` and ``mv_``, 417 ps on ``ref_``). No register is
+       added before the compare. Synthesis at 833 ps meets the paths without
+       an RTL change: mv_data[11] to mv_ready ends at +14.7 ps and
+       ref_tuser[1] to ref_tready at +43.2 ps at SS.
+     - grade sign-off, input budgets at SS (run 16); stripe-align and the
+       refshort, refskip and powerup runs on the grade's netlist (gatesim)
+   * - G2
+     - A snapshot returns 15 to 19 clk cycles after its cur_tuser at 1.0 GHz.
+       The handshake waits on cfg_clk edges, so the count rises at a faster
+       clk, and the testbench would run at 1.0's clock ratio unless the
+       grade's design.json gives its period.
+     - serious
+     - Counts that cross between the clocks are given for each grade in the
+       interface document (17 to 22 clk cycles at 1.2 GHz). The grade's
+       design.json sets clk to 0.833 ns, which every testbench run and gate
+       simulation of the grade takes, and the own checks run at the same
+       period.
+     - crossing-counts at 0.833 ns; grade bench and gatesim (run 16)
+   * - G3
+     - The routed slack table of the coefficient path had 15 of 16 stages
+       under 135 ps at 1.0 ns, so at a shorter period they would miss by 66
+       to 151 ps with only the three spare cycles for the lanes.
+     - serious
+     - Grade at 833 ps. Synthesis at 833 ps builds the stages with faster
+       adders and SLVT, and every stage meets with the path at 15 cycles
+       (worst stage +27.5 ps on the routed table), so no spare cycle is used.
+     - the grade's coefficient-path slack table; coef-path on the RTL and
+       coef-path-netlist on the routed netlist, 18 cycles or fewer (run 16)
+   * - G4
+     - An enable registered next to its clock gate would close the inverse
+       transform's gate on the edge where in_valid first rises after idle,
+       and coefficient 0 of the first block after rst_n would be lost.
+     - serious
+     - The grade registers no enable: every gate keeps release 1.1's
+       combinational enable, whose worst setup slack at SS is +184.9 ps. A
+       registered enable, if one is ever needed, is built from the valid one
+       stage earlier.
+     - rstclk and rstcfg, bit-exact on the grade's RTL and on its
+       synthesized and routed netlists (run 16)
+   * - G5
+     - The limits file's comment on the cell ceiling counted from 1.0's
+       51,826 cells, while the grade derives from 1.1 (51,845).
+     - minor
+     - The comment cites 1.1.
+     - none needed

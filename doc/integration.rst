@@ -248,3 +248,51 @@ view read-back at the ports within 5.6 ps           within 5.2 ps
 
 Every other chain keeps its length and polarity, and chains 3 and 7 keep
 their polarity, because each gained an even number of flops.
+
+Release 1.2: speed grade 1200
+-----------------------------
+
+Release 1.2 is the 1200 grade: release 1.1's function with clk at 1.2 GHz
+(833 ps), in release 1.0's outline with 1.0's ports, pin shapes and pin
+order, so you can place either grade in the same place. Two instances carry
+3840x2160 4:2:2 at 60 frames per second (528.8 Msamples/s each, against 600
+at two lanes), where three 1.0 GHz instances are needed. cfg_clk stays at
+200 MHz, and both clocks shift scan at 100 MHz.
+
+For the chip the grade differs in its clock, its port budgets, its power and
+its views. Every clk port budget keeps 1.0's share of the period, because the
+stripe reader and the sharpening stage run on clk and speed up with it:
+
+=========================================== ============ ============
+budget outside the block (func)             release 1.1  release 1.2
+=========================================== ============ ============
+``cur_`` and ``mv_`` inputs                 400 ps       333 ps
+``ref_`` inputs                             500 ps       417 ps
+ref_tready, mv_ready, ``out_`` outputs      400 ps       333 ps
+scan_in[6:0], scan_out[6:0]                 400 ps       333 ps
+``reg_`` inputs and outputs (cfg_clk)       2.0 ns       2.0 ns
+crossings and resets, bound                 1.0 ns       833 ps
+=========================================== ============ ============
+
+The clock figures for the top (sign-off at SS, run 16) are a mean clk
+insertion delay of 231 ps, a cfg_clk insertion delay of 102 ps, a clk skew
+of 31 ps and a port register spread of 11 ps. The top must balance its clock
+against these arrivals, as for release 1.0.
+
+The power at TT on the workload is 99.2 mW, against 81.9 mW for release 1.0,
+of which the macros take 70.1 mW at the stated macro powers scaled by 1.2
+(4.8 mW per 256x128, 3.6 mW per 256x64, 2.4 mW per 128x64 and 0.6 mW per
+64x28 macro). The static drop inside the block is 1.91% on VDD and 1.92% on
+VSS, against 1.59% and 1.60%, so the top's own grid has less of the chip's
+budget left for this rail.
+
+The counts at the ports in clk cycles are release 1.1's, except those that
+cross to cfg_clk: a snapshot is taken 17 to 22 clk cycles after its
+cur_tuser at 1.2 GHz (interface document, section Access rules). The scan
+chains have the lengths and polarities of the grade's own chain report.
+
+``make g1200-handoff`` builds the grade's views into ``build/g1200/handoff/``
+from its routed database. They are the same files as in section Hand-off
+views, with the grade's constraints as ``tnr_func.sdc`` and
+``tnr_shift.sdc``, and are read the same way. ``make handoff`` and
+``make eco01-handoff`` still build the views of releases 1.0 and 1.1.

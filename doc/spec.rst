@@ -496,3 +496,97 @@ and the main mesh on M8 and M9, with the supply pins of the block on M9. A
 grid of M5 straps reaches the M4 supply pins of the macros. The static IR drop
 is computed with the macro powers in the floorplan table and must stay within
 3% on each rail.
+
+Speed grade 1200
+----------------
+
+The 1200 grade has the function of release 1.1 with clk at 833 ps (1.2 GHz).
+Its RTL is release 1.1's: synthesized for 833 ps and placed on release 1.0's
+floorplan, every class of path met the period with ideal clocks (run 15), so
+no stage was split and no cycle count changes. This section gives what the
+grade derives from that.
+
+========================================== ====================================
+target                                     1200 grade
+========================================== ====================================
+clk                                        1.2 GHz (833 ps), setup at SS,
+                                           hold at SS and FF
+cfg_clk                                    200 MHz, asynchronous to clk
+uncertainty, on-chip variation, corners    as in release 1.0
+throughput                                 500 samples per 1,000 cycles, so
+                                           600 Msamples/s at 1.2 GHz against
+                                           the 528.8 that two instances need
+coefficient path                           at most 18 cycles
+sample latency                             at most 16 stripe rows
+static IR drop                             3% of the supply on each rail, with
+                                           the macro powers scaled by 1.2
+cells                                      about 55,000, at most 110,000
+die                                        release 1.0's, 213.84 x 142.56 um
+starting utilization                       55% in that outline (measured)
+========================================== ====================================
+
+Derived budgets
+~~~~~~~~~~~~~~~
+
+The stripe reader and the sharpening stage run on clk and speed up with the
+grade, so every clk port budget keeps the share of the period that it had in
+release 1.0: 40% outside on the ``cur_`` and ``mv_`` inputs and on every clk
+output, and 50% on the ``ref_`` inputs. The register port stays on cfg_clk.
+
+============================================== ========= ======== ========
+ports                                          clock     func     shift
+============================================== ========= ======== ========
+``cur_`` and ``mv_`` inputs                    clk       333 ps   4.0 ns
+``ref_`` inputs                                clk       417 ps   4.0 ns
+ref_tready, mv_ready, ``out_`` outputs         clk       333 ps   4.0 ns
+``reg_`` inputs and outputs                    cfg_clk   2.0 ns   4.0 ns
+scan_in[6:0], scan_out[6:0]                    clk       333 ps   5.0 ns
+scan_in[7], scan_out[7]                        cfg_clk   2.0 ns   5.0 ns
+rst_n, cfg_rst_n to their synchronizers        none      833 ps   833 ps
+============================================== ========= ======== ========
+
+Paths between clk and cfg_clk are bounded to 833 ps without clock latency.
+Counts at the ports that cross between the clocks are set in nanoseconds by
+cfg_clk, so those given in clk cycles rise at the grade's clock (interface
+document, section Access rules). Every other cycle count is release 1.1's.
+
+Coefficient path and transforms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient path keeps the 15 stages of section Latency, and the three
+spare cycles are unused. Each stage's worst setup slack at SS on the grade's
+routed design (run 16) is:
+
+================================================== ====== =========
+stage                                              cycles slack
+================================================== ====== =========
+D = C - R, table read issued one cycle early       1      +27.5 ps
+D2 by a 17 x 17 squarer, b Ssum + a alongside      3      +39.4 ps
+S and 3S, one carry-save stage and one add         1      +106.7 ps
+G, 13 quotient bits at 2 bits a cycle              7      +34.4 ps
+G D, 12 x 17, after rounding and saturating G      2      +46.9 ps
+R + G D, rounded and saturated                     1      +108.8 ps
+total                                              15
+================================================== ====== =========
+
+The squarer's row takes the worst of stages 2 to 4, and the divider's the
+worst of its six two-bit steps and the last. The transforms keep their
+depths in register stages:
+
+================== ========================================== ======
+transform          pass                                       stages
+================== ========================================== ======
+forward            row pass, sample register to row result    5
+forward            column pass, read to coefficient register  4
+inverse            column pass, read to column result         4
+inverse            row pass, read to windowed value           6
+inverse            output sequencing                          2
+================== ========================================== ======
+
+Vt plan
+~~~~~~~
+
+The base is LVT, with SLVT where synthesis or repair needs it, within 35% of
+the cells. Synthesis for 833 ps puts SLVT on 10.3% of its cells, and the
+routed design holds 9.0% (5,255 of 58,417 cells, taps and fill aside), against
+2.0% in release 1.0.

@@ -163,13 +163,14 @@ at the ports (Own checks, section Mutant survivors). The draw
 placed no mutant in the lines that the ECO adds, so the changes in the table
 above stand in for it.
 
-Open
-----
+Request after a short rst_n pulse
+---------------------------------
 
 A NT_DATA request taken at the first cfg_clk edge after a 4 ns rst_n pulse
-completes with reg_err after 3 cfg_clk cycles, because the clk reset has not
-yet crossed when the port takes the request. The interface document gives 1
-cycle for NT_DATA while rst_n is asserted or within 40 clk cycles after it
-rises, which holds once the reset has crossed (the repeated read above). The
-rstclk run checks reg_err for the first read and one cycle for the repeated
-one. Release 1.0 behaves the same.
+completes with reg_err after 2 to 3 cfg_clk cycles, because the clk reset has
+not yet crossed when the port takes the request. Release 1.0 behaves the
+same. The interface document's access table gives this case, and the other
+requests taken before the reset has crossed, as the design does them
+(section Access rules), and ``make crossing-counts`` holds the design to that
+table. The rstclk run checks reg_err for the first read and one cycle for the
+repeated one.

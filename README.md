@@ -1,6 +1,6 @@
 # Causeway-TNR
 
-Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz.
+Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz. Speed grade 1200 is the same function closed at 1.2 GHz in the same outline and pins, so that two instances do the work of three (release 1.2).
 
 ![Routed layout](doc/layout.png)
 
@@ -8,7 +8,60 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Causeway-TNR 1.1 is released at commit 8c3a48a (tag `v1.1`), and is release 1.0 with ECO 01, the read select for the second noise table.** NT_INDEX gains the fields TABLE (bit 8) and SINGLE (bit 9), so that each noise table can be written and read on its own. Nothing else changes at the ports ([doc/interface.rst](doc/interface.rst), section Changes in release 1.1). The ECO is a scripted stage on release 1.0's final routed database: it adds 80 cells in free sites (six scan flops on their neighbours' clock leaves and chains), moves, removes and resizes no start cell, and routes 201 nets again ([eco/01-table-select/README.rst](eco/01-table-select/README.rst), run 12 in [runs/12-eco01.rst](runs/12-eco01.rst)).
+**Causeway-TNR 1.2 is speed grade 1200: release 1.1's function with clk at 1.2 GHz (833 ps), in release 1.0's outline with its ports, pin shapes and pin order.** Two instances carry 3840x2160 4:2:2 at 60 frames per second, 528.8 Msamples/s each against the 600 that two lanes give at 1.2 GHz. The grade is built beside releases 1.0 and 1.1, which stay as released, from a copy of the sources with ECO 01's patches and the grade's own constraints and settings ([grades/1200/README.rst](grades/1200/README.rst)). It needed no RTL change: synthesized for 833 ps and placed on 1.0's floorplan, every class of path met with ideal clocks (run 15, [runs/15-g1200-trial.rst](runs/15-g1200-trial.rst)), and the routed design signed off with every class met (run 16, [runs/16-g1200-signoff.rst](runs/16-g1200-signoff.rst)).
+
+In run 16 the grade's whole sign-off (`signoff/tnr_g1200.toml`) passed every check in both modes at every corner but the record, for which `runs/signoff.csv` had no row of the grade yet, and every own check passed on its netlist. The grade is not yet signed off: that needs the record run of `make signoff` from a clean checkout.
+
+The grades side by side (sign-off figures at SS unless named):
+
+| Figure | 1.0 GHz grade (release 1.1) | 1200 grade (release 1.2) |
+|---|---|---|
+| clk period | 1.0 ns | 833 ps |
+| port budgets outside, clk | 400 ps cur_, mv_ and outputs, 500 ps ref_ | 333 ps and 417 ps (the same shares) |
+| crossings and resets bound | 1.0 ns | 833 ps |
+| RTL | release 1.0's with ECO 01 | the same |
+| cells synthesized, placed | 51,845, 55,949 | 53,975, 58,417 |
+| SLVT share | 2.0% | 9.0% |
+| worst setup at SS | +36.0 ps | +14.7 ps (mv_data[11] to mv_ready) |
+| worst hold at SS and FF | +21.4 ps, +6.9 ps | +20.7 ps, +6.0 ps |
+| hold buffers | 918 (1.0) | 920 |
+| power at TT on the workload | 81.9 mW (1.0) | 99.2 mW |
+| static IR drop VDD, VSS | 1.59%, 1.61% | 1.91%, 1.92% |
+| snapshot after cur_tuser | 15 to 19 clk cycles | 17 to 22 clk cycles |
+| coefficient path, sample latency | 15 cycles, 12.01 rows | 15 cycles, 12.01 rows |
+
+| Target of the 1200 grade | Limit | Measured | Run |
+|---|---|---|---|
+| clk at 1.2 GHz, setup at SS (0.63 V, 100 C) | slack >= 0 | +14.7 ps, +25.1 ps between registers | 16 |
+| hold at SS and FF | slack >= 0 | +20.7 ps at SS, +6.0 ps at FF | 16 |
+| cfg_clk at 200 MHz, asynchronous to clk | crossings bounded by 833 ps | slack, crossings and constrained checks pass | 16 |
+| port budgets: 333 ps cur_ and mv_, 417 ps ref_, 333 ps outputs, 2.0 ns reg_ | from the mean clock arrival | sdc and slack pass, port registers within 11.0 ps | 16 |
+| outline, ports, pins, pin order | release 1.0's | frozen check passes: 0 changes | 16 |
+| starting utilization in 1.0's outline | about 56% (plan) | 55.0%, 57.8% of the core at the end | 15, 16 |
+| signal routing on M1 to M7, power on M8 and M9 | as stated | routing passes | 16 |
+| static IR drop per rail, macros at 1.2 times 1.0's power | 3% | 1.91% VDD, 1.92% VSS | 16 |
+| SLVT share of cells | 35% | 9.0% | 16 |
+| register fanout after repair | 24 | electrical check passes | 16 |
+| clock slew at TT | 60 ps | 27.4 ps | 16 |
+| coefficient path | 18 cycles | 15 cycles on the RTL, with the tables apart and at the ports of the routed netlist | 16 |
+| sample latency | 16 stripe rows | 12.01 rows (d = 3 cycles) on the RTL and the netlists | 16 |
+| throughput | 500 samples per 1,000 cycles, 528.8 Msamples/s | 500, 600 Msamples/s | 16 |
+| cells | about 55,000, at most 110,000 | 53,975 synthesized, 58,417 placed | 16 |
+| die area | at most 30,486 um2 | 30,485 um2 | 16 |
+| DRC and LVS | no marker beyond a stock block's | 0 | 16 |
+| coverage of lines and branches | 90% | 98.5% and 98.2% | 16 |
+| mutants caught, all and control | 85% and 70% | 93.3% and 95.0% | 16 |
+| testbench at the grade's clock | the held testbench of 1.1, unchanged | 12 runs pass on the RTL and on the synthesized and routed netlists | 16 |
+| counts across the clocks | interface document, section Access rules | crossing-counts passes at 833 ps | 16 |
+| hand-off views read back | within 10 ps of sign-off at the ports | views-check passes, largest difference 4.9 ps | 16 |
+
+![Speed grade 1200, routed](doc/g1200.png)
+
+The picture shows the grade's routed block (run 16): the same macro rows and pin edges as release 1.0, with the cells placed anew.
+
+### Release 1.1
+
+**Causeway-TNR 1.1 was released at commit 8c3a48a (tag `v1.1`), and is release 1.0 with ECO 01, the read select for the second noise table.** NT_INDEX gains the fields TABLE (bit 8) and SINGLE (bit 9), so that each noise table can be written and read on its own. Nothing else changes at the ports ([doc/interface.rst](doc/interface.rst), section Changes in release 1.1). The ECO is a scripted stage on release 1.0's final routed database: it adds 80 cells in free sites (six scan flops on their neighbours' clock leaves and chains), moves, removes and resizes no start cell, and routes 201 nets again ([eco/01-table-select/README.rst](eco/01-table-select/README.rst), run 12 in [runs/12-eco01.rst](runs/12-eco01.rst)).
 
 `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of 8c3a48a (run 14, [runs/14-release.rst](runs/14-release.rst)), ended in SIGNOFF PASS at the release bars for release 1.0 (29 checks) and for ECO 01 (30 checks), each with its figures within the record, nothing pending and every own check passing on both netlists.
 
@@ -79,16 +132,19 @@ Slacks through the SRAMs rest on the kit's typical-only SRAM timing views and ar
 
 ### Open and weak points
 
-These hold for both releases unless they name one.
+These hold for all three releases unless they name one.
 
-- Three mutants of the draw survive (3, 29 and 91), in 1.0 and in 1.1, in logic that the ECO does not change. Each is shown to change nothing at the ports, 91 by a proof and 3 and 29 by lockstep runs and a written argument ([doc/checks.rst](doc/checks.rst), Mutant survivors). `make signoff` now reruns the lockstep runs and the proof on both releases' RTL.
-- The mutant draw of 1.1 put no mutant in the lines that the ECO adds. Hand-made faults in that logic (select tied or inverted, each write enable held, SINGLE lost, TABLE or SINGLE without reset) each failed a run, but they were run once and are not part of a check ([eco/01-table-select/tests.rst](eco/01-table-select/tests.rst)).
-- A NT_DATA request taken at the first cfg_clk edge after a short rst_n pulse completes with reg_err after 3 cfg_clk cycles, not the 1 cycle that the interface document's latency table gives, because the clk reset has not yet crossed. Release 1.0 does the same. The rstclk run checks reg_err for that access and the 1-cycle refusal once the reset has crossed.
-- Setup at SS fell from +48.6 ps (run 08) to +36.0 ps with the hold repair. The worst path, inside the inverse transform, holds no hold buffer, and no cause beyond the repairs' different moves was found (run 09).
-- Hold at FF is +6.9 ps, above the flow's derived 6 ps margin. 429 hold buffers remain on input-port paths, whose registers sit on leaves about 16 ps after the mean clock arrival.
-- The DRC deck's unjudged stock-rule markers are 53,062 in 1.0 and 53,070 in 1.1. The judged rules are clean.
-- The coefficient path measures 15 cycles on the RTL and at the ports of the routed netlist, but the netlist check follows only the first 8 blocks of the workload case. For the later blocks of the routed design the per-stage slack table stands in. On the patched RTL of 1.1 the RTL check's testbench leaves TABLE and SINGLE unconnected, which the simulator reads as 0.
+- Three mutants of the draw survive (3, 29 and 91), in every release, since the grade has 1.1's RTL. Each is shown to change nothing at the ports, 91 by a proof and 3 and 29 by lockstep runs and a written argument ([doc/checks.rst](doc/checks.rst), Mutant survivors). `make signoff` reruns the lockstep runs and the proof on each release's RTL, for the grade at its 833 ps.
+- The mutant draw of 1.1 put no mutant in the lines that ECO 01 adds. Hand-made faults in that logic each failed a run once, but they are not part of a check ([eco/01-table-select/tests.rst](eco/01-table-select/tests.rst)).
+- The grade's worst setup path, mv_data[11] to mv_ready, has +14.7 ps at SS and carries an input-port hold buffer. Run 16 found that the hold repair costs setup on the few paths where a hold buffer sits on a setup-critical segment (a median of 27 ps on four of 817 endpoints), and otherwise moves endpoints by up to about 17 ps either way through its sizing and legalization moves, which is the size of 1.0's fall from +48.6 to +36.0 ps in run 09. No flow change follows, because the second effect is not systematic.
+- Hold at FF is +6.9 ps in 1.0 and 1.1 and +6.0 ps in the grade, above the flow's derived 6 ps margin by little. 394 of the grade's 920 hold buffers are on input-port paths, against 429 in 1.0.
+- The grade uses none of the plan's RTL changes (split transform sums, rebalanced lane stages, a decoded ready compare), because no placed or routed path asked for them. Its margins are therefore thinner than 1.0's, and a netlist change that costs more than about 15 ps on the ready decisions would need the decoded compare of the plan.
+- The held testbench rounds its half period to the picosecond, so when given 0.833 ns it runs clk at 834 ps. The crossing counts are measured by their own bench at exactly 833 ps.
+- The grade's starting-utilization target in check-targets is its measured 55.0%, held to half a point, where the plan estimated about 56%. It guards against drift, not against a specified figure.
+- The DRC deck's unjudged stock-rule markers are 53,062 in 1.0, 53,070 in 1.1 and 51,883 in the grade, on 66 of 330 windows. The judged rules are clean.
+- The coefficient-path netlist check follows only the first 8 blocks of the workload case, and for the later blocks the per-stage slack table stands in.
 - For 1.1 the starting utilization is read from 1.0's floorplan database, because the ECO keeps that floorplan, and the floorplan check reads the ECO's final DEF with fill left out.
+- Every slack through the SRAMs, and the power and IR figures, rest on the kit's typical-only SRAM views and the stated macro powers, and are estimates.
 
 ## Documents
 
@@ -99,15 +155,16 @@ These hold for both releases unless they name one.
 - [doc/checks.rst](doc/checks.rst): the project's own checks beside sign-off.
 - [runs/table.rst](runs/table.rst): every layout run that decided something, with its record.
 - [eco/01-table-select/README.rst](eco/01-table-select/README.rst): ECO 01, its patches, its layout stage and how to build it.
+- [grades/1200/README.rst](grades/1200/README.rst): speed grade 1200, its sources, constraints and settings, and how to build it.
 
 ## Hand-off views
 
-`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. For release 1.1, `make eco01-handoff` builds the same files into `build/eco01/handoff/` from the ECO database, and `make handoff` still builds release 1.0's. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
+`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. For release 1.1, `make eco01-handoff` builds the same files into `build/eco01/handoff/` from the ECO database, and for release 1.2 `make g1200-handoff` builds them into `build/g1200/handoff/` from the grade's routed database, with the grade's constraints. `make handoff` still builds release 1.0's. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
 
 ## Running
 
-The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's configuration on the patched copy. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
+The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's configuration and of the 1200 grade's on their patched copies. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
 
-`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), and then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`). It fails if either does. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`.
+`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), and last for the 1200 grade on its copy and its own layout (`make g1200-signoff`). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`.
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, Verilator, OpenROAD, Yosys and KLayout. The tools used for synthesis, place and route, four-state simulation and equivalence, with their versions and the steps each runs, are listed in [tools/README.rst](tools/README.rst).
