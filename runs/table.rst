@@ -8,6 +8,9 @@ Those marked grt are from global routing, idl from placement with ideal clocks, 
 none. The DRC count is the router's checker, and the KLayout deck's where it ran. Area is the cell
 and macro area that the last stage reported.
 
+Runs 15 onwards are speed grade 1200, with clk at 833 ps. The overflow of run 16 is one track on
+one gcell edge after global routing, which detailed routing cleared.
+
 Runs 01 to 03 were made from a working tree on ea5cfe7 that held the new stages before they were
 committed, and run 03 holds a change that was taken back.
 
@@ -29,4 +32,6 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 12-eco01           2a22446  sign-off       +36.0      0   +6.9      0        0         not kept
 13-record          bf3c6f1  sign-off       +36.0      0   +6.9      0        0         16,480
 14-release         8c3a48a  release        +36.0      0   +6.9      0        0         16,480
+15-g1200-trial     18d4088  placement      +8.0 idl   0   n/a       n/a      n/a       16,404
+16-g1200-signoff   18d4088  sign-off       +14.7      0   +6.0      1        0         16,733
 ================== ======== ============== ========== === ========= ======== ========= ==========
