@@ -16,7 +16,8 @@ Clocks, resets and scan
 ============ ===== ===== ====== ==================================================
 port         dir   width edge   meaning
 ============ ===== ===== ====== ==================================================
-clk          in    1     north  stream and datapath clock, 1.0 GHz
+clk          in    1     north  stream and datapath clock, 1.0 GHz (1.2 GHz in
+                                release 1.2)
 cfg_clk      in    1     north  register clock, 200 MHz, asynchronous to clk
 rst_n        in    1     north  reset of the clk domain, active low, asynchronous
 cfg_rst_n    in    1     north  reset of the cfg_clk domain, active low,
@@ -475,3 +476,19 @@ A driver written for release 1.0 works unchanged on 1.1 as long as it writes
 so its table writes reach table 1 alone and its reads return table 1. Its
 read-back of NT_INDEX changes too. After a write of 0xFFFF_FFEA, release 1.0
 reads back 0x2A and release 1.1 reads back 0x32A.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is speed grade 1200: release 1.1's function with clk at 1.2 GHz
+(833 ps). cfg_clk stays at 200 MHz, and both clocks shift scan at 100 MHz.
+The ports, registers, transfer rules and every cycle count at the ports are
+release 1.1's, except the counts that cross between clk and cfg_clk. Those
+are set in nanoseconds by cfg_clk, so a count given in clk cycles rises at
+the faster clock: a snapshot is taken 17 to 22 clk cycles after its
+cur_tuser, against 15 to 19 at 1.0 GHz (section Access rules). The counts in
+cfg_clk cycles are unchanged.
+
+The shortest legal pulse of rst_n is four clk periods, which is 3.3 ns at
+1.2 GHz. The port budgets keep their share of the clk period (Causeway-TNR
+specification, section Speed grade 1200).
