@@ -27,8 +27,9 @@ Synthesis reported::
     u_block_pipe.u_idct.col_odd_sum_q[24]
 
 The synthesis script is 1.0's, with its extra 10% late derate as placement margin. At 833 ps it
-builds the transforms' sums and the lanes' divider steps with faster adders and more SLVT than at
-1.0 ns, where it stopped once 1.0 ns was met. The 4% more cells are those larger drives. Release 1.1's column is its own synthesis with
+maps the same RTL with more SLVT (10.3% against 3.8%) and larger cells than at 1.0 ns, where it
+stopped once 1.0 ns was met, and the 4% more cells come with that. Its latest path lies in the
+inverse transform's column sums, the class that the plan named first. Release 1.1's column is its own synthesis with
 1.0's constraints (``make eco01-synth``), whose cell count includes 10 macros and tie cells, as the
 grade's does; sign-off counts 53,975 for the grade.
 
