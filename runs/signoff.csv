@@ -37,3 +37,23 @@ tnr-eco01,setup_slack_ns,0.036009
 tnr-eco01,synth_cells,51845
 tnr-eco01,timed_endpoints,59404
 tnr-eco01,wire_length_um,380955
+tnr_g1200,bench_cycles,42801
+tnr_g1200,bench_latency_cycles,3
+tnr_g1200,bench_latency_rows,12.01
+tnr_g1200,bench_msamples_per_s,600
+tnr_g1200,bench_power_from_ns,12167
+tnr_g1200,bench_power_to_ns,28498
+tnr_g1200,bench_samples_per_kcycle,500
+tnr_g1200,cell_area_um2,10259
+tnr_g1200,core_area_um2,28964
+tnr_g1200,die_area_um2,30485
+tnr_g1200,excepted_endpoints,488
+tnr_g1200,exceptions,14
+tnr_g1200,hold_slack_ns,0.006042
+tnr_g1200,max_delays_ns,0.833
+tnr_g1200,period_ns,0.833
+tnr_g1200,power_mw,99.1951
+tnr_g1200,setup_slack_ns,0.014729
+tnr_g1200,synth_cells,53975
+tnr_g1200,timed_endpoints,59404
+tnr_g1200,wire_length_um,382162

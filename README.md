@@ -10,7 +10,7 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 **Causeway-TNR 1.2 is speed grade 1200: release 1.1's function with clk at 1.2 GHz (833 ps), in release 1.0's outline with its ports, pin shapes and pin order.** Two instances carry 3840x2160 4:2:2 at 60 frames per second, 528.8 Msamples/s each against the 600 that two lanes give at 1.2 GHz. The grade is built beside releases 1.0 and 1.1, which stay as released, from a copy of the sources with ECO 01's patches and the grade's own constraints and settings ([grades/1200/README.rst](grades/1200/README.rst)). It needed no RTL change: synthesized for 833 ps and placed on 1.0's floorplan, every class of path met with ideal clocks (run 15, [runs/15-g1200-trial.rst](runs/15-g1200-trial.rst)), and the routed design signed off with every class met (run 16, [runs/16-g1200-signoff.rst](runs/16-g1200-signoff.rst)).
 
-In run 16 the grade's whole sign-off (`signoff/tnr_g1200.toml`) passed every check in both modes at every corner but the record, for which `runs/signoff.csv` had no row of the grade yet, and every own check passed on its netlist. The grade is not yet signed off: that needs the record run of `make signoff` from a clean checkout.
+`make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of commit 9e70529 (run 17, [runs/17-record.rst](runs/17-record.rst)), rebuilt release 1.0 and ECO 01 with the DEFs of runs 11 and 12 and the grade with that of run 16, and ended in SIGNOFF PASS for all three configurations (28, 29 and 29 checks, both modes at every corner), with every own check passing on all three netlists and `signoff/pending` empty. Its figures of the grade are in `runs/signoff.csv`, which the next whole run compares with.
 
 The grades side by side (sign-off figures at SS unless named):
 
