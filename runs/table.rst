@@ -8,8 +8,8 @@ Those marked grt are from global routing, idl from placement with ideal clocks, 
 none. The DRC count is the router's checker, and the KLayout deck's where it ran. Area is the cell
 and macro area that the last stage reported.
 
-Runs 15 onwards are speed grade 1200, with clk at 833 ps, and run 17 signed off 1.0 and 1.1 as
-well, with the figures of runs 11 and 12. The overflow of run 16 is one track on
+Runs 15 onwards are speed grade 1200, with clk at 833 ps, and runs 17 and 18 signed off 1.0 and
+1.1 as well, with the figures of runs 11 and 12. The overflow of run 16 is one track on
 one gcell edge after global routing, which detailed routing cleared.
 
 Runs 01 to 03 were made from a working tree on ea5cfe7 that held the new stages before they were
@@ -36,4 +36,5 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 15-g1200-trial     18d4088  placement      +8.0 idl   0   n/a       n/a      n/a       16,404
 16-g1200-signoff   18d4088  sign-off       +14.7      0   +6.0      1        0         16,733
 17-record          9e70529  sign-off       +14.7      0   +6.0      1        0         16,733
+18-release         6e54ac0  release        +14.7      0   +6.0      1        0         16,733
 ================== ======== ============== ========== === ========= ======== ========= ==========

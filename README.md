@@ -8,7 +8,9 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Causeway-TNR 1.2 is speed grade 1200: release 1.1's function with clk at 1.2 GHz (833 ps), in release 1.0's outline with its ports, pin shapes and pin order.** Two instances carry 3840x2160 4:2:2 at 60 frames per second, 528.8 Msamples/s each against the 600 that two lanes give at 1.2 GHz. The grade is built beside releases 1.0 and 1.1, which stay as released, from a copy of the sources with ECO 01's patches and the grade's own constraints and settings ([grades/1200/README.rst](grades/1200/README.rst)). It needed no RTL change: synthesized for 833 ps and placed on 1.0's floorplan, every class of path met with ideal clocks (run 15, [runs/15-g1200-trial.rst](runs/15-g1200-trial.rst)), and the routed design signed off with every class met (run 16, [runs/16-g1200-signoff.rst](runs/16-g1200-signoff.rst)).
+**Causeway-TNR 1.2 is released at commit 6e54ac0 (tag `v1.2`), and is speed grade 1200: release 1.1's function with clk at 1.2 GHz (833 ps), in release 1.0's outline with its ports, pin shapes and pin order.** Two instances carry 3840x2160 4:2:2 at 60 frames per second, 528.8 Msamples/s each against the 600 that two lanes give at 1.2 GHz. The grade is built beside releases 1.0 and 1.1, which stay as released, from a copy of the sources with ECO 01's patches and the grade's own constraints and settings ([grades/1200/README.rst](grades/1200/README.rst)). It needed no RTL change: synthesized for 833 ps and placed on 1.0's floorplan, every class of path met with ideal clocks (run 15, [runs/15-g1200-trial.rst](runs/15-g1200-trial.rst)), and the routed design signed off with every class met (run 16, [runs/16-g1200-signoff.rst](runs/16-g1200-signoff.rst)).
+
+`make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of 6e54ac0 (run 18, [runs/18-release.rst](runs/18-release.rst)), ended in SIGNOFF PASS at the release bars for release 1.0 (29 checks), ECO 01 (30 checks) and the 1200 grade (30 checks), each with its figures within the record, nothing pending and every own check passing on all three netlists. The figures in the tables below come from run 16 and were repeated exactly by runs 17 and 18.
 
 `make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of commit 9e70529 (run 17, [runs/17-record.rst](runs/17-record.rst)), rebuilt release 1.0 and ECO 01 with the DEFs of runs 11 and 12 and the grade with that of run 16, and ended in SIGNOFF PASS for all three configurations (28, 29 and 29 checks, both modes at every corner), with every own check passing on all three netlists and `signoff/pending` empty. Its figures of the grade are in `runs/signoff.csv`, which the next whole run compares with.
 
@@ -90,7 +92,7 @@ The picture shows the grade's routed block (run 16): the same macro rows and pin
 | both tables readable and writable apart | interface rules | regs, rstclk and rstcfg runs pass, bit-exact with the tables apart | 12 |
 | hand-off views read back | within 10 ps of sign-off at the ports | views-check passes, largest difference 5.2 ps | 12 |
 
-Release 1.0 stays buildable and signed off. Its RTL, testbench, constraints and models are unchanged, `make layout` rebuilds its routed database with the DEF of run 11 (SHA-256 2981b019...df8e), and `make handoff` gives its views in `build/handoff/`. The ECO's patches are applied to a copy in `build/eco01/src`, and 1.1's views come from `make eco01-handoff` in `build/eco01/handoff/`. `make signoff` signs off both: release 1.0 with `signoff/tnr.toml` and its own checks, then ECO 01 with `signoff/tnr_eco01.toml` and the same own checks on the ECO's netlist.
+Release 1.0 stays buildable and signed off. Its RTL, testbench, constraints and models are unchanged, `make layout` rebuilds its routed database with the DEF of run 11 (SHA-256 2981b019...df8e), and `make handoff` gives its views in `build/handoff/`. The ECO's patches are applied to a copy in `build/eco01/src`, and 1.1's views come from `make eco01-handoff` in `build/eco01/handoff/`. `make signoff` signs off release 1.0 with `signoff/tnr.toml` and its own checks, then ECO 01 with `signoff/tnr_eco01.toml` and the same own checks on the ECO's netlist, then the 1200 grade. Runs 17 and 18 signed 1.0 and 1.1 off again with the same DEFs and figures, and with the new own checks (crossing-counts, and coef-path-tables with the tables apart on 1.1).
 
 ![ECO 01 cells](doc/eco01.png)
 
