@@ -13,24 +13,55 @@ set start [clock seconds]
 
 # Take the SRAM clock pins off the clock nets. The tree builder would put them on a macro
 # tree of their own, clocked well before the registers, so they are hung on the register
-# tree once it stands.
+# tree once it stands. A macro clock pin behind a clock gate of its own is found through the
+# gate: the gate's clock input is taken off instead, and the gate is hung on the tree in the
+# place of the pin's leaf.
 set clock_nets {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
     }
 }
+
+# The clock gate that drives a macro clock pin alone from a clock net, or nothing
+proc macro_clock_gate {iterm clock_nets} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getMTerm] getName] ne "GCLK"} {
+        return ""
+    }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    if {[[$gate findITerm CLK] getNet] ni $clock_nets} {
+        return ""
+    }
+    return $gate
+}
+
 set macro_clock_pins {}
+set gated_macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] in $clock_nets} {
             lappend macro_clock_pins [list $iterm [$iterm getNet]]
             $iterm disconnect
+        } elseif {[set gate [macro_clock_gate $iterm $clock_nets]] ne ""} {
+            set gate_clock [$gate findITerm CLK]
+            lappend gated_macro_pins [list $iterm $gate [$gate_clock getNet]]
+            $gate_clock disconnect
         }
     }
 }
 puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off for the tree"
+if {[llength $gated_macro_pins] > 0} {
+    puts "cts: [llength $gated_macro_pins] SRAM clock gates taken off for the tree"
+}
 
 # Build the trees, with the router's own options for the tree if the tool settings give any
 set tree_options [expr {[info exists ::env(PNR_TREE_OPTIONS)] ? $::env(PNR_TREE_OPTIONS) : ""}]
@@ -116,6 +147,40 @@ foreach entry $macro_clock_pins {
     incr index
 }
 
+# Hang each SRAM clock gate in the place of its pin's leaf: on the net that drives the nearest
+# register leaf from the same clock, just outside the macro edge that holds the pin.
+foreach entry $gated_macro_pins {
+    lassign $entry iterm gate clock_net
+    set port [[lindex [$clock_net getBTerms] 0] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set nearest_distance 0
+    foreach leaf [dict get $leaves_of $port] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+
+    set macro_box [[$iterm getInst] getBBox]
+    set width [[$gate getMaster] getWidth]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - [dbu $macro_halo] - $width}]
+    } else {
+        set x [expr {[$macro_box xMax] + [dbu $macro_halo]}]
+    }
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
+    lappend sram_leaves $gate
+    puts [format "cts: %s/%s through %s, in the place of a copy of %s %.1f um away" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gate getName] \
+        [$nearest getName] [microns $nearest_distance]]
+}
+
 # Stitch the chains again by clock leaf
 source flow/scan_restitch.tcl
 
@@ -130,6 +195,36 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "cts: tree"
 
+# The clock input and output of an SRAM leaf: a buffer's, or a clock gate's
+proc sram_leaf_pins {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return {CLK GCLK}
+    }
+    return {A Y}
+}
+
+# The inputs that a gated macro clock pin captures: on a register file, the read port's pins for
+# its read clock and the write port's for its write clock; on an SRAM, all of them.
+proc sram_port_pins {macro clock_pin pins} {
+    set clock_pins 0
+    foreach mterm [[$macro getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK" || [string match *clk [$mterm getName]]} {
+            incr clock_pins
+        }
+    }
+    if {$clock_pins < 2} {
+        return $pins
+    }
+    set port [string index $clock_pin 0]
+    set own {}
+    foreach pin $pins {
+        if {[string index [get_property $pin lib_pin_name] 0] eq $port} {
+            lappend own $pin
+        }
+    }
+    return $own
+}
+
 # Clock each SRAM ahead of the flops that write it. Its inputs need 50 ps of hold, which a
 # flop's clock-to-output alone does not give when both are clocked together, so each SRAM
 # leaf is moved up the tree, one buffer at a time, until the worst hold slack into its macro
@@ -138,13 +233,18 @@ report_corners "cts: tree"
 for {set step 0} {$step < $sram_clock_steps} {incr step} {
     set moved 0
     foreach buffer $sram_leaves {
+        lassign [sram_leaf_pins $buffer] input_pin output_pin
         set macro ""
-        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        foreach iterm [[[$buffer findITerm $output_pin] getNet] getITerms] {
             if {[[[$iterm getInst] getMaster] isBlock]} {
                 set macro [$iterm getInst]
+                set macro_clock_pin [[$iterm getMTerm] getName]
             }
         }
         set pins [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
+        if {$input_pin eq "CLK"} {
+            set pins [sram_port_pins $macro $macro_clock_pin $pins]
+        }
         set slack ""
         foreach corner $corners {
             set path [lindex [find_timing_paths -scenes $corner -path_delay min -to $pins] 0]
@@ -153,7 +253,7 @@ for {set step 0} {$step < $sram_clock_steps} {incr step} {
             }
         }
         if {$slack >= $hold_margin} continue
-        set input [$buffer findITerm A]
+        set input [$buffer findITerm $input_pin]
         set parent [driver_of [$input getNet]]
         if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
         set upper [[[$parent getInst] findITerm A] getNet]
@@ -166,6 +266,28 @@ for {set step 0} {$step < $sram_clock_steps} {incr step} {
     }
     if {$moved == 0} break
     estimate_parasitics -placement
+}
+
+# Size each SRAM clock gate for its macro pin: the smallest drive whose slew at the pin at the
+# slow corner stays within the bound. The gate drives only that pin, from beside it.
+foreach gate $sram_leaves {
+    if {[lindex [sram_leaf_pins $gate] 0] ne "CLK"} continue
+    set net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    foreach size $sram_gate_sizes {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $sram_gate_slew} break
+        $gate swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        puts [format "cts: %s to %s, slew at %s was %.1f ps" [$gate getName] $size \
+            [get_full_name $pin] $slew]
+    }
+    puts [format "cts: %s is %s, slew at %s %.1f ps" [$gate getName] [[$gate getMaster] getName] \
+        [get_full_name $pin] [get_property $pin slew_max]]
 }
 report_corners "cts: SRAM clocks"
 

@@ -34,7 +34,7 @@ define layout_stage
 endef
 
 .PHONY: clones floorplan scan-swap pdn place cts global-route route eco finish gds slack-table views handoff layout check-floorplan layout-picture \
-	hold-buffers hold-margin
+	hold-buffers hold-margin clock-report
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan-swap: $(LAYOUT_DIR)/2_scan.odb
@@ -104,6 +104,10 @@ $(SLACK_TABLE): $(LAYOUT_DIR)/8_final.odb flow/slack_table.tcl
 # Hold buffers by class and the worst hold paths of each, on the final database and its extraction
 hold-buffers: $(LAYOUT_DIR)/8_final.odb flow/hold_buffers.tcl
 	$(call layout_stage,hold_buffers,HOLD_SPEF=$(LAYOUT_DIR)/7_eco.spef HOLD_SLACKS=$(LAYOUT_DIR)/hold_slacks.tsv)
+
+# Clock network and SRAM clock gates on the final database and its extraction
+clock-report: $(LAYOUT_DIR)/8_final.odb flow/clock_report.tcl
+	$(call layout_stage,clock_report)
 
 # Hold slack of the flow's extraction against that of a sign-off run, endpoint by endpoint
 HOLD_SIGNOFF ?= build/signoff/tnr/timing

@@ -144,6 +144,11 @@ set max_placed_utilization 0.70
 set clock_wire_layer M5
 # An SRAM leaf is moved up the register tree by at most this many buffers.
 set sram_clock_steps 4
+# A clock gate of an SRAM pin is sized up through these drives until the pin's slew at the slow
+# corner is within this bound, two thirds of the sign-off limit of 60 ps. A macro clock pin takes
+# 25 fF, which ICGx5 drives at about 52 ps and ICGx8DC at about 35 (run 19).
+set sram_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set sram_gate_slew 40
 # Hold is repaired on the estimates to the routed ECO's margin, so that few endpoints are left to it.
 set hold_margin 6
 
