@@ -225,6 +225,29 @@ proc sram_port_pins {macro clock_pin pins} {
     return $own
 }
 
+# Size each SRAM clock gate for its macro pin before it climbs: the smallest drive whose slew at
+# the pin at the slow corner stays within the bound. The gate drives only that pin, from beside it,
+# and an undersized gate's own delay would send it further up the tree than hold needs (run 19).
+foreach gate $sram_leaves {
+    if {[lindex [sram_leaf_pins $gate] 0] ne "CLK"} continue
+    set net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    foreach size $sram_gate_sizes {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $sram_gate_slew} break
+        $gate swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        puts [format "cts: %s to %s, slew at %s was %.1f ps" [$gate getName] $size \
+            [get_full_name $pin] $slew]
+    }
+    puts [format "cts: %s is %s, slew at %s %.1f ps" [$gate getName] [[$gate getMaster] getName] \
+        [get_full_name $pin] [get_property $pin slew_max]]
+}
+
 # Clock each SRAM ahead of the flops that write it. Its inputs need 50 ps of hold, which a
 # flop's clock-to-output alone does not give when both are clocked together, so each SRAM
 # leaf is moved up the tree, one buffer at a time, until the worst hold slack into its macro
@@ -258,6 +281,12 @@ for {set step 0} {$step < $sram_clock_steps} {incr step} {
         if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
         set upper [[[$parent getInst] findITerm A] getNet]
         if {[llength [$upper getBTerms]] > 0} continue
+        # A gate stays off the root buffer's net, whose wire would then run to the macro and slow
+        # every branch of the tree (run 19)
+        if {$input_pin eq "CLK"} {
+            set grandparent [driver_of $upper]
+            if {$grandparent ne "" && [llength [[[[$grandparent getInst] findITerm A] getNet] getBTerms]] > 0} continue
+        }
         $input disconnect
         $input connect $upper
         puts [format "cts: %s moved up to %s, hold into %s was %.1f ps" [$buffer getName] \
@@ -266,28 +295,6 @@ for {set step 0} {$step < $sram_clock_steps} {incr step} {
     }
     if {$moved == 0} break
     estimate_parasitics -placement
-}
-
-# Size each SRAM clock gate for its macro pin: the smallest drive whose slew at the pin at the
-# slow corner stays within the bound. The gate drives only that pin, from beside it.
-foreach gate $sram_leaves {
-    if {[lindex [sram_leaf_pins $gate] 0] ne "CLK"} continue
-    set net [[$gate findITerm GCLK] getNet]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    foreach size $sram_gate_sizes {
-        set slew [get_property $pin slew_max]
-        if {$slew <= $sram_gate_slew} break
-        $gate swapMaster [[ord::get_db] findMaster $size]
-        estimate_parasitics -placement
-        puts [format "cts: %s to %s, slew at %s was %.1f ps" [$gate getName] $size \
-            [get_full_name $pin] $slew]
-    }
-    puts [format "cts: %s is %s, slew at %s %.1f ps" [$gate getName] [[$gate getMaster] getName] \
-        [get_full_name $pin] [get_property $pin slew_max]]
 }
 report_corners "cts: SRAM clocks"
 
