@@ -13,9 +13,9 @@ RTL, which must make that assertion fail.
 SIMULATOR is the simulator's command with the placeholders {files}, {top}, {seed} and {args}.
 'runs' runs every plusargs entry of the design's bench with ARGS added and fails on a run that
 does not end in BENCH PASS, that exits non-zero, or that prints an assertion failure. 'faults'
-applies each fault of faults.txt (beside this script) to a fresh copy of the RTL, runs its bench
-run, and fails unless the simulator prints the fault's assertion message. A fault whose text is
-not found exactly once in its file fails too.
+applies each fault of faults.json (beside this script) to a fresh copy of the RTL, runs its bench
+run, and fails unless the simulator names the fault's assertion by its instance and label. A
+fault whose text is not found exactly once in its file fails too.
 """
 
 import json
@@ -26,8 +26,8 @@ import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-# The messages of the read-capture assertions all say this
-MARK = "taken without"
+# The labels of the read-capture assertions all hold this, and a failure names its label
+MARK = "taken_without"
 
 
 def sources(design, rtl_from=None, rtl_to=None):
@@ -65,7 +65,7 @@ def runs(design, out, command, args):
         if not lines or lines[-1].strip() != "BENCH PASS" or code != 0 or errors or marks:
             verdict = "FAIL"
             failed += 1
-        print(f"read-capture: {verdict} {run.lstrip('+')} (exit {code}, {len(marks)} read-capture failures)")
+        print(f"read-capture: {verdict} {run.lstrip('+')} (exit {code}, {len(marks)} lines naming a read-capture assertion)")
         for line in (marks or errors)[:3]:
             print("    " + line)
     print(f"read-capture: {failed} of {len(design['bench']['plusargs'])} runs failed")
