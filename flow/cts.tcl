@@ -275,7 +275,11 @@ for {set step 0} {$step < $sram_clock_steps} {incr step} {
                 set slack [get_property $path slack]
             }
         }
-        if {$slack >= $hold_margin} continue
+        set target $hold_margin
+        if {$input_pin eq "CLK"} {
+            set target [expr {$hold_margin + $sram_gate_hold_extra}]
+        }
+        if {$slack >= $target} continue
         set input [$buffer findITerm $input_pin]
         set parent [driver_of [$input getNet]]
         if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue

@@ -149,6 +149,10 @@ set sram_clock_steps 4
 # 25 fF, which ICGx5 drives at about 52 ps and ICGx8DC at about 35 (run 19).
 set sram_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set sram_gate_slew 40
+# A clock gate climbs until hold into its macro clears the margin by this much more, because the
+# repairs after the climb take up to about this much from those paths: in run 20 a gate that
+# stopped just above the margin left 102 hold buffers on SRAM inputs.
+set sram_gate_hold_extra 15
 # Hold is repaired on the estimates to the routed ECO's margin, so that few endpoints are left to it.
 set hold_margin 6
 

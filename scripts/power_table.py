@@ -5,11 +5,13 @@ Reads the sign-off's report.json, its per-instance power table (power/instances.
 activity that the power was computed with (activity/activity.tcl), and writes reStructuredText
 tables. With a second folder, every table gives both runs side by side (before, after).
 
-    power_table.py SIGNOFF_FOLDER [SIGNOFF_FOLDER_AFTER]
+    power_table.py [--group NAME=REGEX ...] SIGNOFF_FOLDER [SIGNOFF_FOLDER_AFTER]
 
 Groups are the sign-off's own figures. A unit is the first level of an instance's name; cells
 that synthesis or layout named at the top are shown by kind: clock tree buffers, SRAM clock
-leaves, repair buffers and unnamed logic. A missing file or an unparsed line stops the script.
+leaves, repair buffers and unnamed logic. Each --group sums the instances whose names match its
+regular expression, in a table of its own with their count. A missing file or an unparsed line
+stops the script, and so does a group that matches nothing in any run.
 """
 
 import json
@@ -38,8 +40,9 @@ def top_kind(name, cell):
     return "(top) other"
 
 
-def read_run(folder):
+def read_run(folder, groups):
     folder = Path(folder)
+    named = {name: [0, 0.0] for name, _ in groups}
     report = json.loads((folder / "report.json").read_text())
     figures = report["figures"]
     units = defaultdict(float)
@@ -60,6 +63,10 @@ def read_run(folder):
             else:
                 unit = top_kind(name, cell)
             units[unit] += total
+            for group, pattern in groups:
+                if pattern.search(name):
+                    named[group][0] += 1
+                    named[group][1] += total
             if cell.startswith("fake"):
                 kinds["macros (kit models)"] += total
                 macros[name] = [cell, total]
@@ -88,7 +95,7 @@ def read_run(folder):
             sys.exit(f"power_table: no enable or clock activity for {name}")
         entry.append({pin: value[1] for pin, value in enables.items()})
         entry.append({pin: value[0] / clock_rate for pin, value in clocks.items()})
-    return figures, units, kinds, macros
+    return figures, units, kinds, macros, named
 
 
 def table(title, header, rows):
@@ -102,15 +109,26 @@ def table(title, header, rows):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    args = sys.argv[1:]
+    groups = []
+    while args and args[0] == "--group":
+        if len(args) < 2 or "=" not in args[1]:
+            sys.exit(__doc__)
+        name, pattern = args[1].split("=", 1)
+        groups.append((name, re.compile(pattern)))
+        args = args[2:]
+    if len(args) not in (1, 2):
         sys.exit(__doc__)
-    runs = [read_run(folder) for folder in sys.argv[1:]]
+    runs = [read_run(folder, groups) for folder in args]
+    for group, _ in groups:
+        if all(run[4][group][0] == 0 for run in runs):
+            sys.exit(f"power_table: group {group} matches no instance in any run")
     names = ["mW"] if len(runs) == 1 else ["before, mW", "after, mW", "change, mW"]
 
-    def cells(values):
-        out = [f"{v:.1f}" for v in values]
+    def cells(values, digits=1):
+        out = [f"{v:.{digits}f}" for v in values]
         if len(values) == 2:
-            out.append(f"{values[1] - values[0]:+.1f}")
+            out.append(f"{values[1] - values[0]:+.{digits}f}")
         return out
 
     rows = [[label] + cells([run[0][key] for run in runs]) for label, key in GROUPS]
@@ -124,6 +142,17 @@ def main():
     units = sorted(set().union(*[run[1] for run in runs]), key=lambda u: -runs[-1][1].get(u, 0.0))
     rows = [[unit] + cells([run[1].get(unit, 0.0) for run in runs]) for unit in units]
     table("Instance power by unit (kit models only)", ["unit"] + names, rows)
+
+    if groups:
+        rows = []
+        for group, _ in groups:
+            row = [group]
+            for run in runs:
+                row.append(str(run[4][group][0]))
+            row += cells([run[4][group][1] for run in runs], 3)
+            rows.append(row)
+        counts = ["cells"] if len(runs) == 1 else ["cells before", "cells after"]
+        table("Named groups of instances (kit models only)", ["group"] + counts + names, rows)
 
     rows = []
     for name in sorted(runs[0][3]):
