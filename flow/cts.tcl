@@ -253,6 +253,7 @@ foreach gate $sram_leaves {
 # leaf is moved up the tree, one buffer at a time, until the worst hold slack into its macro
 # at either corner reaches the margin without hold buffers. Setup into the SRAMs has several
 # hundred ps to spare.
+set sram_feeds [dict create]
 for {set step 0} {$step < $sram_clock_steps} {incr step} {
     set moved 0
     foreach buffer $sram_leaves {
@@ -280,7 +281,14 @@ for {set step 0} {$step < $sram_clock_steps} {incr step} {
             set target [expr {$hold_margin + $sram_gate_hold_extra}]
         }
         if {$slack >= $target} continue
-        set input [$buffer findITerm $input_pin]
+        # A gate climbs through a feed buffer of its own once it has left its leaf (below)
+        set climber $buffer
+        set climber_pin $input_pin
+        if {[dict exists $sram_feeds [$buffer getName]]} {
+            set climber [dict get $sram_feeds [$buffer getName]]
+            set climber_pin A
+        }
+        set input [$climber findITerm $climber_pin]
         set parent [driver_of [$input getNet]]
         if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
         set upper [[[$parent getInst] findITerm A] getNet]
@@ -291,8 +299,35 @@ for {set step 0} {$step < $sram_clock_steps} {incr step} {
             set grandparent [driver_of $upper]
             if {$grandparent ne "" && [llength [[[[$grandparent getInst] findITerm A] getNet] getBTerms]] > 0} continue
         }
-        $input disconnect
-        $input connect $upper
+        if {$input_pin eq "CLK"} {
+            # A gate stands beside its macro, so on a net above its leaf its wire would run from the
+            # middle of the tree to the macro and slow every branch below that net: in run 21 the
+            # ports' registers under two such nets were clocked up to 51 ps after the mean. The gate
+            # is fed instead by a buffer of its own, which takes the place of the parent buffer on
+            # the net above and carries that wire alone; further climbs move the feed.
+            set parent_inst [$parent getInst]
+            lassign [$parent_inst getLocation] x y
+            if {$climber eq $buffer} {
+                set index [dict size $sram_feeds]
+                set climber [odb::dbInst_create $block [[ord::get_db] findMaster $sram_gate_feed] \
+                    sram_clock_feed_$index]
+                set feed_net [odb::dbNet_create $block sram_clock_feed_$index]
+                $feed_net setSigType CLOCK
+                [$climber findITerm Y] connect $feed_net
+                $input disconnect
+                $input connect $feed_net
+                dict set sram_feeds [$buffer getName] $climber
+                set input [$climber findITerm A]
+            } else {
+                $input disconnect
+            }
+            $input connect $upper
+            $climber setLocation $x $y
+            $climber setPlacementStatus PLACED
+        } else {
+            $input disconnect
+            $input connect $upper
+        }
         puts [format "cts: %s moved up to %s, hold into %s was %.1f ps" [$buffer getName] \
             [$upper getName] [$macro getName] $slack]
         incr moved

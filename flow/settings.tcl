@@ -149,6 +149,8 @@ set sram_clock_steps 4
 # 25 fF, which ICGx5 drives at about 52 ps and ICGx8DC at about 35 (run 19).
 set sram_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set sram_gate_slew 40
+# Once a gate leaves its leaf, it is fed by a buffer of its own on the net above (run 21).
+set sram_gate_feed BUFx12f_ASAP7_75t_L
 # A clock gate climbs until hold into its macro clears the margin by this much more, because the
 # repairs after the climb take up to about this much from those paths: in run 20 a gate that
 # stopped just above the margin left 102 hold buffers on SRAM inputs.

@@ -33,6 +33,8 @@ def top_kind(name, cell):
         return "(top) clock tree buffers"
     if name.startswith("sram_clock_leaf"):
         return "(top) SRAM clock leaves"
+    if name.startswith("sram_clock_feed"):
+        return "(top) SRAM clock gate feeds"
     if re.match(r"^(rebuffer|hold|remap|input|output|load_slew|split|wire|max_cap|max_length)", name):
         return "(top) repair and port buffers"
     if name.startswith("_") or re.match(r"^[A-Za-z]+\d*_\d+$", name) is None:
