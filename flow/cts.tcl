@@ -311,7 +311,9 @@ for {set step 0} {$step < $sram_clock_steps} {incr step} {
                 set index [dict size $sram_feeds]
                 set climber [odb::dbInst_create $block [[ord::get_db] findMaster $sram_gate_feed] \
                     sram_clock_feed_$index]
-                set feed_net [odb::dbNet_create $block sram_clock_feed_$index]
+                # The net's name differs from the buffer's: with the same name, the sign-off's
+                # extraction of run 23 left the twelve feed nets without parasitics.
+                set feed_net [odb::dbNet_create $block sram_gate_clock_$index]
                 $feed_net setSigType CLOCK
                 [$climber findITerm Y] connect $feed_net
                 $input disconnect
