@@ -6,8 +6,9 @@ started, and each finding below was shown with a failing case. Findings R1 to
 R13 come from that review of the plan, S1 to S3 from a second review of the
 stream and register rules, A1 to A5 from the review of the stripe numbers
 that fixed S1, E1 to E3 from the review of ECO 01, the read select for
-the second noise table, and G1 to G5 from the review of speed grade 1200,
-clk at 1.2 GHz. The last column names the testbench run or the check that
+the second noise table, G1 to G5 from the review of speed grade 1200,
+clk at 1.2 GHz, and P1 to P5 from the review of the grade's power recovery
+(release 1.3). The last column names the testbench run or the check that
 covers the finding.
 
 .. list-table::
@@ -250,3 +251,55 @@ covers the finding.
      - minor
      - The comment cites 1.1.
      - none needed
+   * - P1
+     - The plan had each gated macro clock balanced with the registers that
+       drive the macro, which is the state before run 09, when the SRAM
+       inputs missed hold by 18 to 33 ps and took 1,488 buffers, with the
+       gate's delay on top. The SRAM clock step found macro clock pins only
+       on the clock port's net, so behind a gate it would find none.
+     - serious
+     - The SRAM clock step finds each macro clock pin through its gate, sizes
+       the gate for the pin within the clock slew limit, hangs it in place of
+       the leaf that it picks beside the macro, and moves it up the tree until
+       hold into the macro clears the margin. The DEFs of releases 1.0, 1.1
+       and 1.2 stay as they were.
+     - hold buffers on SRAM inputs (3 against release 1.2's 22) and hold at
+       SS and FF in the sign-off of run 21; the DEF checksums of runs 11, 12
+       and 16 in runs 22 and 23
+   * - P2
+     - The noise tables' enable is the register access or the lane read, and
+       the lane read is high in every cycle with a read, so no cycle without
+       a read can be dropped from it.
+     - minor
+     - The enable is not changed; the tables save by the gate alone.
+     - power by unit before and after (run 21)
+   * - P3
+     - The plan's power table listed leakage as a row of its own, though the
+       other groups already hold it, so its rows summed to more than the
+       total.
+     - minor
+     - Leakage is shown as part of the rows above it.
+     - none needed; the run records show it so (runs 19 and 21)
+   * - P4
+     - A wrapper sees only the clock, enable, address and read data, not the
+       register that captures the data, so an assertion there would check
+       nothing. With the clock stopped, the models hold their read data
+       instead of showing X.
+     - minor
+     - A labelled assertion at each capture register (the windows' read data,
+       the overlap-add's open-row register, the lanes' noise operands, the
+       sequencer's table answer) states that its macro was accessed on the
+       edge before. Each fails once on a changed copy.
+     - read-capture and read-capture-faults (six faults, each caught); the
+       assertions in every sign-off bench run of the RTL. The gate-level
+       simulations carry no RTL assertion.
+   * - P5
+     - The register groups on a clock that never stops hold 2.4 mW at
+       1.2 GHz and the overlap-add's pipeline is busy 74% of the workload,
+       so gating them saves about 1 mW and adds enable paths at a grade with
+       +14.7 ps of setup margin.
+     - minor
+     - Only the open-row port's registers, active in about 9% of cycles, get
+       gates.
+     - power by unit and the open-row registers' power before and after
+       (run 19); the enable slack of every gate at SS (run 21)

@@ -8,8 +8,8 @@ Those marked grt are from global routing, idl from placement with ideal clocks, 
 none. The DRC count is the router's checker, and the KLayout deck's where it ran. Area is the cell
 and macro area that the last stage reported.
 
-Runs 15 onwards are speed grade 1200, with clk at 833 ps, and runs 17 and 18 signed off 1.0 and
-1.1 as well, with the figures of runs 11 and 12. The overflow of run 16 is one track on
+Runs 15 onwards are speed grade 1200, with clk at 833 ps, and runs 19 onwards its power-recovered
+copy (release 1.3); runs 17, 18 and 22 signed off 1.0 and 1.1 as well (run 22 also 1.2), with the figures of runs 11 and 12. The overflow of run 16 is one track on
 one gcell edge after global routing, which detailed routing cleared.
 
 Runs 01 to 03 were made from a working tree on ea5cfe7 that held the new stages before they were
@@ -37,4 +37,16 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 16-g1200-signoff   18d4088  sign-off       +14.7      0   +6.0      1        0         16,733
 17-record          9e70529  sign-off       +14.7      0   +6.0      1        0         16,733
 18-release         6e54ac0  release        +14.7      0   +6.0      1        0         16,733
+19-g1200lp-first   f159fd5  sign-off       +16.3      0   +6.5      n/a      0         not kept
+20-g1200lp-gates   e53a07a  sign-off (2)   +30.9      0   +7.4      n/a      n/a       not kept
+21-g1200lp-hold    3db850a  sign-off       +8.8       0   +6.0      3        0         16,640
+22-record          30ee169  sign-off       +8.8       0   +6.0      3        0         16,640
+23-g1200lp-feeds   85ecb5d  sign-off (3)   +17.1 flow 0   +6.3 flow n/a      n/a       not kept
 ================== ======== ============== ========== === ========= ======== ========= ==========
+
+Runs 20 and 21 are ``20-g1200lp-gates-sized`` and ``21-g1200lp-hold-extra``. The overflow of runs
+21 and 22 is three tracks on three gcell edges after global routing, which detailed routing
+cleared. (2) Run 20's sign-off
+ran the clocks and slack checks only, on a layout rebuilt with the same figures. (3) Run 23's
+sign-off was stopped after its parasitics check failed. Run 22's figures are those of the
+power-recovered grade, whose DEF equals run 21's.
