@@ -8,6 +8,21 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
+**Release 1.3, the power-recovered 1200 grade, is not yet signed off.** It is speed grade 1200 with each SRAM clock pin behind a clock gate of its own and the overlap-add's open-row port registers behind gates, built from the grade's copy with the patches of [grades/1200lp/README.rst](grades/1200lp/README.rst) and configured as `signoff/tnr_g1200lp.toml`. Power at TT on the workload fell from 99.2 mW (release 1.2, run 18) to 69.5 mW (run 21), within the goal of 80 mW:
+
+| group, mW (TT, workload) | release 1.2 (run 22) | power-recovered (run 21) | change |
+|---|---|---|---|
+| macro | 70.1 | 41.0 | -29.1 |
+| sequential | 15.0 | 14.6 | -0.4 |
+| clock network | 6.9 | 6.7 | -0.2 |
+| combinational | 7.2 | 7.2 | 0.0 |
+| total | 99.2 | 69.5 | -29.6 |
+| of which leakage | 1.4 | 1.4 | 0.0 |
+
+Run 21's layout passed 28 of the 29 applicable sign-off checks and every own check (run 22), and failed `clocks`: the port registers of the reference stream were clocked up to 50.7 ps after the mean arrival at SS, against 41.65 ps, because the SRAM clock gates that had climbed the tree put their wire to the macros on shared tree nets ([runs/21-g1200lp-hold-extra.rst](runs/21-g1200lp-hold-extra.rst)). Since commit 85ecb5d a climbing gate is fed by a buffer of its own; on the flow's extraction that layout holds the port registers within 22.9 ps of the mean, with +17.1 ps setup at SS, +6.3 ps hold at FF and 930 hold buffers, none on SRAM inputs (against release 1.2's 22). Its first sign-off (run 23) failed `parasitics` on the feed nets, whose names equalled their buffers'; commit 8f03acc renamed them, and the sign-off of that layout (run 24) had not ended when this README was written. Open for release 1.3: run 24's sign-off and record, a clean-checkout `make signoff --record` and `--release` of all four configurations, the hand-off views of the final layout, and the integration notes. A clean-checkout record run of commit 30ee169 (run 22, [runs/22-record.rst](runs/22-record.rst)) rebuilt releases 1.0, 1.1 and 1.2 with the DEFs of runs 11, 12 and 16 and signed all three off again.
+
+### Release 1.2
+
 **Causeway-TNR 1.2 is released at commit 6e54ac0 (tag `v1.2`), and is speed grade 1200: release 1.1's function with clk at 1.2 GHz (833 ps), in release 1.0's outline with its ports, pin shapes and pin order.** Two instances carry 3840x2160 4:2:2 at 60 frames per second, 528.8 Msamples/s each against the 600 that two lanes give at 1.2 GHz. The grade is built beside releases 1.0 and 1.1, which stay as released, from a copy of the sources with ECO 01's patches and the grade's own constraints and settings ([grades/1200/README.rst](grades/1200/README.rst)). It needed no RTL change: synthesized for 833 ps and placed on 1.0's floorplan, every class of path met with ideal clocks (run 15, [runs/15-g1200-trial.rst](runs/15-g1200-trial.rst)), and the routed design signed off with every class met (run 16, [runs/16-g1200-signoff.rst](runs/16-g1200-signoff.rst)).
 
 `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of 6e54ac0 (run 18, [runs/18-release.rst](runs/18-release.rst)), ended in SIGNOFF PASS at the release bars for release 1.0 (29 checks), ECO 01 (30 checks) and the 1200 grade (30 checks), each with its figures within the record, nothing pending and every own check passing on all three netlists. The figures in the tables below come from run 16 and were repeated exactly by runs 17 and 18.
@@ -158,6 +173,7 @@ These hold for all three releases unless they name one.
 - [runs/table.rst](runs/table.rst): every layout run that decided something, with its record.
 - [eco/01-table-select/README.rst](eco/01-table-select/README.rst): ECO 01, its patches, its layout stage and how to build it.
 - [grades/1200/README.rst](grades/1200/README.rst): speed grade 1200, its sources, constraints and settings, and how to build it.
+- [grades/1200lp/README.rst](grades/1200lp/README.rst): the power-recovered 1200 grade (release 1.3, not yet signed off), its patches, layout settings and build.
 
 ## Hand-off views
 
@@ -167,6 +183,6 @@ These hold for all three releases unless they name one.
 
 The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's configuration and of the 1200 grade's on their patched copies. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
 
-`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), and last for the 1200 grade on its copy and its own layout (`make g1200-signoff`). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`.
+`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), and last for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks). It fails if any of them does; the power-recovered grade's sign-off has not yet passed (Status). The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`.
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, Verilator, OpenROAD, Yosys and KLayout. The tools used for synthesis, place and route, four-state simulation and equivalence, with their versions and the steps each runs, are listed in [tools/README.rst](tools/README.rst).
