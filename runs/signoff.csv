@@ -57,3 +57,23 @@ tnr_g1200,setup_slack_ns,0.014729
 tnr_g1200,synth_cells,53975
 tnr_g1200,timed_endpoints,59404
 tnr_g1200,wire_length_um,382162
+tnr_g1200lp,bench_cycles,42801
+tnr_g1200lp,bench_latency_cycles,3
+tnr_g1200lp,bench_latency_rows,12.01
+tnr_g1200lp,bench_msamples_per_s,600
+tnr_g1200lp,bench_power_from_ns,12167
+tnr_g1200lp,bench_power_to_ns,28498
+tnr_g1200lp,bench_samples_per_kcycle,500
+tnr_g1200lp,cell_area_um2,10241.9
+tnr_g1200lp,core_area_um2,28964
+tnr_g1200lp,die_area_um2,30485
+tnr_g1200lp,excepted_endpoints,488
+tnr_g1200lp,exceptions,14
+tnr_g1200lp,hold_slack_ns,0.005979
+tnr_g1200lp,max_delays_ns,0.833
+tnr_g1200lp,period_ns,0.833
+tnr_g1200lp,power_mw,69.7053
+tnr_g1200lp,setup_slack_ns,0.020884
+tnr_g1200lp,synth_cells,54019
+tnr_g1200lp,timed_endpoints,59434
+tnr_g1200lp,wire_length_um,374226

@@ -42,6 +42,7 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 21-g1200lp-hold    3db850a  sign-off       +8.8       0   +6.0      3        0         16,640
 22-record          30ee169  sign-off       +8.8       0   +6.0      3        0         16,640
 23-g1200lp-feeds   85ecb5d  sign-off (3)   +17.1 flow 0   +6.3 flow n/a      n/a       not kept
+24-g1200lp-signoff 8f03acc  sign-off       +20.9      0   +6.0      n/a      0         not kept
 ================== ======== ============== ========== === ========= ======== ========= ==========
 
 Runs 20 and 21 are ``20-g1200lp-gates-sized`` and ``21-g1200lp-hold-extra``. The overflow of runs

@@ -8,7 +8,7 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Release 1.3, the power-recovered 1200 grade, is not yet signed off.** It is speed grade 1200 with each SRAM clock pin behind a clock gate of its own and the overlap-add's open-row port registers behind gates, built from the grade's copy with the patches of [grades/1200lp/README.rst](grades/1200lp/README.rst) and configured as `signoff/tnr_g1200lp.toml`. Power at TT on the workload fell from 99.2 mW (release 1.2, run 18) to 69.5 mW (run 21), within the goal of 80 mW:
+**Release 1.3, the power-recovered 1200 grade, is signed off in the working tree of commit 8f03acc (run 24: SIGNOFF PASS, 29 checks, 69.7 mW, setup +20.9 ps at SS, hold +6.0 ps at FF, [runs/24-g1200lp-signoff.rst](runs/24-g1200lp-signoff.rst)), but not yet released.** It is speed grade 1200 with each SRAM clock pin behind a clock gate of its own and the overlap-add's open-row port registers behind gates, built from the grade's copy with the patches of [grades/1200lp/README.rst](grades/1200lp/README.rst) and configured as `signoff/tnr_g1200lp.toml`. Power at TT on the workload fell from 99.2 mW (release 1.2, run 18) to 69.5 mW (run 21), within the goal of 80 mW:
 
 | group, mW (TT, workload) | release 1.2 (run 22) | power-recovered (run 21) | change |
 |---|---|---|---|
@@ -19,7 +19,7 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 | total | 99.2 | 69.5 | -29.6 |
 | of which leakage | 1.4 | 1.4 | 0.0 |
 
-Run 21's layout passed 28 of the 29 applicable sign-off checks and every own check (run 22), and failed `clocks`: the port registers of the reference stream were clocked up to 50.7 ps after the mean arrival at SS, against 41.65 ps, because the SRAM clock gates that had climbed the tree put their wire to the macros on shared tree nets ([runs/21-g1200lp-hold-extra.rst](runs/21-g1200lp-hold-extra.rst)). Since commit 85ecb5d a climbing gate is fed by a buffer of its own; on the flow's extraction that layout holds the port registers within 22.9 ps of the mean, with +17.1 ps setup at SS, +6.3 ps hold at FF and 930 hold buffers, none on SRAM inputs (against release 1.2's 22). Its first sign-off (run 23) failed `parasitics` on the feed nets, whose names equalled their buffers'; commit 8f03acc renamed them, and the sign-off of that layout (run 24) had not ended when this README was written. Open for release 1.3: run 24's sign-off and record, a clean-checkout `make signoff --record` and `--release` of all four configurations, the hand-off views of the final layout, and the integration notes. A clean-checkout record run of commit 30ee169 (run 22, [runs/22-record.rst](runs/22-record.rst)) rebuilt releases 1.0, 1.1 and 1.2 with the DEFs of runs 11, 12 and 16 and signed all three off again.
+Run 21's layout passed 28 of the 29 applicable sign-off checks and every own check (run 22), and failed `clocks`: the port registers of the reference stream were clocked up to 50.7 ps after the mean arrival at SS, against 41.65 ps, because the SRAM clock gates that had climbed the tree put their wire to the macros on shared tree nets ([runs/21-g1200lp-hold-extra.rst](runs/21-g1200lp-hold-extra.rst)). Since commit 85ecb5d a climbing gate is fed by a buffer of its own; on the flow's extraction that layout holds the port registers within 22.9 ps of the mean, with +17.1 ps setup at SS, +6.3 ps hold at FF and 930 hold buffers, none on SRAM inputs (against release 1.2's 22). Its first sign-off (run 23) failed `parasitics` on the feed nets, whose names equalled their buffers'; commit 8f03acc renamed them, and the sign-off of that layout (run 24) passed. Open for release 1.3: the own checks on run 24's netlist, a clean-checkout `make signoff --record` and `--release` of all four configurations, the hand-off views of the final layout, and the integration notes. A clean-checkout record run of commit 30ee169 (run 22, [runs/22-record.rst](runs/22-record.rst)) rebuilt releases 1.0, 1.1 and 1.2 with the DEFs of runs 11, 12 and 16 and signed all three off again.
 
 ### Release 1.2
 
