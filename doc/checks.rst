@@ -1034,3 +1034,79 @@ crossing-counts     every count within the document's range at 833 ps
 The held testbench rounds its half period to the picosecond, so the netlist
 check runs clk at 834 ps when 833 are asked. It checks the period to within
 1.5 ps.
+
+Checks on the power-recovered grade
+-----------------------------------
+
+You run the own checks on the power-recovered grade (release 1.3) with
+``make g1200lp-own-checks``, which works as ``make g1200-own-checks`` does,
+with ``BUILD`` set to ``build/g1200lp/checks`` and every input taken from
+``build/g1200lp``: the grade's patched copy, its synthesized and routed
+netlists, its floorplan database, its hand-off views and
+``build/signoff/tnr_g1200lp``. The simulations run clk at the copy's 833 ps,
+the scan shift at 10 ns, and coef-path-netlist expects the RTL's 15 cycles.
+check-targets holds the starting utilization to 55%. Beside the grade's
+checks it runs read-capture and read-capture-faults.
+
+Read capture
+~~~~~~~~~~~~
+
+With a macro's clock stopped, the kit's SRAM models keep their last read
+data instead of showing X, so a register that took read data from a macro
+that was not accessed would go unseen in simulation (design review, finding
+P4). The copy's third patch puts a labelled immediate assertion with
+``$past`` at each register that captures macro read data, stating that its
+macro was accessed on the edge before:
+
+====================================================== ===============================
+assertion                                              register
+====================================================== ===============================
+``u_cur_window.fetch_taken_without_access``            the current window's read data
+                                                       on a fetch (both macros)
+``u_cur_window.read_taken_without_access``             the same on an output read (the
+                                                       macro of the word's parity)
+``u_ref_window.fetch_taken_without_access``            the reference window's read
+                                                       data (all four banks)
+``u_overlap_add.open_row_taken_without_read``          the open-row register
+``u_block_pipe.noise_operands_taken_without_access``   the lanes' noise operands
+``u_sequencer.table_answer_taken_without_read``        the sequencer's table answer
+====================================================== ===============================
+
+``make read-capture`` runs every testbench run of the copy's design.json in
+the four-state simulator and fails on a run without BENCH PASS or with a
+failed assertion. ``make read-capture-faults`` plants one changed line for
+each assertion (``tests/read_capture/faults.json``: a register that takes its
+data one edge early, or from the macro of the other parity) in a copy of the
+RTL, runs the testbench run that reaches it, and fails unless the simulator
+prints a failure of that assertion. Synthesis drops the assertions, so the
+gate-level simulations carry none.
+
+The proof of mutant 91 (section Proof for mutant 91) reads the sequencer,
+which in the copy also holds the table-answer assertion. The proof removes
+the assertions whose labels contain ``taken_without`` before it proves, so
+that it proves the parity property alone, and the simulation above checks
+the assertion.
+
+Results
+~~~~~~~
+
+On the layout of run 25 (the same DEF as run 24) every check passed:
+
+=================== ===============================================================
+check               result
+=================== ===============================================================
+check-floorplan     11 passed, 57.7% placed on the final DEF, limit 70%
+coef-path           15 cycles against 18, and 15 with the tables apart
+coef-path-netlist   15 cycles at the ports of the routed netlist, clk at 834 ps
+xreset              no unknown output
+scan-shift          eight chains, 2,022 flops on each clk chain, 155 on chain 7
+check-targets       starting utilization 55.1%, SLVT 8.4%
+stripe-align        stripe D blended with its own stream, no beat wrong
+clones              14,309 registers on both sides, no new name
+views-check         ports within 6.8 ps of the grade's sign-off
+mutant-lockstep     48 of 48 runs at 833 ps, no output differing
+mutant-proof        proved by k-induction
+crossing-counts     12 counts within the document's range at 833 ps
+read-capture        12 of 12 runs pass, no read-capture assertion fails
+read-capture-faults 6 of 6 planted faults caught by their assertions
+=================== ===============================================================

@@ -263,16 +263,17 @@ covers the finding.
        the leaf that it picks beside the macro, and moves it up the tree until
        hold into the macro clears the margin. The DEFs of releases 1.0, 1.1
        and 1.2 stay as they were.
-     - hold buffers on SRAM inputs (3 against release 1.2's 22) and hold at
-       SS and FF in the sign-off of run 21; the DEF checksums of runs 11, 12
-       and 16 in runs 22 and 23
+     - hold buffers on SRAM inputs (3 against release 1.2's 22 in run 21,
+       none in run 25, where climbing gates have feeds of their own) and hold
+       at SS and FF in the sign-offs of runs 21, 24 and 25; the DEF checksums
+       of runs 11, 12 and 16 in runs 22 and 25
    * - P2
      - The noise tables' enable is the register access or the lane read, and
        the lane read is high in every cycle with a read, so no cycle without
        a read can be dropped from it.
      - minor
      - The enable is not changed; the tables save by the gate alone.
-     - power by unit before and after (run 21)
+     - power by unit before and after (runs 21 and 25)
    * - P3
      - The plan's power table listed leakage as a row of its own, though the
        other groups already hold it, so its rows summed to more than the
@@ -302,4 +303,4 @@ covers the finding.
      - Only the open-row port's registers, active in about 9% of cycles, get
        gates.
      - power by unit and the open-row registers' power before and after
-       (run 19); the enable slack of every gate at SS (run 21)
+       (run 19); the enable slack of every gate at SS (runs 21 and 25)

@@ -296,3 +296,62 @@ from its routed database. They are the same files as in section Hand-off
 views, with the grade's constraints as ``tnr_func.sdc`` and
 ``tnr_shift.sdc``, and are read the same way. ``make handoff`` and
 ``make eco01-handoff`` still build the views of releases 1.0 and 1.1.
+
+Release 1.3: power-recovered 1200 grade
+---------------------------------------
+
+Release 1.3 is the 1200 grade of release 1.2 at lower power: the same
+function, clocks, port budgets, outline, ports, pin shapes and pin order, so
+it takes release 1.2's place without a change at the top. Each SRAM clock pin
+is clocked through a clock gate of its own, enabled by the cycle's access, and
+the overlap-add's open-row port registers are clocked through gates
+(specification, section Power-recovered grade).
+
+For the chip it differs in its power, its clock arrivals, its cell count and
+its views:
+
+=========================================== ============= =============
+figure                                      release 1.2   release 1.3
+=========================================== ============= =============
+power at TT on the workload, mW             99.2          69.7
+of which the macros, mW                     70.1          41.0
+static IR drop, VDD and VSS                 1.91%, 1.92%  1.53%, 1.54%
+clk insertion delay, mean (SS), ps          231           238
+cfg_clk insertion delay (SS), ps            102           93
+clk skew (SS), ps                           31            38
+port register spread (SS), ps               11            21
+worst setup at SS, hold at FF, ps           +14.7, +6.0   +20.9, +6.0
+cells placed                                58,417        58,093
+view read-back at the ports, within ps      4.9           6.8
+=========================================== ============= =============
+
+Two instances take 139.4 mW at TT on the workload, within the 160 mW that
+the chip's power plan gives the noise reducer. The figures of release 1.3 are
+from the sign-off of run 25 (clean checkout of commit 682802a, the same layout as run 24). The macro power still rests on the stated
+macro figures and on the kit's typical-only SRAM views, and a macro is now
+charged only in the cycles in which its gate is open.
+
+The gated macro clocks change nothing at the ports, but three things in the
+chip's own flows:
+
+- Gate-level simulation of the chip with the block's routed netlist: while a
+  macro's gate is closed, the kit's SRAM models keep their last read data
+  rather than showing X, so a simulation of the chip cannot see a read of a
+  macro that was not accessed. The block's own assertions at each register
+  that takes read data state that this does not happen, and they run in the
+  block's RTL simulations only.
+- Scan: scan_en opens every macro clock gate and the open-row port gates, so
+  in shift mode every flop and macro is clocked, as in release 1.2. The chains
+  keep release 1.2's count and clocks, and the test program takes their
+  lengths and polarities from the grade's own chain report.
+- The clock gates sit inside the block, ahead of the macros. The timing
+  models contain them, and the top sees only the clock pins' arrivals above.
+
+``make g1200lp-handoff`` builds the views of release 1.3 into
+``build/g1200lp/handoff/`` from the grade's routed database, with the grade's
+constraints as ``tnr_func.sdc`` and ``tnr_shift.sdc``. They are the files of
+section Hand-off views, each timing model written in a session with one
+corner loaded, and are read the same way. The views-check reads them back
+against the grade's sign-off (checks document, section Checks on the
+power-recovered grade). ``make handoff``, ``make eco01-handoff`` and
+``make g1200-handoff`` still build the views of releases 1.0, 1.1 and 1.2.

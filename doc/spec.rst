@@ -590,3 +590,70 @@ The base is LVT, with SLVT where synthesis or repair needs it, within 35% of
 the cells. Synthesis for 833 ps puts SLVT on 10.3% of its cells, and the
 routed design holds 9.0% (5,255 of 58,417 cells, taps and fill aside), against
 2.0% in release 1.0.
+
+Power-recovered grade
+---------------------
+
+The power-recovered grade (release 1.3) is the 1200 grade at no more than
+80 mW at TT on the sustained workload, so that the chip's two instances stay
+within the 160 mW that its power plan gives the noise reducer. It keeps
+release 1.1's function and cycle counts, clk at 833 ps, cfg_clk at 200 MHz,
+the targets and derived budgets of section Speed grade 1200, and release
+1.0's outline, ports, pin shapes and pin order. Two things change, both in
+the clocking.
+
+========================================== ====================================
+target                                     power-recovered grade
+========================================== ====================================
+power at TT on the sustained workload      at most 80 mW (release 1.2: 99.2)
+cells                                      about 54,000, at most 108,000
+every other target                         as for the 1200 grade
+========================================== ====================================
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The kit's macro models charge each macro clock pin in every cycle, enabled
+or not, while the window macros are enabled in about a quarter of the
+workload's cycles and the open-row register files in one in twenty. Each SRAM
+wrapper therefore clocks each clock pin of its macro through a
+``tnr_clock_gate`` of its own, enabled by that cycle's access enable and with
+scan_en as its test enable:
+
+================================ ============ ================================
+wrapper                          gates        enable
+================================ ============ ================================
+``tnr_sram_256x128`` (2)         1 each       the chip enable
+``tnr_sram_256x64`` (4)          1 each       the chip enable
+``tnr_sram_128x64`` (2)          2 each       the read enable on the read
+                                              clock, the write enable on the
+                                              write clock
+``tnr_sram_64x28`` (2)           1 each       the chip enable (a register
+                                              access or a lane read)
+================================ ============ ================================
+
+The enables are registers on clk, so a gate opens on the edge of its access
+and the macro sees the same edge as before. The twelve gates stand beside
+their macros' clock pins. With a macro's clock stopped, its model keeps its
+last read data rather than showing X, so each register that takes read data
+is checked by an assertion that its macro was accessed on the edge before
+(section Checks on the power-recovered grade of the checks document).
+
+The SRAM clock step of the clock tree build (section Clocks and test) finds
+each macro clock pin through its gate. It sizes the gate for the pin's load
+within 40 ps of slew at SS, hangs it in place of the leaf buffer that it
+picks beside the macro, and moves it up the tree one buffer at a time until
+hold into the macro clears the 6 ps margin by 15 ps more. A gate that leaves
+its leaf is fed by a buffer of its own, placed where the tree buffer above it
+stands, so that the wire from the middle of the tree to the macro rows loads
+that feed and not the tree nets that the port registers share.
+
+Open-row port gates
+~~~~~~~~~~~~~~~~~~~
+
+Of the registers on clocks that never stop, only the overlap-add's open-row
+port registers are gated: the read port, the write port and the open-row
+flags, each behind one gate that opens when the group loads, when its
+enables fall back to zero, and in reset. They change in about 9% of the
+workload's cycles. The other groups would save about 1 mW together and add
+enable paths to a grade with little setup margin, so they keep a free clock.
