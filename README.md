@@ -1,6 +1,6 @@
 # Causeway-TNR
 
-Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz. Speed grade 1200 is the same function closed at 1.2 GHz in the same outline and pins, so that two instances do the work of three (release 1.2).
+Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz. Speed grade 1200 is the same function closed at 1.2 GHz in the same outline and pins, so that two instances do the work of three (release 1.2). The power-recovered grade is speed grade 1200 with each SRAM clock pin gated by its macro's access, at 69.7 mW at TT on the workload against 99.2 mW, so that two instances fit the chip's 160 mW for the noise reducer (release 1.3).
 
 ![Routed layout](doc/layout.png)
 
@@ -8,18 +8,71 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Release 1.3, the power-recovered 1200 grade, is signed off in the working tree of commit 8f03acc (run 24: SIGNOFF PASS, 29 checks, 69.7 mW, setup +20.9 ps at SS, hold +6.0 ps at FF, [runs/24-g1200lp-signoff.rst](runs/24-g1200lp-signoff.rst)), but not yet released.** It is speed grade 1200 with each SRAM clock pin behind a clock gate of its own and the overlap-add's open-row port registers behind gates, built from the grade's copy with the patches of [grades/1200lp/README.rst](grades/1200lp/README.rst) and configured as `signoff/tnr_g1200lp.toml`. Power at TT on the workload fell from 99.2 mW (release 1.2, run 18) to 69.5 mW (run 21), within the goal of 80 mW:
+**Release 1.3, the power-recovered 1200 grade, signs off at 69.7 mW at TT on the workload, against 99.2 mW in release 1.2 and the goal of 80 mW.** `make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of commit 682802a (run 25, [runs/25-record.rst](runs/25-record.rst)), rebuilt all four configurations and ended in SIGNOFF PASS for each: release 1.0 (28 checks), ECO 01 (29), the 1200 grade (29) and the power-recovered grade (29, both modes at every corner), with every own check passing on all four netlists, `signoff/pending` empty and the rows of `runs/signoff.csv` unchanged. Releases 1.0, 1.1 and 1.2 rebuilt with the DEFs of runs 11, 12 and 16, and the power-recovered grade with that of run 24. The release run of 1.3 is named below once it has run.
 
-| group, mW (TT, workload) | release 1.2 (run 22) | power-recovered (run 21) | change |
+The power-recovered grade is speed grade 1200 with each SRAM clock pin behind a clock gate of its own, enabled by the cycle's access, and the overlap-add's open-row port registers behind gates. It is built from the grade's copy with the patches of [grades/1200lp/README.rst](grades/1200lp/README.rst) and configured as `signoff/tnr_g1200lp.toml`. It keeps release 1.1's function, clk at 833 ps, and release 1.0's outline, ports, pin shapes and pin order, so two instances take 139.4 mW within the chip's 160 mW for the noise reducer.
+
+The releases side by side (sign-off figures at SS unless named):
+
+| Figure | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|
+| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | see above |
+| function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's |
+| clk | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) |
+| SRAM clocks | free-running | free-running | free-running | gated by access |
+| cells synthesized, placed | 51,826, 55,869 | 51,845, 55,949 | 53,975, 58,417 | 54,019, 58,093 |
+| worst setup | +36.0 ps | +36.0 ps | +14.7 ps | +20.9 ps |
+| worst hold at SS, FF | +21.4, +6.9 ps | +21.4, +6.9 ps | +20.7, +6.0 ps | +18.7, +6.0 ps |
+| power at TT on the workload | 81.9 mW | 81.9 mW | 99.2 mW | 69.7 mW |
+| static IR drop VDD, VSS | 1.59%, 1.60% | 1.59%, 1.61% | 1.91%, 1.92% | 1.53%, 1.54% |
+| SLVT share | 2.0% | 2.0% | 9.0% | 8.4% |
+| hold buffers (on SRAM inputs) | 918 | 1.0's 918 and 2 of the ECO | 920 (22) | 930 (0) |
+| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 |
+
+### Release 1.3
+
+Power before and after, by the sign-off's groups (TT, workload; release 1.2 and release 1.3 both from run 25):
+
+| group, mW | release 1.2 | release 1.3 | change |
 |---|---|---|---|
 | macro | 70.1 | 41.0 | -29.1 |
-| sequential | 15.0 | 14.6 | -0.4 |
-| clock network | 6.9 | 6.7 | -0.2 |
+| sequential | 15.0 | 14.7 | -0.3 |
+| clock network | 6.9 | 6.8 | -0.1 |
 | combinational | 7.2 | 7.2 | 0.0 |
-| total | 99.2 | 69.5 | -29.6 |
+| total | 99.2 | 69.7 | -29.5 |
 | of which leakage | 1.4 | 1.4 | 0.0 |
 
-Run 21's layout passed 28 of the 29 applicable sign-off checks and every own check (run 22), and failed `clocks`: the port registers of the reference stream were clocked up to 50.7 ps after the mean arrival at SS, against 41.65 ps, because the SRAM clock gates that had climbed the tree put their wire to the macros on shared tree nets ([runs/21-g1200lp-hold-extra.rst](runs/21-g1200lp-hold-extra.rst)). Since commit 85ecb5d a climbing gate is fed by a buffer of its own; on the flow's extraction that layout holds the port registers within 22.9 ps of the mean, with +17.1 ps setup at SS, +6.3 ps hold at FF and 930 hold buffers, none on SRAM inputs (against release 1.2's 22). Its first sign-off (run 23) failed `parasitics` on the feed nets, whose names equalled their buffers'; commit 8f03acc renamed them, and the sign-off of that layout (run 24) passed. Open for release 1.3: the own checks on run 24's netlist, a clean-checkout `make signoff --record` and `--release` of all four configurations, the hand-off views of the final layout, and the integration notes. A clean-checkout record run of commit 30ee169 (run 22, [runs/22-record.rst](runs/22-record.rst)) rebuilt releases 1.0, 1.1 and 1.2 with the DEFs of runs 11, 12 and 16 and signed all three off again.
+The macro row is the saving that the plan expected (29 mW): each macro is now clocked only in the cycles of its access, 74% for the noise tables, 25% for the current window, 21% for the reference banks and 4.6% for the open-row register files. By unit (kit models only), the overlap-add fell by 12.5 mW, the reference window by 10.2, the current window by 4.9 and the block pipeline's noise tables by 1.7; the twelve SRAM clock gates take 0.073 mW and the three open-row port gates 0.005 mW. The clock network has 1,064 buffers (12 of them the gates' feeds) and 255 gates, against 1,247 and 240, with 43,091 um of wire against 43,072. Hold buffers on SRAM inputs fell from 22 to none, and the hold buffers on input-port paths rose from 394 to 549 ([runs/25-record.rst](runs/25-record.rst)).
+
+How it got there: run 19 gated the macro clocks and kept the SRAM clock step's balance, which left 102 hold buffers on SRAM inputs; run 20 sized the gates before they climbed; run 21 made each gate clear the hold margin by 15 ps more, and failed only the port skew (50.7 ps against 41.65), because gates that had climbed put their wire to the macros on tree nets that the port registers share; since commit 85ecb5d a climbing gate has a feed buffer of its own, and run 24 signed off (runs 19 to 24 in [runs/table.rst](runs/table.rst)). Findings P1 to P5 of the power recovery's review are in [doc/design_review.rst](doc/design_review.rst).
+
+| Target of release 1.3 | Limit | Measured | Run |
+|---|---|---|---|
+| power at TT on the sustained workload | at most 80 mW | 69.7 mW | 24, 25 |
+| clk at 1.2 GHz, setup at SS (0.63 V, 100 C) | slack >= 0 | +20.9 ps | 24, 25 |
+| hold at SS and FF | slack >= 0 | +18.7 ps at SS, +6.0 ps at FF | 24, 25 |
+| cfg_clk at 200 MHz, asynchronous to clk | crossings bounded by 833 ps | slack, crossings and constrained checks pass | 25 |
+| port budgets of release 1.2 | from the mean clock arrival | sdc and slack pass, port registers within 21.4 ps (limit 41.65) | 25 |
+| outline, ports, pins, pin order | release 1.0's | frozen check passes: 0 changes | 25 |
+| static IR drop per rail | 3% | 1.53% VDD, 1.54% VSS | 25 |
+| SLVT share of cells | 35% | 8.4% | 25 |
+| clock slew at TT | 60 ps | 27.1 ps | 25 |
+| SRAM clock gates | beside the pin, within the clock slew, no hold buffer on SRAM inputs | within 4 um, 32 ps at SS, 0 hold buffers on SRAM inputs | 25 |
+| coefficient path | 18 cycles | 15 cycles on the RTL, with the tables apart and at the ports of the routed netlist | 25 |
+| sample latency, throughput | 16 stripe rows; 528.8 Msamples/s | 12.01 rows; 600 Msamples/s | 25 |
+| cells | about 54,000, at most 108,000 | 54,019 synthesized, 58,093 placed | 25 |
+| die area | at most 30,486 um2 | 30,485 um2 | 25 |
+| DRC and LVS | no marker beyond a stock block's | 0 | 25 |
+| coverage of lines and branches | 90% | 98.5% and 98.1% | 25 |
+| mutants caught, all and control | 85% and 70% | 93.3% and 95.0% | 25 |
+| testbench at the grade's clock | the held testbench of 1.1, unchanged | 12 runs pass on the RTL and on the synthesized and routed netlists | 25 |
+| read-capture assertions | each register that takes macro read data | 12 of 12 runs pass; 6 of 6 planted faults caught | 25 |
+| counts across the clocks | interface document, section Access rules | crossing-counts passes at 833 ps | 25 |
+| hand-off views read back | within 10 ps of sign-off at the ports | views-check passes, largest difference 6.8 ps | 25 |
+
+![Power-recovered grade, routed](doc/g1200lp.png)
+
+The picture shows the power-recovered grade's routed block (run 25, the same DEF as run 24): release 1.0's macro rows and pin edges, with the cells placed anew.
 
 ### Release 1.2
 
@@ -149,16 +202,20 @@ Slacks through the SRAMs rest on the kit's typical-only SRAM timing views and ar
 
 ### Open and weak points
 
-These hold for all three releases unless they name one.
+These hold for all four releases unless they name one.
 
-- Three mutants of the draw survive (3, 29 and 91), in every release, since the grade has 1.1's RTL. Each is shown to change nothing at the ports, 91 by a proof and 3 and 29 by lockstep runs and a written argument ([doc/checks.rst](doc/checks.rst), Mutant survivors). `make signoff` reruns the lockstep runs and the proof on each release's RTL, for the grade at its 833 ps.
+- Three mutants of the draw survive (3, 29 and 91), in every release, since the grades have 1.1's RTL and the power-recovered grade's patches change only its clocking. Each is shown to change nothing at the ports, 91 by a proof and 3 and 29 by lockstep runs and a written argument ([doc/checks.rst](doc/checks.rst), Mutant survivors). `make signoff` reruns the lockstep runs and the proof on each release's RTL, for both grades at 833 ps, and the proof of 91 on the power-recovered grade's sequencer leaves its read-capture assertion to simulation (the assertions are removed before the proof).
 - The mutant draw of 1.1 put no mutant in the lines that ECO 01 adds. Hand-made faults in that logic each failed a run once, but they are not part of a check ([eco/01-table-select/tests.rst](eco/01-table-select/tests.rst)).
 - The grade's worst setup path, mv_data[11] to mv_ready, has +14.7 ps at SS and carries an input-port hold buffer. Run 16 found that the hold repair costs setup on the few paths where a hold buffer sits on a setup-critical segment (a median of 27 ps on four of 817 endpoints), and otherwise moves endpoints by up to about 17 ps either way through its sizing and legalization moves, which is the size of 1.0's fall from +48.6 to +36.0 ps in run 09. No flow change follows, because the second effect is not systematic.
-- Hold at FF is +6.9 ps in 1.0 and 1.1 and +6.0 ps in the grade, above the flow's derived 6 ps margin by little. 394 of the grade's 920 hold buffers are on input-port paths, against 429 in 1.0.
+- Hold at FF is +6.9 ps in 1.0 and 1.1 and +6.0 ps in both grades, above the flow's derived 6 ps margin by little. 394 of the grade's 920 hold buffers are on input-port paths, against 429 in 1.0 and 549 of 930 in 1.3.
+- In 1.3 the port registers of clk spread 21.4 ps about the mean arrival at SS, against 11.0 ps in 1.2 (limit 41.65), and the clock skew is 38 ps against 31: the climbing gates and their feeds still change the tree above the port registers. The tree builder also used 183 fewer and larger buffers than in 1.2, for reasons that the runs do not show.
+- 1.3's setup margin moved between layouts of nearly the same netlist: +8.8 ps in run 21 and +20.9 ps in run 24, so a change of the flow or netlist may take back about 12 ps.
+- 1.3's read-capture assertions run in the RTL simulations only; the gate-level simulations carry none, so a stale read on a gated macro in a netlist is seen only where it changes the outputs.
+- 1.3's saving rests on the kit's macro models, which charge each macro clock pin per clock edge, and on the stated macro powers; a real SRAM's clock power while deselected may differ.
 - The grade uses none of the plan's RTL changes (split transform sums, rebalanced lane stages, a decoded ready compare), because no placed or routed path asked for them. Its margins are therefore thinner than 1.0's, and a netlist change that costs more than about 15 ps on the ready decisions would need the decoded compare of the plan.
 - The held testbench rounds its half period to the picosecond, so when given 0.833 ns it runs clk at 834 ps. The crossing counts are measured by their own bench at exactly 833 ps.
 - The grade's starting-utilization target in check-targets is its measured 55.0%, held to half a point, where the plan estimated about 56%. It guards against drift, not against a specified figure.
-- The DRC deck's unjudged stock-rule markers are 53,062 in 1.0, 53,070 in 1.1 and 51,883 in the grade, on 66 of 330 windows. The judged rules are clean.
+- The DRC deck's unjudged stock-rule markers are 53,062 in 1.0, 53,070 in 1.1, 51,883 in the grade and 52,449 in 1.3, on 66 of 330 windows. The judged rules are clean.
 - The coefficient-path netlist check follows only the first 8 blocks of the workload case, and for the later blocks the per-stage slack table stands in.
 - For 1.1 the starting utilization is read from 1.0's floorplan database, because the ECO keeps that floorplan, and the floorplan check reads the ECO's final DEF with fill left out.
 - Every slack through the SRAMs, and the power and IR figures, rest on the kit's typical-only SRAM views and the stated macro powers, and are estimates.
@@ -173,16 +230,16 @@ These hold for all three releases unless they name one.
 - [runs/table.rst](runs/table.rst): every layout run that decided something, with its record.
 - [eco/01-table-select/README.rst](eco/01-table-select/README.rst): ECO 01, its patches, its layout stage and how to build it.
 - [grades/1200/README.rst](grades/1200/README.rst): speed grade 1200, its sources, constraints and settings, and how to build it.
-- [grades/1200lp/README.rst](grades/1200lp/README.rst): the power-recovered 1200 grade (release 1.3, not yet signed off), its patches, layout settings and build.
+- [grades/1200lp/README.rst](grades/1200lp/README.rst): the power-recovered 1200 grade (release 1.3), its patches, layout settings and build.
 
 ## Hand-off views
 
-`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. For release 1.1, `make eco01-handoff` builds the same files into `build/eco01/handoff/` from the ECO database, and for release 1.2 `make g1200-handoff` builds them into `build/g1200/handoff/` from the grade's routed database, with the grade's constraints. `make handoff` still builds release 1.0's. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
+`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. For release 1.1, `make eco01-handoff` builds the same files into `build/eco01/handoff/` from the ECO database, and for release 1.2 `make g1200-handoff` builds them into `build/g1200/handoff/` from the grade's routed database, with the grade's constraints, and for release 1.3 `make g1200lp-handoff` builds them into `build/g1200lp/handoff/` from the power-recovered grade's routed database, each timing model in a session with one corner loaded. `make handoff` still builds release 1.0's. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
 
 ## Running
 
 The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's configuration and of the 1200 grade's on their patched copies. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
 
-`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), and last for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks). It fails if any of them does; the power-recovered grade's sign-off has not yet passed (Status). The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`.
+`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), and last for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`, and for the power-recovered grade `make g1200lp-src`, `make g1200lp-synth`, `make g1200lp-layout`, `make g1200lp-handoff`, `make g1200lp-own-checks`, `make g1200lp-read-capture` and `make g1200lp-picture`.
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, Verilator, OpenROAD, Yosys and KLayout. The tools used for synthesis, place and route, four-state simulation and equivalence, with their versions and the steps each runs, are listed in [tools/README.rst](tools/README.rst).
