@@ -9,7 +9,7 @@ none. The DRC count is the router's checker, and the KLayout deck's where it ran
 and macro area that the last stage reported.
 
 Runs 15 onwards are speed grade 1200, with clk at 833 ps, and runs 19 onwards its power-recovered
-copy (release 1.3); runs 17, 18, 22 and 25 signed off 1.0 and 1.1 as well (runs 22 and 25 also 1.2), with the figures of runs 11 and 12. The overflow of run 16 is one track on
+copy (release 1.3); runs 17, 18, 22, 25 and 26 signed off 1.0 and 1.1 as well (runs 22, 25 and 26 also 1.2), with the figures of runs 11 and 12. The overflow of run 16 is one track on
 one gcell edge after global routing, which detailed routing cleared.
 
 Runs 01 to 03 were made from a working tree on ea5cfe7 that held the new stages before they were
@@ -44,6 +44,7 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 23-g1200lp-feeds   85ecb5d  sign-off (3)   +17.1 flow 0   +6.3 flow n/a      n/a       not kept
 24-g1200lp-signoff 8f03acc  sign-off       +20.9      0   +6.0      n/a      0         not kept
 25-record          682802a  sign-off       +20.9      0   +6.0      2        0         16,597
+26-release         0be73f6  release        +20.9      0   +6.0      2        0         16,597
 ================== ======== ============== ========== === ========= ======== ========= ==========
 
 Runs 20 and 21 are ``20-g1200lp-gates-sized`` and ``21-g1200lp-hold-extra``. The overflow of runs
@@ -51,6 +52,6 @@ Runs 20 and 21 are ``20-g1200lp-gates-sized`` and ``21-g1200lp-hold-extra``. The
 cleared. (2) Run 20's sign-off
 ran the clocks and slack checks only, on a layout rebuilt with the same figures. (3) Run 23's
 sign-off was stopped after its parasitics check failed. Run 22's figures are those of the
-power-recovered grade, whose DEF equals run 21's. Run 25's figures are those of the power-recovered grade,
-whose DEF equals run 24's; its overflow is two tracks on two gcell edges after global routing,
+power-recovered grade, whose DEF equals run 21's. Runs 25 and 26 give the figures of the power-recovered grade,
+whose DEF equals run 24's; their overflow is two tracks on two gcell edges after global routing,
 which detailed routing cleared.
