@@ -347,7 +347,8 @@ chip's own flows:
 - The clock gates sit inside the block, ahead of the macros. The timing
   models contain them, and the top sees only the clock pins' arrivals above.
 
-``make g1200lp-handoff`` builds the views of release 1.3 into
+The views of release 1.3 come from the routed database that the release
+commit 0be73f6 rebuilds (run 26, the DEF of run 24). ``make g1200lp-handoff`` builds the views of release 1.3 into
 ``build/g1200lp/handoff/`` from the grade's routed database, with the grade's
 constraints as ``tnr_func.sdc`` and ``tnr_shift.sdc``. They are the files of
 section Hand-off views, each timing model written in a session with one

@@ -8,7 +8,9 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Release 1.3, the power-recovered 1200 grade, signs off at 69.7 mW at TT on the workload, against 99.2 mW in release 1.2 and the goal of 80 mW.** `make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of commit 682802a (run 25, [runs/25-record.rst](runs/25-record.rst)), rebuilt all four configurations and ended in SIGNOFF PASS for each: release 1.0 (28 checks), ECO 01 (29), the 1200 grade (29) and the power-recovered grade (29, both modes at every corner), with every own check passing on all four netlists, `signoff/pending` empty and the rows of `runs/signoff.csv` unchanged. Releases 1.0, 1.1 and 1.2 rebuilt with the DEFs of runs 11, 12 and 16, and the power-recovered grade with that of run 24. The release run of 1.3 is named below once it has run.
+**Causeway-TNR 1.3 is released at commit 0be73f6 (tag `v1.3`), and is the power-recovered 1200 grade: release 1.2 at 69.7 mW at TT on the workload, against 99.2 mW and the goal of 80 mW.** `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of 0be73f6 (run 26, [runs/26-release.rst](runs/26-release.rst)), ended in SIGNOFF PASS at the release bars for release 1.0 (29 checks), ECO 01 (30), the 1200 grade (30) and the power-recovered grade (30), each with its figures within the record, nothing pending and every own check passing on all four netlists. It rebuilt the DEFs of runs 11, 12, 16 and 24.
+
+`make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of commit 682802a (run 25, [runs/25-record.rst](runs/25-record.rst)), rebuilt the same four layouts and ended in SIGNOFF PASS for each (28, 29, 29 and 29 checks, both modes at every corner), with every own check passing and the rows of `runs/signoff.csv` unchanged. The figures of release 1.3 below come from run 24 and were repeated exactly by runs 25 and 26.
 
 The power-recovered grade is speed grade 1200 with each SRAM clock pin behind a clock gate of its own, enabled by the cycle's access, and the overlap-add's open-row port registers behind gates. It is built from the grade's copy with the patches of [grades/1200lp/README.rst](grades/1200lp/README.rst) and configured as `signoff/tnr_g1200lp.toml`. It keeps release 1.1's function, clk at 833 ps, and release 1.0's outline, ports, pin shapes and pin order, so two instances take 139.4 mW within the chip's 160 mW for the noise reducer.
 
@@ -16,7 +18,7 @@ The releases side by side (sign-off figures at SS unless named):
 
 | Figure | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
-| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | see above |
+| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) |
 | function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's |
 | clk | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) |
 | SRAM clocks | free-running | free-running | free-running | gated by access |
@@ -27,7 +29,7 @@ The releases side by side (sign-off figures at SS unless named):
 | static IR drop VDD, VSS | 1.59%, 1.60% | 1.59%, 1.61% | 1.91%, 1.92% | 1.53%, 1.54% |
 | SLVT share | 2.0% | 2.0% | 9.0% | 8.4% |
 | hold buffers (on SRAM inputs) | 918 | 1.0's 918 and 2 of the ECO | 920 (22) | 930 (0) |
-| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 |
+| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 and 26 |
 
 ### Release 1.3
 
