@@ -26,6 +26,10 @@ include tools/tools.mk
 -include grades/1200/g1200_checks.mk
 -include grades/1200lp/g1200lp.mk
 -include grades/1200lp/g1200lp_checks.mk
+-include grades/1200lp-spare/spare.mk
+-include grades/1200lp-spare/spare_checks.mk
+-include eco/eco02.mk
+-include eco/eco02_checks.mk
 -include tests/crossings.mk
 -include tests/read_capture.mk
 

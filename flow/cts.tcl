@@ -373,5 +373,6 @@ report_checks -scenes ff -path_delay min -group_path_count 3 -format full_clock_
 report_design_area
 report_corners "cts: repaired"
 
+check_spares 5_cts
 write_db $layout_dir/5_cts.odb
 puts "cts: saved $layout_dir/5_cts.odb after [expr {[clock seconds] - $start}] s"

@@ -90,6 +90,7 @@ set antennas [check_antennas -report_file $layout_dir/7_eco_antenna.rpt]
 puts "eco: $antennas antenna violations"
 
 # Save before extraction, which drops the router's patches
+check_spares 7_eco
 write_db $layout_dir/7_eco.odb
 puts "eco: saved $layout_dir/7_eco.odb after [expr {[clock seconds] - $start}] s"
 

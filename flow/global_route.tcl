@@ -67,5 +67,6 @@ report_checks -scenes ss -path_delay max -group_path_count 3 -format full_clock_
 report_design_area
 report_corners "grt: repaired"
 
+check_spares 6_grt
 write_db $layout_dir/6_grt.odb
 puts "grt: saved $layout_dir/6_grt.odb after [expr {[clock seconds] - $start}] s"

@@ -30,6 +30,9 @@ foreach corner $corners {
     }
 }
 
+# Spare cells of a layout whose settings name them
+source flow/spares.tcl
+
 # Load a saved stage, or the netlist when none is given
 proc load_stage {stage} {
     global design netlist sdc layout_dir

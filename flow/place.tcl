@@ -13,6 +13,12 @@ global_placement -density $place_density
 puts "place: first placement took [expr {[clock seconds] - $start}] s"
 source flow/scan_stitch.tcl
 
+# Fix the spare islands of a base in place, after the chains are stitched so that no spare
+# joins one
+if {[info exists spare_kinds]} {
+    place_spares
+}
+
 # Place again, driven by timing and routing, with the chains in
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 puts "place: global placement done at [expr {[clock seconds] - $start}] s"
@@ -48,7 +54,7 @@ estimate_parasitics -placement
 
 # Stop on any endpoint or port that the constraints leave untimed
 check_setup -verbose > $layout_dir/4_place_setup.txt
-if {[file size $layout_dir/4_place_setup.txt] > 0} {
+if {[spare_setup_gaps $layout_dir/4_place_setup.txt] ne ""} {
     error "place: constraints leave gaps, see $layout_dir/4_place_setup.txt"
 }
 
@@ -83,7 +89,8 @@ if {$slvt_share > $max_slvt_share} {
     puts "place: warning, SLVT share above [expr {100 * $max_slvt_share}]%"
 }
 
-# Save the database and a DEF for the checks
+# List the spares, and save the database and a DEF for the checks
+check_spares 4_place
 write_db $layout_dir/4_place.odb
 write_def $layout_dir/4_place.def
 write_verilog -remove_cells [list $tap_cell] $layout_dir/4_place.v

@@ -18,6 +18,7 @@ set antennas [check_antennas -report_file $layout_dir/7_route_antenna.rpt]
 puts "route: $antennas antenna violations"
 
 # Save before extraction, which drops the router's patches
+check_spares 7_route
 write_db $layout_dir/7_route.odb
 puts "route: saved $layout_dir/7_route.odb after [expr {[clock seconds] - $start}] s"
 

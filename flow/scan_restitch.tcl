@@ -159,10 +159,12 @@ foreach root [lsort -unique $scan_clock_of_chain] {
     }
 }
 
-# Check that the walk found every scan flop once
+# Check that the walk found every scan flop once. Spare flops are left out by name, since
+# their clocks are tied and they belong to no chain; one that the walk reaches is counted and
+# fails the check.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
@@ -171,10 +173,11 @@ if {$found != $scan_flops} {
     error "scan: the clock trees reach $found of $scan_flops scan flops"
 }
 
-# Take every SI and chain end off its old net, and note the buffers that fed only them
+# Take every SI and chain end off its old net, and note the buffers that fed only them. Spare
+# flops keep their tied SI.
 set old_nets {}
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
         lappend old_nets [[$si getNet] getName]

@@ -378,11 +378,18 @@ proc through_buffers {net} {
     return $reached
 }
 
+# Spare flops carry this prefix and are left out of the scan items, because their clock, data,
+# scan input and scan enable are tied low so that they sit on no chain. Each must still have
+# every input on a tie-low cell, and a chain that reaches one fails.
+set spare_prefix spare_
 set plain {}
 set scan_flops {}
+set spares {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master] && [string match $spare_prefix* [$inst getName]]} {
+        lappend spares $inst
+    } elseif {[string match SDF* $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
         lappend plain "[$inst getName] ($master)"
@@ -392,12 +399,33 @@ set enable_loads 0
 set enable_net [[$block findBTerm $scan_enable] getNet]
 foreach reached [through_buffers $enable_net] {
     lassign $reached kind iterm
-    if {$kind eq "pin" && [[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+    if {$kind eq "pin" && [[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]
+            && ![string match $spare_prefix* [[$iterm getInst] getName]]} {
         incr enable_loads
     }
 }
-result [expr {$plain eq "" && $enable_loads == [llength $scan_flops]}] scan_flops \
-    "[llength $scan_flops] scan flops, $enable_loads with SE on $scan_enable, [llength $plain] without scan [join [lrange $plain 0 4] {, }]"
+
+# Check that every spare flop input is tied low
+set untied {}
+foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+        if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            lappend untied "[$inst getName] [[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+        }
+    }
+}
+set spare_detail ""
+if {$spares ne ""} {
+    set spare_detail ", [llength $spares] spare flops left out, [llength $untied] spare inputs not tied low"
+    if {$untied ne ""} {
+        append spare_detail " ([join [lrange $untied 0 4] {, }])"
+    }
+}
+result [expr {$plain eq "" && $enable_loads == [llength $scan_flops] && $untied eq ""}] scan_flops \
+    "[llength $scan_flops] scan flops, $enable_loads with SE on $scan_enable$spare_detail, [llength $plain] without scan [join [lrange $plain 0 4] {, }]"
 
 # Check eight chains from scan_in to scan_out, one clock each, none ending on a first stage
 set bad {}
@@ -426,9 +454,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         dict set in_chain [$next getName] $chain
-        set clock [clock_root [[$next findITerm CLK] getNet]]
-        if {$clock ne $root} {
-            lappend bad "chain $chain holds [$next getName] on $clock"
+        if {[string match $spare_prefix* [$next getName]]} {
+            lappend bad "chain $chain reaches spare flop [$next getName]"
+        } else {
+            set clock [clock_root [[$next findITerm CLK] getNet]]
+            if {$clock ne $root} {
+                lappend bad "chain $chain holds [$next getName] on $clock"
+            }
         }
         set last $next
         incr length
@@ -445,7 +477,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     puts "check: chain $chain on $root, $length flops"
 }
-set missing [expr {[llength $scan_flops] - [dict size $in_chain]}]
+set missing 0
+foreach inst $scan_flops {
+    if {![dict exists $in_chain [$inst getName]]} {
+        incr missing
+    }
+}
 if {$missing > 0} {
     lappend bad "$missing scan flops in no chain"
 }

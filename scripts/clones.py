@@ -14,6 +14,14 @@ CLONE_SUFFIX = re.compile(r"^[_.]\w*$")
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.MULTILINE)
 
+# Spare flops carry this prefix and have no synthesized register. They are left out only while
+# their clock pin is tied low, because a spare that a stage has clocked is logic that the
+# synthesized netlist does not hold.
+SPARE_PREFIX = "spare_"
+TIE_LOW_MASTER = re.compile(r"^TIELO\w*$")
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.MULTILINE | re.DOTALL)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
+
 
 def registers(path):
     with open(path) as netlist:
@@ -23,6 +31,22 @@ def registers(path):
         if FLOP_MASTER.match(master):
             found.add(name[1:] if name.startswith("\\") else name)
     return found
+
+
+def spare_clocks(path, names):
+    """Tell each spare flop's clock net, and whether a tie-low cell drives it."""
+    with open(path) as netlist:
+        text = netlist.read()
+    tied_low = {"1'b0"}
+    clocks = {}
+    for master, name, body in STATEMENT.findall(text):
+        name = name[1:] if name.startswith("\\") else name
+        pins = dict(CONNECTION.findall(body))
+        if TIE_LOW_MASTER.match(master) and pins.get("L"):
+            tied_low.add(pins["L"])
+        if name in names:
+            clocks[name] = pins.get("CLK", "")
+    return {name: (clocks.get(name) or "nothing", clocks.get(name) in tied_low) for name in names}
 
 
 def original_of(name, synthesized):
@@ -53,8 +77,18 @@ def main():
         print("clones: FAIL, a netlist has no registers")
         return 1
 
+    # Leave out the spare flops whose clock is tied low
+    spare_names = {name for name in routed - synthesized if name.startswith(SPARE_PREFIX)}
+    spares = spare_clocks(args.routed, spare_names) if spare_names else {}
+    clocked = sorted(name for name, (net, tied) in spares.items() if not tied)
+    if spares:
+        print(f"clones: {len(spares) - len(clocked)} spare flops left out with the clock tied low, "
+              f"{len(clocked)} with the clock not tied low")
+        for name in clocked:
+            print(f"clones: spare {name} has its clock on {spares[name][0]}")
+
     # Trace every new name to the register it came from
-    new = sorted(routed - synthesized)
+    new = sorted(routed - synthesized - (set(spares) - set(clocked)))
     originals = {name: original_of(name, synthesized) for name in new}
     untraced = [name for name in new if originals[name] is None]
     print(f"{'Register after layout':<60}  Original")

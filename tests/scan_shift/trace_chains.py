@@ -7,6 +7,10 @@ import sys
 
 CHAINS = 8
 
+# Spare flops carry this prefix. Their clock is tied low, so they sit on no chain and are left
+# out of the chains' membership, and a chain that reaches one would not shift.
+SPARE_PREFIX = "spare_"
+
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^)]*?)\s*\)")
 DECLARATION = re.compile(r"^\s*(module|input|output|inout|wire)\b")
@@ -132,6 +136,8 @@ def trace(chain, instances, loads):
             return length, inversions, visited
         if name in visited:
             raise ValueError(f"chain {chain} meets {name} twice")
+        if name.startswith(SPARE_PREFIX):
+            raise ValueError(f"chain {chain} after {length} flops reaches spare flop {name}")
         visited.add(name)
         length += 1
         inversions += 1
@@ -149,7 +155,11 @@ def main():
     print(f"trace: reading {args.netlist}")
     instances, loads, drivers = read_netlist(args.netlist)
     flops = {name for name, (master, _) in instances.items() if kind_of(master) == "flop"}
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    flops -= spares
     print(f"trace: {len(instances)} instances, {len(flops)} scan flops")
+    if spares:
+        print(f"trace: {len(spares)} spare flops left out of the chains")
 
     # Walk each chain from scan_in to scan_out
     lines = []
