@@ -46,5 +46,5 @@ spare-signoff-checks: g1200lp-src
 
 # Picture of the routed base with the spare islands marked
 spare-picture: $(SPARE_LAYOUT)/8_final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=doc/spare.png PICTURE_RESOLUTION=0.4 PICTURE_MARK=spare_* QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -exit -no_init flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/spare.png PICTURE_RESOLUTION=0.3 PICTURE_MARK=spare_* QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -exit -no_init flow/picture.tcl

@@ -4,7 +4,7 @@ SPARE_SYNTH_NETLIST ?= $(G1200LP_DIR)/synth/tnr.v
 SPARE_SIGNOFF ?= $(BUILD)/signoff/tnr_g1200lp-spare
 SPARE_CHECKS_DIR := $(SPARE_DIR)/checks
 SPARE_OWN_CHECKS ?= check-floorplan coef-path coef-path-tables coef-path-netlist xreset scan-shift check-targets stripe-align clones \
-	views-check mutant-lockstep mutant-proof crossing-counts read-capture read-capture-faults
+	views-check mutant-lockstep mutant-proof crossing-counts read-capture read-capture-faults spare-stage-faults
 
 # The base takes the grade's clock periods and targets. Its spares are placed after global
 # placement, so its starting utilization is the grade's 55%.
@@ -39,7 +39,10 @@ SPARE_CHECK_SETTINGS = \
 	SCAN_ARGS=+period_ns=$(G1200LP_SHIFT_PERIOD) \
 	LOCKSTEP_ARGS=+period_ns=$(G1200LP_CLK_PERIOD) \
 	READ_CAPTURE_DESIGN=$(G1200LP_SRC)/design.json \
-	READ_CAPTURE_ARGS=+period_ns=$(G1200LP_CLK_PERIOD)
+	READ_CAPTURE_ARGS=+period_ns=$(G1200LP_CLK_PERIOD) \
+	SPARE_FAULTS_LAYOUT=$(SPARE_LAYOUT) \
+	SPARE_FAULTS_DIR=$(SPARE_CHECKS_DIR)/stage_faults \
+	SPARE_FAULTS_SDC=$(G1200LP_SRC)/constraints/func.sdc
 
 .PHONY: spare-own-checks
 
@@ -49,3 +52,22 @@ spare-own-checks: $(G1200LP_SRC)/design.json
 	@echo "spare-own-checks: clk at $(G1200LP_CLK_PERIOD) ns, shift at $(G1200LP_SHIFT_PERIOD) ns"
 	@mkdir -p $(SPARE_CHECKS_DIR)/clones
 	$(MAKE) --no-print-directory -k $(SPARE_OWN_CHECKS) $(SPARE_CHECK_SETTINGS)
+
+# The placement stage's constraint check and the spare list on the base's placed database, clean
+# and with a spare flop clocked, chained or moved, each of which must fail as expected
+.PHONY: spare-stage-faults
+SPARE_FAULTS_LAYOUT ?= $(SPARE_LAYOUT)
+SPARE_FAULTS_DIR ?= $(SPARE_CHECKS_DIR)/stage_faults
+SPARE_FAULTS_SDC ?= $(G1200LP_SRC)/constraints/func.sdc
+spare-stage-faults: $(SPARE_FAULTS_LAYOUT)/4_place.odb tests/spare_cells/stage_faults.tcl
+	@mkdir -p $(SPARE_FAULTS_DIR)
+	@failed=0; \
+	for fault in none clocked chained moved; do \
+		LAYOUT_DIR=$(SPARE_FAULTS_LAYOUT) LAYOUT_SETTINGS=$(SPARE)/settings.tcl LAYOUT_SDC=$(SPARE_FAULTS_SDC) \
+			SPARE_FAULT=$$fault SPARE_FAULT_DIR=$(SPARE_FAULTS_DIR) \
+			$(PNR) -exit tests/spare_cells/stage_faults.tcl > $(SPARE_FAULTS_DIR)/$$fault.log 2>&1; \
+		grep -h "^stage-faults: \(PASS\|FAIL\)" $(SPARE_FAULTS_DIR)/$$fault.log || echo "stage-faults: FAIL, $$fault gave no verdict"; \
+		grep -q "^stage-faults: PASS" $(SPARE_FAULTS_DIR)/$$fault.log || failed=$$((failed + 1)); \
+	done; \
+	echo "spare-stage-faults: $$failed of 4 failed"; \
+	test $$failed -eq 0
