@@ -9,6 +9,10 @@ PNR = laypnr
 # The router's tree builder spends skew on timing unless its own -max_skew bounds it, here to 50 ps.
 PNR_TREE_OPTIONS = -max_skew 50
 
+# The router's own command that evens out a standing clock tree by skew alone, for a layout whose
+# settings ask for it after the SRAM clock step
+PNR_TREE_EVEN = repair_clock_tree -no_timing
+
 # Four-state simulation
 SIMULATE = poppy sim
 
