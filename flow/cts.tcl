@@ -339,6 +339,15 @@ for {set step 0} {$step < $sram_clock_steps} {incr step} {
 }
 report_corners "cts: SRAM clocks"
 
+# Even out the register tree again where the settings ask for it. The feeds of the climbing SRAM
+# clock gates load shared nets high in the west half of the tree, which clocks the port
+# registers below them late.
+if {$even_tree_after_sram_clocks} {
+    {*}$::env(PNR_TREE_EVEN)
+    estimate_parasitics -placement
+    report_corners "cts: tree evened"
+}
+
 # Repair slew and load, setup at the slow corner and hold at both
 repair_design
 estimate_parasitics -placement

@@ -142,6 +142,9 @@ set max_placed_utilization 0.70
 # Clock tree
 # Clock wires are estimated on M5, whose resistance is under half of the platform's clock figure.
 set clock_wire_layer M5
+# The register tree is evened out again after the SRAM clock step only where a layout's own
+# settings ask for it.
+set even_tree_after_sram_clocks 0
 # An SRAM leaf is moved up the register tree by at most this many buffers.
 set sram_clock_steps 4
 # A clock gate of an SRAM pin is sized up through these drives until the pin's slew at the slow

@@ -3,6 +3,12 @@
 # The base is the power-recovered grade with spare cells
 source grades/1200lp/settings.tcl
 
+# Even out the register tree after the SRAM clock step. In release 1.3 the BUFx12f feeds of the
+# climbing SRAM clock gates load three nets at the second and third levels above all 210 clk
+# port registers, which then arrive 12.9 ps after the mean at SS and needed 155 more input hold
+# buffers than release 1.2 (run 27).
+set even_tree_after_sram_clocks 1
+
 # Spare islands
 # Each island holds what a control or register fix needs, at small drives, with one buffer
 # that can carry a net across a region and two of the design's scan flops.
