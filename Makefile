@@ -32,6 +32,7 @@ include tools/tools.mk
 -include eco/eco02_checks.mk
 -include tests/crossings.mk
 -include tests/read_capture.mk
+-include tests/patch_faults.mk
 
 # Layout files that the checks read
 PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
@@ -44,7 +45,8 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_FLAGS ?=
 
 # Steps of the test command, in order
-CHECK_STEPS ?= signoff-checks eco01-signoff-checks g1200-signoff-checks g1200lp-signoff-checks g1200lp-read-capture synth place equivalence early check-floorplan scan-shift check-targets
+CHECK_STEPS ?= signoff-checks eco01-signoff-checks g1200-signoff-checks g1200lp-signoff-checks g1200lp-read-capture spare-signoff-checks \
+	eco02-signoff-checks synth place equivalence early check-floorplan scan-shift check-targets
 
 # The project's own checks beside the sign-off command
 OWN_CHECKS ?= check-floorplan coef-path coef-path-netlist xreset scan-shift check-targets stripe-align clones views-check \
@@ -89,13 +91,16 @@ check:
 	@! grep -q '^FAIL' $(BUILD)/check/steps.txt
 
 # Everything, from a clean checkout to GDS and the whole sign-off of release 1.0, of ECO 01
-# (release 1.1), of speed grade 1200 (release 1.2) and of the power-recovered grade (release 1.3)
+# (release 1.1), of speed grade 1200 (release 1.2), of the power-recovered grade (release 1.3),
+# and of the spare-cell base and ECO 02 (release 1.4)
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory eco01-signoff || status=1; \
 	$(MAKE) --no-print-directory g1200-signoff || status=1; \
 	$(MAKE) --no-print-directory g1200lp-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	$(MAKE) --no-print-directory eco02-signoff || status=1; \
 	exit $$status
 
 # Release 1.0 alone
