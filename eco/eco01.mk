@@ -96,6 +96,7 @@ eco01-signoff: eco01-synth eco01-layout eco01-handoff
 	status=0; \
 	signoff run $(ECO01_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco01-own-checks || status=1; \
+	$(MAKE) --no-print-directory patch-faults-eco01 || status=1; \
 	exit $$status
 
 # Lock, design and bench checks of the patched copy, for every landing

@@ -57,6 +57,7 @@ g1200lp-signoff: g1200lp-handoff $(FINAL_DEF)
 	status=0; \
 	signoff run $(G1200LP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory g1200lp-own-checks || status=1; \
+	$(MAKE) --no-print-directory patch-faults-g1200lp || status=1; \
 	exit $$status
 
 # Lock, design and bench checks of the copy, for every landing
