@@ -26,7 +26,8 @@ module crossings_tb;
   localparam logic [7:0] ADDR_NT_INDEX = 8'h10;
   localparam logic [7:0] ADDR_NT_DATA = 8'h14;
   localparam logic [7:0] ADDR_UNUSED = 8'h40;
-  localparam logic [7:0] ADDR_GAP = 8'h18;
+  // A gap in the map of every release: 0x18 is NT_LOCK from release 1.4 on
+  localparam logic [7:0] ADDR_GAP = 8'h1C;
 
   // Counts, named as in the access latency table
   localparam int SNAPSHOT = 0;
