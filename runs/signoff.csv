@@ -77,3 +77,43 @@ tnr_g1200lp,setup_slack_ns,0.020884
 tnr_g1200lp,synth_cells,54019
 tnr_g1200lp,timed_endpoints,59434
 tnr_g1200lp,wire_length_um,374226
+tnr_g1200lp-eco02,bench_cycles,42801
+tnr_g1200lp-eco02,bench_latency_cycles,3
+tnr_g1200lp-eco02,bench_latency_rows,12.01
+tnr_g1200lp-eco02,bench_msamples_per_s,600
+tnr_g1200lp-eco02,bench_power_from_ns,12167
+tnr_g1200lp-eco02,bench_power_to_ns,28498
+tnr_g1200lp-eco02,bench_samples_per_kcycle,500
+tnr_g1200lp-eco02,cell_area_um2,10369.1
+tnr_g1200lp-eco02,core_area_um2,28964
+tnr_g1200lp-eco02,die_area_um2,30485
+tnr_g1200lp-eco02,excepted_endpoints,488
+tnr_g1200lp-eco02,exceptions,14
+tnr_g1200lp-eco02,hold_slack_ns,0.006288
+tnr_g1200lp-eco02,max_delays_ns,0.833
+tnr_g1200lp-eco02,period_ns,0.833
+tnr_g1200lp-eco02,power_mw,69.0729
+tnr_g1200lp-eco02,setup_slack_ns,0.02425
+tnr_g1200lp-eco02,synth_cells,54282
+tnr_g1200lp-eco02,timed_endpoints,59438
+tnr_g1200lp-eco02,wire_length_um,377930
+tnr_g1200lp-spare,bench_cycles,42801
+tnr_g1200lp-spare,bench_latency_cycles,3
+tnr_g1200lp-spare,bench_latency_rows,12.01
+tnr_g1200lp-spare,bench_msamples_per_s,600
+tnr_g1200lp-spare,bench_power_from_ns,12167
+tnr_g1200lp-spare,bench_power_to_ns,28498
+tnr_g1200lp-spare,bench_samples_per_kcycle,500
+tnr_g1200lp-spare,cell_area_um2,10369.1
+tnr_g1200lp-spare,core_area_um2,28964
+tnr_g1200lp-spare,die_area_um2,30485
+tnr_g1200lp-spare,excepted_endpoints,488
+tnr_g1200lp-spare,exceptions,14
+tnr_g1200lp-spare,hold_slack_ns,0.006288
+tnr_g1200lp-spare,max_delays_ns,0.833
+tnr_g1200lp-spare,period_ns,0.833
+tnr_g1200lp-spare,power_mw,69.0719
+tnr_g1200lp-spare,setup_slack_ns,0.023186
+tnr_g1200lp-spare,synth_cells,54019
+tnr_g1200lp-spare,timed_endpoints,59434
+tnr_g1200lp-spare,wire_length_um,377219

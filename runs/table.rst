@@ -45,6 +45,9 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 24-g1200lp-signoff 8f03acc  sign-off       +20.9      0   +6.0      n/a      0         not kept
 25-record          682802a  sign-off       +20.9      0   +6.0      2        0         16,597
 26-release         0be73f6  release        +20.9      0   +6.0      2        0         16,597
+27a-spare-base     406c055  sign-off       +24.5      0   +8.0      2        0         not kept
+27b-spare-base     fc78c9f  sign-off       +23.2      0   +6.3      1        0         16,843
+28-eco02           27f6cfa  sign-off       +24.3      0   +6.3      n/a      0         16,843
 ================== ======== ============== ========== === ========= ======== ========= ==========
 
 Runs 20 and 21 are ``20-g1200lp-gates-sized`` and ``21-g1200lp-hold-extra``. The overflow of runs
@@ -55,3 +58,7 @@ sign-off was stopped after its parasitics check failed. Run 22's figures are tho
 power-recovered grade, whose DEF equals run 21's. Runs 25 and 26 give the figures of the power-recovered grade,
 whose DEF equals run 24's; their overflow is two tracks on two gcell edges after global routing,
 which detailed routing cleared.
+
+Runs 27a and 27b share the record ``27-spare-base``. They are the spare-cell base of release 1.4 before and after the register tree was
+evened out after the SRAM clock step; their overflow is tracks on gcell edges after global routing,
+which detailed routing cleared. Run 28 is ECO 02 on run 27b's base, whose area it keeps.
