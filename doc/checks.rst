@@ -1110,3 +1110,176 @@ crossing-counts     12 counts within the document's range at 833 ps
 read-capture        12 of 12 runs pass, no read-capture assertion fails
 read-capture-faults 6 of 6 planted faults caught by their assertions
 =================== ===============================================================
+
+Checks on the spare-cell base
+-----------------------------
+
+You run the own checks on the spare-cell base with ``make spare-own-checks``,
+which works as ``make g1200lp-own-checks`` does, with ``BUILD`` set to
+``build/spare/checks``, the power-recovered grade's copy and synthesized
+netlist, and the base's routed netlist, databases, views and
+``build/signoff/tnr_g1200lp-spare``. Beside the grade's checks it runs
+spare-stage-faults.
+
+Spare cells in the checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare's instance name begins with ``spare_``, its inputs are tied low
+by its island's tie cell, and its outputs are open. The checks that look at
+every register or scan flop leave out exactly that prefix, each with its
+reason, and still fail on a spare that a stage clocked or put on a chain
+(design review, finding M1):
+
+========================= ===================================================
+check                     spare flops
+========================= ===================================================
+placement constraint      each spare flop must be listed as an unclocked
+check                     register by the placement stage's check_setup and
+                          is then left out; a spare flop missing from that
+                          list has a clock and fails
+scan restitch             left out of the scan flops that the clock trees
+                          must reach; a spare that a tree reaches fails the
+                          count
+spare list                every stage lists each spare's master, place,
+                          status and pins and fails if a line differs from
+                          the placement stage's list
+clones                    left out while the clock pin is on a tie-low cell;
+                          a spare with any other clock fails
+check-floorplan           left out of ``scan_flops`` and ``scan_chains`` while
+                          every input is on a tie-low cell; a chain walk that
+                          reaches a spare fails
+scan-shift                left out of the chains' membership; a chain that
+                          reaches a spare fails
+========================= ===================================================
+
+``make spare-stage-faults`` loads the base's placed database and plants one
+fault on ``spare_0_sdfh_0`` at a time (``tests/spare_cells/stage_faults.tcl``):
+its clock on cfg_clk, its SI on a register port flop's QN, or a move of one
+site. A clean base passes both the constraint check and the spare list, a
+clocked spare fails both, and a chained or moved spare fails the list. The
+clone, floorplan and scan-shift checks were shown to fail once on inputs
+that ``tests/spare_cells/plant.tcl`` makes from release 1.3's routed layout
+(``tests/spare_cells/README.rst``): a spare clocked from a leaf failed clones
+and check-floorplan, and a spare spliced into chain 2 failed check-floorplan
+and scan-shift, while the good copy and release 1.3 itself passed with the
+same results as before.
+
+Results
+~~~~~~~
+
+On the base of run 27 (27b) every check passed:
+
+=================== ===============================================================
+check               result
+=================== ===============================================================
+check-floorplan     11 passed, 14,309 scan flops on 8 chains, 112 spare flops left out
+coef-path           15 cycles against 18, and 15 with the tables apart
+coef-path-netlist   15 cycles at the ports of the routed netlist, clk at 834 ps
+xreset              no unknown output
+scan-shift          eight chains, 2,022 flops on each clk chain, 155 on chain 7,
+                    112 spare flops on none
+check-targets       starting utilization 55.1%, SLVT 9.2% (5,471 of 59,418 cells)
+stripe-align        stripe D blended with its own stream, no beat wrong
+clones              14,309 registers on both sides, 112 spare flops left out
+views-check         ports within 8.2 ps of the base's sign-off
+mutant-lockstep     48 of 48 runs at 833 ps, no output differing
+mutant-proof        proved by k-induction
+crossing-counts     12 counts within the document's range at 833 ps
+read-capture        12 of 12 runs pass, no read-capture assertion fails
+read-capture-faults 6 of 6 planted faults caught by their assertions
+spare-stage-faults  4 of 4 cases as expected
+=================== ===============================================================
+
+Checks on ECO 02
+----------------
+
+You run the own checks on ECO 02 with ``make eco02-own-checks``, with
+``BUILD`` set to ``build/eco02/checks`` and every input taken from
+``build/eco02``: the patched copy, its synthesized and routed netlists, the
+ECO's database and views, and ``build/signoff/tnr_g1200lp-eco02``. The
+floorplan targets are read from the base's floorplan database, which the ECO
+keeps. scan-shift traces the chains of the ECO's netlist, so it shifts
+through the cfg_clk chain in its new order, with LOCK spliced in ahead of
+``u_regs.reg_rdata[16]``. clones reads LOCK under the name that synthesis of
+the patched RTL gives it. The crossing counts' testbench takes 0x1C as the
+gap in the map, since 0x18 is NT_LOCK in release 1.4.
+
+On the ECO of run 28 every check passed:
+
+=================== ===============================================================
+check               result
+=================== ===============================================================
+check-floorplan     11 passed, 14,310 scan flops on 8 chains, 111 spare flops left out
+coef-path           15 cycles against 18, and 15 with the tables apart
+coef-path-netlist   15 cycles at the ports of the routed netlist, clk at 834 ps
+xreset              no unknown output
+scan-shift          eight chains, 2,022 flops on each clk chain, 156 on chain 7
+check-targets       starting utilization 55.1%, SLVT 9.2%
+stripe-align        stripe D blended with its own stream, no beat wrong
+clones              14,310 registers on both sides, 111 spare flops left out
+views-check         ports and insertion within the tolerances of the ECO's sign-off
+mutant-lockstep     48 of 48 runs at 833 ps, no output differing
+mutant-proof        proved by k-induction
+crossing-counts     12 counts within the document's range at 833 ps
+read-capture        12 of 12 runs pass, no read-capture assertion fails
+read-capture-faults 6 of 6 planted faults caught by their assertions
+=================== ===============================================================
+
+Tests of patched lines
+----------------------
+
+The sign-off's draw of 50 mutants seldom lands in lines that a patch adds:
+it put none in ECO 01's lines, and one in release 1.3's patches. The own
+check patch-faults plants faults in exactly those lines. Each fault inverts
+or sticks one term of a line that a patch adds (a gate's enable, its reset or
+test-enable term, a select, a decode bit, a read-back), in a fresh copy of
+the release, and must either fail a testbench run in the four-state
+simulator, or be proved by k-induction to change no output of its unit (a
+power-only fault). The faults, the runs that catch each and the proofs are
+in ``tests/patch_faults/``.
+
+A fault's entry may list it as a survivor, with its reason. Such a fault must
+survive every run, and the check prints it as a listed miss; a listed
+survivor that a run catches, or a survivor that is not listed, fails the
+check. The check also fails on a fault whose text is not found once in the
+copy, on a line that its patch did not add, and on a power-only fault whose
+proof gives a counterexample or no answer; each was seen to fail once on a
+changed list.
+
+============================ ======== ======== =========== ============================
+target                       faults   caught   power-only  listed survivors
+============================ ======== ======== =========== ============================
+``patch-faults-eco01``       24       23       0           1
+(release 1.1)
+``patch-faults-g1200lp``     39       14       23          2
+(release 1.3)
+``patch-faults-eco02``       82       56       24          2
+(release 1.4, every patch)
+============================ ======== ======== =========== ============================
+
+The survivors:
+
+- ECO 01's write enable of table 0 with SINGLE stuck at 1: a write to both
+  tables with TABLE = 1 and SINGLE = 0 misses table 0. Release 1.1's
+  testbench never makes that write and is held. Release 1.4's testbench makes
+  it in the regs run and catches the fault.
+- Release 1.3's open-row read and write gates, each with the term that opens
+  it as its enable falls stuck at 0: the port stays clocked one cycle less
+  after an access, so the fault can only cost power, but the proof by plain
+  k-induction is undecided, since the enable registers differ. These two stay
+  listed in releases 1.3 and 1.4.
+
+ECO 02's own lines are all caught or proved. One fault there, the read-back
+of LOCK also enabled on a write, first survived every run, because no run
+looked at reg_rdata with a write's acknowledge. Release 1.4's testbench now
+checks that reg_rdata is 0 with every write's acknowledge, and catches it in
+rstclk.
+
+The power-only proofs compare the unit with and without the fault from equal
+registers, the macros' memories as whole arrays. An SRAM wrapper's read data
+is compared only in the cycle after an access, because the model makes it
+unknown in the others, so those proofs also rest on the read-capture
+assertions, which simulation checks. A fault on a test-enable term is proved
+with scan_en low, where it only opens the gate. In shift mode it would stop
+the flops behind the gate, and no check plants it there: the scan-shift check
+shifts the real netlist only. This is a listed weakness of the check.

@@ -7,9 +7,10 @@ R13 come from that review of the plan, S1 to S3 from a second review of the
 stream and register rules, A1 to A5 from the review of the stripe numbers
 that fixed S1, E1 to E3 from the review of ECO 01, the read select for
 the second noise table, G1 to G5 from the review of speed grade 1200,
-clk at 1.2 GHz, and P1 to P5 from the review of the grade's power recovery
-(release 1.3). The last column names the testbench run or the check that
-covers the finding.
+clk at 1.2 GHz, P1 to P5 from the review of the grade's power recovery
+(release 1.3), and M1 to M3 from the review of the spare-cell base and the
+metal-only ECO 02 (release 1.4). The last column names the testbench run or
+the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,43 @@ covers the finding.
        gates.
      - power by unit and the open-row registers' power before and after
        (run 19); the enable slack of every gate at SS (runs 21 and 25)
+   * - M1
+     - Spares were exempt only from scan stitching. The placement stage's
+       constraint check lists the spare flops' tied clock pins as unclocked
+       registers and stops, the clone check fails on registers without a
+       synthesized name, and the floorplan check fails its scan items on
+       flops with a tied scan enable and on scan flops in no chain. In ECO 02
+       the used flop keeps its spare name, so the clone check fails there too.
+     - serious
+     - Every spare's name begins with ``spare_``. The placement stage's
+       constraint check, the scan restitch, the clone check, the floorplan
+       check's scan items and the scan-shift trace leave out exactly that
+       prefix and still fail on a spare that is clocked or on a chain. The
+       used spare flop is renamed to the patched RTL's synthesized register
+       name.
+     - spare-stage-faults (constraint check and spare list, clocked, chained
+       and moved spares) and the planted inputs of tests/spare_cells (clone,
+       floorplan and scan-shift checks); clones and scan-shift on the base's
+       and ECO 02's netlists (run 28)
+   * - M2
+     - With LOCK in CTRL bit 1, the write that stops the block (CTRL = 0)
+       clears the lock, a write of all ones locks the tables unnoticed, and a
+       refusal for the lock looks like one for a busy block.
+     - serious
+     - LOCK is bit 0 of a register of its own, NT_LOCK at 0x18, and STATUS
+       bit 2 shows LOCKED.
+     - regs (lock written while enabled, kept by the stop write, locked writes
+       refused with the latency of a refusal for ENABLE, unlock, STATUS
+       read), rstclk and rstcfg; sign-off bench of ECO 02 (run 28)
+   * - M3
+     - The spare gates are dont_touch, and rewiring a pin of a dont_touch
+       instance stops the edit. Lowering the top routing layer on a routed
+       database stops at the old guides, and the router also moves
+       neighbouring wires, with hold at FF at +6.0 ps.
+     - minor
+     - Each used spare and its tie net have dont_touch cleared first. Only
+       the changed nets are routed again, and the frozen table bounds the nets
+       rerouted.
+     - frozen (base_layers, no change) and nets_rerouted 44 of 44; hold at FF
+       in both modes in ECO 02's sign-off (run 28). The route was not held to
+       the lower metal: it changed M1 to M7.

@@ -356,3 +356,61 @@ corner loaded, and are read the same way. The views-check reads them back
 against the grade's sign-off (checks document, section Checks on the
 power-recovered grade). ``make handoff``, ``make eco01-handoff`` and
 ``make g1200-handoff`` still build the views of releases 1.0, 1.1 and 1.2.
+
+Release 1.4: spare-cell base and ECO 02
+---------------------------------------
+
+Release 1.4 comes as two signed-off databases. The spare-cell base is the
+power-recovered grade laid out anew with 56 islands of spare cells: its base
+layers are the ones that the chip tapes out. ECO 02, the table lock, is its
+metal revision, made from 21 of those spares. Both keep release 1.3's clocks,
+port budgets, outline, ports, pin shapes and pin order, so either takes
+release 1.3's place without a change at the top.
+
+For the chip the base differs from release 1.3 in its clock arrivals and its
+cell count, and ECO 02 adds one register to the register port:
+
+=========================================== ============= ============= =============
+figure                                      release 1.3   base          ECO 02
+=========================================== ============= ============= =============
+power at TT on the workload, mW             69.7          69.07         69.07
+static IR drop, VDD and VSS                 1.53%, 1.54%  1.52%, 1.54%  1.52%, 1.54%
+clk insertion delay, mean (SS), ps          238           228           228
+cfg_clk insertion delay (SS), ps            93            102           102
+clk skew (SS), ps                           38            27            27
+port register spread (SS), ps               21            9.5           9.5
+worst setup at SS, hold at FF, ps           +20.9, +6.0   +23.2, +6.3   +24.3, +6.3
+cells placed                                58,093        59,418        59,418
+of which spare cells and their ties         none          952           931 unused
+=========================================== ============= ============= =============
+
+The figures of the base and ECO 02 are from the sign-offs of runs 27 and 28
+(working tree of commits fc78c9f and 27f6cfa).
+
+What ECO 02 changes for the chip:
+
+- The register port gains NT_LOCK at 0x18 and STATUS.LOCKED (interface
+  document, section Changes in release 1.4). Firmware that loads the noise
+  tables for a scene sets LOCK, and a table write then completes at once
+  with reg_err, with the latency of a write refused while ENABLE is 1.
+  NT_LOCK is reset by cfg_rst_n and kept through rst_n alone.
+- The LOCK register is a spare scan flop on the cfg_clk leaf beside the
+  register port, spliced into chain 7 just ahead of
+  ``u_regs.reg_rdata[16]``. Chain 7 grows from 155 to 156 flops. The test
+  program takes the chains' lengths and polarities from ECO 02's own chain
+  report.
+- A revision of the base to ECO 02 changes 13 masks: M1 to M7 and the vias
+  V1 to V6. No base layer changes, no cell is added, removed, moved or
+  resized, and 44 nets are routed again. The used spares and the masks are listed by
+  ``make eco02-report``.
+- The spares that ECO 02 leaves unused (931 cells, with their ties) stay
+  available for a further revision. The five AND2 spares nearest the
+  register port are used.
+
+The views of the base and of ECO 02 are built with ``make spare-handoff``
+into ``build/spare/handoff/`` and ``make eco02-handoff`` into
+``build/eco02/handoff/``. They are the files of section Hand-off views,
+each timing model written in a session with one corner loaded, and the
+views-check reads each back against its own sign-off (checks document,
+sections Checks on the spare-cell base and Checks on ECO 02): the base's
+ports agree within 8.2 ps.

@@ -258,12 +258,12 @@ Access rules
 
 The requester holds reg_req, reg_we, reg_addr and reg_wdata until reg_ack,
 which is high for exactly one cycle. reg_err and reg_rdata are valid in that
-cycle. A new request is taken only after reg_req has been seen low, so the
-requester drops reg_req for at least one cycle between accesses. Table
-accesses wait for a handshake with the clk domain, which carries INDEX, TABLE
-and SINGLE with the request, so the acknowledge latency depends on the access.
-It counts from the cfg_clk edge that takes the request to the edge at which
-you see reg_ack:
+cycle, and reg_rdata is 0 with the acknowledge of a write. A new request is
+taken only after reg_req has been seen low, so the requester drops reg_req for
+at least one cycle between accesses. Table accesses wait for a handshake with
+the clk domain, which carries INDEX, TABLE and SINGLE with the request, so the
+acknowledge latency depends on the access. It counts from the cfg_clk edge
+that takes the request to the edge at which you see reg_ack:
 
 ============================================================= =========================
 access                                                        cfg_clk cycles to reg_ack

@@ -657,3 +657,55 @@ flags, each behind one gate that opens when the group loads, when its
 enables fall back to zero, and in reset. They change in about 9% of the
 workload's cycles. The other groups would save about 1 mW together and add
 enable paths to a grade with little setup margin, so they keep a free clock.
+
+Spare-cell base
+---------------
+
+Release 1.4 is the power-recovered grade laid out anew with spare cells, so
+that a late change can be made in metal and vias alone on the same
+base-layer masks. The base keeps release 1.3's design, function, clocks,
+targets, outline, ports, pin shapes and pin order, and every limit of the
+power-recovered grade applies to it.
+
+=========================================== ==================================
+item                                        spare-cell base
+=========================================== ==================================
+islands                                     56, on a 20 um grid, each 16 spare
+                                            cells and a tie cell
+spare cells                                 896, with 56 tie cells 952 (1.6%
+                                            of the placed cells)
+kinds in each island                        INVx1, INVx2, 2 NAND2x1, 2 NOR2x1,
+                                            AOI21x1, OAI21x1, AOI22x1,
+                                            XOR2x1, XNOR2x1, AND2x2, OR2x2,
+                                            BUFx8, 2 SDFHx1
+=========================================== ==================================
+
+The islands stand on a grid of 20 um, centred on the core with its outer
+points at least 5 um inside it, the register port's region under the north
+edge and the output's under the east edge included. A point that falls in a
+macro's halo, or within 2 um of it, is moved to the nearest clear place
+within a quarter pitch or left out (14 of 70 points). Half of the
+standard-cell area has an island within 8 um, 95% within 13 um, and all of
+it within 34 um (at the west edge beside the SRAM columns). The islands are placed
+and fixed after the first global placement, once the chains are stitched, so
+that the timing-driven placement sets the logic around them.
+
+Every spare input is tied low by the island's own tie cell, so no input
+floats and every output is constant. The outputs are left open. The spare
+gates and the tie nets are dont_touch, so that the repairs leave them. The
+spare flops are not, because that stops the tree builder, and the flow
+leaves them by name instead: their clock, data, scan input and scan enable
+are tied, they take no clock power, and they sit on no chain. Every spare's
+instance name begins with ``spare_``. Each stage lists the spares by name,
+master, place and pins, and fails if one has changed against the list of the
+placement stage. The checks that look at every register or scan flop leave
+out exactly that prefix, and each fails on a spare that is clocked or on a
+chain (checks document, section Checks on the spare-cell base).
+
+The base evens out the register tree again after the SRAM clock step. In
+release 1.3 the feeds of the climbing SRAM clock gates load shared nets high
+in the west half of the clk tree, and the clk port registers below them
+arrive 12.9 ps after the mean at SS.
+
+Table lock (ECO 02) is made on the base's routed database in metal alone,
+from 21 of its spare cells (section Table lock (ECO 02)).
