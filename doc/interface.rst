@@ -205,16 +205,21 @@ address name        access fields
 ======= =========== ====== =========================================================
 0x00    CTRL        RW     [0] ENABLE, reset 0
 0x04    ROWS        RW     [12:0] stripe height H, reset 2160
-0x08    STATUS      RO     [0] IDLE, [1] BUSY, [15:8] SNAP_COUNT, reset 0
+0x08    STATUS      RO     [0] IDLE, [1] BUSY, [2] LOCKED (1.4), [15:8] SNAP_COUNT,
+                           reset 0
 0x0C    UNDERRUNS   RO     [31:0] underrun blocks, saturating, reset 0
 0x10    NT_INDEX    RW     [5:0] INDEX, coefficient index of a table access, reset 0
                            [8] TABLE, table of a read or single write, reset 0 (1.1)
                            [9] SINGLE, write table TABLE alone, reset 0 (1.1)
 0x14    NT_DATA     RW     [27:0] {b, a} of entry INDEX of the noise tables
+0x18    NT_LOCK     RW     [0] LOCK, table writes refused, reset 0 (1.4)
 ======= =========== ====== =========================================================
 
 Fields marked 1.1 are new in release 1.1. Release 1.0 has no TABLE or SINGLE,
 so bits 8 and 9 of NT_INDEX read as 0 there and writes to them are ignored.
+NT_LOCK and STATUS.LOCKED are new in release 1.4 (ECO 02). Releases 1.0 to
+1.3 answer an access at 0x18 with reg_err, and read bit 2 of STATUS as 0.
+LOCKED equals LOCK.
 
 Fields not listed read as 0 and ignore writes. IDLE is set while ENABLE is 0
 and no stripe is in progress, and BUSY while a stripe is in progress. A stripe
@@ -253,6 +258,18 @@ so you must load all 64 entries of both tables before the first stripe is
 enabled. INDEX, TABLE and SINGLE are reset to 0 by cfg_rst_n and keep their
 values through rst_n alone, like every other register.
 
+From release 1.4 you can lock the tables once they are loaded for a scene,
+so that a stray write while the block is stopped between sequences cannot
+change them. While NT_LOCK.LOCK is 1, an NT_DATA write completes at once with
+reg_err and changes no table, with the latency of a write refused while
+ENABLE is 1. NT_DATA reads, NT_INDEX writes and every other access behave as
+without the lock. A write to NT_LOCK is taken at any time, while ENABLE is 1
+too, and only its bit 0 is kept. LOCK is reset to 0 by cfg_rst_n and keeps
+its value through rst_n alone, so the stop write (CTRL = 0) leaves it set.
+A refusal for the lock and one for a busy block both give reg_err, so a
+driver that waits for a table access to complete without reg_err reads
+STATUS.LOCKED first.
+
 Access rules
 ~~~~~~~~~~~~
 
@@ -272,6 +289,8 @@ CTRL, ROWS, STATUS, UNDERRUNS, NT_INDEX                       1
 bad address, write to a read-only register                    1
 bad ROWS value                                                1
 NT_DATA while ENABLE = 1                                      1
+NT_DATA write while LOCK = 1 (1.4)                            1
+NT_LOCK (1.4)                                                 1
 NT_DATA at the first three cfg_clk edges after rst_n falls    1 to 4, with reg_err
 NT_DATA later while rst_n is asserted                         1
 NT_DATA at the first cfg_clk edge after a short rst_n pulse   2 to 3, with reg_err
@@ -368,8 +387,9 @@ Table access and block processing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A read or write of NT_DATA is granted only while CTRL.ENABLE is 0, no stripe
-is in progress and no snapshot is pending. Otherwise it completes with reg_err
-and has no effect, so every block of a stripe sees one table. Because STATUS
+is in progress and no snapshot is pending, and from release 1.4 a write only
+while NT_LOCK.LOCK is 0. Otherwise it completes with reg_err and has no
+effect, so every block of a stripe sees one table. Because STATUS
 is refreshed only by a handshake, you wait for the block to go idle by
 repeating the table access until it completes without reg_err.
 
@@ -492,3 +512,26 @@ cfg_clk cycles are unchanged.
 The shortest legal pulse of rst_n is four clk periods, which is 3.3 ns at
 1.2 GHz. The port budgets keep their share of the clk period (Causeway-TNR
 specification, section Speed grade 1200).
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is the power-recovered grade (release 1.3) laid out with spare
+cells, and ECO 02 made on it in metal alone: one register at the register
+port, the table lock.
+
+======================== ================================ ================================
+behaviour                release 1.3                      release 1.4
+======================== ================================ ================================
+access at 0x18           reg_err                          NT_LOCK, LOCK in bit 0
+STATUS bit 2             reads 0                          LOCKED, equal to LOCK
+NT_DATA write            refused while ENABLE is 1        refused while ENABLE or LOCK
+                                                          is 1
+======================== ================================ ================================
+
+LOCK has an address of its own because CTRL is written whole for every
+stripe, and the write that stops the block would clear a lock bit there.
+The ports, the other registers, the access rules, the acknowledge latencies
+and every cycle count at the ports are release 1.3's. A driver written for
+release 1.3 works unchanged on 1.4 as long as it never writes 0x18 and
+ignores bit 2 of STATUS.

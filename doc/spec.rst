@@ -709,3 +709,41 @@ arrive 12.9 ps after the mean at SS.
 
 Table lock (ECO 02) is made on the base's routed database in metal alone,
 from 21 of its spare cells (section Table lock (ECO 02)).
+
+Table lock (ECO 02)
+-------------------
+
+ECO 02 lets the firmware lock the noise tables once it has loaded them for a
+scene, so that a stray write from the register fabric's other master, while
+the block is stopped between sequences, cannot change them. It adds one
+register in the register port's cfg_clk domain, NT_LOCK at 0x18 with LOCK in
+bit 0, and shows it as STATUS bit 2 (LOCKED). While LOCK is 1, an NT_DATA
+write is refused at once with reg_err, in the same cycle count as a write
+refused while ENABLE is 1, and changes no table. LOCK is reset by cfg_rst_n
+and kept through rst_n alone, like the port's other registers. The interface
+document gives the rules (sections Noise tables and Changes in release 1.4).
+
+The change is the register, its load and reset, the decode of 0x18, the
+read-back into NT_LOCK and STATUS, and one more term in the refusal of table
+writes, all in cfg_clk, with no new crossing. It is written as RTL and
+testbench patches on release 1.3's copy (``eco/02-table-lock``), and the
+patched RTL is synthesized on its own. On the spare-cell base's routed
+database the difference is then made from spare cells alone:
+
+====================================== ==========================================
+item                                   ECO 02 on the base
+====================================== ==========================================
+LOCK register                          a spare scan flop 4.5 um from the register
+                                       port, on the nearest cfg_clk leaf and scan
+                                       enable, spliced into the cfg_clk chain and
+                                       renamed to its synthesized name
+gates                                  20 spare gates, the farthest 23.5 um from
+                                       the register port
+cells added, removed, moved, resized   none (the renamed flop aside)
+nets routed again                      44
+masks changed                          M1 to M7 and V1 to V6
+====================================== ==========================================
+
+Each used spare has its dont_touch cleared before it is rewired, and the tie
+connections that it leaves are removed. The changed nets alone are routed
+again, and the base layers stay the base's.
