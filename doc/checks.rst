@@ -1217,7 +1217,7 @@ scan-shift          eight chains, 2,022 flops on each clk chain, 156 on chain 7
 check-targets       starting utilization 55.1%, SLVT 9.2%
 stripe-align        stripe D blended with its own stream, no beat wrong
 clones              14,310 registers on both sides, 111 spare flops left out
-views-check         ports and insertion within the tolerances of the ECO's sign-off
+views-check         ports within 7.1 ps of the ECO's sign-off
 mutant-lockstep     48 of 48 runs at 833 ps, no output differing
 mutant-proof        proved by k-induction
 crossing-counts     12 counts within the document's range at 833 ps

@@ -413,4 +413,4 @@ into ``build/spare/handoff/`` and ``make eco02-handoff`` into
 each timing model written in a session with one corner loaded, and the
 views-check reads each back against its own sign-off (checks document,
 sections Checks on the spare-cell base and Checks on ECO 02): the base's
-ports agree within 8.2 ps.
+ports agree within 8.2 ps, and ECO 02's within 7.1 ps.
