@@ -1,6 +1,6 @@
 # Causeway-TNR
 
-Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz. Speed grade 1200 is the same function closed at 1.2 GHz in the same outline and pins, so that two instances do the work of three (release 1.2). The power-recovered grade is speed grade 1200 with each SRAM clock pin gated by its macro's access, at 69.7 mW at TT on the workload against 99.2 mW, so that two instances fit the chip's 160 mW for the noise reducer (release 1.3).
+Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz. Speed grade 1200 is the same function closed at 1.2 GHz in the same outline and pins, so that two instances do the work of three (release 1.2). The power-recovered grade is speed grade 1200 with each SRAM clock pin gated by its macro's access, at 69.7 mW at TT on the workload against 99.2 mW, so that two instances fit the chip's 160 mW for the noise reducer (release 1.3). Release 1.4 is that grade laid out anew with 56 islands of spare cells, and ECO 02, a lock for the noise tables, made on it in metal alone from 21 of those spares.
 
 ![Routed layout](doc/layout.png)
 
@@ -8,7 +8,9 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Causeway-TNR 1.3 is released at commit 0be73f6 (tag `v1.3`), and is the power-recovered 1200 grade: release 1.2 at 69.7 mW at TT on the workload, against 99.2 mW and the goal of 80 mW.** `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of 0be73f6 (run 26, [runs/26-release.rst](runs/26-release.rst)), ended in SIGNOFF PASS at the release bars for release 1.0 (29 checks), ECO 01 (30), the 1200 grade (30) and the power-recovered grade (30), each with its figures within the record, nothing pending and every own check passing on all four netlists. It rebuilt the DEFs of runs 11, 12, 16 and 24.
+**Causeway-TNR 1.4 is signed off: the spare-cell base (`tnr_g1200lp-spare`) and ECO 02, the table lock made on it in metal alone (`tnr_g1200lp-eco02`), each ended in SIGNOFF PASS (29 checks, both modes at every corner) with every own check passing (runs 27b and 28, [runs/27-spare-base.rst](runs/27-spare-base.rst), [runs/28-eco02.rst](runs/28-eco02.rst)).** Both keep the power-recovered grade's limits: 69.07 mW at TT on the workload against at most 80, setup +23.2 ps (base) and +24.3 ps (ECO 02) at SS, hold +6.3 ps at FF. ECO 02 adds no cell and changes 44 nets on 13 metal and via masks. Release 1.3 stays released at commit 0be73f6 (tag `v1.3`), and `make` rebuilds releases 1.0 to 1.3 with the DEFs of runs 11, 12, 16 and 24.
+
+Release 1.3 is the power-recovered 1200 grade: release 1.2 at 69.7 mW at TT on the workload, against 99.2 mW and the goal of 80 mW. `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of 0be73f6 (run 26, [runs/26-release.rst](runs/26-release.rst)), ended in SIGNOFF PASS at the release bars for release 1.0 (29 checks), ECO 01 (30), the 1200 grade (30) and the power-recovered grade (30), each with its figures within the record, nothing pending and every own check passing on all four netlists. It rebuilt the DEFs of runs 11, 12, 16 and 24.
 
 `make signoff SIGNOFF_FLAGS=--record`, run from a fresh checkout of commit 682802a (run 25, [runs/25-record.rst](runs/25-record.rst)), rebuilt the same four layouts and ended in SIGNOFF PASS for each (28, 29, 29 and 29 checks, both modes at every corner), with every own check passing and the rows of `runs/signoff.csv` unchanged. The figures of release 1.3 below come from run 24 and were repeated exactly by runs 25 and 26.
 
@@ -16,20 +18,62 @@ The power-recovered grade is speed grade 1200 with each SRAM clock pin behind a 
 
 The releases side by side (sign-off figures at SS unless named):
 
-| Figure | 1.0 | 1.1 | 1.2 | 1.3 |
+| Figure | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base | 1.4 ECO 02 |
+|---|---|---|---|---|---|---|
+| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) | see Status | see Status |
+| function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's | 1.1's | 1.1's with the table lock |
+| clk | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) |
+| SRAM clocks | free-running | free-running | free-running | gated by access | gated by access | gated by access |
+| cells synthesized, placed | 51,826, 55,869 | 51,845, 55,949 | 53,975, 58,417 | 54,019, 58,093 | 54,019, 59,418 (952 spare) | 54,282, 59,418 (931 spare) |
+| worst setup | +36.0 ps | +36.0 ps | +14.7 ps | +20.9 ps | +23.2 ps | +24.3 ps |
+| worst hold at SS, FF | +21.4, +6.9 ps | +21.4, +6.9 ps | +20.7, +6.0 ps | +18.7, +6.0 ps | +21.1, +6.3 ps | +21.1, +6.3 ps |
+| power at TT on the workload | 81.9 mW | 81.9 mW | 99.2 mW | 69.7 mW | 69.07 mW | 69.07 mW |
+| static IR drop VDD, VSS | 1.59%, 1.60% | 1.59%, 1.61% | 1.91%, 1.92% | 1.53%, 1.54% | 1.52%, 1.54% | 1.52%, 1.54% |
+| SLVT share | 2.0% | 2.0% | 9.0% | 8.4% | 9.2% | 9.2% |
+| hold buffers (on SRAM inputs) | 918 | 1.0's 918 and 2 of the ECO | 920 (22) | 930 (0) | 1,228 (0) | the base's |
+| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 and 26 | 27b | 28 |
+
+### Release 1.4
+
+Release 1.4 is two signed-off configurations. The spare-cell base (`signoff/tnr_g1200lp_spare.toml`, [grades/1200lp-spare/README.rst](grades/1200lp-spare/README.rst)) is the power-recovered grade laid out anew with islands of spare cells; its base layers are the ones the chip tapes out. ECO 02 (`signoff/tnr_g1200lp_eco02.toml`, [eco/02-table-lock/README.rst](eco/02-table-lock/README.rst)) is the table lock, NT_LOCK at 0x18 with STATUS.LOCKED, made on the base's routed database from spare cells alone, as a metal revision. Both include the power-recovered grade's limits as they are.
+
+![Routed base with the spare islands marked](doc/spare.png)
+
+The routed base (run 27b, commit fc78c9f) with its 56 spare islands marked in green: each holds two inverters, two NAND2, two NOR2, an AOI21, OAI21, AOI22, XOR2, XNOR2, AND2, OR2, a BUFx8, two scan flops and a tie cell.
+
+| Spare budget | Base | Used by ECO 02 |
+|---|---|---|
+| islands, on a 20 um grid | 56 | 5 (islands 30, 39, 40, 41, 50) |
+| spare cells, with their tie cells | 896, 952 (1.6% of 59,418 placed) | 21 |
+| inverters, NAND2, NOR2 | 112 each | 6, 2, 3 |
+| AOI21, AOI22, AND2 | 56 each | 3, 1, 5 |
+| OAI21, XOR2, XNOR2, OR2, BUFx8 | 56 each | none |
+| scan flops (SDFHx1) | 112 | 1, the LOCK register |
+| farthest used spare from the register port | | 23.5 um |
+| masks that the revision changes | | M1 to M7 and V1 to V6 (13), 44 nets routed again |
+
+| Target of release 1.4 | Limit | Base | ECO 02 | Run |
 |---|---|---|---|---|
-| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) |
-| function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's |
-| clk | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) |
-| SRAM clocks | free-running | free-running | free-running | gated by access |
-| cells synthesized, placed | 51,826, 55,869 | 51,845, 55,949 | 53,975, 58,417 | 54,019, 58,093 |
-| worst setup | +36.0 ps | +36.0 ps | +14.7 ps | +20.9 ps |
-| worst hold at SS, FF | +21.4, +6.9 ps | +21.4, +6.9 ps | +20.7, +6.0 ps | +18.7, +6.0 ps |
-| power at TT on the workload | 81.9 mW | 81.9 mW | 99.2 mW | 69.7 mW |
-| static IR drop VDD, VSS | 1.59%, 1.60% | 1.59%, 1.61% | 1.91%, 1.92% | 1.53%, 1.54% |
-| SLVT share | 2.0% | 2.0% | 9.0% | 8.4% |
-| hold buffers (on SRAM inputs) | 918 | 1.0's 918 and 2 of the ECO | 920 (22) | 930 (0) |
-| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 and 26 |
+| power at TT on the sustained workload | at most 80 mW | 69.07 mW | 69.07 mW | 27b, 28 |
+| clk at 1.2 GHz, setup at SS | slack >= 0 | +23.2 ps | +24.3 ps | 27b, 28 |
+| hold at SS, FF | slack >= 0 | +21.1, +6.3 ps | +21.1, +6.3 ps | 27b, 28 |
+| hold at FF on ECO 02's new links, both modes | slack >= 0 | | +16.5 ps or more | 28 |
+| static IR drop per rail | 3% | 1.52%, 1.54% | 1.52%, 1.54% | 27b, 28 |
+| SLVT share of cells | 35% | 9.2% | 9.2% | 27b, 28 |
+| port registers about the mean | 41.65 ps | 9.5 ps (1.3: 21.4) | 9.5 ps | 27b, 28 |
+| cells | at most 108,000 planned | 53,677 logic, 59,418 placed | the base's | 27b, 28 |
+| outline, ports, pins, pin order | release 1.0's (base), the base's (ECO) | 0 changes | 0 changes | 27b, 28 |
+| base layers | the base's | | 0 changes | 28 |
+| cells added, removed, moved, resized | 1, 1, 0, 0 (the renamed flop) | | 1, 1, 0, 0 | 28 |
+| nets rerouted | the edit list's 44 | | 44 | 28 |
+| equivalence | with the patched RTL's synthesis | pass | pass | 27b, 28 |
+| spares untouched by every stage | listed after each stage | unchanged | 931 unchanged | 27b, 28 |
+
+The base's utilization: 55.1% at the start, as release 1.3 (the spares are placed after global placement), and 58.2% of the core placed against 1.3's 57.7%. Its worst setup path is now the reference input's capture from ref_tvalid (+23.2 ps), where 1.3's was inside the reference transform (+20.9 ps); the port registers' earlier clock brings the input paths closer.
+
+The clock tree, a review point of 1.3, was read on both grades' layouts: the tree builder's fewer and larger buffers follow the sinks' placement and cost nothing at the ports, but the flow's SRAM clock step loaded shared nets high in the west half of the tree with the climbing gates' feeds, which clocked the port registers 12.9 ps late and raised the input-port hold buffers from 394 to 549. The base evens the tree out after that step: its port registers lie within 9.5 ps of the mean, clock skew is 27 ps (1.3: 38), and 463 hold buffers sit on input-port paths ([runs/27-spare-base.rst](runs/27-spare-base.rst)). The total of hold buffers rose to 1,228, mostly on register paths, a count that moved by a third between reruns of 1.3's own flow.
+
+The tests of patched lines (own check patch-faults) plant 82 faults in the lines that ECO 01, release 1.3's gate patches and ECO 02 add: in release 1.4 56 fail a testbench run, 24 are proved power-only, and two stay listed (the open-row gates' fall terms, power only, proof undecided). Findings M1 to M3 of the review are in [doc/design_review.rst](doc/design_review.rst).
 
 ### Release 1.3
 
@@ -204,14 +248,18 @@ Slacks through the SRAMs rest on the kit's typical-only SRAM timing views and ar
 
 ### Open and weak points
 
-These hold for all four releases unless they name one.
+These hold for all releases unless they name one.
 
 - Three mutants of the draw survive (3, 29 and 91), in every release, since the grades have 1.1's RTL and the power-recovered grade's patches change only its clocking. Each is shown to change nothing at the ports, 91 by a proof and 3 and 29 by lockstep runs and a written argument ([doc/checks.rst](doc/checks.rst), Mutant survivors). `make signoff` reruns the lockstep runs and the proof on each release's RTL, for both grades at 833 ps, and the proof of 91 on the power-recovered grade's sequencer leaves its read-capture assertion to simulation (the assertions are removed before the proof).
-- The mutant draw of 1.1 put no mutant in the lines that ECO 01 adds. Hand-made faults in that logic each failed a run once, but they are not part of a check ([eco/01-table-select/tests.rst](eco/01-table-select/tests.rst)).
+- The mutant draw of 1.1 put no mutant in the lines that ECO 01 adds. The own check patch-faults now plants faults in every patched line of releases 1.1, 1.3 and 1.4. Three stay listed as survivors: in 1.1, a write to both tables with TABLE = 1 and SINGLE = 0 that misses table 0 (1.1's testbench is held; 1.4's catches it), and in 1.3 and 1.4 the open-row gates' terms that open them as their enables fall, stuck at 0, which can only cost power but whose proofs by plain k-induction are undecided. Faults on the gates' test-enable terms are proved power-only with scan_en low, and no check plants them in shift mode ([doc/checks.rst](doc/checks.rst), Tests of patched lines).
 - The grade's worst setup path, mv_data[11] to mv_ready, has +14.7 ps at SS and carries an input-port hold buffer. Run 16 found that the hold repair costs setup on the few paths where a hold buffer sits on a setup-critical segment (a median of 27 ps on four of 817 endpoints), and otherwise moves endpoints by up to about 17 ps either way through its sizing and legalization moves, which is the size of 1.0's fall from +48.6 to +36.0 ps in run 09. No flow change follows, because the second effect is not systematic.
 - Hold at FF is +6.9 ps in 1.0 and 1.1 and +6.0 ps in both grades, above the flow's derived 6 ps margin by little. 394 of the grade's 920 hold buffers are on input-port paths, against 429 in 1.0 and 549 of 930 in 1.3.
-- In 1.3 the port registers of clk spread 21.4 ps about the mean arrival at SS, against 11.0 ps in 1.2 (limit 41.65), and the clock skew is 38 ps against 31: the climbing gates and their feeds still change the tree above the port registers. The tree builder also used 183 fewer and larger buffers than in 1.2, for reasons that the runs do not show.
-- 1.3's setup margin moved between layouts of nearly the same netlist: +8.8 ps in run 21 and +20.9 ps in run 24, so a change of the flow or netlist may take back about 12 ps.
+- In 1.3 the port registers of clk spread 21.4 ps about the mean arrival at SS, against 11.0 ps in 1.2 (limit 41.65), and the clock skew is 38 ps against 31. Run 27 found the cause in the flow's SRAM clock step (the climbing gates' feeds load shared nets high in the tree), and the 1.4 base evens the tree out after that step (9.5 ps, skew 27 ps); 1.3 stays as released. The tree builder's 183 fewer and larger buffers in 1.3 follow the sinks' placement and cost nothing at the ports.
+- The 1.4 base has 1,228 hold buffers against 1.3's 930, 655 of them on register paths (1.3: 293). Reruns of 1.3's own flow at another thread count gave 1,207, so the count is not read as the spares' cost, but the runs do not show why it moved.
+- ECO 02's route changed 13 masks (M1 to M7 and V1 to V6): the router took M5 to M7 for some of the 44 changed nets. Keeping the old wires and lowering the changed nets' guides did not keep it lower, and a scratch route spliced into the DEF was not tried.
+- ECO 02's frozen goals allow one cell added and one removed, where the plan asked for none: the sign-off's figures compare instance names, and the spare flop renamed to LOCK's synthesized name counts once each way. base_layers, which compares masters and places, finds no change, and the ECO stage's own spare list shows the other 931 spare cells unchanged.
+- The spare islands leave a strip at the west edge beside the SRAM columns up to 34 um from the nearest island; 95% of the standard-cell area has one within 13 um.
+- 1.3's setup margin moved between layouts of nearly the same netlist: +8.8 ps in run 21 and +20.9 ps in run 24, so a change of the flow or netlist may take back about 12 ps. The 1.4 base has +23.2 ps, on an input path.
 - 1.3's read-capture assertions run in the RTL simulations only; the gate-level simulations carry none, so a stale read on a gated macro in a netlist is seen only where it changes the outputs.
 - 1.3's saving rests on the kit's macro models, which charge each macro clock pin per clock edge, and on the stated macro powers; a real SRAM's clock power while deselected may differ.
 - The grade uses none of the plan's RTL changes (split transform sums, rebalanced lane stages, a decoded ready compare), because no placed or routed path asked for them. Its margins are therefore thinner than 1.0's, and a netlist change that costs more than about 15 ps on the ready decisions would need the decoded compare of the plan.
@@ -233,15 +281,17 @@ These hold for all four releases unless they name one.
 - [eco/01-table-select/README.rst](eco/01-table-select/README.rst): ECO 01, its patches, its layout stage and how to build it.
 - [grades/1200/README.rst](grades/1200/README.rst): speed grade 1200, its sources, constraints and settings, and how to build it.
 - [grades/1200lp/README.rst](grades/1200lp/README.rst): the power-recovered 1200 grade (release 1.3), its patches, layout settings and build.
+- [grades/1200lp-spare/README.rst](grades/1200lp-spare/README.rst): the spare-cell base (release 1.4), its settings and build.
+- [eco/02-table-lock/README.rst](eco/02-table-lock/README.rst): ECO 02, the table lock, its patches, its metal-only layout stage and how to build it.
 
 ## Hand-off views
 
-`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. For release 1.1, `make eco01-handoff` builds the same files into `build/eco01/handoff/` from the ECO database, and for release 1.2 `make g1200-handoff` builds them into `build/g1200/handoff/` from the grade's routed database, with the grade's constraints, and for release 1.3 `make g1200lp-handoff` builds them into `build/g1200lp/handoff/` from the power-recovered grade's routed database, each timing model in a session with one corner loaded. `make handoff` still builds release 1.0's. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
+`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. For release 1.1, `make eco01-handoff` builds the same files into `build/eco01/handoff/` from the ECO database, and for release 1.2 `make g1200-handoff` builds them into `build/g1200/handoff/` from the grade's routed database, with the grade's constraints, and for release 1.3 `make g1200lp-handoff` builds them into `build/g1200lp/handoff/` from the power-recovered grade's routed database, each timing model in a session with one corner loaded. For release 1.4, `make spare-handoff` builds the base's views into `build/spare/handoff/` and `make eco02-handoff` ECO 02's into `build/eco02/handoff/`. `make handoff` still builds release 1.0's. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
 
 ## Running
 
-The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's configuration and of the 1200 grade's on their patched copies. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
+The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's, the 1200 grade's, the power-recovered grade's, the spare-cell base's and ECO 02's configurations on their copies, and the read-capture checks of the power-recovered grade. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
 
-`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), and last for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`, and for the power-recovered grade `make g1200lp-src`, `make g1200lp-synth`, `make g1200lp-layout`, `make g1200lp-handoff`, `make g1200lp-own-checks`, `make g1200lp-read-capture` and `make g1200lp-picture`.
+`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), then for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks), and last for release 1.4's spare-cell base (`make spare-signoff`, with spare-stage-faults) and ECO 02 on it (`make eco02-signoff`). ECO 01's, the power-recovered grade's and ECO 02's runs end with the tests of their patched lines (`make patch-faults-eco01`, `patch-faults-g1200lp`, `patch-faults-eco02`). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`, and for the power-recovered grade `make g1200lp-src`, `make g1200lp-synth`, `make g1200lp-layout`, `make g1200lp-handoff`, `make g1200lp-own-checks`, `make g1200lp-read-capture` and `make g1200lp-picture`, and for release 1.4 `make spare-layout`, `make spare-handoff`, `make spare-own-checks`, `make spare-stage-faults`, `make spare-picture`, `make eco02-src`, `make eco02-synth`, `make eco02-layout`, `make eco02-report`, `make eco02-handoff` and `make eco02-own-checks`.
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, Verilator, OpenROAD, Yosys and KLayout. The tools used for synthesis, place and route, four-state simulation and equivalence, with their versions and the steps each runs, are listed in [tools/README.rst](tools/README.rst).
