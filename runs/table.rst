@@ -48,6 +48,8 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 27a-spare-base     406c055  sign-off       +24.5      0   +8.0      2        0         not kept
 27b-spare-base     fc78c9f  sign-off       +23.2      0   +6.3      1        0         16,843
 28-eco02           27f6cfa  sign-off       +24.3      0   +6.3      n/a      0         16,843
+29-record          6bb5727  sign-off       +24.3      0   +6.3      1        0         16,843
+30-release         a4d0681  release        +24.3      0   +6.3      1        0         16,843
 ================== ======== ============== ========== === ========= ======== ========= ==========
 
 Runs 20 and 21 are ``20-g1200lp-gates-sized`` and ``21-g1200lp-hold-extra``. The overflow of runs
@@ -61,4 +63,5 @@ which detailed routing cleared.
 
 Runs 27a and 27b share the record ``27-spare-base``. They are the spare-cell base of release 1.4 before and after the register tree was
 evened out after the SRAM clock step; their overflow is tracks on gcell edges after global routing,
-which detailed routing cleared. Run 28 is ECO 02 on run 27b's base, whose area it keeps.
+which detailed routing cleared. Run 28 is ECO 02 on run 27b's base, whose area it keeps. Runs 29 and 30 signed off all six configurations from clean checkouts
+with the DEFs of runs 11, 12, 16, 24, 27b and 28; their rows give ECO 02's figures.

@@ -8,7 +8,9 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Causeway-TNR 1.4 is signed off: the spare-cell base (`tnr_g1200lp-spare`) and ECO 02, the table lock made on it in metal alone (`tnr_g1200lp-eco02`), each ended in SIGNOFF PASS (29 checks, both modes at every corner) with every own check passing (runs 27b and 28, [runs/27-spare-base.rst](runs/27-spare-base.rst), [runs/28-eco02.rst](runs/28-eco02.rst)).** Both keep the power-recovered grade's limits: 69.07 mW at TT on the workload against at most 80, setup +23.2 ps (base) and +24.3 ps (ECO 02) at SS, hold +6.3 ps at FF. ECO 02 adds no cell and changes 44 nets on 13 metal and via masks. Release 1.3 stays released at commit 0be73f6 (tag `v1.3`), and `make` rebuilds releases 1.0 to 1.3 with the DEFs of runs 11, 12, 16 and 24.
+**Causeway-TNR 1.4 is released at commit a4d0681 (tag `v1.4`): the spare-cell base (`tnr_g1200lp-spare`) and ECO 02, the table lock made on it in metal alone (`tnr_g1200lp-eco02`).** `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of a4d0681 (run 30, [runs/30-release.rst](runs/30-release.rst)), ended in SIGNOFF PASS at the release bars for all six configurations (releases 1.0 to 1.3 with 29, 30, 30 and 30 checks, the base and ECO 02 with 30 each), with nothing open, every figure within the record and every own check passing. `make signoff SIGNOFF_FLAGS=--record` from a fresh checkout of commit 6bb5727 (run 29, [runs/29-record.rst](runs/29-record.rst)) signed off the same six with `runs/signoff.csv` unchanged. Both rebuilt the DEFs of runs 11, 12, 16, 24, 27b and 28.
+
+The figures of release 1.4 come from runs 27b and 28 ([runs/27-spare-base.rst](runs/27-spare-base.rst), [runs/28-eco02.rst](runs/28-eco02.rst)), repeated exactly by runs 29 and 30. Both configurations keep the power-recovered grade's limits: 69.07 mW at TT on the workload against at most 80, setup +23.2 ps (base) and +24.3 ps (ECO 02) at SS, hold +6.3 ps at FF. ECO 02 adds no cell and changes 44 nets on 13 metal and via masks. Releases 1.0 to 1.3 stay as released.
 
 Release 1.3 is the power-recovered 1200 grade: release 1.2 at 69.7 mW at TT on the workload, against 99.2 mW and the goal of 80 mW. `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of 0be73f6 (run 26, [runs/26-release.rst](runs/26-release.rst)), ended in SIGNOFF PASS at the release bars for release 1.0 (29 checks), ECO 01 (30), the 1200 grade (30) and the power-recovered grade (30), each with its figures within the record, nothing pending and every own check passing on all four netlists. It rebuilt the DEFs of runs 11, 12, 16 and 24.
 
@@ -20,7 +22,7 @@ The releases side by side (sign-off figures at SS unless named):
 
 | Figure | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base | 1.4 ECO 02 |
 |---|---|---|---|---|---|---|
-| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) | see Status | see Status |
+| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) | a4d0681 (`v1.4`) | a4d0681 (`v1.4`) |
 | function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's | 1.1's | 1.1's with the table lock |
 | clk | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) |
 | SRAM clocks | free-running | free-running | free-running | gated by access | gated by access | gated by access |
@@ -31,7 +33,7 @@ The releases side by side (sign-off figures at SS unless named):
 | static IR drop VDD, VSS | 1.59%, 1.60% | 1.59%, 1.61% | 1.91%, 1.92% | 1.53%, 1.54% | 1.52%, 1.54% | 1.52%, 1.54% |
 | SLVT share | 2.0% | 2.0% | 9.0% | 8.4% | 9.2% | 9.2% |
 | hold buffers (on SRAM inputs) | 918 | 1.0's 918 and 2 of the ECO | 920 (22) | 930 (0) | 1,228 (0) | the base's |
-| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 and 26 | 27b | 28 |
+| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 and 26 | 27b, repeated by 29 and 30 | 28, repeated by 29 and 30 |
 
 ### Release 1.4
 
