@@ -10,6 +10,7 @@ check_placement
 
 # Save the database, the DEF and the netlist without taps and fill
 check_spares 8_final
+report_spare_reach 8_final
 write_db $layout_dir/8_final.odb
 write_def $layout_dir/8_final.def
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $layout_dir/8_final.v

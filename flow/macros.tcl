@@ -67,7 +67,7 @@ lassign [macros_of fakeram_256x64] bank0 bank1 bank2 bank3
 set width [width_of $bank0]
 set height [height_of $bank0]
 set west_x $core_left
-set east_x [snap_x [expr {$west_x + $width + $channel_width}] up]
+set east_x [snap_x [expr {$west_x + $width + $reference_channel_width}] up]
 set upper_y [expr {$macro_y_step * ceil(($core_bottom + $height + 2 * $macro_halo) / $macro_y_step)}]
 place_at $bank1 $west_x $core_bottom MY
 place_at $bank0 $west_x $upper_y MY

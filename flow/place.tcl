@@ -91,6 +91,7 @@ if {$slvt_share > $max_slvt_share} {
 
 # List the spares, and save the database and a DEF for the checks
 check_spares 4_place
+report_spare_reach 4_place
 write_db $layout_dir/4_place.odb
 write_def $layout_dir/4_place.def
 write_verilog -remove_cells [list $tap_cell] $layout_dir/4_place.v

@@ -61,6 +61,8 @@ set core_margin 2.16
 # Macro rows step by 2.16 um, the common multiple of the row height and the M4 pitch.
 set macro_y_step 2.16
 set channel_width 20.0
+# The reference pair's channel can be set apart from the others.
+set reference_channel_width $channel_width
 set east_gap 20.0
 set macro_halo 1.08
 set row_min_width 14.0
@@ -136,8 +138,10 @@ set power_only_layers {M8 M9}
 # Placement
 set place_density 0.60
 set setup_margin 0
-# Repair and the clock tree add cells, and routing needs room above this share.
+# Repair and the clock tree add cells, and routing needs room above this share of the core, or
+# of the rows where a layout's settings measure against them.
 set max_placed_utilization 0.70
+set placed_utilization_of core
 
 # Clock tree
 # Clock wires are estimated on M5, whose resistance is under half of the platform's clock figure.

@@ -334,3 +334,76 @@ proc check_spares_after_eco {used reference} {
     }
     puts "spares: [llength $used] spares used, the other [expr {[llength [spare_insts [ord::get_db_block]]] - [llength $used] + 1}] unchanged"
 }
+
+# Distance from each standard cell to the centre of the nearest island, weighted by cell area,
+# written beside the spare list: the island count, the share within a few distances and the
+# farthest cell
+proc report_spare_reach {stage} {
+    global layout_dir spare_kinds
+    if {![info exists spare_kinds]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set sums [dict create]
+    foreach inst [spare_insts $block] {
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} continue
+        set box [$inst getBBox]
+        dict lappend sums $island [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    set centres {}
+    dict for {island points} $sums {
+        set sx 0.0
+        set sy 0.0
+        foreach point $points {
+            set sx [expr {$sx + [lindex $point 0]}]
+            set sy [expr {$sy + [lindex $point 1]}]
+        }
+        lappend centres [list [microns [expr {$sx / [llength $points]}]] [microns [expr {$sy / [llength $points]}]]]
+    }
+    set distances {}
+    set total 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match spare_* [$inst getName]] || [$master getType] ne "CORE"} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest 1e9
+        foreach centre $centres {
+            set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set total [expr {$total + $area}]
+        lappend distances [list $nearest $area [$inst getName] $x $y]
+    }
+    set distances [lsort -real -index 0 $distances]
+    set shares {}
+    foreach bound {8 12 13 20 25} {
+        set within 0.0
+        foreach entry $distances {
+            if {[lindex $entry 0] > $bound} break
+            set within [expr {$within + [lindex $entry 1]}]
+        }
+        lappend shares [format "%.1f%% within %d um" [expr {100 * $within / $total}] $bound]
+    }
+    set running 0.0
+    set p95 0.0
+    foreach entry $distances {
+        set running [expr {$running + [lindex $entry 1]}]
+        if {$running >= 0.95 * $total} {
+            set p95 [lindex $entry 0]
+            break
+        }
+    }
+    lassign [lindex $distances end] farthest area name x y
+    set line [format "spares: %d islands, %s, 95%% of the cell area within %.1f um, farthest %.1f um (%s at %.1f %.1f)" \
+        [llength $centres] [join $shares {, }] $p95 $farthest $name $x $y]
+    puts $line
+    set file [open $layout_dir/spares_reach_$stage.txt w]
+    puts $file $line
+    close $file
+}

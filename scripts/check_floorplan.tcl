@@ -82,8 +82,26 @@ foreach inst [concat $cells $macros] {
     set used [expr {$used + ($x1 - $x0) * ($y1 - $y0)}]
 }
 set utilization [expr {$used / $core_area}]
-result [expr {$utilization <= $max_placed_utilization}] utilization \
-    [format "%.1f%% of the core, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_placed_utilization}]]
+if {$placed_utilization_of eq "rows"} {
+    set row_area 0.0
+    foreach row [$block getRows] {
+        lassign [box_of $row] x0 y0 x1 y1
+        set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set cell_area 0.0
+    foreach inst $cells {
+        if {[[$inst getMaster] getName] in $fill_cells} continue
+        lassign [box_of $inst] x0 y0 x1 y1
+        set cell_area [expr {$cell_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set row_utilization [expr {$cell_area / $row_area}]
+    result [expr {$row_utilization <= $max_placed_utilization}] utilization \
+        [format "%.0f um2 of cells, %.1f%% of %.0f um2 of rows, at most %.0f%%; %.1f%% of the core with the macros" \
+            $cell_area [expr {100 * $row_utilization}] $row_area [expr {100 * $max_placed_utilization}] [expr {100 * $utilization}]]
+} else {
+    result [expr {$utilization <= $max_placed_utilization}] utilization \
+        [format "%.1f%% of the core, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_placed_utilization}]]
+}
 
 # Check that macros lie inside the core and apart, with the window pairs on the south edge
 set bad {}
@@ -167,6 +185,7 @@ result [expr {$bad eq ""}] macro_orientation [expr {$bad eq "" ? "every macro fa
 
 # Check that pairs face a channel of the planned width, with a soft blockage at each open mouth
 set spans [dict create]
+set pair_master [dict create]
 foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
     if {[$inst getOrient] ne "MY"} continue
@@ -183,6 +202,7 @@ foreach inst $macros {
             set top [expr {max($top, $old_top)}]
         }
         dict set spans $key [list $bottom $top]
+        dict set pair_master $key [[$inst getMaster] getName]
     }
 }
 set bad {}
@@ -190,7 +210,8 @@ dict for {key span} $spans {
     lassign $key left right
     lassign $span bottom top
     set width [expr {$right - $left}]
-    if {abs($width - $channel_width) > 1.0} {
+    set planned [expr {[dict get $pair_master $key] eq "fakeram_256x64" ? $reference_channel_width : $channel_width}]
+    if {abs($width - $planned) > 1.0} {
         lappend bad [format "channel at %.1f um is %.2f um wide" $left $width]
     }
     if {$top - $bottom < 4 * $mouth_depth} continue
@@ -208,7 +229,12 @@ dict for {key span} $spans {
         }
     }
 }
-result [expr {[dict size $spans] == 4 && $bad eq ""}] channels [expr {$bad eq "" ? "[dict size $spans] channels of about $channel_width um, mouths blocked" : "[dict size $spans] channels, [join $bad {, }]"}]
+if {$reference_channel_width == $channel_width} {
+    set planned_widths "of about $channel_width um"
+} else {
+    set planned_widths "of about $channel_width um, the reference pair's $reference_channel_width um"
+}
+result [expr {[dict size $spans] == 4 && $bad eq ""}] channels [expr {$bad eq "" ? "[dict size $spans] channels $planned_widths, mouths blocked" : "[dict size $spans] channels, [join $bad {, }]"}]
 
 # Check keep-outs: no cell or row within a macro's halo, and no row narrower than the tap rule allows
 set bad {}

@@ -59,11 +59,12 @@ spare-own-checks: $(G1200LP_SRC)/design.json
 SPARE_FAULTS_LAYOUT ?= $(SPARE_LAYOUT)
 SPARE_FAULTS_DIR ?= $(SPARE_CHECKS_DIR)/stage_faults
 SPARE_FAULTS_SDC ?= $(G1200LP_SRC)/constraints/func.sdc
+SPARE_FAULTS_SETTINGS ?= $(SPARE)/settings.tcl
 spare-stage-faults: $(SPARE_FAULTS_LAYOUT)/4_place.odb tests/spare_cells/stage_faults.tcl
 	@mkdir -p $(SPARE_FAULTS_DIR)
 	@failed=0; \
 	for fault in none clocked chained moved; do \
-		LAYOUT_DIR=$(SPARE_FAULTS_LAYOUT) LAYOUT_SETTINGS=$(SPARE)/settings.tcl LAYOUT_SDC=$(SPARE_FAULTS_SDC) \
+		LAYOUT_DIR=$(SPARE_FAULTS_LAYOUT) LAYOUT_SETTINGS=$(SPARE_FAULTS_SETTINGS) LAYOUT_SDC=$(SPARE_FAULTS_SDC) \
 			SPARE_FAULT=$$fault SPARE_FAULT_DIR=$(SPARE_FAULTS_DIR) \
 			$(PNR) -exit tests/spare_cells/stage_faults.tcl > $(SPARE_FAULTS_DIR)/$$fault.log 2>&1; \
 		grep -h "^stage-faults: \(PASS\|FAIL\)" $(SPARE_FAULTS_DIR)/$$fault.log || echo "stage-faults: FAIL, $$fault gave no verdict"; \
