@@ -13,6 +13,10 @@ PNR_TREE_OPTIONS = -max_skew 50
 # settings ask for it after the SRAM clock step
 PNR_TREE_EVEN = repair_clock_tree -no_timing
 
+# The router's option that keeps its hold repair to the endpoints that miss the margin, for a
+# layout whose settings ask for it
+PNR_HOLD_MISSES_ONLY = -hold_missed_only
+
 # Four-state simulation
 SIMULATE = poppy sim
 
