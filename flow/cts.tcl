@@ -354,7 +354,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
 tighten_input_hold
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts "cts: repair done at [expr {[clock seconds] - $start}] s"

@@ -68,7 +68,7 @@ if {$setup_missed} {
     repair_timing -setup -setup_margin 0
 }
 if {$hold_missed} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -43,7 +43,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -global_routing
 tighten_input_hold
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 detailed_placement

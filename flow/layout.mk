@@ -19,7 +19,8 @@ SLACK_TABLE = $(LAYOUT_DIR)/coef_path_slack.txt
 CLONE_LIST = $(LAYOUT_DIR)/clones.txt
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-	PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" PNR_TREE_EVEN="$(PNR_TREE_EVEN)" LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+	PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" PNR_TREE_EVEN="$(PNR_TREE_EVEN)" PNR_HOLD_MISSES_ONLY="$(PNR_HOLD_MISSES_ONLY)" \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 LAYOUT_COMMON = flow/settings.tcl flow/load.tcl flow/spares.tcl flow/layout.mk $(LAYOUT_SETTINGS)
 
 # Run one stage with its log beside the database. A second argument sets more of the environment,

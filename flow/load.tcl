@@ -72,6 +72,15 @@ proc tighten_input_hold {} {
     }
 }
 
+# Give the router's own hold repair options where the settings limit it to missed endpoints
+proc hold_repair_options {} {
+    global hold_repair_misses_only
+    if {$hold_repair_misses_only} {
+        return $::env(PNR_HOLD_MISSES_ONLY)
+    }
+    return {}
+}
+
 # Convert units
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]

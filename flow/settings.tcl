@@ -64,6 +64,9 @@ set channel_width 20.0
 # The reference pair's channel can be set apart from the others.
 set reference_channel_width $channel_width
 set east_gap 20.0
+# The noise tables are centred between the current pair and the open-row store, or the east
+# edge of the core where a layout's settings ask for it.
+set tables_to_core_edge 0
 set macro_halo 1.08
 set row_min_width 14.0
 set mouth_depth 5.0
@@ -164,6 +167,11 @@ set sram_gate_feed BUFx12f_ASAP7_75t_L
 set sram_gate_hold_extra 15
 # Hold is repaired on the estimates to the routed ECO's margin, so that few endpoints are left to it.
 set hold_margin 6
+# The router's hold repair also pads endpoints that meet the margin with up to about 17 ps to
+# spare on the estimates. That padding placed 410 of release 1.3's 930 hold buffers, and its count
+# moves by hundreds with small changes of the tree. A layout's own settings can keep the hold
+# repairs to the endpoints that miss the margin. Releases 1.0 to 1.4 were built with the padding.
+set hold_repair_misses_only 0
 
 # Input ports are repaired to this much more, because their budget counts from one register's
 # clock arrival, which this extraction and sign-off's read apart with no common path to cancel

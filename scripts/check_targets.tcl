@@ -6,7 +6,7 @@ source flow/settings.tcl
 set starting_utilization_target 0.54
 # The floorplan rounds the core to whole row pairs and the die width to a step, which moves the
 # figure by up to 0.3 point either way. Once the die is frozen, it moves with the netlist instead,
-# and it is held to the target as a whole percent.
+# and it is held to half a point either side of the target.
 set starting_utilization_below 0.003
 set starting_utilization_above 0.003
 set frozen_utilization_band 0.005
@@ -70,7 +70,7 @@ if {$stage eq "floorplan"} {
     set core [$block getCoreArea]
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set utilization [expr {$area / $core_area}]
-    set detail [format "%.1f%% of a %s core (die %s), sized at %.0f%%, target %.0f%%" \
+    set detail [format "%.1f%% of a %s core (die %s), sized at %.0f%%, target %.1f%%" \
         [expr {100 * $utilization}] [size_of $core] [size_of [$block getDieArea]] \
         [expr {100 * $core_utilization}] [expr {100 * $starting_utilization_target}]]
     set die [$block getDieArea]
@@ -82,7 +82,7 @@ if {$stage eq "floorplan"} {
     } elseif {abs($utilization - $starting_utilization_target) < $frozen_utilization_band} {
         result PASS starting_utilization "$detail, frozen die"
     } else {
-        result FAIL starting_utilization "$detail, frozen die, outside [expr {100 * $starting_utilization_target}]% as a whole percent"
+        result FAIL starting_utilization "$detail, frozen die, more than half a point from [expr {100 * $starting_utilization_target}]%"
     }
 }
 
