@@ -30,6 +30,8 @@ include tools/tools.mk
 -include grades/1200lp-spare/spare_checks.mk
 -include eco/eco02.mk
 -include eco/eco02_checks.mk
+-include grades/compact/compact.mk
+-include grades/compact/compact_checks.mk
 -include tests/crossings.mk
 -include tests/read_capture.mk
 -include tests/patch_faults.mk
@@ -46,7 +48,7 @@ SIGNOFF_FLAGS ?=
 
 # Steps of the test command, in order
 CHECK_STEPS ?= signoff-checks eco01-signoff-checks g1200-signoff-checks g1200lp-signoff-checks g1200lp-read-capture spare-signoff-checks \
-	eco02-signoff-checks synth place equivalence early check-floorplan scan-shift check-targets
+	eco02-signoff-checks compact-signoff-checks synth place equivalence early check-floorplan scan-shift check-targets
 
 # The project's own checks beside the sign-off command
 OWN_CHECKS ?= check-floorplan coef-path coef-path-netlist xreset scan-shift check-targets stripe-align clones views-check \
@@ -92,7 +94,7 @@ check:
 
 # Everything, from a clean checkout to GDS and the whole sign-off of release 1.0, of ECO 01
 # (release 1.1), of speed grade 1200 (release 1.2), of the power-recovered grade (release 1.3),
-# and of the spare-cell base and ECO 02 (release 1.4)
+# of the spare-cell base and ECO 02 (release 1.4), and of the compact derivative (release 1.5)
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
@@ -101,6 +103,7 @@ signoff:
 	$(MAKE) --no-print-directory g1200lp-signoff || status=1; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	$(MAKE) --no-print-directory eco02-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 # Release 1.0 alone

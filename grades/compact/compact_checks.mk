@@ -1,0 +1,55 @@
+# Own checks on the compact derivative
+
+COMPACT_SYNTH_NETLIST ?= $(ECO02_DIR)/synth/tnr.v
+COMPACT_SIGNOFF ?= $(BUILD)/signoff/tnr_compact
+COMPACT_CHECKS_DIR := $(COMPACT_DIR)/checks
+COMPACT_OWN_CHECKS ?= check-floorplan coef-path coef-path-tables coef-path-netlist xreset scan-shift check-targets stripe-align clones \
+	views-check mutant-lockstep mutant-proof crossing-counts read-capture read-capture-faults spare-stage-faults
+
+# The die-area limit fixes the derivative's outline, so its starting utilization is the figure
+# measured on it, held to half a point against drift in the netlist.
+COMPACT_STARTING_UTILIZATION ?= 0.695
+
+# Every file that a check reads, pointed at the derivative. The layout's own variables are left
+# alone, so that a missing file has no rule and fails its check instead of starting a layout stage.
+COMPACT_CHECK_SETTINGS = \
+	BUILD=$(COMPACT_CHECKS_DIR) \
+	CONFIG=$(COMPACT_CONFIG) \
+	DESIGN_JSON=$(ECO02_SRC)/design.json \
+	RTL_DIR=$(ECO02_SRC)/rtl \
+	MODELS_DIR=$(ECO02_SRC)/models \
+	TESTBENCH_DIR=$(ECO02_SRC)/tb \
+	LAYOUT_SETTINGS=$(COMPACT)/settings.tcl \
+	NETLIST=$(COMPACT_LAYOUT)/8_final.v \
+	FLOORPLAN_CHECK_DEF=$(COMPACT_LAYOUT)/8_final.def \
+	TARGETS_FLOORPLAN_DB=$(COMPACT_LAYOUT)/2_scan.odb \
+	TARGETS_DB=$(COMPACT_LAYOUT)/8_final.odb \
+	TARGETS_STARTING_UTILIZATION=$(COMPACT_STARTING_UTILIZATION) \
+	CLONES_SYNTHESIZED=$(COMPACT_SYNTH_NETLIST) \
+	CLONES_ROUTED=$(COMPACT_LAYOUT)/8_final.v \
+	CLONES_LIST=$(COMPACT_CHECKS_DIR)/clones/clones.txt \
+	VIEWS_HANDOFF=$(COMPACT_HANDOFF) \
+	VIEWS_SIGNOFF=$(COMPACT_SIGNOFF) \
+	COEF_PATH_DEFINES=+define+TABLE_SELECT \
+	COEF_PATH_ARGS='+period_ns=$(G1200LP_CLK_PERIOD) +limit=$(G1200LP_COEF_PATH_LIMIT)' \
+	COEF_NETLIST_DEPTH=$(G1200LP_COEF_PATH_DEPTH) \
+	COEF_NETLIST_ARGS='+period_ns=$(G1200LP_CLK_PERIOD) +limit=$(G1200LP_COEF_PATH_LIMIT)' \
+	XRESET_ARGS=+period_ns=$(G1200LP_CLK_PERIOD) \
+	STRIPE_ALIGN_ARGS=+period_ns=$(G1200LP_CLK_PERIOD) \
+	SCAN_ARGS=+period_ns=$(G1200LP_SHIFT_PERIOD) \
+	LOCKSTEP_ARGS=+period_ns=$(G1200LP_CLK_PERIOD) \
+	READ_CAPTURE_DESIGN=$(ECO02_SRC)/design.json \
+	READ_CAPTURE_ARGS=+period_ns=$(G1200LP_CLK_PERIOD) \
+	SPARE_FAULTS_LAYOUT=$(COMPACT_LAYOUT) \
+	SPARE_FAULTS_SETTINGS=$(COMPACT)/settings.tcl \
+	SPARE_FAULTS_DIR=$(COMPACT_CHECKS_DIR)/stage_faults \
+	SPARE_FAULTS_SDC=$(ECO02_SRC)/constraints/func.sdc
+
+.PHONY: compact-own-checks
+
+# Run the own checks on ECO 02's copy and the derivative's layout, hand-off and sign-off
+compact-own-checks: $(ECO02_SRC)/design.json
+	@test -n "$(G1200LP_CLK_PERIOD)" || { echo "compact-own-checks: no clk period in $(ECO02_SRC)/design.json"; exit 1; }
+	@echo "compact-own-checks: clk at $(G1200LP_CLK_PERIOD) ns, shift at $(G1200LP_SHIFT_PERIOD) ns"
+	@mkdir -p $(COMPACT_CHECKS_DIR)/clones
+	$(MAKE) --no-print-directory -k $(COMPACT_OWN_CHECKS) $(COMPACT_CHECK_SETTINGS)
