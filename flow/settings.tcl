@@ -110,6 +110,7 @@ set m5_pitch 4.32
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 4.32
+set m6_offset [expr {$m6_pitch / 2.0}]
 set m7_width 0.544
 set m7_spacing 0.256
 set m7_pitch 10.8

@@ -19,8 +19,11 @@ set tables_to_core_edge 1
 
 # Power grid
 # Every M6 strap pair takes about a sixth of the layer's tracks where the inverse transform's
-# buffers overflowed. At twice the pitch the drop stays well inside 3% (run 31).
+# buffers overflowed, so the M6 straps are twice as far apart (run 31). The noise tables are 6 um
+# tall and take their supply from the M6 straps over them, so the straps are offset to put a
+# pair over the tables' rows: without one the drop there reached 7.3% (run 33).
 set m6_pitch 8.64
+set m6_offset 6.48
 
 # Placement
 # The rows start near 62% full, above the released target density.
