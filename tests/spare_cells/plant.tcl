@@ -91,38 +91,41 @@ proc place_near {inst center_x center_y} {
     dict set fill_in_row $y $kept
 }
 
-# Build the islands
-# The spare flop is the scan twin that the swap gives the design's x1 flop.
-set flop_master [dict get $scan_twins DFFHQNx1]_ASAP7_75t_L
-set island_kinds [list inv INVx1_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L \
-    flop $flop_master flop $flop_master]
-set island_centers {{0.30 0.75} {0.55 0.70} {0.80 0.25} {0.50 0.95}}
-set core [$block getCoreArea]
-set db [ord::get_db]
-set island 0
-foreach center $island_centers {
-    lassign $center fraction_x fraction_y
-    set center_x [expr {round([$core xMin] + $fraction_x * [$core dx])}]
-    set center_y [expr {round([$core yMin] + $fraction_y * [$core dy])}]
-    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_${island}_tie]
-    set low [odb::dbNet_create $block spare_${island}_low]
-    [$tie findITerm L] connect $low
-    place_near $tie $center_x $center_y
-    set counts [dict create]
-    foreach {kind master} $island_kinds {
-        dict incr counts $kind
-        set inst [odb::dbInst_create $block [$db findMaster $master] spare_${island}_${kind}_[expr {[dict get $counts $kind] - 1}]]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm connect $low
+# Build the islands, unless the layout has islands of its own and a spare flop is named
+set flop_name [expr {[info exists ::env(SPARE_FLOP)] ? $::env(SPARE_FLOP) : "spare_0_flop_0"}]
+if {![info exists ::env(SPARE_FLOP)]} {
+    # The spare flop is the scan twin that the swap gives the design's x1 flop.
+    set flop_master [dict get $scan_twins DFFHQNx1]_ASAP7_75t_L
+    set island_kinds [list inv INVx1_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L \
+        flop $flop_master flop $flop_master]
+    set island_centers {{0.30 0.75} {0.55 0.70} {0.80 0.25} {0.50 0.95}}
+    set core [$block getCoreArea]
+    set db [ord::get_db]
+    set island 0
+    foreach center $island_centers {
+        lassign $center fraction_x fraction_y
+        set center_x [expr {round([$core xMin] + $fraction_x * [$core dx])}]
+        set center_y [expr {round([$core yMin] + $fraction_y * [$core dy])}]
+        set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_${island}_tie]
+        set low [odb::dbNet_create $block spare_${island}_low]
+        [$tie findITerm L] connect $low
+        place_near $tie $center_x $center_y
+        set counts [dict create]
+        foreach {kind master} $island_kinds {
+            dict incr counts $kind
+            set inst [odb::dbInst_create $block [$db findMaster $master] spare_${island}_${kind}_[expr {[dict get $counts $kind] - 1}]]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $low
+                }
             }
+            place_near $inst $center_x $center_y
         }
-        place_near $inst $center_x $center_y
+        set box [$tie getBBox]
+        puts [format "plant: island %d at (%.1f, %.1f) um, %d cells on %s" $island \
+            [microns [$box xMin]] [microns [$box yMin]] [expr {[llength $island_kinds] / 2 + 1}] [$low getName]]
+        incr island
     }
-    set box [$tie getBBox]
-    puts [format "plant: island %d at (%.1f, %.1f) um, %d cells on %s" $island \
-        [microns [$box xMin]] [microns [$box yMin]] [expr {[llength $island_kinds] / 2 + 1}] [$low getName]]
-    incr island
 }
 
 # Find the scan flop of the design nearest to a cell, optionally one whose QN feeds another scan flop's SI
@@ -155,8 +158,11 @@ proc nearest_flop {target need_successor} {
     return [lrange $best 1 end]
 }
 
-# Put the fault on the first island's first flop
-set spare [$block findInst spare_0_flop_0]
+# Put the fault on the first island's first flop, or on the named one
+set spare [$block findInst $flop_name]
+if {$spare eq "NULL"} {
+    error "plant: no spare flop $flop_name"
+}
 if {$fault eq "clocked"} {
     lassign [nearest_flop $spare 0] neighbour
     set clock_net [[$neighbour findITerm CLK] getNet]
