@@ -1190,6 +1190,10 @@ read-capture-faults 6 of 6 planted faults caught by their assertions
 spare-stage-faults  4 of 4 cases as expected
 =================== ===============================================================
 
+The rows marked 31a are checks of ECO 02's copy that read no layout. They
+are quoted from the own checks of run 31a, on the same copy, and
+``make compact-own-checks`` runs them again on every build.
+
 Checks on ECO 02
 ----------------
 
@@ -1223,6 +1227,57 @@ mutant-proof        proved by k-induction
 crossing-counts     12 counts within the document's range at 833 ps
 read-capture        12 of 12 runs pass, no read-capture assertion fails
 read-capture-faults 6 of 6 planted faults caught by their assertions
+=================== ===============================================================
+
+Checks on the compact derivative
+--------------------------------
+
+You run the own checks on the compact derivative with ``make
+compact-own-checks``, with ``BUILD`` set to ``build/compact/checks``, ECO 02's
+copy and synthesized netlist, and the derivative's routed netlist, databases,
+views and ``build/signoff/tnr_compact``. It runs every check of the spare-cell
+base, spare-stage-faults included. The settings of the derivative change two
+of them:
+
+- check-floorplan judges the placed cells, without fill, against 70% of the
+  row area, where a released layout is judged against 70% of the core, and
+  holds the reference channel to its own width setting. Each new item was
+  seen to fail once: with the bound lowered to 60% and with the reference
+  channel set to 24 um on the derivative's placed DEF (run 31).
+- check-targets holds the starting utilization to the derivative's measured
+  69.5%, within half a point, because the die-area limit sets the outline.
+  With the target at 68.5% it fails (``more than half a point from
+  68.5%``, run 33).
+
+The spare prefix was checked on this layout too: spare-stage-faults plants
+a clocked, a chained and a moved spare flop in the derivative's placed
+database, and ``tests/spare_cells/plant.tcl`` with ``SPARE_FLOP`` clocks or
+chains one of its routed spare flops, which clones, check-floorplan and
+scan-shift fail as on release 1.3 (``tests/spare_cells/README.rst``).
+
+On the derivative of run 33 (33e):
+
+=================== ===============================================================
+check               result
+=================== ===============================================================
+check-floorplan     11 passed, placed cells 67.7% of the rows, 14,310 scan flops on 8
+                    chains, 100 spare flops left out
+coef-path           15 cycles against 18, and 15 with the tables apart
+coef-path-netlist   15 cycles at the ports of the routed netlist, clk at 834 ps
+xreset              no unknown output
+scan-shift          eight chains, 2,022 flops on each clk chain, 156 on chain 7,
+                    100 spare flops on none
+check-targets       starting utilization 69.5% (target 69.5%), SLVT 9.5% (5,625 of
+                    58,935 cells)
+stripe-align        stripe D blended with its own stream, no beat wrong
+clones              14,310 registers on both sides, 100 spare flops left out
+views-check         ports within 5.8 ps of the derivative's sign-off
+mutant-lockstep     48 of 48 runs at 833 ps, no output differing (31a)
+mutant-proof        proved by k-induction (31a)
+crossing-counts     12 counts within the document's range at 833 ps (31a)
+read-capture        12 of 12 runs pass, no read-capture assertion fails (31a)
+read-capture-faults 6 of 6 planted faults caught by their assertions (31a)
+spare-stage-faults  4 of 4 cases as expected
 =================== ===============================================================
 
 Tests of patched lines

@@ -8,9 +8,10 @@ stream and register rules, A1 to A5 from the review of the stripe numbers
 that fixed S1, E1 to E3 from the review of ECO 01, the read select for
 the second noise table, G1 to G5 from the review of speed grade 1200,
 clk at 1.2 GHz, P1 to P5 from the review of the grade's power recovery
-(release 1.3), and M1 to M3 from the review of the spare-cell base and the
-metal-only ECO 02 (release 1.4). The last column names the testbench run or
-the check that covers the finding.
+(release 1.3), M1 to M3 from the review of the spare-cell base and the
+metal-only ECO 02 (release 1.4), and C1 to C5 from the review of the compact
+derivative (release 1.5). The last column names the testbench run or the
+check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +346,57 @@ the check that covers the finding.
      - frozen (base_layers, no change) and nets_rerouted 44 of 44; hold at FF
        in both modes in ECO 02's sign-off (run 28). The route was not held to
        the lower metal: it changed M1 to M7.
+   * - C1
+     - The base's 16,857 um2 of placed cells end at 73.4% of the compact
+       core of 22,977 um2. The floorplan check fails above 70% of the core,
+       the target check holds the starting utilization at 54% to 55%, and
+       global placement at the released density of 0.60 stops below the
+       rows' starting density of 62%. The rise in routing demand was counted
+       for global wires only.
+     - serious
+     - Placed cells are bounded at 70% of the row area, the starting
+       utilization is the derivative's measured 69.5% held to half a point,
+       the target density is 0.68 from the trials, and a trial fails on more
+       global-route overflow than the base's.
+     - check-floorplan utilization (67.7% of the rows) and check-targets
+       (69.5%) on the derivative (run 33), each seen to fail on a lowered
+       bound or target (runs 31 and 33); trials against the base's overflow,
+       none left by the chosen floorplan (run 31)
+   * - C2
+     - At the base's 20 um pitch the smaller core gets 36 islands (1.0% of
+       the cells), none in the current window's channel, with the farthest
+       cell 43 um from a spare.
+     - serious
+     - Islands at 17 um, with the island count and the farthest distance
+       reported at placement and at the final stage.
+     - spare reach report (50 islands, 95% of the cell area within 12.0 um,
+       farthest 25.6 um) and spare-stage-faults on the derivative (run 33)
+   * - C3
+     - 1.5 times a die height of 127.44 um is 442.5 width steps, which rounds
+       up to 191.376 um and 24,388.96 um2, over the limit.
+     - minor
+     - The die is 190.944 x 127.44 um (24,334 um2, ratio 1.498).
+     - die_area_um2 goal of the sign-off (24,334 of 24,388) and the
+       floorplan check's outline item (run 33)
+   * - C4
+     - Each reference column is two 42 um banks and their halos, 87.4 um, so
+       the band above the reference pair is 35.8 um, not 39 um, and it holds
+       the base's worst setup paths.
+     - minor
+     - The plan gives 35.8 um above the reference pair and 39.1 um above the
+       current pair.
+     - the trials' worst paths against the base's (run 31) and the
+       derivative's sign-off paths (run 33)
+   * - C5
+     - The lower row has only about 8.5 um to give: the reference channel can
+       widen to about 28 um before the open-row store no longer fits, and the
+       channels check holds every pair to one width. The channel also takes
+       the west pins that come down over the reference pair.
+     - minor
+     - The reference channel has a width setting of its own, defaulting to
+       the released width. It stays at 20 um, since no trial's global route
+       put its overflow there. The open-row store would move to the
+       north-east before the outline grows.
+     - DEF checksums of releases 1.0 to 1.4 (runs 34 and 35); the channels
+       item, seen to fail on a setting of 24 um (run 31); the trials'
+       congestion reports (run 31)

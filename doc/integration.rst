@@ -414,3 +414,57 @@ each timing model written in a session with one corner loaded, and the
 views-check reads each back against its own sign-off (checks document,
 sections Checks on the spare-cell base and Checks on ECO 02): the base's
 ports agree within 8.2 ps, and ECO 02's within 7.1 ps.
+
+Release 1.5: compact derivative
+-------------------------------
+
+Release 1.5 is release 1.4's function, with the table lock of ECO 02 in the
+RTL, in a die of 190.944 x 127.44 um (24,334 um2) where releases 1.0 to 1.4
+take 213.84 x 142.56 um. It is a new base-layer tape-out with a netlist and
+spare islands of its own, so a chip that moves from release 1.4 to 1.5 takes
+new masks for every layer. It keeps release 1.4's clocks, port budgets,
+register map (NT_LOCK at 0x18 and STATUS.LOCKED, interface document, section
+Changes in release 1.4) and every limit of the power-recovered grade.
+
+What differs for the chip:
+
+- The outline is 22.9 um narrower and 15.1 um lower. The ports keep release
+  1.0's names, edges, groups and order, but not their places. The west pins
+  step by 1.086 um where release 1.0's stepped by 1.16 um, from 4 um below
+  the north edge of the core to 4 um above its south edge, and 76 of them
+  stand on M6 over the reference pair. The north pins keep their pitch of
+  0.96 um, centred on the shorter edge, and the east pins theirs beside the
+  open-row store. The pin places of the LEF in the hand-off are the ones to
+  route to.
+- The table lock is in the RTL, so LOCK is a synthesized register of the
+  cfg_clk chain rather than a spare flop spliced in. The chains keep their
+  count and clocks. The test program takes their lengths and polarities from
+  the derivative's own chain report.
+- The spares are 50 islands on a 17 um grid (800 spare cells and 50 tie
+  cells, none used), with 95% of the cell area within 12.0 um of an island
+  and none farther than 25.6 um. A later metal revision of release 1.5 is
+  made from these.
+- The supply pins on M9 keep their pitch of 21.6 um, eight pairs across the
+  die, and run the height of the smaller die.
+
+=========================================== ============= ============= =============
+figure                                      release 1.4   release 1.5   limit
+                                            base
+=========================================== ============= ============= =============
+die area, um2                               30,485        24,334        24,388
+power at TT on the workload, mW             69.07         69.06         80
+static IR drop, VDD and VSS                 1.52%, 1.54%  1.78%, 1.43%  3%
+clk skew (SS), ps                           27            22.3
+port register spread (SS), ps               9.5           8.0           41.65
+worst setup at SS, hold at FF, ps           +23.2, +6.3   +31.9, +5.9
+cells placed                                59,418        58,935        108,600
+of which spare cells and their ties         952           850
+hold buffers                                1,228         487
+=========================================== ============= ============= =============
+
+The figures of release 1.5 are from the sign-off of run 33 (33e, working
+tree of commit 25d7d3f). The views are built with ``make compact-handoff``
+into ``build/compact/handoff/``, each timing model written in a session with
+one corner loaded, and the views-check reads them back against the
+derivative's sign-off (checks document, section Checks on the compact
+derivative): the ports agree within 5.8 ps.

@@ -747,3 +747,128 @@ masks changed                          M1 to M7 and V1 to V6
 Each used spare has its dont_touch cleared before it is rewired, and the tie
 connections that it leaves are removed. The changed nets alone are routed
 again, and the base layers stay the base's.
+
+Compact derivative
+------------------
+
+Release 1.5 is release 1.4's function, the power-recovered grade with the
+table lock, in an outline a fifth smaller than release 1.0's, so that the
+chip's two instances give back about 12,000 um2. The table lock is in the
+RTL: the derivative is synthesized from ECO 02's copy and laid out anew on
+base layers of its own. Every target of the power-recovered grade applies,
+with the die area at most 24,388 um2 (80% of 30,485 um2).
+
+Outline
+~~~~~~~
+
+The die keeps the ratio of 1.5 as closely as the grids allow. At 24,388 um2
+a die 1.5 times as wide as tall is 127.51 um tall, so the core, 4.32 um
+less, takes 456 rows of 0.27 um (an even count) and is 123.12 um tall, and
+the die 127.44 um. 1.5 times that height is 442.5 width steps of 0.432 um.
+443 steps give 191.376 um and 24,389 um2, over the limit, so the die has 442
+steps:
+
+============================ ======================= =======================
+item                         release 1.0 to 1.4      compact derivative
+============================ ======================= =======================
+die                          213.84 x 142.56 um      190.944 x 127.44 um
+die area                     30,485 um2              24,334 um2 (ratio 1.498)
+core                         209.52 x 138.24 um      186.624 x 123.12 um
+core area                    28,964 um2              22,977 um2
+rows                         21,512 um2 (1.4 base)   15,416 um2
+============================ ======================= =======================
+
+The scan netlist's cells (9,618 um2) and the macros (6,355 um2) fill 69.5%
+of this core at the start, against 55.1% in release 1.4. The outline is set
+by the die-area limit and not by the starting utilization of 54% that sized
+release 1.0's, so 69.5% is the derivative's measured figure, held to half a
+point against drift in the netlist. Placed cells, without fill, are bounded
+at 70% of the rows (10,790 um2), since the macros take a larger share of the
+smaller core. That leaves about 1,170 um2 for the clock tree, hold buffers,
+spares and repair over the 9,618 um2 of the start.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The ten macros keep their order from west to east. The core is 15.1 um lower
+and 22.9 um narrower, and the narrower width comes out of the region east of
+the current pair, since the two window pairs keep their places at the
+south-west:
+
+====================================== ==============================
+item                                   compact derivative
+====================================== ==============================
+band above the reference pair          35.8 um (two 42 um banks and
+                                       their halos, 87.4 um)
+band above the current pair            39.1 um
+reference channel                      20.0 um, 556 macro pins
+current, open-row and table channels   20.0 um
+row between the current pair and the   20.9 um
+open-row store
+noise tables                           centred between the current
+                                       pair and the east core edge
+====================================== ==============================
+
+The reference channel has a width setting of its own. Its four banks put
+556 pins on the two sides of a channel 87.4 um long, and 76 west pins come
+down over the pair on M6. With the released macro script it can widen to
+28.5 um before the row west of the open-row store falls below the 16.2 um
+that a row of 14 um and two halos need. The trials' global routes left the
+channel at 20 um without overflow, its tightest cells below those of the
+band above the pair, so it keeps the released width. The open-row store
+would move to the north-east before the outline grows.
+
+Centred short of the open-row store, as in release 1.4, the noise tables
+stood east of their write logic, and the inverse transform's transposition
+buffer, crowded between the table pair and the store, overflowed the global
+route. Centred over the open rows as far as the east edge, the pair has its
+logic in its channel, and global route ends without overflow (run 31).
+
+Pins
+~~~~
+
+Release 1.0's ports keep their edges, groups and order. The west edge has
+115.12 um between the pins 4 um from each corner of the core, which gives
+its 107 pins a step of 1.086 um (1.16 um in release 1.0), snapped to the
+tracks. 76 of them stand over the reference pair on M6 (69 in release 1.0).
+The 97 north pins keep their pitch of 0.96 um, centred on the edge, and the
+18 east pins theirs beside the open-row store.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers and widths. The same power in 79% of the core area
+raises the current per unit area by about a quarter, but the block's M9 pins,
+which feed the grid, are 15 um shorter, and the released grid on the
+derivative's first layout dropped 0.85% on VDD and 0.95% on VSS (run 31),
+against 3%. Each M6 strap pair takes about a sixth of the M6 tracks, and M6
+carried the global-route overflow over the inverse transform's transposition
+buffer, so the M6 straps step from 4.32 to 8.64 um. The noise tables are 6 um
+tall and draw their supply from the M6 pair over them, so the straps are
+offset by 6.48 um to put a pair over the tables' rows. At the released offset
+no pair crossed the tables, and the drop there reached 7.3% (run 33). The M5
+straps still meet the rails every 4.32 um. M7 and M8 keep 10.8 um, and M9,
+with the block's supply pins, 21.6 um, eight pairs across the die. The drop
+is 1.78% on VDD and 1.43% on VSS (run 33).
+
+Placement and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement aims at a target density of 0.68, above the rows' start of
+about 62%, from the trials of run 31. The clock tree is built with the base's
+evening step after the SRAM clock step. The three hold repairs of the flow
+repair only the endpoints that miss the 6 ps margin, where the base's repair
+also padded endpoints that met it, which placed about half of its 1,228 hold
+buffers and moves the count by hundreds with small changes of the tree
+(run 32).
+
+Spares
+~~~~~~
+
+The islands keep the base's kinds, names, tie cells and checks on a grid of
+17 um. At 20 um the smaller core would get 36 islands and none in the
+current window's channel. At 17 um it gets 50 of 77 grid points (800 spare
+cells and 50 ties, 1.4% of the placed cells), five of them in that channel
+and five in the reference channel. 95% of the standard-cell area has an
+island within 12.0 um and every cell one within 25.6 um. Placement and the
+final stage report the island count and the farthest cell.

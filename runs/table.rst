@@ -50,6 +50,20 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 28-eco02           27f6cfa  sign-off       +24.3      0   +6.3      n/a      0         16,843
 29-record          6bb5727  sign-off       +24.3      0   +6.3      1        0         16,843
 30-release         a4d0681  release        +24.3      0   +6.3      1        0         16,843
+31a-compact        e2af31c  sign-off       +26.8      0   +6.0      3        0         16,811
+31b-compact        e2af31c  grt            +9.6 grt   0   +6.5 grt  2        n/a       16,840
+31c-compact        e2af31c  grt            +16.1 grt  0   +6.4 grt  1        n/a       16,823
+31d-compact        e2af31c  grt            +15.8 grt  0   +6.4 grt  3        n/a       16,820
+31e-compact        e2af31c  grt            +11.0 grt  0   +6.6 grt  7        n/a       16,869
+31f-compact        e2af31c  grt            +14.9 grt  0   +6.2 grt  4        n/a       16,857
+31g-compact        563b09f  route          +26.5 flow 0   +6.2 flow 0        0         16,832
+31h-compact        563b09f  grt            +20.4 grt  0   +6.2 grt  0        n/a       16,767
+32-hold-repair     3ed8a51  slack (4)      +15.8      0   +5.9      n/a      n/a       not kept
+33a-compact        f5108e4  sign-off (5)   +30.5      0   +5.4      0        0         16,785
+33b-compact        f5108e4  grt            +18.1 grt  0   +6.0 grt  3        n/a       16,788
+33c-compact        f5108e4  grt            +20.7 grt  0   +6.2 grt  1        n/a       16,787
+33d-compact        f5108e4  grt (6)        n/a        n/a n/a       2        n/a       n/a
+33e-compact        25d7d3f  sign-off       +31.9      0   +5.9      0        0         16,789
 ================== ======== ============== ========== === ========= ======== ========= ==========
 
 Runs 20 and 21 are ``20-g1200lp-gates-sized`` and ``21-g1200lp-hold-extra``. The overflow of runs
@@ -65,3 +79,10 @@ Runs 27a and 27b share the record ``27-spare-base``. They are the spare-cell bas
 evened out after the SRAM clock step; their overflow is tracks on gcell edges after global routing,
 which detailed routing cleared. Run 28 is ECO 02 on run 27b's base, whose area it keeps. Runs 29 and 30 signed off all six configurations from clean checkouts
 with the DEFs of runs 11, 12, 16, 24, 27b and 28; their rows give ECO 02's figures.
+
+Runs 31a to 31h share the record ``31-compact-trials``, and 33a to 33e ``33-compact-signoff``. They
+are the compact derivative of release 1.5, in its smaller outline. Their overflow is the final
+count after global routing against the adjusted capacity (31a: three tracks, which detailed
+routing cleared). (4) Run 32 is release 1.3's flow with the hold repair kept to missed endpoints,
+in a separate clone, checked by sign-off's slack check alone; its figures are that check's. (5)
+33a failed the IR drop check (7.28%). (6) 33d was stopped after global routing, before its repair.

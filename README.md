@@ -1,6 +1,6 @@
 # Causeway-TNR
 
-Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz. Speed grade 1200 is the same function closed at 1.2 GHz in the same outline and pins, so that two instances do the work of three (release 1.2). The power-recovered grade is speed grade 1200 with each SRAM clock pin gated by its macro's access, at 69.7 mW at TT on the workload against 99.2 mW, so that two instances fit the chip's 160 mW for the noise reducer (release 1.3). Release 1.4 is that grade laid out anew with 56 islands of spare cells, and ECO 02, a lock for the noise tables, made on it in metal alone from 21 of those spares.
+Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz. Speed grade 1200 is the same function closed at 1.2 GHz in the same outline and pins, so that two instances do the work of three (release 1.2). The power-recovered grade is speed grade 1200 with each SRAM clock pin gated by its macro's access, at 69.7 mW at TT on the workload against 99.2 mW, so that two instances fit the chip's 160 mW for the noise reducer (release 1.3). Release 1.4 is that grade laid out anew with 56 islands of spare cells, and ECO 02, a lock for the noise tables, made on it in metal alone from 21 of those spares. Release 1.5 is release 1.4's function, with the table lock in the RTL, laid out anew in an outline a fifth smaller (24,334 um² against 30,485 um²).
 
 ![Routed layout](doc/layout.png)
 
@@ -8,7 +8,9 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Causeway-TNR 1.4 is released at commit a4d0681 (tag `v1.4`): the spare-cell base (`tnr_g1200lp-spare`) and ECO 02, the table lock made on it in metal alone (`tnr_g1200lp-eco02`).** `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of a4d0681 (run 30, [runs/30-release.rst](runs/30-release.rst)), ended in SIGNOFF PASS at the release bars for all six configurations (releases 1.0 to 1.3 with 29, 30, 30 and 30 checks, the base and ECO 02 with 30 each), with nothing open, every figure within the record and every own check passing. `make signoff SIGNOFF_FLAGS=--record` from a fresh checkout of commit 6bb5727 (run 29, [runs/29-record.rst](runs/29-record.rst)) signed off the same six with `runs/signoff.csv` unchanged. Both rebuilt the DEFs of runs 11, 12, 16, 24, 27b and 28.
+**Causeway-TNR 1.5 is the compact derivative (`tnr_compact`): release 1.4's function in a die of 190.944 x 127.44 um, signed off in run 33e ([runs/33-compact-signoff.rst](runs/33-compact-signoff.rst)) with SIGNOFF PASS in both modes at every corner and every own check of the spare-cell base passing on its netlist.** Its figures below come from run 33e, at commit 25d7d3f with the rows that run wrote to `runs/signoff.csv`.
+
+Release 1.4 is commit a4d0681 (tag `v1.4`): the spare-cell base (`tnr_g1200lp-spare`) and ECO 02, the table lock made on it in metal alone (`tnr_g1200lp-eco02`). `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of a4d0681 (run 30, [runs/30-release.rst](runs/30-release.rst)), ended in SIGNOFF PASS at the release bars for all six configurations (releases 1.0 to 1.3 with 29, 30, 30 and 30 checks, the base and ECO 02 with 30 each), with nothing open, every figure within the record and every own check passing. `make signoff SIGNOFF_FLAGS=--record` from a fresh checkout of commit 6bb5727 (run 29, [runs/29-record.rst](runs/29-record.rst)) signed off the same six with `runs/signoff.csv` unchanged. Both rebuilt the DEFs of runs 11, 12, 16, 24, 27b and 28.
 
 The figures of release 1.4 come from runs 27b and 28 ([runs/27-spare-base.rst](runs/27-spare-base.rst), [runs/28-eco02.rst](runs/28-eco02.rst)), repeated exactly by runs 29 and 30. Both configurations keep the power-recovered grade's limits: 69.07 mW at TT on the workload against at most 80, setup +23.2 ps (base) and +24.3 ps (ECO 02) at SS, hold +6.3 ps at FF. ECO 02 adds no cell and changes 44 nets on 13 metal and via masks. Releases 1.0 to 1.3 stay as released.
 
@@ -20,20 +22,55 @@ The power-recovered grade is speed grade 1200 with each SRAM clock pin behind a 
 
 The releases side by side (sign-off figures at SS unless named):
 
-| Figure | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base | 1.4 ECO 02 |
-|---|---|---|---|---|---|---|
-| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) | a4d0681 (`v1.4`) | a4d0681 (`v1.4`) |
-| function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's | 1.1's | 1.1's with the table lock |
-| clk | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) |
-| SRAM clocks | free-running | free-running | free-running | gated by access | gated by access | gated by access |
-| cells synthesized, placed | 51,826, 55,869 | 51,845, 55,949 | 53,975, 58,417 | 54,019, 58,093 | 54,019, 59,418 (952 spare) | 54,282, 59,418 (931 spare) |
-| worst setup | +36.0 ps | +36.0 ps | +14.7 ps | +20.9 ps | +23.2 ps | +24.3 ps |
-| worst hold at SS, FF | +21.4, +6.9 ps | +21.4, +6.9 ps | +20.7, +6.0 ps | +18.7, +6.0 ps | +21.1, +6.3 ps | +21.1, +6.3 ps |
-| power at TT on the workload | 81.9 mW | 81.9 mW | 99.2 mW | 69.7 mW | 69.07 mW | 69.07 mW |
-| static IR drop VDD, VSS | 1.59%, 1.60% | 1.59%, 1.61% | 1.91%, 1.92% | 1.53%, 1.54% | 1.52%, 1.54% | 1.52%, 1.54% |
-| SLVT share | 2.0% | 2.0% | 9.0% | 8.4% | 9.2% | 9.2% |
-| hold buffers (on SRAM inputs) | 918 | 1.0's 918 and 2 of the ECO | 920 (22) | 930 (0) | 1,228 (0) | the base's |
-| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 and 26 | 27b, repeated by 29 and 30 | 28, repeated by 29 and 30 |
+| Figure | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base | 1.4 ECO 02 | 1.5 |
+|---|---|---|---|---|---|---|---|
+| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) | a4d0681 (`v1.4`) | a4d0681 (`v1.4`) | `v1.5` |
+| function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's | 1.1's | 1.1's with the table lock | 1.1's with the table lock, in the RTL |
+| die | 213.84 x 142.56 um | the same | the same | the same | the same | the same | 190.944 x 127.44 um |
+| clk | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) |
+| SRAM clocks | free-running | free-running | free-running | gated by access | gated by access | gated by access | gated by access |
+| cells synthesized, placed | 51,826, 55,869 | 51,845, 55,949 | 53,975, 58,417 | 54,019, 58,093 | 54,019, 59,418 (952 spare) | 54,282, 59,418 (931 spare) | 54,282, 58,935 (850 spare) |
+| worst setup | +36.0 ps | +36.0 ps | +14.7 ps | +20.9 ps | +23.2 ps | +24.3 ps | +31.9 ps |
+| worst hold at SS, FF | +21.4, +6.9 ps | +21.4, +6.9 ps | +20.7, +6.0 ps | +18.7, +6.0 ps | +21.1, +6.3 ps | +21.1, +6.3 ps | +21.3, +5.9 ps |
+| power at TT on the workload | 81.9 mW | 81.9 mW | 99.2 mW | 69.7 mW | 69.07 mW | 69.07 mW | 69.06 mW |
+| static IR drop VDD, VSS | 1.59%, 1.60% | 1.59%, 1.61% | 1.91%, 1.92% | 1.53%, 1.54% | 1.52%, 1.54% | 1.52%, 1.54% | 1.78%, 1.43% |
+| SLVT share | 2.0% | 2.0% | 9.0% | 8.4% | 9.2% | 9.2% | 9.5% |
+| hold buffers (on SRAM inputs) | 918 | 1.0's 918 and 2 of the ECO | 920 (22) | 930 (0) | 1,228 (0) | the base's | 487 (0) |
+| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 and 26 | 27b, repeated by 29 and 30 | 28, repeated by 29 and 30 | 33e |
+
+### Release 1.5
+
+Release 1.5 is the compact derivative (`signoff/tnr_compact.toml`, [grades/compact/README.rst](grades/compact/README.rst)): release 1.4's function with the table lock in the RTL, laid out anew on base layers of its own in a die of 190.944 x 127.44 um, 24,334 um² against release 1.0's 30,485 um² (80%). Two instances give back 12,302 um² of the chip. It is synthesized from ECO 02's copy (release 1.3's patches with ECO 02's RTL and testbench patches), and equivalence is judged against that copy's own synthesis. It includes the locked limits of the derivative as they are: every limit of the power-recovered grade, with the die area at most 24,388 um².
+
+![Routed compact derivative with the spare islands marked](doc/compact.png)
+
+The routed derivative (run 33e, commit 25d7d3f) with its 50 spare islands marked in green, at the same scale as the base's picture in the section on release 1.4: the reference pair and the current pair at the south-west, the open-row store at the south-east, and the noise tables in the north-east, centred over the open rows as far as the east edge.
+
+| Target of release 1.5 | Limit | Compact derivative | Base (1.4) | Run |
+|---|---|---|---|---|
+| die area | at most 24,388 um² | 24,334 um² (190.944 x 127.44 um) | 30,485 um² | 33e |
+| power at TT on the sustained workload | at most 80 mW | 69.06 mW | 69.07 mW | 33e |
+| power by group: macro, sequential, clock, combinational (leakage inside) | | 41.0, 14.7, 6.1, 7.2 (1.4) | 41.0, 14.7, 6.2, 7.2 (1.4) | 33e |
+| clk at 1.2 GHz, setup at SS | slack >= 0 | +31.9 ps | +23.2 ps | 33e |
+| hold at SS, FF | slack >= 0 | +21.3, +5.9 ps | +21.1, +6.3 ps | 33e |
+| static IR drop per rail | 3% | 1.78%, 1.43% | 1.52%, 1.54% | 33e |
+| SLVT share of cells | 35% | 9.5% | 9.2% | 33e |
+| port registers about the mean | 41.65 ps | 8.0 ps | 9.5 ps | 33e |
+| clk skew | | 22.3 ps | 27 ps | 33e |
+| cells | at most 108,600 | 53,960 logic, 58,935 placed | 53,677 logic, 59,418 placed | 33e |
+| utilization of the core at start, placed | start held at 69.5% (measured), placed cells at most 70% of the rows | 69.5%, 73.1% of the core; 67.7% of the rows | 55.1%, 58.2% of the core | 33e |
+| global-route overflow | no worse than the base's | none at the end (5 tracks in the last round) | none at the end (1 in the last round) | 33e, 27b |
+| placed setup at SS with scan, clock gates, derates, uncertainty | within 5% of 833 ps | +20.2 ps | | 31g, 33e |
+| hold buffers (scan, SRAM, port, register) | counted by cause | 487 (45, 0, 302, 140) | 1,228 (110, 0, 463, 655) | 33e, 32 |
+| spare islands, cells | base's kinds, 17 to 18 um | 50 at 17 um, 800 spares and 50 ties (1.4%) | 56 at 20 um, 952 (1.6%) | 33e |
+| farthest cell from an island; 95% of the cell area within | reported | 25.6 um; 12.0 um | 30.5 um; 12.8 um | 33e |
+| ports, edges and pin order | release 1.0's | 0 changes | 0 changes | 33e |
+| equivalence | with the patched RTL's synthesis | pass | | 33e |
+| throughput, latency | 528.8 Msamples/s, 16 rows | 600 Msamples/s, 12.01 rows | the same | 33e |
+
+The outline is fixed by the die-area limit, so the starting utilization is the measured 69.5% (55.1% in the base) and placed cells are bounded by the rows instead of the core. The derivative's floorplan came from eight trials at placement and global route (run 31) and three more for the power grid (run 33): the reference channel keeps its released 20 um, since no trial's global route put its overflow there, the noise tables are centred over the open rows as far as the east edge, which moved their write logic into their channel and cleared the inverse transform's transposition buffer, and the M6 straps stand 8.64 um apart, offset so that a pair crosses the noise tables (33a, at the released offset, dropped 7.3% there). The area given back is 6,151 um² per instance.
+
+The hold-buffer count of the base, a review point of 1.4, was traced in run 32. The thread count does not move it: release 1.3's flow at 4 and 8 threads gives the same database at every stage, and the earlier count of 1,207 was not reproduced. The router's hold repair padded endpoints that already met the margin, which placed 410 of 1.3's 930 buffers and 628 of the base's 1,228, picked from a band of about ten thousand endpoints, so small changes of the tree moved the count by hundreds. The derivative repairs only endpoints that miss the margin (a setting, off for releases 1.0 to 1.4, whose DEFs stay as they are): 487 hold buffers, where the same floorplan with the padding took 1,011 (31g).
 
 ### Release 1.4
 
@@ -257,10 +294,14 @@ These hold for all releases unless they name one.
 - The grade's worst setup path, mv_data[11] to mv_ready, has +14.7 ps at SS and carries an input-port hold buffer. Run 16 found that the hold repair costs setup on the few paths where a hold buffer sits on a setup-critical segment (a median of 27 ps on four of 817 endpoints), and otherwise moves endpoints by up to about 17 ps either way through its sizing and legalization moves, which is the size of 1.0's fall from +48.6 to +36.0 ps in run 09. No flow change follows, because the second effect is not systematic.
 - Hold at FF is +6.9 ps in 1.0 and 1.1 and +6.0 ps in both grades, above the flow's derived 6 ps margin by little. 394 of the grade's 920 hold buffers are on input-port paths, against 429 in 1.0 and 549 of 930 in 1.3.
 - In 1.3 the port registers of clk spread 21.4 ps about the mean arrival at SS, against 11.0 ps in 1.2 (limit 41.65), and the clock skew is 38 ps against 31. Run 27 found the cause in the flow's SRAM clock step (the climbing gates' feeds load shared nets high in the tree), and the 1.4 base evens the tree out after that step (9.5 ps, skew 27 ps); 1.3 stays as released. The tree builder's 183 fewer and larger buffers in 1.3 follow the sinks' placement and cost nothing at the ports.
-- The 1.4 base has 1,228 hold buffers against 1.3's 930, 655 of them on register paths (1.3: 293). Reruns of 1.3's own flow at another thread count gave 1,207, so the count is not read as the spares' cost, but the runs do not show why it moved.
+- The 1.4 base has 1,228 hold buffers against 1.3's 930, 655 of them on register paths (1.3: 293). Run 32 found two causes: the router's hold repair pads endpoints that already meet the margin (628 of the base's buffers), and two register groups of the base (`u_cur_window` to `u_out`) whose clock gates hang on branches that part high in the tree lose about 13 ps of common-path credit and miss hold for real. The earlier count of 1,207 at 4 threads was not reproduced: 4 and 8 threads give the same databases. Releases 1.0 to 1.4 keep the padding and their DEFs. The derivative repairs only missed endpoints (487 buffers); the second cause is left, and no flow step keeps such groups on one branch.
+- Release 1.3 with the hold repair kept to missed endpoints lost 5.1 ps of setup at SS in the slack check (+15.8 ps), on an input capture that took a fourth hold buffer; the derivative has +31.9 ps. The cause was not traced.
+- In the derivative the west edge's pins step by 1.086 um instead of 1.16 um, and 76 of them stand over the reference pair on M6. The reference channel stays at 20 um, and no floorplan widened it or moved the open-row store, because no trial's overflow lay there. The tightest global-route cells (98%) lie over the inverse transform's transposition buffer, the place that overflowed in the trials.
+- The derivative's M6 straps stand at 8.64 um with an offset that puts a pair over the noise tables, which take their supply from it. At the released offset the tables dropped 7.3% (run 33a). A floorplan that moves the tables needs the offset set again; no check but the sign-off's IR drop sees a table without a strap pair.
+- The derivative's starting-utilization target is its measured 69.5%, held to half a point, because the die-area limit sets its outline. It guards against drift, not against a specified figure.
 - ECO 02's route changed 13 masks (M1 to M7 and V1 to V6): the router took M5 to M7 for some of the 44 changed nets. Keeping the old wires and lowering the changed nets' guides did not keep it lower, and a scratch route spliced into the DEF was not tried.
 - ECO 02's frozen goals allow one cell added and one removed, where the plan asked for none: the sign-off's figures compare instance names, and the spare flop renamed to LOCK's synthesized name counts once each way. base_layers, which compares masters and places, finds no change, and the ECO stage's own spare list shows the other 931 spare cells unchanged.
-- The spare islands leave a strip at the west edge beside the SRAM columns up to 34 um from the nearest island; 95% of the standard-cell area has one within 13 um.
+- The 1.4 base's spare islands leave a strip at the west edge beside the SRAM columns up to 34 um from the nearest island (30.5 um by the reach report of the rebuilt base); 95% of the standard-cell area has one within 13 um. The derivative's islands at 17 um leave no cell farther than 25.6 um.
 - 1.3's setup margin moved between layouts of nearly the same netlist: +8.8 ps in run 21 and +20.9 ps in run 24, so a change of the flow or netlist may take back about 12 ps. The 1.4 base has +23.2 ps, on an input path.
 - 1.3's read-capture assertions run in the RTL simulations only; the gate-level simulations carry none, so a stale read on a gated macro in a netlist is seen only where it changes the outputs.
 - 1.3's saving rests on the kit's macro models, which charge each macro clock pin per clock edge, and on the stated macro powers; a real SRAM's clock power while deselected may differ.
@@ -285,15 +326,16 @@ These hold for all releases unless they name one.
 - [grades/1200lp/README.rst](grades/1200lp/README.rst): the power-recovered 1200 grade (release 1.3), its patches, layout settings and build.
 - [grades/1200lp-spare/README.rst](grades/1200lp-spare/README.rst): the spare-cell base (release 1.4), its settings and build.
 - [eco/02-table-lock/README.rst](eco/02-table-lock/README.rst): ECO 02, the table lock, its patches, its metal-only layout stage and how to build it.
+- [grades/compact/README.rst](grades/compact/README.rst): the compact derivative (release 1.5), its settings and build.
 
 ## Hand-off views
 
-`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. For release 1.1, `make eco01-handoff` builds the same files into `build/eco01/handoff/` from the ECO database, and for release 1.2 `make g1200-handoff` builds them into `build/g1200/handoff/` from the grade's routed database, with the grade's constraints, and for release 1.3 `make g1200lp-handoff` builds them into `build/g1200lp/handoff/` from the power-recovered grade's routed database, each timing model in a session with one corner loaded. For release 1.4, `make spare-handoff` builds the base's views into `build/spare/handoff/` and `make eco02-handoff` ECO 02's into `build/eco02/handoff/`. `make handoff` still builds release 1.0's. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
+`make handoff` builds the views into `build/handoff/` from the routed database: the GDS (`tnr.gds`), the abstract (`tnr.lef`), timing models at SS and FF (`tnr_ss.lib`, `tnr_ff.lib`), the routed netlist (`tnr.v`), the parasitics (`tnr.spef`), the constraints of each mode (`tnr_func.sdc`, `tnr_shift.sdc`) and the per-stage slack table of the coefficient path. For release 1.1, `make eco01-handoff` builds the same files into `build/eco01/handoff/` from the ECO database, and for release 1.2 `make g1200-handoff` builds them into `build/g1200/handoff/` from the grade's routed database, with the grade's constraints, and for release 1.3 `make g1200lp-handoff` builds them into `build/g1200lp/handoff/` from the power-recovered grade's routed database, each timing model in a session with one corner loaded. For release 1.4, `make spare-handoff` builds the base's views into `build/spare/handoff/` and `make eco02-handoff` ECO 02's into `build/eco02/handoff/`. For release 1.5, `make compact-handoff` builds the derivative's views into `build/compact/handoff/`. `make handoff` still builds release 1.0's. [doc/integration.rst](doc/integration.rst) gives the corner and source of each, how the chip reads it, the read-back comparison with the sign-off, and the rules for the stripe reader and the register master.
 
 ## Running
 
-The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's, the 1200 grade's, the power-recovered grade's, the spare-cell base's and ECO 02's configurations on their copies, and the read-capture checks of the power-recovered grade. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
+The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's, the 1200 grade's, the power-recovered grade's, the spare-cell base's, ECO 02's and the compact derivative's configurations on their copies, and the read-capture checks of the power-recovered grade. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
 
-`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), then for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks), and last for release 1.4's spare-cell base (`make spare-signoff`, with spare-stage-faults) and ECO 02 on it (`make eco02-signoff`). ECO 01's, the power-recovered grade's and ECO 02's runs end with the tests of their patched lines (`make patch-faults-eco01`, `patch-faults-g1200lp`, `patch-faults-eco02`). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`, and for the power-recovered grade `make g1200lp-src`, `make g1200lp-synth`, `make g1200lp-layout`, `make g1200lp-handoff`, `make g1200lp-own-checks`, `make g1200lp-read-capture` and `make g1200lp-picture`, and for release 1.4 `make spare-layout`, `make spare-handoff`, `make spare-own-checks`, `make spare-stage-faults`, `make spare-picture`, `make eco02-src`, `make eco02-synth`, `make eco02-layout`, `make eco02-report`, `make eco02-handoff` and `make eco02-own-checks`.
+`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), then for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks), then for release 1.4's spare-cell base (`make spare-signoff`, with spare-stage-faults) and ECO 02 on it (`make eco02-signoff`), and last for release 1.5's compact derivative (`make compact-signoff`, with spare-stage-faults). ECO 01's, the power-recovered grade's and ECO 02's runs end with the tests of their patched lines (`make patch-faults-eco01`, `patch-faults-g1200lp`, `patch-faults-eco02`). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`, and for the power-recovered grade `make g1200lp-src`, `make g1200lp-synth`, `make g1200lp-layout`, `make g1200lp-handoff`, `make g1200lp-own-checks`, `make g1200lp-read-capture` and `make g1200lp-picture`, and for release 1.4 `make spare-layout`, `make spare-handoff`, `make spare-own-checks`, `make spare-stage-faults`, `make spare-picture`, `make eco02-src`, `make eco02-synth`, `make eco02-layout`, `make eco02-report`, `make eco02-handoff` and `make eco02-own-checks`, and for release 1.5 `make compact-grt`, `make compact-layout`, `make compact-handoff`, `make compact-own-checks` and `make compact-picture`.
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, Verilator, OpenROAD, Yosys and KLayout. The tools used for synthesis, place and route, four-state simulation and equivalence, with their versions and the steps each runs, are listed in [tools/README.rst](tools/README.rst).
