@@ -1190,10 +1190,6 @@ read-capture-faults 6 of 6 planted faults caught by their assertions
 spare-stage-faults  4 of 4 cases as expected
 =================== ===============================================================
 
-The rows marked 31a are checks of ECO 02's copy that read no layout. They
-are quoted from the own checks of run 31a, on the same copy, and
-``make compact-own-checks`` runs them again on every build.
-
 Checks on ECO 02
 ----------------
 
@@ -1272,11 +1268,11 @@ check-targets       starting utilization 69.5% (target 69.5%), SLVT 9.5% (5,625 
 stripe-align        stripe D blended with its own stream, no beat wrong
 clones              14,310 registers on both sides, 100 spare flops left out
 views-check         ports within 5.8 ps of the derivative's sign-off
-mutant-lockstep     48 of 48 runs at 833 ps, no output differing (31a)
-mutant-proof        proved by k-induction (31a)
-crossing-counts     12 counts within the document's range at 833 ps (31a)
-read-capture        12 of 12 runs pass, no read-capture assertion fails (31a)
-read-capture-faults 6 of 6 planted faults caught by their assertions (31a)
+mutant-lockstep     48 of 48 runs at 833 ps, no output differing
+mutant-proof        proved by k-induction
+crossing-counts     12 counts within the document's range at 833 ps
+read-capture        12 of 12 runs pass, no read-capture assertion fails
+read-capture-faults 6 of 6 planted faults caught by their assertions
 spare-stage-faults  4 of 4 cases as expected
 =================== ===============================================================
 

@@ -299,6 +299,9 @@ These hold for all releases unless they name one.
 - In the derivative the west edge's pins step by 1.086 um instead of 1.16 um, and 76 of them stand over the reference pair on M6. The reference channel stays at 20 um, and no floorplan widened it or moved the open-row store, because no trial's overflow lay there. The tightest global-route cells (98%) lie over the inverse transform's transposition buffer, the place that overflowed in the trials.
 - The derivative's M6 straps stand at 8.64 um with an offset that puts a pair over the noise tables, which take their supply from it. At the released offset the tables dropped 7.3% (run 33a). A floorplan that moves the tables needs the offset set again; no check but the sign-off's IR drop sees a table without a strap pair.
 - The derivative's starting-utilization target is its measured 69.5%, held to half a point, because the die-area limit sets its outline. It guards against drift, not against a specified figure.
+- The derivative's hold at FF is +5.9 ps, the least of all releases (1.4: +6.3 ps), on a path inside lane 1 and on `u_cur_window.read_data` to `u_out.next_q`, one of the register groups that the tree parts high (run 32). It rests on the flow's 6 ps margin, which the routed ECO stage repairs to.
+- The derivative's tightest global-route cells reach 98% of what detailed routing fills with ease, against the base's 92%, and its global route needed more congestion rounds (5 tracks in the last round) before it ended without overflow. Detailed routing ended without violations.
+- No metal revision of the derivative has been made from its spares, and none of the earlier releases' ECOs was replayed on it.
 - ECO 02's route changed 13 masks (M1 to M7 and V1 to V6): the router took M5 to M7 for some of the 44 changed nets. Keeping the old wires and lowering the changed nets' guides did not keep it lower, and a scratch route spliced into the DEF was not tried.
 - ECO 02's frozen goals allow one cell added and one removed, where the plan asked for none: the sign-off's figures compare instance names, and the spare flop renamed to LOCK's synthesized name counts once each way. base_layers, which compares masters and places, finds no change, and the ECO stage's own spare list shows the other 931 spare cells unchanged.
 - The 1.4 base's spare islands leave a strip at the west edge beside the SRAM columns up to 34 um from the nearest island (30.5 um by the reach report of the rebuilt base); 95% of the standard-cell area has one within 13 um. The derivative's islands at 17 um leave no cell farther than 25.6 um.
