@@ -397,6 +397,6 @@ check that covers the finding.
        the released width. It stays at 20 um, since no trial's global route
        put its overflow there. The open-row store would move to the
        north-east before the outline grows.
-     - DEF checksums of releases 1.0 to 1.4 (runs 34 and 35); the channels
+     - DEF checksums of releases 1.0 to 1.3 and the base (runs 33 and 34); the channels
        item, seen to fail on a setting of 24 um (run 31); the trials'
        congestion reports (run 31)

@@ -8,7 +8,7 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Causeway-TNR 1.5 is the compact derivative (`tnr_compact`): release 1.4's function in a die of 190.944 x 127.44 um, signed off in run 33e ([runs/33-compact-signoff.rst](runs/33-compact-signoff.rst)) with SIGNOFF PASS in both modes at every corner and every own check of the spare-cell base passing on its netlist.** Its figures below come from run 33e, at commit 25d7d3f with the rows that run wrote to `runs/signoff.csv`.
+**Causeway-TNR 1.5, the compact derivative (`tnr_compact`), is signed off in the working tree but not released.** Release 1.4's function in a die of 190.944 x 127.44 um gave SIGNOFF PASS in both modes at every corner in run 33e ([runs/33-compact-signoff.rst](runs/33-compact-signoff.rst)), with every own check of the spare-cell base passing on its netlist, and its figures below come from that run (commit 25d7d3f, with the rows it wrote to `runs/signoff.csv`). The release run from a clean checkout of the candidate commit 749913c and the record run beside it did not finish ([runs/34-release-attempts.rst](runs/34-release-attempts.rst)): run side by side they ran out of memory, the kernel killed one sign-off in each attempt, and they were stopped before the spare-cell base, ECO 02 and the derivative were signed off from a clean checkout. Release 1.5 therefore has no passing release run and no tag.
 
 Release 1.4 is commit a4d0681 (tag `v1.4`): the spare-cell base (`tnr_g1200lp-spare`) and ECO 02, the table lock made on it in metal alone (`tnr_g1200lp-eco02`). `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of a4d0681 (run 30, [runs/30-release.rst](runs/30-release.rst)), ended in SIGNOFF PASS at the release bars for all six configurations (releases 1.0 to 1.3 with 29, 30, 30 and 30 checks, the base and ECO 02 with 30 each), with nothing open, every figure within the record and every own check passing. `make signoff SIGNOFF_FLAGS=--record` from a fresh checkout of commit 6bb5727 (run 29, [runs/29-record.rst](runs/29-record.rst)) signed off the same six with `runs/signoff.csv` unchanged. Both rebuilt the DEFs of runs 11, 12, 16, 24, 27b and 28.
 
@@ -24,7 +24,7 @@ The releases side by side (sign-off figures at SS unless named):
 
 | Figure | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base | 1.4 ECO 02 | 1.5 |
 |---|---|---|---|---|---|---|---|
-| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) | a4d0681 (`v1.4`) | a4d0681 (`v1.4`) | `v1.5` |
+| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) | a4d0681 (`v1.4`) | a4d0681 (`v1.4`) | none yet (candidate 749913c) |
 | function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's | 1.1's | 1.1's with the table lock | 1.1's with the table lock, in the RTL |
 | die | 213.84 x 142.56 um | the same | the same | the same | the same | the same | 190.944 x 127.44 um |
 | clk | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) |
@@ -299,6 +299,7 @@ These hold for all releases unless they name one.
 - In the derivative the west edge's pins step by 1.086 um instead of 1.16 um, and 76 of them stand over the reference pair on M6. The reference channel stays at 20 um, and no floorplan widened it or moved the open-row store, because no trial's overflow lay there. The tightest global-route cells (98%) lie over the inverse transform's transposition buffer, the place that overflowed in the trials.
 - The derivative's M6 straps stand at 8.64 um with an offset that puts a pair over the noise tables, which take their supply from it. At the released offset the tables dropped 7.3% (run 33a). A floorplan that moves the tables needs the offset set again; no check but the sign-off's IR drop sees a table without a strap pair.
 - The derivative's starting-utilization target is its measured 69.5%, held to half a point, because the die-area limit sets its outline. It guards against drift, not against a specified figure.
+- Release 1.5 has no passing release run: the clean-checkout record and release runs of run 34 were stopped after the kernel killed a sign-off for memory, so the derivative, the base and ECO 02 were not signed off from a clean checkout of the candidate commit, and no `v1.5` tag is set.
 - The derivative's hold at FF is +5.9 ps, the least of all releases (1.4: +6.3 ps), on a path inside lane 1 and on `u_cur_window.read_data` to `u_out.next_q`, one of the register groups that the tree parts high (run 32). It rests on the flow's 6 ps margin, which the routed ECO stage repairs to.
 - The derivative's tightest global-route cells reach 98% of what detailed routing fills with ease, against the base's 92%, and its global route needed more congestion rounds (5 tracks in the last round) before it ended without overflow. Detailed routing ended without violations.
 - No metal revision of the derivative has been made from its spares, and none of the earlier releases' ECOs was replayed on it.
@@ -339,6 +340,6 @@ These hold for all releases unless they name one.
 
 The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's, the 1200 grade's, the power-recovered grade's, the spare-cell base's, ECO 02's and the compact derivative's configurations on their copies, and the read-capture checks of the power-recovered grade. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
 
-`make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), then for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks), then for release 1.4's spare-cell base (`make spare-signoff`, with spare-stage-faults) and ECO 02 on it (`make eco02-signoff`), and last for release 1.5's compact derivative (`make compact-signoff`, with spare-stage-faults). ECO 01's, the power-recovered grade's and ECO 02's runs end with the tests of their patched lines (`make patch-faults-eco01`, `patch-faults-g1200lp`, `patch-faults-eco02`). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`, and for the power-recovered grade `make g1200lp-src`, `make g1200lp-synth`, `make g1200lp-layout`, `make g1200lp-handoff`, `make g1200lp-own-checks`, `make g1200lp-read-capture` and `make g1200lp-picture`, and for release 1.4 `make spare-layout`, `make spare-handoff`, `make spare-own-checks`, `make spare-stage-faults`, `make spare-picture`, `make eco02-src`, `make eco02-synth`, `make eco02-layout`, `make eco02-report`, `make eco02-handoff` and `make eco02-own-checks`, and for release 1.5 `make compact-grt`, `make compact-layout`, `make compact-handoff`, `make compact-own-checks` and `make compact-picture`.
+Run one `make signoff` at a time: two side by side exceed 48 GB at their peaks (run 34). `make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), then for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks), then for release 1.4's spare-cell base (`make spare-signoff`, with spare-stage-faults) and ECO 02 on it (`make eco02-signoff`), and last for release 1.5's compact derivative (`make compact-signoff`, with spare-stage-faults). ECO 01's, the power-recovered grade's and ECO 02's runs end with the tests of their patched lines (`make patch-faults-eco01`, `patch-faults-g1200lp`, `patch-faults-eco02`). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`, and for the power-recovered grade `make g1200lp-src`, `make g1200lp-synth`, `make g1200lp-layout`, `make g1200lp-handoff`, `make g1200lp-own-checks`, `make g1200lp-read-capture` and `make g1200lp-picture`, and for release 1.4 `make spare-layout`, `make spare-handoff`, `make spare-own-checks`, `make spare-stage-faults`, `make spare-picture`, `make eco02-src`, `make eco02-synth`, `make eco02-layout`, `make eco02-report`, `make eco02-handoff` and `make eco02-own-checks`, and for release 1.5 `make compact-grt`, `make compact-layout`, `make compact-handoff`, `make compact-own-checks` and `make compact-picture`.
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, Verilator, OpenROAD, Yosys and KLayout. The tools used for synthesis, place and route, four-state simulation and equivalence, with their versions and the steps each runs, are listed in [tools/README.rst](tools/README.rst).
