@@ -205,10 +205,11 @@ now checks both as well.
 
 The stripes are 16 rows unless noted, and each scenario is chosen so that
 the interface fixes the underrun set. A stripe that gets no reference has
-every block flagged. A stale or skipped stripe is dropped at full rate (736
-reference beats and 195 vectors at 16 rows) long before the next stripe's
-block row 0 starts, eight current rows (4,352 cycles) after its cur_tuser,
-so that stripe has none.
+every block flagged. A stale or skipped stripe is dropped (736 reference beats
+and 195 vectors at 16 rows, at the rates that the interface gives in its
+section Stripe numbers) long before the next stripe's block row 0 starts,
+eight current rows (4,352 cycles) after its cur_tuser, so that stripe has
+none.
 
 .. list-table::
    :header-rows: 1

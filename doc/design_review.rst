@@ -221,7 +221,7 @@ check that covers the finding.
        grade's design.json gives its period.
      - serious
      - Counts that cross between the clocks are given for each grade in the
-       interface document (17 to 22 clk cycles at 1.2 GHz). The grade's
+       interface document (17 to 23 clk cycles at 1.2 GHz). The grade's
        design.json sets clk to 0.833 ns, which every testbench run and gate
        simulation of the grade takes, and the own checks run at the same
        period.

@@ -287,7 +287,7 @@ VSS, against 1.59% and 1.60%, so the top's own grid has less of the chip's
 budget left for this rail.
 
 The counts at the ports in clk cycles are release 1.1's, except those that
-cross to cfg_clk: a snapshot is taken 17 to 22 clk cycles after its
+cross to cfg_clk: a snapshot is taken 17 to 23 clk cycles after its
 cur_tuser at 1.2 GHz (interface document, section Access rules). The scan
 chains have the lengths and polarities of the grade's own chain report.
 

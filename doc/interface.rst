@@ -101,21 +101,21 @@ Streams
 -------
 
 A current beat is taken at every clk edge where cur_tvalid is high. The source
-sends at most one beat every 4/LANES cycles (every second cycle at
-LANES = 2) and may leave longer gaps. A row has 272 beats (stripe columns 0 to
-271), and a stripe has exactly H rows, where H is the ROWS value of the
-stripe's snapshot. cur_tuser[0] marks the first beat of a stripe, and
-cur_tuser[4:1] carries the stripe's number on that beat. Rows are counted, and
-cur_tlast is not read. A cur_tuser is honoured between stripes (after the last
-beat of a stripe, after the snapshot of a skipped stripe, or while the block
-waits for a stripe after reset), and inside a stripe it is taken as an
-ordinary sample.
+sends at most one beat every 4/LANES cycles (every second cycle at LANES = 2)
+and may leave longer gaps. A row has 272 beats (stripe columns 0 to 271), and
+a stripe has exactly H rows, where H is the ROWS value of the stripe's
+snapshot. cur_tuser[0] marks the first beat of a stripe, and cur_tuser[4:1]
+carries the stripe's number on that beat and is ignored on every other beat.
+Rows are counted, and cur_tlast is not read. A cur_tuser is honoured between
+stripes (after the last beat of a stripe, after the snapshot of a skipped
+stripe, or while the block waits for a stripe after reset), and inside a
+stripe it is taken as an ordinary sample.
 
 A reference beat is taken where ref_tvalid and ref_tready are both high. A
 row has 46 beats. Beat 45 carries columns 270 and 271 in samples 0 and 1, and
 its samples 2 to 5 are ignored, as are bits 63:60 of every beat.
 ref_tuser[0] marks the first beat of a stripe, and ref_tuser[4:1] carries the
-stripe's number on that beat. The block
+stripe's number on that beat and is ignored on every other beat. The block
 holds ref_tready low while its write queue is full and while the slot of the
 next row is still in use. To avoid underruns, the source must have reference
 row y + 11 complete before current row y + 7 completes, and it can always
@@ -123,26 +123,29 @@ meet this by sending whenever ref_tready is high.
 
 A row slot is freed once the last block row that reads it has been fetched.
 Block row y frees the slots of stripe rows 0 to y - 1, and the last block row
-of a stripe (y = H - 8) frees the whole stripe. If edge E takes the last beat
-of current row y + 7, a reference beat that waits only for a slot freed by
-block row y is taken at edge E + 2,101 when the source holds it on the port,
-and ref_tready is low before that edge. This holds at every legal current
-rate, from one rst_n to the next.
+of a stripe (y = H - 8) frees the whole stripe. Up to four beats of a row are
+taken into the write queue before its slot is free, and the next beat waits
+for the slot. If edge E takes the last beat of current row y + 7, the first
+beat of a row that the write queue cannot hold while it waits only for a slot
+freed by block row y is taken at edge E + 2,101 when the source holds it on
+the port, and ref_tready is low before that edge. This holds at every legal
+current rate, from one rst_n to the next.
 
 Vectors are taken where mv_valid and mv_ready are both high, one for each
 block in block order (block row by block row, bx = 0 to 64), so a stripe has
 65 (H/4 - 1) vectors. mv_data[15] marks the first vector of a stripe, and
-mv_data[14:11] carries the stripe's number on that vector. The source
-saturates the horizontal part to -32 to 31 and the vertical part to -16 to 15
-before packing, and the block clamps them further to the search range given
-in the specification. The source must send no more reference rows and no more
-vectors than a stripe has.
+mv_data[14:11] carries the stripe's number on that vector and is ignored on
+every other vector. The source saturates the horizontal part to -32 to 31 and
+the vertical part to -16 to 15 before packing, and the block clamps them
+further to the search range given in the specification. The source must send
+no more reference rows and no more vectors than a stripe has.
 
 The first reference beat and the first vector of a stripe are held off with
 ref_tready or mv_ready low until the cur_tuser of a stripe has been taken and
-its register snapshot has returned, 30 to 80 cycles later, and the mark is
-then paired by its number (section Stripe numbers). This costs nothing,
-because block row 0 waits for eight current rows.
+its register snapshot has returned, 20 to 25 clk cycles later at 1.0 GHz and
+22 to 28 at 1.2 GHz, a count set by cfg_clk like those of section Access
+rules. The mark is then paired by its number (section Stripe numbers). This
+costs nothing, because block row 0 waits for eight current rows.
 
 There is one exception. Where ref_tready is high because a data beat is due,
 a marked beat that comes instead is taken, because ready is registered and
@@ -154,12 +157,14 @@ unwritten until the next stripe's snapshot returns and the mark is compared.
 At most this one beat is taken early, and mv_ready works the same way for
 vectors.
 
-An output row has 256 beats with out_tlast on the last. out_tuser[0] marks
-the first beat of a stripe, and out_tuser[4:1] carries the number of the
-stripe's cur_tuser on every beat of the stripe. Output sample (r, j) leaves a fixed number of
-cycles after input beat j of row r + 12, as the specification gives in its
-Latency section, and the last 12 rows of a stripe leave on an internal timer.
-A stripe taken while disabled has no output.
+An output row has 256 beats with out_tlast on the last. out_tuser[0] marks the
+first beat of a stripe, and out_tuser[4:1] carries the number of the stripe's
+cur_tuser on every beat of the stripe. Output sample (r, j) leaves a fixed
+number of cycles after input beat j of row r + 12, counted from the edge that
+takes input beat j to the edge at which the sink takes output beat (r, j), as
+the specification gives in its Latency section, and the last 12 rows of a
+stripe leave on an internal timer. A stripe taken while disabled has no
+output.
 
 Stripe numbers
 ~~~~~~~~~~~~~~
@@ -180,11 +185,16 @@ mark                      action
 ========================= ===================================================
 M = W                     paired, and the stripe's beats follow
 W - M = 1 to 12 (mod 16)  stale: the mark and every beat up to the next mark
-                          are taken and dropped at the port's full rate, and
+                          are taken and dropped at the rate given below, and
                           the next mark is compared again
 M - W = 1 to 3 (mod 16)   ahead: held with ready low, and compared again with
                           the next stripe once its snapshot returns
 ========================= ===================================================
+
+Vectors are dropped at the port's full rate once fewer than three vectors of
+an earlier stripe wait in the vector queue. While three wait, mv_ready is
+high every second cycle, and while four wait it is low. The reference port
+keeps the full rate.
 
 A stripe that a mark ahead has passed gets no reference rows (or no vectors),
 so every one of its blocks is an underrun. Stripes ahead are never dropped.
@@ -221,15 +231,18 @@ NT_LOCK and STATUS.LOCKED are new in release 1.4 (ECO 02). Releases 1.0 to
 1.3 answer an access at 0x18 with reg_err, and read bit 2 of STATUS as 0.
 LOCKED equals LOCK.
 
-Fields not listed read as 0 and ignore writes. IDLE is set while ENABLE is 0
-and no stripe is in progress, and BUSY while a stripe is in progress. A stripe
-is in progress from its accepted cur_tuser until its last output beat, and a
-skipped stripe never is. SNAP_COUNT counts the snapshots taken, modulo 256.
-UNDERRUNS counts the blocks processed with R = C since the last cfg_rst_n.
+Fields not listed read as 0 and ignore writes. A stripe is in progress from
+its accepted cur_tuser until its last output beat, and a skipped stripe never
+is. Each snapshot and each table access returns BUSY set if a stripe is in
+progress and IDLE set if none is. IDLE reads 0 while ENABLE is 1. Otherwise
+IDLE and BUSY are those of the last snapshot or table access, and STATUS
+reads 0 after cfg_rst_n until the first of them. SNAP_COUNT counts the
+snapshots taken, modulo 256. UNDERRUNS counts the blocks processed with R = C since the last cfg_rst_n.
 
 A write to ROWS of a value that is not a multiple of 4 from 16 to 4096
-completes with reg_err and changes nothing. Any other address, and a write to
-STATUS or UNDERRUNS, completes with reg_err.
+completes with reg_err and changes nothing. The whole written word is judged,
+so a write with any of bits 31:13 set completes with reg_err. Any other
+address, and a write to STATUS or UNDERRUNS, completes with reg_err.
 
 Noise tables
 ~~~~~~~~~~~~
@@ -315,26 +328,29 @@ crossed, so the first cfg_clk edge after rst_n rises is the first or second
 edge after it fell. An NT_DATA request taken there completes with reg_err
 after 2 to 3 cycles rather than at once. The reset stretch keeps the refusal
 at one cycle from the crossing until at least 40 clk cycles after rst_n
-rises.
+rises, and from 35 clk periods and three cfg_clk periods after the rise an
+NT_DATA access is answered as without the reset.
 
 Counts that cross between clk and cfg_clk are set in nanoseconds by cfg_clk.
 A count in clk cycles therefore moves with the clk period of the speed grade,
 while the counts in cfg_clk cycles stay the same:
 
-=================================================== ======= ============ ============
-count                                               unit    1.0 GHz      1.2 GHz
-                                                            (releases    (release
-                                                            1.0, 1.1)    1.2)
-=================================================== ======= ============ ============
-snapshot taken after its cur_tuser is accepted      clk     15 to 19     17 to 22
-snapshot taken after its cur_tuser is accepted      ns      14.0 to 19.0 13.4 to 18.3
+=================================================== ======= ============ =============
+count                                               unit    1.0 GHz      1.2 GHz, clk
+                                                            (releases    at 833 ps
+                                                            1.0, 1.1)    (release 1.2
+                                                                         and later)
+=================================================== ======= ============ =============
+snapshot taken after its cur_tuser is accepted      clk     15 to 19     17 to 23
+snapshot taken after its cur_tuser is accepted      ns      14.0 to 19.0 13.4 to 18.33
 NT_DATA refused by the clk domain                   cfg_clk 4            4
 NT_DATA granted                                     cfg_clk 4 to 5       4 to 5
 NT_DATA at the first edge after a short rst_n pulse cfg_clk 2 to 3       2 to 3
-=================================================== ======= ============ ============
+=================================================== ======= ============ =============
 
 ``make crossing-counts`` checks every count of both tables against the design
-at either grade.
+at either grade. At 833 ps it holds the snapshot count to the 17 to 22 clk
+cycles that it measures.
 
 Snapshot
 ~~~~~~~~
@@ -345,9 +361,10 @@ its end. Two snapshots are kept, selected by stripe parity, because the tail
 of one stripe overlaps the start of the next. SNAP_COUNT increments when the
 snapshot is taken. Counted from the clk edge that accepts the cur_tuser to
 the first clk edge at or after the increment, that is 15 to 19 clk cycles at
-1.0 GHz and 17 to 22 at 1.2 GHz (section Access rules). IDLE, BUSY and
+1.0 GHz and 17 to 23 at 1.2 GHz (section Access rules). IDLE, BUSY and
 UNDERRUNS are returned with every snapshot and every table access, and a read
-of STATUS or UNDERRUNS gives the values of the last one.
+of STATUS or UNDERRUNS gives the values of the last one, with IDLE read as 0
+while ENABLE is 1 (section Registers).
 
 Resets
 ------
@@ -417,7 +434,9 @@ register logic or gets no reg_ack. A table write in flight may or may not
 reach the tables, so you repeat it after the reset. TABLE and SINGLE are then
 0, and you write NT_INDEX again before you repeat a single write. A reg_req
 that is still high at the first legal edge after the reset is taken as a new
-request against the reset values.
+request against the reset values. A snapshot that meets cfg_rst_n returns
+ENABLE = 0 and the reset ROWS as soon as the reset has crossed to clk, so its
+stripe is skipped, and SNAP_COUNT may or may not count it.
 
 A request that meets rst_n alone completes normally if it is a plain register
 access. A table access that meets rst_n completes with reg_err, and the entry
@@ -455,10 +474,11 @@ ignored, and it ends at the next cur_tuser rather than after ROWS rows,
 because a snapshot taken after cfg_rst_n holds the reset value of ROWS and
 not the source's height. From its snapshot on, the skipped stripe waits for
 its ``ref_`` and ``mv_`` stripes like any other. Stale stripes before it are
-dropped, then its own stripe is dropped up to the next mark, at the port's
-full rate, so the next enabled stripe finds its own reference and vectors at
-the port. A skipped stripe produces no output and no underruns. IDLE stays
-set, and a table access during a skipped stripe is granted.
+dropped, then its own stripe is dropped up to the next mark, at the rates of
+section Stripe numbers, so the next enabled stripe finds its own reference
+and vectors at the port. A skipped stripe produces no output and no
+underruns. IDLE stays set, and a table access during a skipped stripe is
+granted.
 
 Reset between streams
 ~~~~~~~~~~~~~~~~~~~~~
@@ -505,7 +525,7 @@ Release 1.2 is speed grade 1200: release 1.1's function with clk at 1.2 GHz
 The ports, registers, transfer rules and every cycle count at the ports are
 release 1.1's, except the counts that cross between clk and cfg_clk. Those
 are set in nanoseconds by cfg_clk, so a count given in clk cycles rises at
-the faster clock: a snapshot is taken 17 to 22 clk cycles after its
+the faster clock: a snapshot is taken 17 to 23 clk cycles after its
 cur_tuser, against 15 to 19 at 1.0 GHz (section Access rules). The counts in
 cfg_clk cycles are unchanged.
 

@@ -249,7 +249,7 @@ write is pending. Beside the store, one flag per 4-column group and open row
 carries out_underrun across the vertical overlap, because the sums fill the
 words.
 
-Reference row r is accepted only once its slot, last held by row r - 20, has
+Reference row r is written only once its slot, last held by row r - 20, has
 been fetched by the last block row that reads it. The source must have
 reference row y + 11 complete before current row y + 7 completes, which this
 rule allows. Row slots, band slots and open rows are allocated by a count that
@@ -265,9 +265,10 @@ into the band buffer as soon as the band two before it has left.
 Latency
 -------
 
-Output sample (r, j) leaves on ``out_`` exactly d cycles after the input beat j of
-stripe row r + 12 is accepted (j = 0 to 255 of the 272 beats), with
-d = 3. The last 16 beats of each input row have no output beat. After
+Output sample (r, j) leaves on ``out_`` exactly d cycles after input beat j of
+stripe row r + 12 (j = 0 to 255 of the 272 beats), with d = 3. d counts from
+the edge that takes input beat j to the edge at which the sink takes output
+beat (r, j). The last 16 beats of each input row have no output beat. After
 the last input beat of a stripe, the remaining 12 rows leave on an internal
 timer as if the input went on at the rated pace, one virtual beat every
 4/LANES cycles and 272 a row. They have left before the next stripe's row 12
