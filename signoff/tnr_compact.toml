@@ -1,31 +1,32 @@
 # Causeway-TNR release 1.5: the compact derivative
 #
 # Release 1.4's function with the table lock in the RTL: ECO 02's patched copy of the
-# power-recovered grade (make eco02-src), synthesized, and laid out anew by the shared stage
+# power-recovered grade with the derivative's own patches after ECO 02's (make compact-src),
+# synthesized, and laid out anew by the shared stage
 # scripts in a smaller outline with the derivative's own floorplan, placement and spare settings
 # (grades/compact/settings.tcl). Equivalence is judged against the copy's own synthesized netlist.
 
 include = "signoff/tnr_compact.limits.toml"
 name = "tnr_compact"
-design = "$build/eco02/src/design.json"
+design = "$build/compact/src/design.json"
 
 # A run on another build folder names it with -D build=FOLDER.
 [vars]
 build = "build"
 
 [files]
-synth = "$build/eco02/synth/tnr.v"
+synth = "$build/compact/synth/tnr.v"
 def = "$build/compact/layout/8_final.def"
 gds = "$build/compact/layout/tnr.gds"
 
 # Modes
 [[mode]]
 name = "func"
-sdc = ["$build/eco02/src/constraints/func.sdc"]
+sdc = ["$build/compact/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["$build/eco02/src/constraints/shift.sdc"]
+sdc = ["$build/compact/src/constraints/shift.sdc"]
 
 # Port budgets left to the implementation
 # The scan ports carry no function in func mode and keep the share of the other ports on their
@@ -59,19 +60,19 @@ load_ff = 5
 # file are unusable, so every macro simulates from a model of the project's own.
 [[macro]]
 name = "fakeram_256x128"
-model = ["$build/eco02/src/models/fakeram_256x128.v"]
+model = ["$build/compact/src/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["$build/eco02/src/models/fakeram_256x64.v"]
+model = ["$build/compact/src/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["$build/eco02/src/models/fakeram7_64x28.v"]
+model = ["$build/compact/src/models/fakeram7_64x28.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["$build/eco02/src/models/fakeregfile_128x64.v"]
+model = ["$build/compact/src/models/fakeregfile_128x64.v"]
 
 # Crossings
 [[crossing]]

@@ -1,8 +1,9 @@
 # Own checks on the compact derivative
 
-COMPACT_SYNTH_NETLIST ?= $(ECO02_DIR)/synth/tnr.v
+COMPACT_SYNTH_NETLIST ?= $(COMPACT_DIR)/synth/tnr.v
 COMPACT_SIGNOFF ?= $(BUILD)/signoff/tnr_compact
 COMPACT_CHECKS_DIR := $(COMPACT_DIR)/checks
+COMPACT_CLK_PERIOD = $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(COMPACT_SRC)/design.json"))["clocks"] if c["port"] == "clk"))')
 COMPACT_OWN_CHECKS ?= check-floorplan coef-path coef-path-tables coef-path-netlist xreset scan-shift check-targets stripe-align clones \
 	views-check mutant-lockstep mutant-proof crossing-counts read-capture read-capture-faults spare-stage-faults
 
@@ -15,10 +16,10 @@ COMPACT_STARTING_UTILIZATION ?= 0.695
 COMPACT_CHECK_SETTINGS = \
 	BUILD=$(COMPACT_CHECKS_DIR) \
 	CONFIG=$(COMPACT_CONFIG) \
-	DESIGN_JSON=$(ECO02_SRC)/design.json \
-	RTL_DIR=$(ECO02_SRC)/rtl \
-	MODELS_DIR=$(ECO02_SRC)/models \
-	TESTBENCH_DIR=$(ECO02_SRC)/tb \
+	DESIGN_JSON=$(COMPACT_SRC)/design.json \
+	RTL_DIR=$(COMPACT_SRC)/rtl \
+	MODELS_DIR=$(COMPACT_SRC)/models \
+	TESTBENCH_DIR=$(COMPACT_SRC)/tb \
 	LAYOUT_SETTINGS=$(COMPACT)/settings.tcl \
 	NETLIST=$(COMPACT_LAYOUT)/8_final.v \
 	FLOORPLAN_CHECK_DEF=$(COMPACT_LAYOUT)/8_final.def \
@@ -31,25 +32,25 @@ COMPACT_CHECK_SETTINGS = \
 	VIEWS_HANDOFF=$(COMPACT_HANDOFF) \
 	VIEWS_SIGNOFF=$(COMPACT_SIGNOFF) \
 	COEF_PATH_DEFINES=+define+TABLE_SELECT \
-	COEF_PATH_ARGS='+period_ns=$(G1200LP_CLK_PERIOD) +limit=$(G1200LP_COEF_PATH_LIMIT)' \
+	COEF_PATH_ARGS='+period_ns=$(COMPACT_CLK_PERIOD) +limit=$(G1200LP_COEF_PATH_LIMIT)' \
 	COEF_NETLIST_DEPTH=$(G1200LP_COEF_PATH_DEPTH) \
-	COEF_NETLIST_ARGS='+period_ns=$(G1200LP_CLK_PERIOD) +limit=$(G1200LP_COEF_PATH_LIMIT)' \
-	XRESET_ARGS=+period_ns=$(G1200LP_CLK_PERIOD) \
-	STRIPE_ALIGN_ARGS=+period_ns=$(G1200LP_CLK_PERIOD) \
+	COEF_NETLIST_ARGS='+period_ns=$(COMPACT_CLK_PERIOD) +limit=$(G1200LP_COEF_PATH_LIMIT)' \
+	XRESET_ARGS=+period_ns=$(COMPACT_CLK_PERIOD) \
+	STRIPE_ALIGN_ARGS=+period_ns=$(COMPACT_CLK_PERIOD) \
 	SCAN_ARGS=+period_ns=$(G1200LP_SHIFT_PERIOD) \
-	LOCKSTEP_ARGS=+period_ns=$(G1200LP_CLK_PERIOD) \
-	READ_CAPTURE_DESIGN=$(ECO02_SRC)/design.json \
-	READ_CAPTURE_ARGS=+period_ns=$(G1200LP_CLK_PERIOD) \
+	LOCKSTEP_ARGS=+period_ns=$(COMPACT_CLK_PERIOD) \
+	READ_CAPTURE_DESIGN=$(COMPACT_SRC)/design.json \
+	READ_CAPTURE_ARGS=+period_ns=$(COMPACT_CLK_PERIOD) \
 	SPARE_FAULTS_LAYOUT=$(COMPACT_LAYOUT) \
 	SPARE_FAULTS_SETTINGS=$(COMPACT)/settings.tcl \
 	SPARE_FAULTS_DIR=$(COMPACT_CHECKS_DIR)/stage_faults \
-	SPARE_FAULTS_SDC=$(ECO02_SRC)/constraints/func.sdc
+	SPARE_FAULTS_SDC=$(COMPACT_SRC)/constraints/func.sdc
 
 .PHONY: compact-own-checks
 
-# Run the own checks on ECO 02's copy and the derivative's layout, hand-off and sign-off
-compact-own-checks: $(ECO02_SRC)/design.json
-	@test -n "$(G1200LP_CLK_PERIOD)" || { echo "compact-own-checks: no clk period in $(ECO02_SRC)/design.json"; exit 1; }
-	@echo "compact-own-checks: clk at $(G1200LP_CLK_PERIOD) ns, shift at $(G1200LP_SHIFT_PERIOD) ns"
+# Run the own checks on the derivative's copy and the derivative's layout, hand-off and sign-off
+compact-own-checks: $(COMPACT_SRC)/design.json
+	@test -n "$(COMPACT_CLK_PERIOD)" || { echo "compact-own-checks: no clk period in $(COMPACT_SRC)/design.json"; exit 1; }
+	@echo "compact-own-checks: clk at $(COMPACT_CLK_PERIOD) ns, shift at $(G1200LP_SHIFT_PERIOD) ns"
 	@mkdir -p $(COMPACT_CHECKS_DIR)/clones
 	$(MAKE) --no-print-directory -k $(COMPACT_OWN_CHECKS) $(COMPACT_CHECK_SETTINGS)
