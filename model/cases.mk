@@ -1,7 +1,7 @@
 # Test cases and model check
 
 PYTHON ?= python3
-CASE_NAMES := workload gaps refshort refskip latemv clamp regs heights rowschange powerup reset
+CASE_NAMES := workload gaps refshort refskip latemv clamp regs heights rowschange powerup reset latepair
 
 .PHONY: cases check-model
 

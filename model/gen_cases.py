@@ -182,7 +182,8 @@ def table_falling(rng):
 # Cases
 # A stripe is (height, reference rows sent, vectors in time, enable, reference paired). A stripe
 # whose reference is not paired with it (its mark cleared by rst_n, or passed by a mark ahead)
-# gets no reference row, so every block is an underrun.
+# gets no reference row, so every block is an underrun. So does a stripe whose reference rows the
+# source holds back until its last block has been fetched (latepair).
 
 CASES = {
     # name: stripes, tables, noise sigma, vector style
@@ -198,6 +199,8 @@ CASES = {
     "rowschange": ([(16, None, None, 1, 1), (20, None, None, 1, 1), (16, None, None, 1, 1)], [table_rising], 12, "mixed"),
     "powerup": ([(16, None, None, 0, 1), (16, None, None, 1, 1)], [table_flat], 12, "mixed"),
     "reset": ([(16, None, None, 1, 1), (16, None, None, 1, 1)], [table_rising], 12, "mixed"),
+    "latepair": ([(24, None, None, 1, 1), (24, None, None, 1, 1), (24, None, None, 1, 0), (16, None, None, 1, 0)],
+                 [table_rising], 12, "mixed"),
 }
 
 
