@@ -86,7 +86,8 @@ def main():
     text = (out / "design.json").read_text().replace(prefix, target.as_posix().rstrip("/") + "/")
     (out / "design.json").write_text(text)
     target.mkdir(parents=True, exist_ok=True)
-    subprocess.run(["rsync", "-rc", "--delete", f"{out}/", f"{target}/"], check=True)
+    # The stamp below is the only file of the target that the copy lacks, and must keep its date
+    subprocess.run(["rsync", "-rc", "--delete", "--exclude", "sources.sha256", f"{out}/", f"{target}/"], check=True)
     shutil.rmtree(out)
 
     # Stamp the design's sources by content, for synthesis and layout to depend on
