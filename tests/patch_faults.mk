@@ -16,9 +16,11 @@ PATCH_FAULTS_SIMULATOR = $(SIMULATE) -nospecify --seed {seed} --top {top} -f {fi
 PATCH_FAULTS_ECO01_DESIGN ?= $(ECO01_SRC)/design.json
 PATCH_FAULTS_G1200LP_DESIGN ?= $(G1200LP_SRC)/design.json
 PATCH_FAULTS_ECO02_DESIGN ?= $(ECO02_SRC)/design.json
+PATCH_FAULTS_COMPACT_DESIGN ?= $(COMPACT_SRC)/design.json
 PATCH_FAULTS_ECO01_STACK = $(ECO01)
 PATCH_FAULTS_G1200LP_STACK = $(ECO01) $(G1200) $(G1200LP)
 PATCH_FAULTS_ECO02_STACK = $(ECO01) $(G1200) $(G1200LP) $(ECO02)
+PATCH_FAULTS_COMPACT_STACK = $(ECO01) $(G1200) $(G1200LP) $(ECO02) $(COMPACT)
 
 # Plant faults in one copy: NAME, DESIGN_JSON, FAULT LISTS, STACK
 # The testbench runs take clk at the period that the copy's design.json gives, as the release's
@@ -33,7 +35,7 @@ define patch_faults_run
 		"$(PATCH_FAULTS_SIMULATOR)" +period_ns=$$period $(PATCH_FAULTS_ARGS)
 endef
 
-.PHONY: patch-faults-eco01 patch-faults-g1200lp patch-faults-eco02
+.PHONY: patch-faults-eco01 patch-faults-g1200lp patch-faults-eco02 patch-faults-compact
 
 patch-faults-eco01: $(PATCH_FAULTS_ECO01_DESIGN)
 	$(call patch_faults_run,eco01,$(PATCH_FAULTS_ECO01_DESIGN),eco01,$(PATCH_FAULTS_ECO01_STACK))
@@ -43,3 +45,7 @@ patch-faults-g1200lp: $(PATCH_FAULTS_G1200LP_DESIGN)
 
 patch-faults-eco02: $(PATCH_FAULTS_ECO02_DESIGN)
 	$(call patch_faults_run,eco02,$(PATCH_FAULTS_ECO02_DESIGN),eco01 g1200lp eco02,$(PATCH_FAULTS_ECO02_STACK))
+
+# The derivative's own patches; the earlier patches' lines are the same as in ECO 02's copy
+patch-faults-compact: $(PATCH_FAULTS_COMPACT_DESIGN)
+	$(call patch_faults_run,compact,$(PATCH_FAULTS_COMPACT_DESIGN),compact,$(PATCH_FAULTS_COMPACT_STACK))

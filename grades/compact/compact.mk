@@ -62,12 +62,13 @@ compact-layout: compact-synth
 compact-handoff: compact-synth
 	$(MAKE) --no-print-directory handoff $(COMPACT_LAYOUT_VARIABLES)
 
-# Sign-off on its own configuration, then the own checks on its netlist
-# The frozen check reads release 1.0's final DEF, so 1.0's layout is built first.
+# Sign-off on its own configuration, then the own checks on its netlist and the faults in its
+# patched lines. The frozen check reads release 1.0's final DEF, so 1.0's layout is built first.
 compact-signoff: compact-handoff $(FINAL_DEF)
 	status=0; \
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory patch-faults-compact || status=1; \
 	exit $$status
 
 # Lock, design and bench checks of the derivative, for every landing
