@@ -1230,11 +1230,12 @@ Checks on the compact derivative
 --------------------------------
 
 You run the own checks on the compact derivative with ``make
-compact-own-checks``, with ``BUILD`` set to ``build/compact/checks``, ECO 02's
-copy and synthesized netlist, and the derivative's routed netlist, databases,
-views and ``build/signoff/tnr_compact``. It runs every check of the spare-cell
-base, spare-stage-faults included. The settings of the derivative change two
-of them:
+compact-own-checks``, with ``BUILD`` set to ``build/compact/checks``, the
+derivative's copy and synthesized netlist, and its routed netlist,
+databases, views and ``build/signoff/tnr_compact``. It runs every check of
+the spare-cell base, spare-stage-faults included, and ``make compact-signoff``
+adds patch-faults-compact. The settings of the derivative change two of
+them:
 
 - check-floorplan judges the placed cells, without fill, against 70% of the
   row area, where a released layout is judged against 70% of the core, and
@@ -1252,30 +1253,82 @@ database, and ``tests/spare_cells/plant.tcl`` with ``SPARE_FLOP`` clocks or
 chains one of its routed spare flops, which clones, check-floorplan and
 scan-shift fail as on release 1.3 (``tests/spare_cells/README.rst``).
 
-On the derivative of run 33 (33e):
+The derivative's copy mends two defects of releases 1.0 to 1.4 (review
+findings D1 and D2), and its testbench patch checks them in two of the
+twelve runs, which now have parts. Between parts the block drains as at the
+end of a run, and UNDERRUNS is compared with the model's count of the parts
+so far. The stripe numbers run on across parts.
 
-=================== ===============================================================
-check               result
-=================== ===============================================================
-check-floorplan     11 passed, placed cells 67.7% of the rows, 14,310 scan flops on 8
-                    chains, 100 spare flops left out
-coef-path           15 cycles against 18, and 15 with the tables apart
-coef-path-netlist   15 cycles at the ports of the routed netlist, clk at 834 ps
-xreset              no unknown output
-scan-shift          eight chains, 2,022 flops on each clk chain, 156 on chain 7,
-                    100 spare flops on none
-check-targets       starting utilization 69.5% (target 69.5%), SLVT 9.5% (5,625 of
-                    58,935 cells)
-stripe-align        stripe D blended with its own stream, no beat wrong
-clones              14,310 registers on both sides, 100 spare flops left out
-views-check         ports within 5.8 ps of the derivative's sign-off
-mutant-lockstep     48 of 48 runs at 833 ps, no output differing
-mutant-proof        proved by k-induction
-crossing-counts     12 counts within the document's range at 833 ps
-read-capture        12 of 12 runs pass, no read-capture assertion fails
-read-capture-faults 6 of 6 planted faults caught by their assertions
-spare-stage-faults  4 of 4 cases as expected
-=================== ===============================================================
+- refskip first reads STATUS whole: 0x1 on the idle block after a granted
+  NT_DATA read, before the first cur_tuser; 0x101 200 cycles after the
+  cur_tuser of a skipped stripe that sends two rows and no vectors; 0x202
+  200 cycles after the cur_tuser of an enabled stripe. It then writes
+  CTRL = 0 and reads STATUS at once (0x202, the enabled stripe's snapshot),
+  and sends a second skipped stripe 5,428 cycles after the enabled stripe's
+  last input beat, while only that stripe's output still leaves (from 4,357
+  to 6,499 cycles after the beat, by the specification's Latency section),
+  and reads 0x302 200 cycles after its cur_tuser. Then it runs its own
+  three stripes (UNDERRUNS 195), then a mark-ahead sweep:
+  two stripes with every row, then for each offset from -4 to 39 cycles a
+  stripe without reference whose block 13 of block row 0 is fetched as the
+  next stripe's held mark passes it, followed by that stripe and one more
+  with every row. UNDERRUNS totals 8,775.
+- heights runs its six stripes, then the latepair case: two 24-row stripes
+  with every row, then, for each offset from -4 to 39, a 16-row stripe whose
+  reference mark is held to that offset of block 13's fetch in block row 0
+  and a 24-row stripe held the same way in block row 4. The rest of such a
+  stripe's reference follows its last block row, so every one of its blocks
+  is an underrun by the interface's rules. UNDERRUNS totals 22,880.
+
+Each held mark must be taken at its planned edge (88 in heights, 44 in
+refskip), and every output beat is compared with the model. On the copy
+without the two RTL patches both runs fail and the other ten pass::
+
+    ERROR at cycle 3940 (3286.370 ns): STATUS reads 00000102 after the snapshot of skipped stripe 0, expected 00000101 (SNAP_COUNT 1, BUSY 0, IDLE 1)
+    ERROR at cycle 368244 (307115.913 ns): stripe 41 row 0 column 49: expected value 133 underrun 1 tuser 08 tlast 0, got value 137 underrun 1 tuser 08 tlast 0
+    ERROR at cycle 346676 (289128.201 ns): stripe 30 row 0 column 48: expected value 09c underrun 1 tuser 1c tlast 0, got value 09d underrun 1 tuser 1c tlast 0
+
+The blocks go wrong at offsets 7 and 39 only, in both block rows, with
+about 40 samples of each such block's footprint wrong (76 in refskip, 167
+in heights) and UNDERRUNS two short in each run (8,773 and 22,876). The
+twelve runs take about 28 s together in Verilator.
+
+patch-faults-compact plants 8 faults in the lines that the two RTL
+patches add (tests/patch_faults/compact.json): the count's mask off, on for
+ever and on the wrong parity, and the snapshot status's terms stuck or
+inverted. Each must fail a run of the derivative's testbench. Two first
+survived every run: the snapshot's IDLE without its ENABLE term, hidden
+while ENABLE is 1, and the earlier stripes' status without the output that
+is still leaving. The two reads after the enabled stripe were added for
+them, and catch them (0x203 and 0x301). The earlier
+patches' lines are the same as in ECO 02's copy, whose patch-faults run
+plants them.
+
+On the derivative of run 35:
+
+==================== ===============================================================
+check                result
+==================== ===============================================================
+check-floorplan      11 passed, placed cells 67.5% of the rows, 14,310 scan flops on 8
+                     chains, 100 spare flops left out
+coef-path            15 cycles against 18, and 15 with the tables apart
+coef-path-netlist    15 cycles at the ports of the routed netlist, clk at 834 ps
+xreset               no unknown output
+scan-shift           eight chains, 2,022 flops on each clk chain, 156 on chain 7,
+                     100 spare flops on none
+check-targets        starting utilization 69.5% (target 69.5%), SLVT 9.5% (5,587 of
+                     58,609 cells)
+stripe-align         stripe D blended with its own stream, no beat wrong
+clones               14,310 registers on both sides, 100 spare flops left out
+views-check          ports within 8.4 ps of the derivative's sign-off
+mutant-lockstep      48 of 48 runs at 833 ps, no output differing
+mutant-proof         proved by k-induction
+crossing-counts      12 counts within the document's range at 833 ps
+read-capture         12 of 12 runs pass, no read-capture assertion fails
+read-capture-faults  6 of 6 planted faults caught by their assertions
+spare-stage-faults   4 of 4 cases as expected
+patch-faults-compact 8 of 8 faults caught by a run
+==================== ===============================================================
 
 Tests of patched lines
 ----------------------
@@ -1307,6 +1360,9 @@ target                       faults   caught   power-only  listed survivors
 (release 1.3)
 ``patch-faults-eco02``       82       56       24          2
 (release 1.4, every patch)
+``patch-faults-compact``     8        8        0           0
+(release 1.5, its own
+patches)
 ============================ ======== ======== =========== ============================
 
 The survivors:

@@ -10,8 +10,9 @@ the second noise table, G1 to G5 from the review of speed grade 1200,
 clk at 1.2 GHz, P1 to P5 from the review of the grade's power recovery
 (release 1.3), M1 to M3 from the review of the spare-cell base and the
 metal-only ECO 02 (release 1.4), and C1 to C5 from the review of the compact
-derivative (release 1.5). The last column names the testbench run or the
-check that covers the finding.
+derivative (release 1.5). D1 and D2 are defects of releases 1.0 to 1.4,
+mended in release 1.5. The last column names the testbench run or the check
+that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -400,3 +401,29 @@ check that covers the finding.
      - DEF checksums of releases 1.0 to 1.3 and the base (runs 33 and 34); the channels
        item, seen to fail on a setting of 24 um (run 31); the trials'
        congestion reports (run 31)
+   * - D1
+     - A reference mark that is paired late, or a mark ahead that passes a
+       stripe, moves the reference stream on one cycle before the row count
+       of the new stripe's parity is cleared. A block looked up in that
+       cycle, 7 cycles after its fetch slot, reads the count of the stripe
+       two before, and is blended with that stripe's rows instead of being
+       an underrun. UNDERRUNS misses it.
+     - serious
+     - The reference window reads the count of a parity as 0 while
+       stripe_start is high for it (release 1.5).
+     - heights (late pairing at offsets -4 to 39 of block 13's fetch, block
+       rows 0 and 4) and refskip (a mark ahead at the same offsets) on the
+       derivative's copy, both failing without the mend; patch-faults-compact
+       (run 35)
+   * - D2
+     - A snapshot request carries the sequencer's BUSY, in which the
+       snapshot's own stripe counts from its cur_tuser, so a skipped stripe's
+       snapshot returns BUSY = 1 and IDLE = 0, and STATUS reads 0x102 on an
+       idle block where 0x101 is due.
+     - minor
+     - The request carries the status of the earlier stripes, and the
+       register side adds the snapshot's own stripe only when the snapshot
+       reads ENABLE = 1 (release 1.5).
+     - refskip's STATUS reads after a skipped and an enabled stripe on the
+       derivative's copy, failing without the mend; patch-faults-compact
+       (run 35)

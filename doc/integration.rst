@@ -441,30 +441,68 @@ What differs for the chip:
   count and clocks. The test program takes their lengths and polarities from
   the derivative's own chain report.
 - The spares are 50 islands on a 17 um grid (800 spare cells and 50 tie
-  cells, none used), with 95% of the cell area within 12.0 um of an island
-  and none farther than 25.6 um. A later metal revision of release 1.5 is
+  cells, none used), with 95% of the cell area within 11.9 um of an island
+  and none farther than 24.8 um. A later metal revision of release 1.5 is
   made from these.
 - The supply pins on M9 keep their pitch of 21.6 um, eight pairs across the
   die, and run the height of the smaller die.
+
+- Two defects of releases 1.0 to 1.4 are mended in the RTL of release 1.5
+  (section Defects of releases 1.0 to 1.4 below).
 
 =========================================== ============= ============= =============
 figure                                      release 1.4   release 1.5   limit
                                             base
 =========================================== ============= ============= =============
 die area, um2                               30,485        24,334        24,388
-power at TT on the workload, mW             69.07         69.06         80
-static IR drop, VDD and VSS                 1.52%, 1.54%  1.78%, 1.43%  3%
-clk skew (SS), ps                           27            22.3
-port register spread (SS), ps               9.5           8.0           41.65
-worst setup at SS, hold at FF, ps           +23.2, +6.3   +31.9, +5.9
-cells placed                                59,418        58,935        108,600
+power at TT on the workload, mW             69.07         69.15         80
+static IR drop, VDD and VSS                 1.52%, 1.54%  1.77%, 1.44%  3%
+clk skew (SS), ps                           27            25.0
+port register spread (SS), ps               9.5           7.1           41.65
+worst setup at SS, hold at FF, ps           +23.2, +6.3   +30.2, +5.8
+cells placed                                59,418        58,609        108,600
 of which spare cells and their ties         952           850
-hold buffers                                1,228         487
+hold buffers                                1,228         333
 =========================================== ============= ============= =============
 
-The figures of release 1.5 are from the sign-off of run 33 (33e, working
-tree of commit 25d7d3f). The views are built with ``make compact-handoff``
+The figures of release 1.5 are from the sign-off of run 35 (working tree of
+commit 1ad093b). The views are built with ``make compact-handoff``
 into ``build/compact/handoff/``, each timing model written in a session with
 one corner loaded, and the views-check reads them back against the
 derivative's sign-off (checks document, section Checks on the compact
-derivative): the ports agree within 5.8 ps.
+derivative): the ports agree within 8.4 ps.
+
+Defects of releases 1.0 to 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.4 have two defects that release 1.5 mends in its RTL.
+Neither shows while the stripe reader keeps the reference lead of the
+interface document (section Streams) and the block is enabled.
+
+========================= ================================================= =================
+defect                    what the chip sees in releases 1.0 to 1.4          mended in
+========================= ================================================= =================
+late reference pairing    A block fetched in the cycle after its reference  release 1.5
+                          stripe is paired late, or after a mark ahead has
+                          passed its stripe, is blended with the rows that
+                          the stripe two before left in the row slots
+                          instead of being an underrun. Most samples of its
+                          footprint can be wrong (50 of 64, by up to 25
+                          codes, in one case), UNDERRUNS counts one block
+                          fewer, and out_underrun is set there only where
+                          neighbouring blocks are underruns.
+skipped stripe's status   A snapshot of a stripe that reads ENABLE = 0      release 1.5
+                          returns BUSY = 1 and IDLE = 0, so STATUS reads
+                          busy after each skipped stripe until the next
+                          table access.
+========================= ================================================= =================
+
+On releases 1.0 to 1.4 a driver that waits for IDLE while the block is
+stopped and video still flows reads the status of a table access (an
+NT_DATA read), which these releases return correctly, instead of the
+snapshot's. A reference stripe that is paired late, or a stripe that a
+mark ahead passes, gives wrong samples in at most one block, the one whose
+lookup falls in the cycle after the stream moves to that stripe. A source
+that keeps the reference lead and sends every reference stripe never meets
+it.
+

@@ -44,19 +44,19 @@ tnr_compact,bench_msamples_per_s,600
 tnr_compact,bench_power_from_ns,12167
 tnr_compact,bench_power_to_ns,28498
 tnr_compact,bench_samples_per_kcycle,500
-tnr_compact,cell_area_um2,10331.1
+tnr_compact,cell_area_um2,10302.2
 tnr_compact,core_area_um2,22977.1
 tnr_compact,die_area_um2,24333.9
 tnr_compact,excepted_endpoints,488
 tnr_compact,exceptions,14
-tnr_compact,hold_slack_ns,0.005881
+tnr_compact,hold_slack_ns,0.005789
 tnr_compact,max_delays_ns,0.833
 tnr_compact,period_ns,0.833
-tnr_compact,power_mw,69.0585
-tnr_compact,setup_slack_ns,0.031853
-tnr_compact,synth_cells,54282
+tnr_compact,power_mw,69.1514
+tnr_compact,setup_slack_ns,0.030198
+tnr_compact,synth_cells,54145
 tnr_compact,timed_endpoints,59438
-tnr_compact,wire_length_um,374510
+tnr_compact,wire_length_um,370336
 tnr_g1200,bench_cycles,42801
 tnr_g1200,bench_latency_cycles,3
 tnr_g1200,bench_latency_rows,12.01

@@ -25,52 +25,55 @@ The releases side by side (sign-off figures at SS unless named):
 | Figure | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base | 1.4 ECO 02 | 1.5 |
 |---|---|---|---|---|---|---|---|
 | release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) | a4d0681 (`v1.4`) | a4d0681 (`v1.4`) | none yet (candidate 749913c) |
-| function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's | 1.1's | 1.1's with the table lock | 1.1's with the table lock, in the RTL |
+| function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's | 1.1's | 1.1's with the table lock | 1.1's with the table lock, in the RTL, and defects D1 and D2 mended |
 | die | 213.84 x 142.56 um | the same | the same | the same | the same | the same | 190.944 x 127.44 um |
 | clk | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) |
 | SRAM clocks | free-running | free-running | free-running | gated by access | gated by access | gated by access | gated by access |
-| cells synthesized, placed | 51,826, 55,869 | 51,845, 55,949 | 53,975, 58,417 | 54,019, 58,093 | 54,019, 59,418 (952 spare) | 54,282, 59,418 (931 spare) | 54,282, 58,935 (850 spare) |
-| worst setup | +36.0 ps | +36.0 ps | +14.7 ps | +20.9 ps | +23.2 ps | +24.3 ps | +31.9 ps |
-| worst hold at SS, FF | +21.4, +6.9 ps | +21.4, +6.9 ps | +20.7, +6.0 ps | +18.7, +6.0 ps | +21.1, +6.3 ps | +21.1, +6.3 ps | +21.3, +5.9 ps |
-| power at TT on the workload | 81.9 mW | 81.9 mW | 99.2 mW | 69.7 mW | 69.07 mW | 69.07 mW | 69.06 mW |
-| static IR drop VDD, VSS | 1.59%, 1.60% | 1.59%, 1.61% | 1.91%, 1.92% | 1.53%, 1.54% | 1.52%, 1.54% | 1.52%, 1.54% | 1.78%, 1.43% |
+| cells synthesized, placed | 51,826, 55,869 | 51,845, 55,949 | 53,975, 58,417 | 54,019, 58,093 | 54,019, 59,418 (952 spare) | 54,282, 59,418 (931 spare) | 54,155, 58,609 (850 spare) |
+| worst setup | +36.0 ps | +36.0 ps | +14.7 ps | +20.9 ps | +23.2 ps | +24.3 ps | +30.2 ps |
+| worst hold at SS, FF | +21.4, +6.9 ps | +21.4, +6.9 ps | +20.7, +6.0 ps | +18.7, +6.0 ps | +21.1, +6.3 ps | +21.1, +6.3 ps | +21.6, +5.8 ps |
+| power at TT on the workload | 81.9 mW | 81.9 mW | 99.2 mW | 69.7 mW | 69.07 mW | 69.07 mW | 69.15 mW |
+| static IR drop VDD, VSS | 1.59%, 1.60% | 1.59%, 1.61% | 1.91%, 1.92% | 1.53%, 1.54% | 1.52%, 1.54% | 1.52%, 1.54% | 1.77%, 1.44% |
 | SLVT share | 2.0% | 2.0% | 9.0% | 8.4% | 9.2% | 9.2% | 9.5% |
-| hold buffers (on SRAM inputs) | 918 | 1.0's 918 and 2 of the ECO | 920 (22) | 930 (0) | 1,228 (0) | the base's | 487 (0) |
-| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 and 26 | 27b, repeated by 29 and 30 | 28, repeated by 29 and 30 | 33e |
+| hold buffers (on SRAM inputs) | 918 | 1.0's 918 and 2 of the ECO | 920 (22) | 930 (0) | 1,228 (0) | the base's | 333 (0) |
+| sign-off run of the figures | 10 | 12 | 16 | 24, repeated by 25 and 26 | 27b, repeated by 29 and 30 | 28, repeated by 29 and 30 | 35 |
 
 ### Release 1.5
 
-Release 1.5 is the compact derivative (`signoff/tnr_compact.toml`, [grades/compact/README.rst](grades/compact/README.rst)): release 1.4's function with the table lock in the RTL, laid out anew on base layers of its own in a die of 190.944 x 127.44 um, 24,334 um² against release 1.0's 30,485 um² (80%). Two instances give back 12,302 um² of the chip. It is synthesized from ECO 02's copy (release 1.3's patches with ECO 02's RTL and testbench patches), and equivalence is judged against that copy's own synthesis. It includes the locked limits of the derivative as they are: every limit of the power-recovered grade, with the die area at most 24,388 um².
+Release 1.5 is the compact derivative (`signoff/tnr_compact.toml`, [grades/compact/README.rst](grades/compact/README.rst)): release 1.4's function with the table lock in the RTL, laid out anew on base layers of its own in a die of 190.944 x 127.44 um, 24,334 um² against release 1.0's 30,485 um² (80%). Two instances give back 12,302 um² of the chip. It is synthesized from a copy of its own: ECO 02's copy (release 1.3's patches with ECO 02's RTL and testbench patches) with the derivative's patches after ECO 02's, which mend two defects of releases 1.0 to 1.4 (review findings D1 and D2, below and in the integration notes) and add their tests to the testbench. Equivalence is judged against that copy's own synthesis. It includes the locked limits of the derivative as they are: every limit of the power-recovered grade, with the die area at most 24,388 um².
 
 ![Routed compact derivative with the spare islands marked](doc/compact.png)
 
-The routed derivative (run 33e, commit 25d7d3f) with its 50 spare islands marked in green, at the same scale as the base's picture in the section on release 1.4: the reference pair and the current pair at the south-west, the open-row store at the south-east, and the noise tables in the north-east, centred over the open rows as far as the east edge.
+The routed derivative (run 35, commit 1ad093b) with its 50 spare islands marked in green, at the same scale as the base's picture in the section on release 1.4: the reference pair and the current pair at the south-west, the open-row store at the south-east, and the noise tables in the north-east, centred over the open rows as far as the east edge.
 
 | Target of release 1.5 | Limit | Compact derivative | Base (1.4) | Run |
 |---|---|---|---|---|
-| die area | at most 24,388 um² | 24,334 um² (190.944 x 127.44 um) | 30,485 um² | 33e |
-| power at TT on the sustained workload | at most 80 mW | 69.06 mW | 69.07 mW | 33e |
-| power by group: macro, sequential, clock, combinational (leakage inside) | | 41.0, 14.7, 6.1, 7.2 (1.4) | 41.0, 14.7, 6.2, 7.2 (1.4) | 33e |
-| clk at 1.2 GHz, setup at SS | slack >= 0 | +31.9 ps | +23.2 ps | 33e |
-| hold at SS, FF | slack >= 0 | +21.3, +5.9 ps | +21.1, +6.3 ps | 33e |
-| static IR drop per rail | 3% | 1.78%, 1.43% | 1.52%, 1.54% | 33e |
-| SLVT share of cells | 35% | 9.5% | 9.2% | 33e |
-| port registers about the mean | 41.65 ps | 8.0 ps | 9.5 ps | 33e |
-| clk skew | | 22.3 ps | 27 ps | 33e |
-| cells | at most 108,600 | 53,960 logic, 58,935 placed | 53,677 logic, 59,418 placed | 33e |
-| utilization of the core at start, placed | start held at 69.5% (measured), placed cells at most 70% of the rows | 69.5%, 73.1% of the core; 67.7% of the rows | 55.1%, 58.2% of the core | 33e |
-| global-route overflow | no worse than the base's | none at the end (5 tracks in the last round) | none at the end (1 in the last round) | 33e, 27b |
-| placed setup at SS with scan, clock gates, derates, uncertainty | within 5% of 833 ps | +20.2 ps | | 31g, 33e |
-| hold buffers (scan, SRAM, port, register) | counted by cause | 487 (45, 0, 302, 140) | 1,228 (110, 0, 463, 655) | 33e, 32 |
-| spare islands, cells | base's kinds, 17 to 18 um | 50 at 17 um, 800 spares and 50 ties (1.4%) | 56 at 20 um, 952 (1.6%) | 33e |
-| farthest cell from an island; 95% of the cell area within | reported | 25.6 um; 12.0 um | 30.5 um; 12.8 um | 33e |
-| ports, edges and pin order | release 1.0's | 0 changes | 0 changes | 33e |
-| equivalence | with the patched RTL's synthesis | pass | | 33e |
-| throughput, latency | 528.8 Msamples/s, 16 rows | 600 Msamples/s, 12.01 rows | the same | 33e |
+| die area | at most 24,388 um² | 24,334 um² (190.944 x 127.44 um) | 30,485 um² | 35 |
+| power at TT on the sustained workload | at most 80 mW | 69.15 mW | 69.07 mW | 35 |
+| power by group: macro, sequential, clock, combinational (leakage inside) | | 41.0, 14.6, 6.3, 7.2 (1.4) | 41.0, 14.7, 6.2, 7.2 (1.4) | 35 |
+| clk at 1.2 GHz, setup at SS | slack >= 0 | +30.2 ps | +23.2 ps | 35 |
+| hold at SS, FF | slack >= 0 | +21.6, +5.8 ps | +21.1, +6.3 ps | 35 |
+| static IR drop per rail | 3% | 1.77%, 1.44% | 1.52%, 1.54% | 35 |
+| SLVT share of cells | 35% | 9.5% | 9.2% | 35 |
+| port registers about the mean | 41.65 ps | 7.1 ps | 9.5 ps | 35 |
+| clk skew | | 25.0 ps | 27 ps | 35 |
+| cells | at most 108,600 | 53,802 logic, 58,609 placed | 53,677 logic, 59,418 placed | 35 |
+| utilization of the core at start, placed | start held at 69.5% (measured), placed cells at most 70% of the rows | 69.5%, 72.9% of the core; 67.5% of the rows | 55.1%, 58.2% of the core | 35 |
+| global-route overflow | no worse than the base's | 2 tracks on 2 gcell edges at the end, which detailed routing cleared (none in 33e, before the mend) | none at the end (1 in the last round) | 35, 33e, 27b |
+| placed setup at SS with scan, clock gates, derates, uncertainty | within 5% of 833 ps | +29.0 ps | | 35 |
+| hold buffers (scan, SRAM, port, register) | counted by cause | 333 (23, 0, 278, 32) | 1,228 (110, 0, 463, 655) | 35, 32 |
+| spare islands, cells | base's kinds, 17 to 18 um | 50 at 17 um, 800 spares and 50 ties (1.45%) | 56 at 20 um, 952 (1.6%) | 35 |
+| farthest cell from an island; 95% of the cell area within | reported | 24.8 um; 11.9 um | 30.5 um; 12.8 um | 35 |
+| ports, edges and pin order | release 1.0's | 0 changes | 0 changes | 35 |
+| equivalence | with the patched RTL's synthesis | pass | | 35 |
+| throughput, latency | 528.8 Msamples/s, 16 rows | 600 Msamples/s, 12.01 rows | the same | 35 |
+| late reference pairing and skipped-stripe status (D1, D2) | the interface document's rules | mended; heights and refskip pass, and fail without the mend | both defects present | 35 |
 
 The outline is fixed by the die-area limit, so the starting utilization is the measured 69.5% (55.1% in the base) and placed cells are bounded by the rows instead of the core. The derivative's floorplan came from eight trials at placement and global route (run 31) and three more for the power grid (run 33): the reference channel keeps its released 20 um, since no trial's global route put its overflow there, the noise tables are centred over the open rows as far as the east edge, which moved their write logic into their channel and cleared the inverse transform's transposition buffer, and the M6 straps stand 8.64 um apart, offset so that a pair crosses the noise tables (33a, at the released offset, dropped 7.3% there). The area given back is 6,151 um² per instance.
 
-The hold-buffer count of the base, a review point of 1.4, was traced in run 32. The thread count does not move it: release 1.3's flow at 4 and 8 threads gives the same database at every stage, and the earlier count of 1,207 was not reproduced. The router's hold repair padded endpoints that already met the margin, which placed 410 of 1.3's 930 buffers and 628 of the base's 1,228, picked from a band of about ten thousand endpoints, so small changes of the tree moved the count by hundreds. The derivative repairs only endpoints that miss the margin (a setting, off for releases 1.0 to 1.4, whose DEFs stay as they are): 487 hold buffers, where the same floorplan with the padding took 1,011 (31g).
+The hold-buffer count of the base, a review point of 1.4, was traced in run 32. The thread count does not move it: release 1.3's flow at 4 and 8 threads gives the same database at every stage, and the earlier count of 1,207 was not reproduced. The router's hold repair padded endpoints that already met the margin, which placed 410 of 1.3's 930 buffers and 628 of the base's 1,228, picked from a band of about ten thousand endpoints, so small changes of the tree moved the count by hundreds. The derivative repairs only endpoints that miss the margin (a setting, off for releases 1.0 to 1.4, whose DEFs stay as they are): 333 hold buffers in run 35 and 487 in 33e, where the same floorplan with the padding took 1,011 (31g).
+
+Run 35 ([runs/35-compact-mend.rst](runs/35-compact-mend.rst)) mends two defects of the RTL that releases 1.0 to 1.4 share, in the derivative's copy alone, and lays the derivative out once more with 33e's floorplan and settings. A reference mark paired late, or a mark ahead that passed a stripe, moved the reference stream on one cycle before the row count of the new stripe's parity was cleared, so a block looked up in that cycle was blended with the rows of the stripe two before instead of being an underrun (D1). A skipped stripe's snapshot returned BUSY set and IDLE clear (D2). The derivative's testbench checks both in its refskip and heights runs, which fail on the copy without the mend, and patch-faults-compact plants faults in every line that the mend adds. No ECO or metal change was made for the mend, so no ECO script of the derivative stands in the tree.
 
 ### Release 1.4
 
@@ -289,19 +292,23 @@ Slacks through the SRAMs rest on the kit's typical-only SRAM timing views and ar
 
 These hold for all releases unless they name one.
 
+- Releases 1.0 to 1.4 have two defects, mended in release 1.5 alone (review findings D1 and D2, integration notes, section Defects of releases 1.0 to 1.4): a block looked up in the cycle after its reference stripe is paired late, or after a mark ahead has passed its stripe, is blended with the rows of the stripe two before instead of being an underrun, and a skipped stripe's snapshot returns BUSY set and IDLE clear. Their benches do not check either case.
+- The tests of D1 sweep one block (block 13) over offsets -4 to 39 of its fetch, and the defect shows at offsets 7 and 39 alone. After a late pairing the rest of the reference is held until the stripe's last block row, so every block of such a stripe is an underrun: blocks blended with their own rows after a late pairing, whose set depends on fetch times that the interface does not give, are not checked.
+- patch-faults-compact plants faults only in the lines that the derivative's own patches add; the earlier patches' lines, the same as in ECO 02's copy, are planted by patch-faults-eco02 on ECO 02's testbench, not on the derivative's.
+- crossing-counts holds the snapshot count at 833 ps to the 17 to 22 clk cycles that it measures, while the interface document gives the bound of 17 to 23.
 - Three mutants of the draw survive (3, 29 and 91), in every release, since the grades have 1.1's RTL and the power-recovered grade's patches change only its clocking. Each is shown to change nothing at the ports, 91 by a proof and 3 and 29 by lockstep runs and a written argument ([doc/checks.rst](doc/checks.rst), Mutant survivors). `make signoff` reruns the lockstep runs and the proof on each release's RTL, for both grades at 833 ps, and the proof of 91 on the power-recovered grade's sequencer leaves its read-capture assertion to simulation (the assertions are removed before the proof).
 - The mutant draw of 1.1 put no mutant in the lines that ECO 01 adds. The own check patch-faults now plants faults in every patched line of releases 1.1, 1.3 and 1.4. Three stay listed as survivors: in 1.1, a write to both tables with TABLE = 1 and SINGLE = 0 that misses table 0 (1.1's testbench is held; 1.4's catches it), and in 1.3 and 1.4 the open-row gates' terms that open them as their enables fall, stuck at 0, which can only cost power but whose proofs by plain k-induction are undecided. Faults on the gates' test-enable terms are proved power-only with scan_en low, and no check plants them in shift mode ([doc/checks.rst](doc/checks.rst), Tests of patched lines).
 - The grade's worst setup path, mv_data[11] to mv_ready, has +14.7 ps at SS and carries an input-port hold buffer. Run 16 found that the hold repair costs setup on the few paths where a hold buffer sits on a setup-critical segment (a median of 27 ps on four of 817 endpoints), and otherwise moves endpoints by up to about 17 ps either way through its sizing and legalization moves, which is the size of 1.0's fall from +48.6 to +36.0 ps in run 09. No flow change follows, because the second effect is not systematic.
 - Hold at FF is +6.9 ps in 1.0 and 1.1 and +6.0 ps in both grades, above the flow's derived 6 ps margin by little. 394 of the grade's 920 hold buffers are on input-port paths, against 429 in 1.0 and 549 of 930 in 1.3.
 - In 1.3 the port registers of clk spread 21.4 ps about the mean arrival at SS, against 11.0 ps in 1.2 (limit 41.65), and the clock skew is 38 ps against 31. Run 27 found the cause in the flow's SRAM clock step (the climbing gates' feeds load shared nets high in the tree), and the 1.4 base evens the tree out after that step (9.5 ps, skew 27 ps); 1.3 stays as released. The tree builder's 183 fewer and larger buffers in 1.3 follow the sinks' placement and cost nothing at the ports.
-- The 1.4 base has 1,228 hold buffers against 1.3's 930, 655 of them on register paths (1.3: 293). Run 32 found two causes: the router's hold repair pads endpoints that already meet the margin (628 of the base's buffers), and two register groups of the base (`u_cur_window` to `u_out`) whose clock gates hang on branches that part high in the tree lose about 13 ps of common-path credit and miss hold for real. The earlier count of 1,207 at 4 threads was not reproduced: 4 and 8 threads give the same databases. Releases 1.0 to 1.4 keep the padding and their DEFs. The derivative repairs only missed endpoints (487 buffers); the second cause is left, and no flow step keeps such groups on one branch.
-- Release 1.3 with the hold repair kept to missed endpoints lost 5.1 ps of setup at SS in the slack check (+15.8 ps), on an input capture that took a fourth hold buffer; the derivative has +31.9 ps. The cause was not traced.
+- The 1.4 base has 1,228 hold buffers against 1.3's 930, 655 of them on register paths (1.3: 293). Run 32 found two causes: the router's hold repair pads endpoints that already meet the margin (628 of the base's buffers), and two register groups of the base (`u_cur_window` to `u_out`) whose clock gates hang on branches that part high in the tree lose about 13 ps of common-path credit and miss hold for real. The earlier count of 1,207 at 4 threads was not reproduced: 4 and 8 threads give the same databases. Releases 1.0 to 1.4 keep the padding and their DEFs. The derivative repairs only missed endpoints (333 buffers in run 35); the second cause is left, and no flow step keeps such groups on one branch.
+- Release 1.3 with the hold repair kept to missed endpoints lost 5.1 ps of setup at SS in the slack check (+15.8 ps), on an input capture that took a fourth hold buffer; the derivative has +30.2 ps. The cause was not traced.
 - In the derivative the west edge's pins step by 1.086 um instead of 1.16 um, and 76 of them stand over the reference pair on M6. The reference channel stays at 20 um, and no floorplan widened it or moved the open-row store, because no trial's overflow lay there. The tightest global-route cells (98%) lie over the inverse transform's transposition buffer, the place that overflowed in the trials.
 - The derivative's M6 straps stand at 8.64 um with an offset that puts a pair over the noise tables, which take their supply from it. At the released offset the tables dropped 7.3% (run 33a). A floorplan that moves the tables needs the offset set again; no check but the sign-off's IR drop sees a table without a strap pair.
 - The derivative's starting-utilization target is its measured 69.5%, held to half a point, because the die-area limit sets its outline. It guards against drift, not against a specified figure.
 - Release 1.5 has no passing release run: the clean-checkout record and release runs of run 34 were stopped after the kernel killed a sign-off for memory, so the derivative, the base and ECO 02 were not signed off from a clean checkout of the candidate commit, and no `v1.5` tag is set.
-- The derivative's hold at FF is +5.9 ps, the least of all releases (1.4: +6.3 ps), on a path inside lane 1 and on `u_cur_window.read_data` to `u_out.next_q`, one of the register groups that the tree parts high (run 32). It rests on the flow's 6 ps margin, which the routed ECO stage repairs to.
-- The derivative's tightest global-route cells reach 98% of what detailed routing fills with ease, against the base's 92%, and its global route needed more congestion rounds (5 tracks in the last round) before it ended without overflow. Detailed routing ended without violations.
+- The derivative's hold at FF is +5.8 ps, the least of all releases (1.4: +6.3 ps), on a scan hop inside lane 0 (run 35; 33e had +5.9 ps on lane 1 and on `u_cur_window.read_data` to `u_out.next_q`, one of the register groups that the tree parts high, run 32). It rests on the flow's 6 ps margin, which the routed ECO stage repairs to.
+- The derivative's tightest global-route cells reach 99% of what detailed routing fills with ease, against the base's 92%, and its global route ended with 2 tracks of overflow on 2 gcell edges (run 35), where 33e, before the mend, ended with none. Detailed routing cleared them without violations, and the overflow was not traced to its cells.
 - No metal revision of the derivative has been made from its spares, and none of the earlier releases' ECOs was replayed on it.
 - ECO 02's route changed 13 masks (M1 to M7 and V1 to V6): the router took M5 to M7 for some of the 44 changed nets. Keeping the old wires and lowering the changed nets' guides did not keep it lower, and a scratch route spliced into the DEF was not tried.
 - ECO 02's frozen goals allow one cell added and one removed, where the plan asked for none: the sign-off's figures compare instance names, and the spare flop renamed to LOCK's synthesized name counts once each way. base_layers, which compares masters and places, finds no change, and the ECO stage's own spare list shows the other 931 spare cells unchanged.
@@ -340,6 +347,6 @@ These hold for all releases unless they name one.
 
 The test command is `make check`, run from the root of a checkout. It runs the sign-off checks on the sources, the locked files, the testbench, its coverage and its mutants, then synthesis and the flow through global placement, an equivalence check of the placed netlist against the RTL, the constraint and tap checks on the placed layout, the floorplan check, the scan shift simulation and the target checks. It also runs the lock, design and bench checks of ECO 01's, the 1200 grade's, the power-recovered grade's, the spare-cell base's, ECO 02's and the compact derivative's configurations on their copies, and the read-capture checks of the power-recovered grade. Each step prints PASS or FAIL with its time, and the last line counts them. `.ci/run` installs what CI needs and runs the same command.
 
-Run one `make signoff` at a time: two side by side exceed 48 GB at their peaks (run 34). `make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), then for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks), then for release 1.4's spare-cell base (`make spare-signoff`, with spare-stage-faults) and ECO 02 on it (`make eco02-signoff`), and last for release 1.5's compact derivative (`make compact-signoff`, with spare-stage-faults). ECO 01's, the power-recovered grade's and ECO 02's runs end with the tests of their patched lines (`make patch-faults-eco01`, `patch-faults-g1200lp`, `patch-faults-eco02`). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`, and for the power-recovered grade `make g1200lp-src`, `make g1200lp-synth`, `make g1200lp-layout`, `make g1200lp-handoff`, `make g1200lp-own-checks`, `make g1200lp-read-capture` and `make g1200lp-picture`, and for release 1.4 `make spare-layout`, `make spare-handoff`, `make spare-own-checks`, `make spare-stage-faults`, `make spare-picture`, `make eco02-src`, `make eco02-synth`, `make eco02-layout`, `make eco02-report`, `make eco02-handoff` and `make eco02-own-checks`, and for release 1.5 `make compact-grt`, `make compact-layout`, `make compact-handoff`, `make compact-own-checks` and `make compact-picture`.
+Run one `make signoff` at a time: two side by side exceed 48 GB at their peaks (run 34). `make signoff` rebuilds release 1.0 from the RTL to GDS and the hand-off views, runs its whole sign-off and then the project's own checks on the routed netlist (`make signoff-base`), then does the same for ECO 01 on the patched copy and the ECO database (`make eco01-signoff`), then for the 1200 grade on its copy and its own layout (`make g1200-signoff`), then for the power-recovered grade (`make g1200lp-signoff`, which also runs the read-capture checks), then for release 1.4's spare-cell base (`make spare-signoff`, with spare-stage-faults) and ECO 02 on it (`make eco02-signoff`), and last for release 1.5's compact derivative (`make compact-signoff`, with spare-stage-faults). ECO 01's, the power-recovered grade's, ECO 02's and the derivative's runs end with the tests of their patched lines (`make patch-faults-eco01`, `patch-faults-g1200lp`, `patch-faults-eco02`, `patch-faults-compact`). It fails if any of them does. The own checks include `make crossing-counts`, which measures the counts that cross between clk and cfg_clk at the ports. Other targets are `make cases` (test cases from the reference model), `make synth`, `make layout`, `make handoff`, `make equivalence`, `make early`, and for the ECO `make eco01-src`, `make eco01-synth`, `make eco01-layout`, `make eco01-handoff` and `make eco01-own-checks`, and for the grade `make g1200-src`, `make g1200-synth`, `make g1200-layout`, `make g1200-handoff`, `make g1200-own-checks` and `make g1200-picture`, and for the power-recovered grade `make g1200lp-src`, `make g1200lp-synth`, `make g1200lp-layout`, `make g1200lp-handoff`, `make g1200lp-own-checks`, `make g1200lp-read-capture` and `make g1200lp-picture`, and for release 1.4 `make spare-layout`, `make spare-handoff`, `make spare-own-checks`, `make spare-stage-faults`, `make spare-picture`, `make eco02-src`, `make eco02-synth`, `make eco02-layout`, `make eco02-report`, `make eco02-handoff` and `make eco02-own-checks`, and for release 1.5 `make compact-src`, `make compact-synth`, `make compact-grt`, `make compact-layout`, `make compact-handoff`, `make compact-own-checks` and `make compact-picture`.
 
 The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, Verilator, OpenROAD, Yosys and KLayout. The tools used for synthesis, place and route, four-state simulation and equivalence, with their versions and the steps each runs, are listed in [tools/README.rst](tools/README.rst).
