@@ -1,6 +1,6 @@
 # Causeway-TNR
 
-Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz. Speed grade 1200 is the same function closed at 1.2 GHz in the same outline and pins, so that two instances do the work of three (release 1.2). The power-recovered grade is speed grade 1200 with each SRAM clock pin gated by its macro's access, at 69.7 mW at TT on the workload against 99.2 mW, so that two instances fit the chip's 160 mW for the noise reducer (release 1.3). Release 1.4 is that grade laid out anew with 56 islands of spare cells, and ECO 02, a lock for the noise tables, made on it in metal alone from 21 of those spares. Release 1.5 is release 1.4's function, with the table lock in the RTL, laid out anew in an outline a fifth smaller (24,334 um² against 30,485 um²).
+Causeway-TNR is the temporal noise reducer of a broadcast camera processor. It denoises video one 256-column stripe at a time with an overlapped 8x8 DCT Wiener filter: every block of the current frame is transformed together with a motion-shifted block of the previous denoised frame, each coefficient is pulled toward the reference by a gain that falls as their difference rises above the noise, and the blocks are transformed back, windowed and overlap-added into the output stripe. Three instances on interleaved stripes cover 3840x2160 at 60 frames per second in 4:2:2. The block is one flat ASAP7 macro of 51,826 cells after synthesis (55,869 placed, with the clock tree and 918 hold buffers) and ten SRAM macros, closed at 1.0 GHz. Speed grade 1200 is the same function closed at 1.2 GHz in the same outline and pins, so that two instances do the work of three (release 1.2). The power-recovered grade is speed grade 1200 with each SRAM clock pin gated by its macro's access, at 69.7 mW at TT on the workload against 99.2 mW, so that two instances fit the chip's 160 mW for the noise reducer (release 1.3). Release 1.4 is that grade laid out anew with 56 islands of spare cells, and ECO 02, a lock for the noise tables, made on it in metal alone from 21 of those spares. Release 1.5 is release 1.4's function, with the table lock in the RTL and two defects of the earlier releases mended, laid out anew in an outline a fifth smaller (24,334 um² against 30,485 um²).
 
 ![Routed layout](doc/layout.png)
 
@@ -8,7 +8,7 @@ The picture shows the routed block (run 10, commit 010e1da): the reference windo
 
 ## Status
 
-**Causeway-TNR 1.5, the compact derivative (`tnr_compact`), is signed off in the working tree but not released.** Release 1.4's function in a die of 190.944 x 127.44 um gave SIGNOFF PASS in both modes at every corner in run 33e ([runs/33-compact-signoff.rst](runs/33-compact-signoff.rst)), with every own check of the spare-cell base passing on its netlist, and its figures below come from that run (commit 25d7d3f, with the rows it wrote to `runs/signoff.csv`). The release run from a clean checkout of the candidate commit 749913c and the record run beside it did not finish ([runs/34-release-attempts.rst](runs/34-release-attempts.rst)): run side by side they ran out of memory, the kernel killed one sign-off in each attempt, and they were stopped before the spare-cell base, ECO 02 and the derivative were signed off from a clean checkout. Release 1.5 therefore has no passing release run and no tag.
+**Causeway-TNR 1.5, the compact derivative (`tnr_compact`), is released at commit f98823d (tag `v1.5`, set in the local repository).** It is release 1.4's function with the table lock in the RTL and two defects of releases 1.0 to 1.4 mended (D1, a late reference pairing that blended a block with older rows, and D2, a skipped stripe's snapshot that reported BUSY), in a die of 190.944 x 127.44 um. `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of f98823d (run 36, [runs/36-release.rst](runs/36-release.rst)), ended in SIGNOFF PASS at the release bars for all seven configurations (releases 1.0 to 1.3 with 29, 30, 30 and 30 checks, the spare-cell base, ECO 02 and the derivative with 30 each), with the locked limits compared, nothing open, every figure within the record and every own check passing, the tests of patched lines included. It rebuilt the DEFs of runs 11, 12, 16, 24, 27b, 28 and 35, so releases 1.0 to 1.4 are unchanged. The figures of release 1.5 below come from run 35 ([runs/35-compact-mend.rst](runs/35-compact-mend.rst)), signed off with `--record` in the working tree of commit 89b4036, whose rows of `runs/signoff.csv` the release run compared.
 
 Release 1.4 is commit a4d0681 (tag `v1.4`): the spare-cell base (`tnr_g1200lp-spare`) and ECO 02, the table lock made on it in metal alone (`tnr_g1200lp-eco02`). `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of a4d0681 (run 30, [runs/30-release.rst](runs/30-release.rst)), ended in SIGNOFF PASS at the release bars for all six configurations (releases 1.0 to 1.3 with 29, 30, 30 and 30 checks, the base and ECO 02 with 30 each), with nothing open, every figure within the record and every own check passing. `make signoff SIGNOFF_FLAGS=--record` from a fresh checkout of commit 6bb5727 (run 29, [runs/29-record.rst](runs/29-record.rst)) signed off the same six with `runs/signoff.csv` unchanged. Both rebuilt the DEFs of runs 11, 12, 16, 24, 27b and 28.
 
@@ -24,7 +24,7 @@ The releases side by side (sign-off figures at SS unless named):
 
 | Figure | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 base | 1.4 ECO 02 | 1.5 |
 |---|---|---|---|---|---|---|---|
-| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) | a4d0681 (`v1.4`) | a4d0681 (`v1.4`) | none yet (candidate 749913c) |
+| release commit | 23d99bb (`v1.0`) | 8c3a48a (`v1.1`) | 6e54ac0 (`v1.2`) | 0be73f6 (`v1.3`) | a4d0681 (`v1.4`) | a4d0681 (`v1.4`) | f98823d (`v1.5`) |
 | function | 1.0 | 1.0 with ECO 01 | 1.1's | 1.1's | 1.1's | 1.1's with the table lock | 1.1's with the table lock, in the RTL, and defects D1 and D2 mended |
 | die | 213.84 x 142.56 um | the same | the same | the same | the same | the same | 190.944 x 127.44 um |
 | clk | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) | 1.2 GHz (833 ps) |
@@ -306,7 +306,6 @@ These hold for all releases unless they name one.
 - In the derivative the west edge's pins step by 1.086 um instead of 1.16 um, and 76 of them stand over the reference pair on M6. The reference channel stays at 20 um, and no floorplan widened it or moved the open-row store, because no trial's overflow lay there. The tightest global-route cells (98%) lie over the inverse transform's transposition buffer, the place that overflowed in the trials.
 - The derivative's M6 straps stand at 8.64 um with an offset that puts a pair over the noise tables, which take their supply from it. At the released offset the tables dropped 7.3% (run 33a). A floorplan that moves the tables needs the offset set again; no check but the sign-off's IR drop sees a table without a strap pair.
 - The derivative's starting-utilization target is its measured 69.5%, held to half a point, because the die-area limit sets its outline. It guards against drift, not against a specified figure.
-- Release 1.5 has no passing release run: the clean-checkout record and release runs of run 34 were stopped after the kernel killed a sign-off for memory, so the derivative, the base and ECO 02 were not signed off from a clean checkout of the candidate commit, and no `v1.5` tag is set.
 - The derivative's hold at FF is +5.8 ps, the least of all releases (1.4: +6.3 ps), on a scan hop inside lane 0 (run 35; 33e had +5.9 ps on lane 1 and on `u_cur_window.read_data` to `u_out.next_q`, one of the register groups that the tree parts high, run 32). It rests on the flow's 6 ps margin, which the routed ECO stage repairs to.
 - The derivative's tightest global-route cells reach 99% of what detailed routing fills with ease, against the base's 92%, and its global route ended with 2 tracks of overflow on 2 gcell edges (run 35), where 33e, before the mend, ended with none. Detailed routing cleared them without violations, and the overflow was not traced to its cells.
 - No metal revision of the derivative has been made from its spares, and none of the earlier releases' ECOs was replayed on it.
