@@ -34,7 +34,7 @@ define layout_stage
 		status=$$?; echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status'
 endef
 
-.PHONY: clones floorplan scan-swap pdn place cts global-route route eco finish gds slack-table views handoff layout check-floorplan layout-picture \
+.PHONY: clones floorplan scan-swap pdn place cts global-route route eco finish gds slack-table views handoff-files layout check-floorplan \
 	hold-buffers hold-margin clock-report
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -111,7 +111,7 @@ clock-report: $(LAYOUT_DIR)/8_final.odb flow/clock_report.tcl
 	$(call layout_stage,clock_report)
 
 # Hold slack of the flow's extraction against that of a sign-off run, endpoint by endpoint
-HOLD_SIGNOFF ?= build/signoff/tnr/timing
+HOLD_SIGNOFF ?= build/signoff/tnr_compact/timing
 hold-margin: hold-buffers scripts/hold_margin.py
 	$(PYTHON_EXE) scripts/hold_margin.py $(LAYOUT_DIR)/hold_slacks.tsv $(HOLD_SIGNOFF) --within 50 --label extracted
 
@@ -127,7 +127,7 @@ $(HANDOFF_DIR)/tnr_ff.lib: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/views.sdc flo
 	$(call layout_stage,views,VIEW_CORNER=ff VIEW_SDC=$(LAYOUT_DIR)/views.sdc HANDOFF_DIR=$(HANDOFF_DIR),_ff)
 
 # Hand-off to chip integration
-handoff: $(HANDOFF_DIR)/tnr_ss.lib $(HANDOFF_DIR)/tnr_ff.lib $(FINAL_GDS) $(FINAL_NETLIST) $(SLACK_TABLE)
+handoff-files: $(HANDOFF_DIR)/tnr_ss.lib $(HANDOFF_DIR)/tnr_ff.lib $(FINAL_GDS) $(FINAL_NETLIST) $(SLACK_TABLE)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/tnr.gds
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/tnr.v
 	cp $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_DIR)/tnr_func.sdc
@@ -140,8 +140,3 @@ FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
 
 check-floorplan: $(FLOORPLAN_CHECK_DEF)
 	LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$(FLOORPLAN_CHECK_DEF) $(OPENROAD) -exit -no_init -threads 8 scripts/check_floorplan.tcl
-
-# Picture for the documents
-layout-picture: $(FINAL_DEF)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -exit -no_init flow/picture.tcl

@@ -1,9 +1,9 @@
 # Faults planted in the lines that a release's patches add
 #
-# Each target plants faults of tests/patch_faults/ in a release's patched copy and fails unless a
-# testbench run fails on each, or a proof shows that it changes no output, or its entry lists it
-# as a survivor with the reason and it survives every run. Release 1.4 plants the faults of every
-# patch in its own copy, where its testbench runs.
+# The target plants faults of tests/patch_faults/ in the derivative's patched copy and fails unless
+# a testbench run fails on each, or a proof shows that it changes no output, or its entry lists it
+# as a survivor with the reason and it survives every run. The faults of every patch are planted in
+# the derivative's copy, where its testbench runs.
 
 BUILD ?= build
 SBY ?= sby
@@ -12,14 +12,8 @@ PATCH_FAULTS_JOBS ?= 4
 PATCH_FAULTS_ARGS ?=
 PATCH_FAULTS_SIMULATOR = $(SIMULATE) -nospecify --seed {seed} --top {top} -f {files} {args}
 
-# Copies of the releases with patches, and the folders of patches that made each, in order
-PATCH_FAULTS_ECO01_DESIGN ?= $(ECO01_SRC)/design.json
-PATCH_FAULTS_G1200LP_DESIGN ?= $(G1200LP_SRC)/design.json
-PATCH_FAULTS_ECO02_DESIGN ?= $(ECO02_SRC)/design.json
+# The derivative's copy, and the folders of patches that made it, in order
 PATCH_FAULTS_COMPACT_DESIGN ?= $(COMPACT_SRC)/design.json
-PATCH_FAULTS_ECO01_STACK = $(ECO01)
-PATCH_FAULTS_G1200LP_STACK = $(ECO01) $(G1200) $(G1200LP)
-PATCH_FAULTS_ECO02_STACK = $(ECO01) $(G1200) $(G1200LP) $(ECO02)
 PATCH_FAULTS_COMPACT_STACK = $(ECO01) $(G1200) $(G1200LP) $(ECO02) $(COMPACT)
 
 # Plant faults in one copy: NAME, DESIGN_JSON, FAULT LISTS, STACK
@@ -35,17 +29,7 @@ define patch_faults_run
 		"$(PATCH_FAULTS_SIMULATOR)" +period_ns=$$period $(PATCH_FAULTS_ARGS)
 endef
 
-.PHONY: patch-faults-eco01 patch-faults-g1200lp patch-faults-eco02 patch-faults-compact
+.PHONY: patch-faults-compact
 
-patch-faults-eco01: $(PATCH_FAULTS_ECO01_DESIGN)
-	$(call patch_faults_run,eco01,$(PATCH_FAULTS_ECO01_DESIGN),eco01,$(PATCH_FAULTS_ECO01_STACK))
-
-patch-faults-g1200lp: $(PATCH_FAULTS_G1200LP_DESIGN)
-	$(call patch_faults_run,g1200lp,$(PATCH_FAULTS_G1200LP_DESIGN),g1200lp,$(PATCH_FAULTS_G1200LP_STACK))
-
-patch-faults-eco02: $(PATCH_FAULTS_ECO02_DESIGN)
-	$(call patch_faults_run,eco02,$(PATCH_FAULTS_ECO02_DESIGN),eco01 g1200lp eco02,$(PATCH_FAULTS_ECO02_STACK))
-
-# The derivative's own patches; the earlier patches' lines are the same as in ECO 02's copy
 patch-faults-compact: $(PATCH_FAULTS_COMPACT_DESIGN)
-	$(call patch_faults_run,compact,$(PATCH_FAULTS_COMPACT_DESIGN),compact,$(PATCH_FAULTS_COMPACT_STACK))
+	$(call patch_faults_run,compact,$(PATCH_FAULTS_COMPACT_DESIGN),eco01 g1200lp eco02 compact,$(PATCH_FAULTS_COMPACT_STACK))

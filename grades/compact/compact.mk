@@ -9,6 +9,14 @@ COMPACT_HANDOFF := $(COMPACT_DIR)/handoff
 COMPACT_SRC := $(COMPACT_DIR)/src
 COMPACT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_SRC)/design.json"))["files"]))')
 
+# Folders of the patches, constraints and settings that the copy and the layout take, in order
+ECO01 := eco/01-table-select
+G1200 := grades/1200
+G1200LP := grades/1200lp
+ECO02 := eco/02-table-lock
+SPARE := grades/1200lp-spare
+RELEASED_SOURCES := $(shell find rtl tb constraints models -type f | sort)
+
 .PHONY: compact-src compact-synth
 
 # Copy of ECO 02's sources with the derivative's own patches after ECO 02's: the mended reference
@@ -60,7 +68,7 @@ compact-layout: compact-synth
 	$(MAKE) --no-print-directory layout $(COMPACT_LAYOUT_VARIABLES)
 
 compact-handoff: compact-synth
-	$(MAKE) --no-print-directory handoff $(COMPACT_LAYOUT_VARIABLES)
+	$(MAKE) --no-print-directory handoff-files $(COMPACT_LAYOUT_VARIABLES)
 
 # Sign-off on its own configuration, then the own checks on its netlist and the faults in its
 # patched lines. The frozen check reads release 1.0's final DEF, so 1.0's layout is built first.
@@ -71,8 +79,8 @@ compact-signoff: compact-handoff $(FINAL_DEF)
 	$(MAKE) --no-print-directory patch-faults-compact || status=1; \
 	exit $$status
 
-# Lock, design and bench checks of the derivative, for every landing
-COMPACT_SIGNOFF_CHECKS ?= lock,design,bench
+# Locked files, design, testbench, coverage and mutants of the derivative, for every landing
+COMPACT_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 compact-signoff-checks: compact-src
 	signoff run $(COMPACT_CONFIG) --only $(COMPACT_SIGNOFF_CHECKS)
 
