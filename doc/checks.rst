@@ -4,17 +4,42 @@ Own checks
 The project's own checks cover what the sign-off command does not measure:
 the depth of the coefficient path, whether any control output is unknown
 after reset in a four-state simulation, the stripe alignment after a reset of
-the clk domain, the shift through every scan chain, and the targets for the
-SLVT share and the starting utilization. You run them from the project root
-with ``make coef-path``, ``make coef-path-tables``, ``make coef-path-netlist``,
-``make xreset``, ``make stripe-align``, ``make scan-shift``, ``make check-targets`` and
-``make crossing-counts``. Each prints its progress and its result, and fails the make target on a
-failure or a missing input. The simulations take the clk period as ``+period_ns`` (1.0 ns unless
-a grade gives another).
-Two more, ``make mutant-lockstep`` and ``make mutant-proof``, show that the
-mutants that the testbench leaves alive change nothing at the ports.
-``make signoff`` runs all of them after the sign-off command, on the routed
-netlist and the final database, so that a release run renews their results.
+the clk domain, the shift through every scan chain, the targets for the SLVT
+share and the starting utilization, the counts that cross between clk and
+cfg_clk, the read-capture assertions of the gated macros and the spare cells
+at the placement stage. Two more, ``make mutant-lockstep`` and
+``make mutant-proof``, show that the mutants that the testbench leaves alive
+change nothing at the ports, and ``make patch-faults-compact`` plants faults
+in the lines that patches add. Each check prints its progress and its result,
+and fails its make target on a failure or a missing input.
+
+The checks judge release 1.5, the compact derivative. ``make signoff``, which
+is ``make compact-signoff``, runs the sign-off command on the derivative and
+then ``make compact-own-checks``. That target runs check-floorplan,
+coef-path, coef-path-tables, coef-path-netlist, xreset, scan-shift,
+check-targets, stripe-align, clones, views-check, mutant-lockstep,
+mutant-proof, crossing-counts, read-capture, read-capture-faults and
+spare-stage-faults on the derivative's patched copy (``build/compact/src``),
+its routed netlist (``build/compact/layout/8_final.v``), its final database,
+its hand-off views and its sign-off. ``make compact-signoff`` ends with
+``make patch-faults-compact``, so a release run renews every result. Section
+Checks on the compact derivative gives the file that each check reads.
+
+``make check`` runs, in order, compact-signoff-checks (the sign-off's lock,
+design, bench, coverage and mutant checks), compact-read-capture
+(read-capture and read-capture-faults on the copy), compact-synth,
+compact-place (the flow through global placement), compact-equivalence,
+compact-early, and then compact-check-floorplan, compact-scan-shift and
+compact-check-targets, which run check-floorplan, scan-shift and
+check-targets on the placed layout (``build/compact/layout/4_place.def``,
+``4_place.v`` and ``4_place.odb``).
+
+The simulations take the clk period as ``+period_ns``. The derivative's
+checks pass its 0.833 ns, read from the copy's design.json, and shift the
+scan chains at 10 ns. A target run alone reads the files that its variables
+give, by default release 1.0's sources (the root of every patched copy) and
+``build/layout``. Given no ``+period_ns``, the testbenches run clk at 1.0 ns
+and the scan shift at 10 ns.
 
 Coefficient path
 ----------------
@@ -39,25 +64,41 @@ The result is printed as ``FIGURE coef_path_cycles N``. You can pass other
 plusargs with ``COEF_PATH_ARGS``, for example ``+seed=2`` for other blocks or
 ``+limit=10`` to see the check fail.
 
+Two noise tables
+~~~~~~~~~~~~~~~~
+
+The derivative's block pipeline reads two noise tables, chosen by TABLE and
+SINGLE (Causeway-TNR interface, section Noise tables). With
+``COEF_PATH_DEFINES=+define+TABLE_SELECT``, as the derivative's checks set
+it, the testbench drives the pipeline's nt_select and nt_single inputs, at 0
+in ``coef-path``. ``make coef-path-tables`` then loads the two tables with
+different entries, with SINGLE set, reads all 128 entries back and expects
+each lane's blend from its own table at the same depth as ``coef-path``. A
+write select or a read mux wired to the wrong table fails it (128 entries
+read back wrong, or no delay that matches).
+
 On the routed netlist
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make coef-path-netlist`` measures the same depth on the routed netlist
-(``build/layout/8_final.v``), or on the netlist given as ``NETLIST=FILE``. The
-block pipeline has no ports of its own in a flat netlist, so the testbench
-``tests/coef_path/coef_path_top_tb.sv`` drives ``tnr`` at its ports through
-the top-level testbench in its ``workload`` run. The netlist runs in four
+``make coef-path-netlist`` measures the same depth on a routed netlist, the
+derivative's ``build/compact/layout/8_final.v`` in its checks, or on the
+netlist given as ``NETLIST=FILE``. The block pipeline has no ports of its own
+in a flat netlist, so the testbench ``tests/coef_path/coef_path_top_tb.sv``
+drives ``tnr`` at its ports through the top-level testbench (the copy's, in
+the derivative's checks) in its ``workload`` run. The netlist runs in four
 states with specify blocks off, with the kit's cell models copied under the
-LVT and SLVT names as for the reset check, and with the macro models of
-``models/``. Its clock gates use the kit's own models.
+LVT and SLVT names as for the reset check, and with the macro models of the
+copy. Its clock gates use the kit's own models. The top-level testbench
+rounds its half period to the picosecond, so the check runs clk at 834 ps
+when 833 are asked, and it holds the period to within 1.5 ps.
 
 Synthesis keeps the register names of the RTL and appends the register type,
 for example ``u_block_pipe.u_lane0.st15_z_q[3]$_DFF_P_``.
 ``tests/coef_path/find_registers.py`` looks up every bit of the registers
-below, all in ``u_block_pipe``, by that name, skips the numbered clones that the router adds, and writes
-one assignment a bit from the flop's output. The scan flops have a QN output
-only, so the value is taken inverted. A bit that is not found, or found twice,
-fails the target before the simulation starts.
+below, all in ``u_block_pipe``, by that name, skips the numbered clones that
+the router adds, and writes one assignment a bit from the flop's output. The
+scan flops have a QN output only, so the value is taken inverted. A bit that
+is not found, or found twice, fails the target before the simulation starts.
 
 =============================== =================================== ====
 register                        role                                bits
@@ -78,11 +119,13 @@ blocks of stripe 0 (512 values) it computes the expected blend of each
 coefficient pair as it leaves the forward transform, and searches delays of 1
 to 40 cycles as the RTL check does. Exactly one delay must match, it must not
 exceed 18 cycles, and it must equal ``COEF_NETLIST_DEPTH`` (15 by default,
-the depth of the RTL). The workload case has no underrun block, so every
-reference is taken as present. ``COEF_NETLIST_ARGS`` passes plusargs, for
-example ``+case_dir=DIR`` for the tables and samples of another case.
+the depth of the RTL, which the derivative's checks also set). The workload
+case has no underrun block, so every reference is taken as present.
+``COEF_NETLIST_ARGS`` passes plusargs, for example ``+case_dir=DIR`` for the
+tables and samples of another case.
 
-On the routed netlist of commit 010e1da the check passes in 8 s::
+On release 1.0's routed netlist (run 10, commit 010e1da) the check passed in
+8 s::
 
     coef-path: 14303 kept register names in build/layout/8_final.v
     coef_path: first coefficient at cycle 7498
@@ -90,9 +133,10 @@ On the routed netlist of commit 010e1da the check passes in 8 s::
     FIGURE coef_path_netlist_cycles 15
     PASS coef_path_top: 15 cycles, limit 18
 
-The synthesized netlist (``NETLIST=build/synth/tnr.v``) also gives 15 cycles,
-like the RTL. Because it takes seconds, ``make signoff`` runs it with the other
-own checks. Each of the following inputs was seen to fail it:
+Release 1.0's synthesized netlist (``NETLIST=build/synth/tnr.v``) also gave
+15 cycles, like the RTL, and so does the derivative's routed netlist (section
+Checks on the compact derivative). Each of the following inputs was seen to
+fail the check on release 1.0's routed netlist:
 
 .. list-table::
    :header-rows: 1
@@ -129,14 +173,14 @@ address, writes and reads back one noise-table entry, and idles for 300
 cycles more. Every access must end with the expected reg_err, and read data
 must be known.
 
-On the RTL, the macros and the clock gate use the models in ``models/``. To
-run a netlist, give its path, for example
-``make xreset NETLIST=build/synth/tnr.v``. The kit's cell models exist for
-RVT cells only, so they are copied under ``build/xreset/cells/`` with the
-LVT and SLVT suffixes and run with specify blocks off. ``XRESET_SEED`` and
-``XRESET_ARGS`` pass a seed and plusargs (``+noreset`` holds both resets
-high, to see the check fail). The simulator command is described in
-``tools/README.rst``.
+On the RTL, the macros and the clock gate use the models in ``models/``. The
+derivative's checks run the routed netlist. To run another netlist, give its
+path, for example ``make xreset NETLIST=build/compact/synth/tnr.v``. The kit's
+cell models exist for RVT cells only, so they are copied under
+``build/xreset/cells/`` with the LVT and SLVT suffixes and run with specify
+blocks off. ``XRESET_SEED`` and ``XRESET_ARGS`` pass a seed and plusargs
+(``+noreset`` holds both resets high, to see the check fail). The simulator
+command is given in the tools guide, section Steps.
 
 Stripe alignment after reset
 ----------------------------
@@ -168,13 +212,13 @@ The testbench also counts the beats that equal ``behind.mem``, the blend of
 stripe D with stripe C's reference and vectors, so that a block one stripe
 behind can be told from any other fault.
 
-Before the stripe numbers (RTL of commit 875f824) the check failed as finding
-S1 of the design review predicts: stripe D was blended with stripe C's
-reference and vectors, 2,358 of its 4,096 beats were wrong and none was
-flagged. On the RTL of commits 2e8742a and ad1f461 it passes. Stripe C's reference mark is
-taken 49 cycles after the cur_tuser of stripe D and dropped with its stripe,
-stripe D's own mark follows 736 cycles later, and stripe D matches at every
-beat::
+On release 1.0's RTL before the stripe numbers (commit 875f824) the check
+failed as finding S1 of the design review predicts: stripe D was blended with
+stripe C's reference and vectors, 2,358 of its 4,096 beats were wrong and none
+was flagged. On release 1.0's RTL of commits 2e8742a and ad1f461 it passed.
+Stripe C's reference mark was taken 49 cycles after the cur_tuser of stripe D
+and dropped with its stripe, stripe D's own mark followed 736 cycles later,
+and stripe D matched at every beat::
 
     stripe_align: stripe D: 0 of 4096 beats wrong
     stripe_align: stripe D equals its blend with stripe C's reference and vectors at 1738 of 4096 beats
@@ -195,13 +239,16 @@ also runs.
 Stripe-number runs
 ------------------
 
-Six runs of the top-level testbench ``tb/tnr_tb.sv`` (listed in the
-testbench guide, section Runs) cover findings A1 to A5 of the review of the
-stripe numbers. They run in the sign-off's bench check like every other run. Each
-compares every output beat with the model (sample, out_underrun, and
-out_tuser with its stripe number) and reads UNDERRUNS after the last stripe,
-which must equal the model's count of underrun blocks exactly. Every other run
-now checks both as well.
+Six runs of the top-level testbench ``tb/tnr_tb.sv`` (listed in the testbench
+guide, section Runs) cover findings A1 to A5 of the review of the stripe
+numbers. They run in the sign-off's bench check like every other run. Each
+compares every output beat with the model (sample, out_underrun, and out_tuser
+with its stripe number) and reads UNDERRUNS after the last stripe, which must
+equal the model's count of underrun blocks exactly. Every other run checks
+both as well. The derivative's copy of the testbench keeps the runs below and
+adds the tests of defects D1 and D2 to ``refskip`` and ``heights`` as further
+parts (section Checks on the compact derivative), which raise refskip's
+UNDERRUNS total to 8,775.
 
 The stripes are 16 rows unless noted, and each scenario is chosen so that
 the interface fixes the underrun set. A stripe that gets no reference has
@@ -277,25 +324,22 @@ none.
      - out_tuser carries 14, 15 and 0.
      - wrap
 
-Because the sign-off allows at most twelve bench runs, the new scenarios fold
-into the twelve. ``refshort`` keeps the short reference stripe of the former
-``refunderrun``, ``powerup`` replaces ``disabled``, whose idle check it
-repeats in a skipped stripe, ``heights`` sends the former ``h16`` and ``h20``
-stripes in one run, and ``clamp``, ``rstcfg`` and ``rowschange`` keep their
-names. Every slot is used, so a new run must replace or join one of these.
+The sign-off allows at most twelve bench runs, and every slot is used, so a
+new scenario must replace or join one of these runs.
 
-Results on the RTL
-~~~~~~~~~~~~~~~~~~
+Results on release 1.0's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the RTL of commit ad1f461 every run passes, in Verilator and in the
-simulator, also with seeds 2, 3, 5 and 7 and a random start state for
-``gaps``, ``refshort``, ``refskip`` and ``powerup``. The underrun counts are
-334 in ``refshort``, 195 in ``refskip``, 107 in ``latemv`` and 0 elsewhere.
+On release 1.0's RTL of commit ad1f461 every run passed, in Verilator and in
+the simulator, also with seeds 2, 3, 5 and 7 and a random start state for
+``gaps``, ``refshort``, ``refskip`` and ``powerup``. The underrun counts were
+334 in ``refshort`` (before it grew to six stripes), 195 in ``refskip``, 107
+in ``latemv`` and 0 elsewhere.
 
-On the RTL of commit 2e8742a, ``refskip`` failed. The mark of stripe 0 was
-taken 20 cycles after the cur_tuser of stripe 15, as that stripe's snapshot
-returned, and 8,684 cycles before its own cur_tuser, where the interface
-holds a mark ahead with ready low::
+On release 1.0's RTL of commit 2e8742a, ``refskip`` failed. The mark of
+stripe 0 was taken 20 cycles after the cur_tuser of stripe 15, as that
+stripe's snapshot returned, and 8,684 cycles before its own cur_tuser, where
+the interface holds a mark ahead with ready low::
 
     ERROR at cycle 11816 (11816.500 ns): reference row 0 beat 0 of stripe 2 taken before its cur_tuser
     tnr_tb: UNDERRUNS reads 195, the model gives 195
@@ -307,14 +351,16 @@ mark after the short stripe in a one-cycle dip of ref_tready (queue full,
 cycle 3805), the mark waited at the port, and stripe 2 was paired. The pause
 moves the mark to cycle 3837, where ready is high.
 
-The bench's twelve runs take 14.7 s of simulation in the sign-off's bench
-check (``rtl_simulation_s``, with coverage running beside it) and about 10 s
-when run alone, against 9.8 s before the stripe numbers. The longest run is
-``powerup`` (159,821 cycles, 1.7 s). Coverage reaches 98.3% of the lines and
-98.0% of the branches. ``make bench-sim`` runs the same twelve runs in the
-simulator of ``tools/`` in about 20 s, with the same verdicts.
+On release 1.0 at commit ad1f461 the twelve runs took 14.7 s of simulation in
+the sign-off's bench check (``rtl_simulation_s``, with coverage running
+beside it) and about 10 s when run alone. The longest run was ``powerup``
+(159,821 cycles, 1.7 s). Coverage reached 98.3% of the lines and 98.0% of the
+branches. ``make bench-sim`` runs release 1.0's twelve runs in the simulator
+in about 20 s, with the same verdicts. The derivative's runs are run in the
+simulator by read-capture (section Read capture).
 
-Each new check was seen to fail on a wrong input, on the RTL of ad1f461:
+Each of these checks was seen to fail on a wrong input, on release 1.0's RTL
+of ad1f461:
 
 .. list-table::
    :header-rows: 1
@@ -353,14 +399,16 @@ Register names and views
 one of the synthesized netlist's, with the register that it traces to by name
 prefix, and fails if one traces to none. It also runs at the end of the final
 layout stage, which then deletes its outputs, so a clone that loses its
-original's name stops the flow. On run 10 it found 14,303 registers in each
-netlist and no clone.
+original's name stops the flow. It found 14,303 registers in each netlist of
+release 1.0 and no clone (run 10), and 14,310 in the derivative's (run 35).
+Spare flops are left out as section Spare cells in the checks gives.
 
 ``make views-check`` reads the hand-off LEF and the SS and FF Liberty models
 back in a fresh timing session around a wrapper of the block, times its ports
 and compares them with the whole sign-off's report. The comparison and its
 tolerances are given in the Causeway-TNR integration notes, section Views
-read back. Both run among the own checks of ``make signoff``.
+read back. Both run among the derivative's own checks, views-check on
+``build/compact/handoff`` against ``build/signoff/tnr_compact``.
 
 Lane count
 ----------
@@ -407,12 +455,14 @@ gated clocks. Liberty gives no function for the clock gate, so
 ``models/ICGx1_ASAP7_75t_L.v`` stands in for it. The macros use their models
 in ``models/``.
 
-To run another netlist, give its path, for example
-``make scan-shift NETLIST=build/layout/8_final.v`` for the routed one, which
-is written without taps and fill. ``SCAN_EXPECTED=FILE`` replaces the trace
-with a chains file of your own in the same format. A file with one length off
-by one shows the check fail. The simulator command is described in
-``tools/README.rst``.
+Run alone, the check shifts the placed netlist of ``build/layout``. In
+``make check`` it runs as compact-scan-shift on the derivative's placed
+netlist (``build/compact/layout/4_place.v``), and among the derivative's own
+checks on its routed netlist, which is written without taps and fill. To run
+another netlist, give its path as ``NETLIST=FILE``. ``SCAN_EXPECTED=FILE``
+replaces the trace with a chains file of your own in the same format. A file
+with one length off by one shows the check fail. The simulator command is
+given in the tools guide, section Steps.
 
 Targets beside sign-off
 -----------------------
@@ -420,8 +470,9 @@ Targets beside sign-off
 ``make check-targets`` runs ``scripts/check_targets.tcl`` in the router,
 because the databases are in the router's own format. It reads the floorplan
 database with the scan flops for the starting utilization, and a later
-database for the SLVT share. Each figure is printed with PASS, FAIL or
-NOT RUN, followed by a count of each.
+database for the SLVT share, with the layout settings that
+``LAYOUT_SETTINGS`` names read over ``flow/settings.tcl``. Each figure is
+printed with PASS, FAIL or NOT RUN, followed by a count of each.
 
 .. list-table::
    :header-rows: 1
@@ -433,37 +484,43 @@ NOT RUN, followed by a count of each.
      - rule
    * - SLVT share
      - SLVT cells over all cells, with macros, taps, fill and decaps left out
-     - ``TARGETS_DB``, by default ``build/layout/4_place.odb``, later
-       ``8_final.odb``
+     - ``TARGETS_DB``: the derivative's ``4_place.odb`` in ``make check``,
+       its ``8_final.odb`` among its own checks
      - at most 35% (``max_slvt_share`` in ``flow/settings.tcl``)
    * - starting utilization
      - area of the scan netlist's cells and the macros over the core area,
        with taps left out
-     - ``TARGETS_FLOORPLAN_DB``, by default ``build/layout/2_scan.odb``
-     - the frozen die, and 53.5% to 54.5%
+     - ``TARGETS_FLOORPLAN_DB``: the derivative's ``2_scan.odb``
+     - the frozen die (190.944 x 127.44 um), and within half a point of
+       69.5%
 
-The 54% target binds from RTL freeze, when ``set outline_frozen 1`` and the
-frozen die (``frozen_die``) are set in ``flow/settings.tcl``. Until then the
-core is sized from the ``core_utilization`` setting, and the figure is printed
-as NOT RUN, together with the core and die sizes. From then on the floorplan
-keeps the frozen die, so the figure moves with the netlist, and the check
-requires that die and the 54% target as a whole percent. The stripe numbers
-added after the freeze raised it from 54.2% to 54.3%.
+The derivative's die-area limit sets its outline, so its starting
+utilization target is the 69.5% measured on it
+(``TARGETS_STARTING_UTILIZATION=0.695`` in its checks). The target guards
+against drift in the netlist, not against a specified figure. Run alone, the
+check reads ``build/layout`` and holds release 1.0's die to 54%.
 
-NOT RUN is never counted as a pass, but it does not fail the target. A FAIL,
-a missing database, or a session that ends without printing its figure fails
-the target. You can see the checks fail with
-``TARGETS_MAX_SLVT_SHARE=0.01`` or ``TARGETS_OUTLINE_FROZEN=1``.
+The target binds while ``set outline_frozen 1`` and ``frozen_die`` are set in
+the layout settings, as they are for every layout that the project builds.
+Without them the core is sized from the ``core_utilization`` setting, and the
+figure is printed as NOT RUN, together with the core and die sizes. NOT RUN is
+never counted as a pass, but it does not fail the target. A FAIL, a missing
+database, or a session that ends without printing its figure fails the
+target. You can see the checks fail with ``TARGETS_MAX_SLVT_SHARE=0.01``, or
+on the derivative with the target at 68.5% (``more than half a point from
+68.5%``, run 33).
 
 The fanout target (no register drives more than 24 sinks) and the skew at the
 port registers are left to the sign-off command. Its electrical check holds
 every driver, registers included, to the ``set_max_fanout 24`` of the
 constraints, and its clocks check measures the arrival at the port registers.
 
-Results
--------
+Results on release 1.0
+----------------------
 
-The RTL was taken at commit 84b7b75.
+The results below were taken on release 1.0 while it was built, on the RTL of
+commit 84b7b75 unless a row names another commit. The same checks run on
+release 1.5, whose results are in section Checks on the compact derivative.
 
 .. list-table::
    :header-rows: 1
@@ -569,21 +626,19 @@ The RTL was taken at commit 84b7b75.
      - FAIL at step 6 of the base case, exit 2
      - the same
 
-On the routed netlist (commit 50f1bbd, ``build/layout/8_final.v``) the
-four-state reset check passes with 0 unknown outputs in 759 clk and 148
-cfg_clk samples, and the scan shift passes on all eight chains (seven of 2,015
-or 2,016 flops on clk and one of 153 on cfg_clk). ``make signoff`` runs both
-checks on the routed netlist. The coefficient path is measured on the RTL
-(``make coef-path``) and at the ports of the routed netlist for the first 8
-blocks of the workload case (``make coef-path-netlist``, which finds the
-stage registers by their kept names). Both give 15 cycles.
+On release 1.0's routed netlist (commit 50f1bbd) the four-state reset check
+passed with 0 unknown outputs in 759 clk and 148 cfg_clk samples, and the scan
+shift passed on all eight chains (seven of 2,015 or 2,016 flops on clk and
+one of 153 on cfg_clk). The coefficient path gave 15 cycles on the RTL and at
+the ports of the routed netlist.
 
 Mutant survivors
 ----------------
 
-The sign-off's mutant check passed in run 08 with five survivors (3, 29, 91,
-102 and 108). The stripe numbers then changed the RTL of the stream inputs,
-and the same seed drew eight survivors: 2, 3, 11, 29, 90, 91, 103 and 107.
+The draws in this section are release 1.0's. The sign-off's mutant check
+passed in run 08 with five survivors (3, 29, 91, 102 and 108). The stripe
+numbers then changed the RTL of the stream inputs, and the same seed drew
+eight survivors: 2, 3, 11, 29, 90, 91, 103 and 107.
 The numbers below are those of the later draw, except where a mutant is
 named by its run 08 number. Mutant 102 of run 08 is mutant 105 of the later
 draw, and mutant 108 of run 08 is no longer drawn.
@@ -601,10 +656,11 @@ design,bench,coverage,mutants`` on commit f7a1f75 caught 28 of 30 in the draw
 over all modules and 19 of 20 in control logic. Mutant 103 is caught by
 ``refshort``. The twelve runs took 13.6 s of simulation in the bench check
 (``rtl_simulation_s``) and 11.4 s when run alone, and coverage reached 98.3%
-of the lines and 98.0% of the branches. Three survivors remain (3, 29 and
+of the lines and 98.0% of the branches. Three survivors remained (3, 29 and
 91), and none of them changes the ports, which the lockstep runs below show
 for the testbench's stimulus and, for mutant 91, a proof shows for every
-input.
+input. The derivative's own checks run the same lockstep runs and proof on
+its copy, with clk at 833 ps.
 
 ======================== ================ ================
 result                   commit 57dd344   commit f7a1f75
@@ -717,7 +773,7 @@ holds the last one back for a cycle::
 
     ERROR at cycle 20735 (20735.000 ns): mv_ready is low for late vector 259 of stripe 0, offered right after the one before
 
-The interface does not yet say that late vectors are taken at the full rate.
+The interface gives this rate in its section Late or missing vectors.
 
 Marks that meet ready low
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,9 +791,9 @@ next stripe. While no next stripe is granted, that entry holds the stripe
 granted before the short one, and a mark one or two stripes after the short
 stripe compares as ahead of it and is held anyway. Only a mark three stripes
 after the short one, the most that the interface allows ahead of the current
-stream, compares as behind and depends on the term that the mutant removes. A first version of the case, with the next
-stripe's mark offered right after the short stripe, therefore passed on the
-mutant.
+stream, compares as behind and depends on the term that the mutant removes.
+A first version of the case, with the next stripe's mark offered right after
+the short stripe, therefore passed on the mutant.
 
 ``refshort`` now has six stripes. After the short reference of stripe 3 the
 source skips the references of stripes 4 and 5 and offers the mark of stripe
@@ -766,20 +822,23 @@ Lockstep runs
 ~~~~~~~~~~~~~
 
 ``make mutant-lockstep`` builds the testbench on a pair of the design and one
-mutant. ``tests/lockstep/make_lockstep.py`` copies the RTL twice, applies
-``tests/lockstep/mutant_N.patch`` to the second copy, renames the modules of
-each copy and writes a top ``tnr`` that drives the ports from the design and
-compares every output of the mutant with the design's at every falling edge
-of its clock, valid or not. Both copies start from zeros, so that no output
-differs through random start values alone. Every run of the testbench then
-passes only if it prints ``BENCH PASS`` and no output differed. The patches
-restate each mutant in the RTL's own terms, and ``LOCKSTEP_MUTANTS`` selects
-them (3, 29, 91 and 108 by default). The files of 3, 29, 91, 102 and 108 are
-named by their run 08 numbers, and ``mutant_103.patch`` by the later draw's.
+mutant. ``tests/lockstep/make_lockstep.py`` copies the RTL of the design.json
+that ``DESIGN_JSON`` names (the derivative's copy in its checks) twice,
+applies ``tests/lockstep/mutant_N.patch`` to the second copy, renames the
+modules of each copy and writes a top ``tnr`` that drives the ports from the
+design and compares every output of the mutant with the design's at every
+falling edge of its clock, valid or not. Both copies start from zeros, so that
+no output differs through random start values alone. Every run of the
+testbench then passes only if it prints ``BENCH PASS`` and no output differed.
+The patches restate each mutant in the RTL's own terms, and
+``LOCKSTEP_MUTANTS`` selects them (3, 29, 91 and 108 by default). The files of
+3, 29, 91, 102 and 108 are named by their run 08 numbers, and
+``mutant_103.patch`` by the later draw's.
 
 The top also counts, on the design, how often each mutant's condition occurs,
 so that a run that never reached it cannot pass unnoticed. Over the twelve
-runs, 671,694 clk cycles were compared for each mutant:
+runs of release 1.0's testbench, 671,694 clk cycles were compared for each
+mutant:
 
 ====== ================================================================ ===========================================
 mutant condition                                                        over the twelve runs
@@ -799,8 +858,10 @@ ref_tready::
 
     %Error: lockstep_top.sv:107: Assertion failed in tnr_tb.dut: lockstep: ref_tready is 1 on the design and 0 on the mutant at 13895000
 
-You run it with ``make mutant-lockstep LOCKSTEP_MUTANTS=102``. A build takes
-about 40 s and the twelve runs about 15 s for each mutant.
+You run it with ``make mutant-lockstep LOCKSTEP_MUTANTS=102``. On release
+1.0 a build took about 40 s and the twelve runs about 15 s for each mutant.
+On the derivative's copy, with clk at 833 ps from ``LOCKSTEP_ARGS``, all 48
+runs of the four mutants pass with no output differing (run 35).
 
 Mutant 3 would show only if the last block row ended before output row H - 9
 had left. The last block row starts 2 cycles after the last current beat of
@@ -827,8 +888,9 @@ after 17 minutes. The miter is not kept.
 Proof for mutant 91
 ~~~~~~~~~~~~~~~~~~~
 
-``make mutant-proof`` patches a copy of ``rtl/tnr_sequencer.sv`` with mutant
-91, adds ``tests/proofs/rest_parity.sv`` to it and runs SymbiYosys with
+``make mutant-proof`` patches a copy of ``tnr_sequencer.sv`` from ``RTL_DIR``
+(the derivative's copy in its checks) with mutant 91, adds
+``tests/proofs/rest_parity.sv`` to it and runs SymbiYosys with
 ``tests/proofs/mutant_91.sby``. The added block keeps a ghost of the
 unmutated rest_q, stepped by the same conditions, and asserts two properties
 from the first cycle after a reset: in every cycle of a block row, the
@@ -844,150 +906,22 @@ slots that it never uses.
 ``make mutant-proof PROOF_PATCH=none`` runs the same proof on the unmutated
 sequencer, which has no parity, and it fails at step 6 of the base case.
 
-Weaknesses
-~~~~~~~~~~
-
-- The slot release check runs only where rst_n stays high, and the
-  testbench's cases reach only the releases by the last block row of a
-  stripe.
-- The lockstep runs cover the testbench's stimulus only. Mutants 3, 29 and
-  108 (run 08) rest on the arguments above and not on a proof.
-- Mutant 103 is caught only by a mark three stripes ahead after a short
-  stripe. No run offers a mark against ref_tready low while a disabled stripe
-  drops its beats, the other state in which the mutant raises ready.
-- ``regs`` and ``latemv`` changed their vector sources for these checks, as
-  described above.
-
-Checks on ECO 01
-----------------
-
-ECO 01 is made on release 1.0's routed database, and its RTL change is
-applied to a copy of the released sources in ``build/eco01/src`` (Causeway-TNR
-architecture, section ECO 01: read select for the second noise table). You run
-the own checks on the ECO with ``make eco01-own-checks``. The target makes the
-patched copy if it is missing or out of date, and then runs the checks with
-``make -k`` in a make of its own, so that every check runs and reports as it
-does in ``make signoff`` and the target fails if any of them fails. It builds
-none of the ECO's synthesis, layout, hand-off or sign-off.
-
-The make of the checks is given the ECO's files through the checks' own
-variables, and ``BUILD`` is set to ``build/eco01/checks``, so that each check
-writes to a folder of its own there and never over 1.0's results.
-``make signoff`` runs 1.0's checks with their defaults, on the same files and
-with the same outputs as before.
-
-================= ==================================================================
-check             ECO input
-================= ==================================================================
-check-floorplan   ``build/eco01/layout/8_final.def``
-coef-path         block pipeline and models of the patched copy
-coef-path-netlist ``build/eco01/layout/8_final.v``, with the copy's testbench
-xreset            ``build/eco01/layout/8_final.v``
-scan-shift        ``build/eco01/layout/8_final.v``, all eight chains
-check-targets     ``build/eco01/layout/8_final.odb`` for the SLVT share, and 1.0's
-                  ``build/layout/2_scan.odb`` for the starting utilization
-stripe-align      RTL and models of the patched copy
-clones            ``build/eco01/layout/8_final.v`` against ``build/eco01/synth/tnr.v``
-views-check       ``build/eco01/handoff`` against ``build/signoff/tnr-eco01``, with
-                  ``signoff/tnr_eco01.toml``
-mutant-lockstep   RTL, models and testbench of the patched copy
-mutant-proof      sequencer of the patched copy
-================= ==================================================================
-
-The folders can be set for a trial on other files:
-
-=================== ============================== ========================================
-variable            default                        holds
-=================== ============================== ========================================
-ECO01_LAYOUT        ``build/eco01/layout``         ``8_final.odb``, ``8_final.def``,
-                                                   ``8_final.v``
-ECO01_HANDOFF       ``build/eco01/handoff``        LEF and both Liberty models
-ECO01_SYNTH_NETLIST ``build/eco01/synth/tnr.v``    netlist of the patched RTL
-ECO01_SIGNOFF       ``build/signoff/tnr-eco01``    the ECO sign-off's report and timing
-ECO01_FLOORPLAN_DB  ``build/layout/2_scan.odb``    floorplan with the scan flops
-ECO01_OWN_CHECKS    all eleven checks              the checks to run
-=================== ============================== ========================================
-
-A missing input fails its check. The layout's own variables are left as they
-are, so make has no rule for an ECO file that is missing and stops that check,
-instead of starting a layout stage. Without the ECO's layout every check but
-coef-path and stripe-align fails, each naming its missing file, for example::
-
-    make[1]: *** No rule to make target 'build/eco01/layout/8_final.def', needed by 'check-floorplan'.
-    xreset: missing build/eco01/layout/8_final.v
-    check-targets: missing build/eco01/layout/8_final.odb
-    clones: FAIL, build/eco01/layout/8_final.v is missing
-    views-check: FAIL, build/eco01/handoff/tnr.lef is missing
-
-The ECO writes no placed DEF, so the floorplan check reads the final one. Fill
-is left out of its utilization, and the figure then includes the clock tree
-and the repair buffers (56.9% on 1.0's final DEF, against 55.9% placed). The
-ECO keeps 1.0's floorplan and outline, which its sign-off freezes, so its
-starting utilization is read from 1.0's floorplan database. On the patched
-copy the coefficient path testbench is built with ``+define+TABLE_SELECT``
-and drives the new nt_select and nt_single inputs of the block pipeline, at 0
-in ``coef-path``. ``coef-path-tables`` then loads the two tables with
-different entries, with SINGLE set, reads all 128 entries back and expects
-each lane's blend from its own table at the same depth. A write select or a
-read mux wired to the wrong table fails it (128 entries read back wrong, or no
-delay that matches).
-
-In run 13 the checks ran on the ECO's own files and all passed:
-
-=================== =============================================
-check               result
-=================== =============================================
-check-floorplan     11 passed, utilization 56.9% on the final DEF
-coef-path           15 cycles against 18 on the patched RTL
-coef-path-netlist   15 cycles at the ports of the ECO's netlist
-xreset              no unknown output
-scan-shift          eight chains, 14,309 flops (2,025 on chain 3,
-                    155 on chain 7)
-check-targets       SLVT 2.0%, starting utilization 54.3%
-stripe-align        stripe D blended with its own stream
-clones              14,309 registers on both sides, no new name
-views-check         ports within 5.2 ps of the ECO's sign-off
-mutant-lockstep     48 of 48 runs, no output differing
-mutant-proof        proved by k-induction
-=================== =============================================
-
-Before the ECO's layout existed, the machinery was tried on a folder that held
-1.0's final database, netlist and views in the place of the ECO's, and every
-check passed there too.
-
-Mutant evidence
-~~~~~~~~~~~~~~~
-
-``make signoff`` runs ``mutant-lockstep`` and ``mutant-proof`` among the own
-checks of 1.0, and again on the patched copy among those of the ECO, whose
-mutant draw leaves the same survivors. On the release, the lockstep runs of mutants 3, 29, 91 and 108
-take 175 s (all 48 runs pass, with no output differing) and the proof takes
-2 s. The other nine own checks take about 75 s together, of which the
-floorplan check takes 26 s.
-
-They are not part of ``make eco01-own-checks``, because the ECO's survivors
-are not known yet. The mutated lines of 3, 29 and 91 are unchanged in the
-patched copy, and their patches apply to it with line offsets alone, but the
-ECO's mutant check has not run. With 1.0's testbench it stops at the bench,
-because NT_INDEX now returns TABLE and SINGLE::
-
-    fail run/regs: BENCH FAIL, after: ERROR at cycle 8076 (8076.370 ns): address 10 reads 0000032a, expected 0000002a under mask ffffffff
-
-Once the ECO's testbench change is in its patch and its mutant check names
-the same survivors, the two checks can be run on the patched copy as well.
-
 Counts across the clocks
 ------------------------
 
 ``make crossing-counts`` runs ``tests/crossings/crossings_tb.sv`` at the ports
-of the design that ``DESIGN_JSON`` names, at that design's clk period. Over 20
-cfg_clk phases and every clk offset within a cfg_clk period it measures the
-clk cycles from an accepted cur_tuser to the SNAP_COUNT increment, and the
-cfg_clk cycles to reg_ack of every row of the interface document's access
-table, rst_n cases included. Each count must lie within the document's range
-for that clk period (section Access rules), and a period for which the
-document gives no counts fails. A range that leaves out the measured counts
-fails the check, for example ``+range_snapshot=15:18`` at 1.0 ns.
+of the design that ``DESIGN_JSON`` names, at that design's clk period. The
+derivative's checks give its copy, at 833 ps. Over 20 cfg_clk phases and
+every clk offset within a cfg_clk period it measures the clk cycles from an
+accepted cur_tuser to the SNAP_COUNT increment, and the cfg_clk cycles to
+reg_ack of every row of the interface document's access table, rst_n cases
+included. Each count must lie within the range that the check holds for that
+clk period, and a period without ranges fails. The ranges are the interface
+document's (Causeway-TNR interface, section Access rules), except the
+snapshot count at 833 ps, which is held to the 17 to 22 cycles that it
+measures, within the document's 17 to 23. A range that leaves out the
+measured counts fails the check, for example ``+range_snapshot=15:18`` at
+1.0 ns.
 
 ================================================ =============== ===============
 count                                            1.0 ns          833 ps
@@ -997,65 +931,21 @@ NT_DATA refused, granted, cfg_clk cycles         4, 4 to 5       4, 4 to 5
 NT_DATA at the first edge after a short rst_n    2 to 3, reg_err 2 to 3, reg_err
 ================================================ =============== ===============
 
-Releases 1.0 and 1.1 measure the same. The snapshot's arrival in the clk
-domain is internal and is not measured.
-
-Checks on speed grade 1200
---------------------------
-
-You run the own checks on the grade with ``make g1200-own-checks``, which
-works as ``make eco01-own-checks`` does, with ``BUILD`` set to
-``build/g1200/checks`` and every input taken from ``build/g1200``: the
-grade's copy, its synthesized and routed netlists, its own floorplan
-database, its hand-off views and ``build/signoff/tnr_g1200``. The simulations
-run clk at the grade's 833 ps, read from the copy's design.json, and the scan
-shift at the grade's 10 ns. The lockstep runs of the mutant survivors take the
-same period. check-targets holds the grade's starting utilization to its
-55%, and coef-path-netlist expects the RTL's 15 cycles.
-
-On the layout of run 16 every check passed:
-
-=================== ===============================================================
-check               result
-=================== ===============================================================
-check-floorplan     11 passed, 57.8% placed on the final DEF, limit 70%
-coef-path           15 cycles against 18, and 15 with the tables apart
-coef-path-netlist   15 cycles at the ports of the routed netlist, clk at 834 ps
-xreset              no unknown output
-scan-shift          eight chains, 2,022 flops on each clk chain, 155 on chain 7
-check-targets       starting utilization 55.0%, SLVT 9.0%
-stripe-align        stripe D blended with its own stream, no beat wrong
-clones              14,309 registers on both sides, no new name
-views-check         ports within 4.9 ps of the grade's sign-off
-mutant-lockstep     48 of 48 runs at 833 ps, no output differing
-mutant-proof        proved by k-induction
-crossing-counts     every count within the document's range at 833 ps
-=================== ===============================================================
-
-The held testbench rounds its half period to the picosecond, so the netlist
-check runs clk at 834 ps when 833 are asked. It checks the period to within
-1.5 ps.
-
-Checks on the power-recovered grade
------------------------------------
-
-You run the own checks on the power-recovered grade (release 1.3) with
-``make g1200lp-own-checks``, which works as ``make g1200-own-checks`` does,
-with ``BUILD`` set to ``build/g1200lp/checks`` and every input taken from
-``build/g1200lp``: the grade's patched copy, its synthesized and routed
-netlists, its floorplan database, its hand-off views and
-``build/signoff/tnr_g1200lp``. The simulations run clk at the copy's 833 ps,
-the scan shift at 10 ns, and coef-path-netlist expects the RTL's 15 cycles.
-check-targets holds the starting utilization to 55%. Beside the grade's
-checks it runs read-capture and read-capture-faults.
+The ranges at 1.0 ns serve a run on release 1.0's sources. The testbench
+takes 0x1C as the gap in the register map, because 0x18 is NT_LOCK in the
+derivative. The snapshot's arrival in the clk domain is internal and is not
+measured.
 
 Read capture
-~~~~~~~~~~~~
+------------
 
-With a macro's clock stopped, the kit's SRAM models keep their last read
-data instead of showing X, so a register that took read data from a macro
-that was not accessed would go unseen in simulation (design review, finding
-P4). The copy's third patch puts a labelled immediate assertion with
+The derivative's copy carries the power-recovered grade's patches, which gate
+the clock pin of every SRAM macro with its access (Causeway-TNR
+specification, section Macro clock gates). With a macro's clock stopped, the
+kit's SRAM models keep their last read data instead of showing X, so a
+register that took read data from a macro that was not accessed would go
+unseen in simulation (design review, finding P4). The grade's third patch,
+which the copy also carries, puts a labelled immediate assertion with
 ``$past`` at each register that captures macro read data, stating that its
 macro was accessed on the edge before:
 
@@ -1074,12 +964,14 @@ assertion                                              register
 ====================================================== ===============================
 
 ``make read-capture`` runs every testbench run of the copy's design.json in
-the four-state simulator and fails on a run without BENCH PASS or with a
-failed assertion. ``make read-capture-faults`` plants one changed line for
-each assertion (``tests/read_capture/faults.json``: a register that takes its
-data one edge early, or from the macro of the other parity) in a copy of the
-RTL, runs the testbench run that reaches it, and fails unless the simulator
-prints a failure of that assertion. Synthesis drops the assertions, so the
+the four-state simulator, with clk at the copy's period, and fails on a run
+without BENCH PASS or with a failed assertion. ``make read-capture-faults``
+plants one changed line for each assertion
+(``tests/read_capture/faults.json``: a register that takes its data one edge
+early, or from the macro of the other parity) in a copy of the RTL, runs the
+testbench run that reaches it, and fails unless the simulator prints a failure
+of that assertion. Both run in ``make check`` as compact-read-capture and
+among the derivative's own checks. Synthesis drops the assertions, so the
 gate-level simulations carry none.
 
 The proof of mutant 91 (section Proof for mutant 91) reads the sequencer,
@@ -1088,48 +980,15 @@ the assertions whose labels contain ``taken_without`` before it proves, so
 that it proves the parity property alone, and the simulation above checks
 the assertion.
 
-Results
-~~~~~~~
-
-On the layout of run 25 (the same DEF as run 24) every check passed:
-
-=================== ===============================================================
-check               result
-=================== ===============================================================
-check-floorplan     11 passed, 57.7% placed on the final DEF, limit 70%
-coef-path           15 cycles against 18, and 15 with the tables apart
-coef-path-netlist   15 cycles at the ports of the routed netlist, clk at 834 ps
-xreset              no unknown output
-scan-shift          eight chains, 2,022 flops on each clk chain, 155 on chain 7
-check-targets       starting utilization 55.1%, SLVT 8.4%
-stripe-align        stripe D blended with its own stream, no beat wrong
-clones              14,309 registers on both sides, no new name
-views-check         ports within 6.8 ps of the grade's sign-off
-mutant-lockstep     48 of 48 runs at 833 ps, no output differing
-mutant-proof        proved by k-induction
-crossing-counts     12 counts within the document's range at 833 ps
-read-capture        12 of 12 runs pass, no read-capture assertion fails
-read-capture-faults 6 of 6 planted faults caught by their assertions
-=================== ===============================================================
-
-Checks on the spare-cell base
------------------------------
-
-You run the own checks on the spare-cell base with ``make spare-own-checks``,
-which works as ``make g1200lp-own-checks`` does, with ``BUILD`` set to
-``build/spare/checks``, the power-recovered grade's copy and synthesized
-netlist, and the base's routed netlist, databases, views and
-``build/signoff/tnr_g1200lp-spare``. Beside the grade's checks it runs
-spare-stage-faults.
-
 Spare cells in the checks
-~~~~~~~~~~~~~~~~~~~~~~~~~
+-------------------------
 
-Every spare's instance name begins with ``spare_``, its inputs are tied low
-by its island's tie cell, and its outputs are open. The checks that look at
-every register or scan flop leave out exactly that prefix, each with its
-reason, and still fail on a spare that a stage clocked or put on a chain
-(design review, finding M1):
+The derivative is laid out with islands of spare cells, as the spare-cell base
+was (Causeway-TNR specification, section Spares). Every spare's instance name
+begins with ``spare_``, its inputs are tied low by its island's tie cell, and
+its outputs are open. The checks that look at every register or scan flop
+leave out exactly that prefix, each with its reason, and still fail on a spare
+that a stage clocked or put on a chain (design review, finding M1):
 
 ========================= ===================================================
 check                     spare flops
@@ -1153,111 +1012,99 @@ scan-shift                left out of the chains' membership; a chain that
                           reaches a spare fails
 ========================= ===================================================
 
-``make spare-stage-faults`` loads the base's placed database and plants one
-fault on ``spare_0_sdfh_0`` at a time (``tests/spare_cells/stage_faults.tcl``):
-its clock on cfg_clk, its SI on a register port flop's QN, or a move of one
-site. A clean base passes both the constraint check and the spare list, a
-clocked spare fails both, and a chained or moved spare fails the list. The
-clone, floorplan and scan-shift checks were shown to fail once on inputs
-that ``tests/spare_cells/plant.tcl`` makes from release 1.3's routed layout
-(``tests/spare_cells/README.rst``): a spare clocked from a leaf failed clones
-and check-floorplan, and a spare spliced into chain 2 failed check-floorplan
-and scan-shift, while the good copy and release 1.3 itself passed with the
-same results as before.
+``make spare-stage-faults`` (``tests/spare_cells.mk``) loads a placed
+database and plants one fault on ``spare_0_sdfh_0`` at a time
+(``tests/spare_cells/stage_faults.tcl``): its clock on cfg_clk, its SI on a
+register port flop's QN, or a move of one site. Among the derivative's own
+checks it loads ``build/compact/layout/4_place.odb`` with the derivative's
+settings and constraints. Run alone, it needs ``SPARE_FAULTS_LAYOUT``,
+``SPARE_FAULTS_SETTINGS`` and ``SPARE_FAULTS_SDC`` and fails without them. A
+clean database passes both the constraint check and the spare list, a
+clocked spare fails both, and a chained or moved spare fails the list.
 
-Results
-~~~~~~~
-
-On the base of run 27 (27b) every check passed:
-
-=================== ===============================================================
-check               result
-=================== ===============================================================
-check-floorplan     11 passed, 14,309 scan flops on 8 chains, 112 spare flops left out
-coef-path           15 cycles against 18, and 15 with the tables apart
-coef-path-netlist   15 cycles at the ports of the routed netlist, clk at 834 ps
-xreset              no unknown output
-scan-shift          eight chains, 2,022 flops on each clk chain, 155 on chain 7,
-                    112 spare flops on none
-check-targets       starting utilization 55.1%, SLVT 9.2% (5,471 of 59,418 cells)
-stripe-align        stripe D blended with its own stream, no beat wrong
-clones              14,309 registers on both sides, 112 spare flops left out
-views-check         ports within 8.2 ps of the base's sign-off
-mutant-lockstep     48 of 48 runs at 833 ps, no output differing
-mutant-proof        proved by k-induction
-crossing-counts     12 counts within the document's range at 833 ps
-read-capture        12 of 12 runs pass, no read-capture assertion fails
-read-capture-faults 6 of 6 planted faults caught by their assertions
-spare-stage-faults  4 of 4 cases as expected
-=================== ===============================================================
-
-Checks on ECO 02
-----------------
-
-You run the own checks on ECO 02 with ``make eco02-own-checks``, with
-``BUILD`` set to ``build/eco02/checks`` and every input taken from
-``build/eco02``: the patched copy, its synthesized and routed netlists, the
-ECO's database and views, and ``build/signoff/tnr_g1200lp-eco02``. The
-floorplan targets are read from the base's floorplan database, which the ECO
-keeps. scan-shift traces the chains of the ECO's netlist, so it shifts
-through the cfg_clk chain in its new order, with LOCK spliced in ahead of
-``u_regs.reg_rdata[16]``. clones reads LOCK under the name that synthesis of
-the patched RTL gives it. The crossing counts' testbench takes 0x1C as the
-gap in the map, since 0x18 is NT_LOCK in release 1.4.
-
-On the ECO of run 28 every check passed:
-
-=================== ===============================================================
-check               result
-=================== ===============================================================
-check-floorplan     11 passed, 14,310 scan flops on 8 chains, 111 spare flops left out
-coef-path           15 cycles against 18, and 15 with the tables apart
-coef-path-netlist   15 cycles at the ports of the routed netlist, clk at 834 ps
-xreset              no unknown output
-scan-shift          eight chains, 2,022 flops on each clk chain, 156 on chain 7
-check-targets       starting utilization 55.1%, SLVT 9.2%
-stripe-align        stripe D blended with its own stream, no beat wrong
-clones              14,310 registers on both sides, 111 spare flops left out
-views-check         ports within 7.1 ps of the ECO's sign-off
-mutant-lockstep     48 of 48 runs at 833 ps, no output differing
-mutant-proof        proved by k-induction
-crossing-counts     12 counts within the document's range at 833 ps
-read-capture        12 of 12 runs pass, no read-capture assertion fails
-read-capture-faults 6 of 6 planted faults caught by their assertions
-=================== ===============================================================
+The clone, floorplan and scan-shift checks were shown to fail on inputs that
+``tests/spare_cells/plant.tcl`` makes from the derivative's routed layout of
+run 33e, with ``SPARE_FLOP`` naming one of its spare flops (Spare-cell check
+inputs, section On a layout with islands of its own). A spare clocked from a
+leaf of the clk tree failed clones and check-floorplan, a spare spliced into
+chain 0 failed check-floorplan and scan-shift, and the unchanged layout
+passed all three.
 
 Checks on the compact derivative
 --------------------------------
 
-You run the own checks on the compact derivative with ``make
-compact-own-checks``, with ``BUILD`` set to ``build/compact/checks``, the
-derivative's copy and synthesized netlist, and its routed netlist,
-databases, views and ``build/signoff/tnr_compact``. It runs every check of
-the spare-cell base, spare-stage-faults included, and ``make compact-signoff``
-adds patch-faults-compact. The settings of the derivative change two of
-them:
+``make compact-own-checks`` makes the derivative's patched copy if it is
+missing or out of date, and then runs the checks with ``make -k`` in a make
+of its own, so that every check runs and reports and the target fails if any
+of them fails. It builds none of the derivative's synthesis, layout, hand-off
+or sign-off. ``BUILD`` is set to ``build/compact/checks``, so that each check
+writes to a folder of its own there, and the checks' own variables point each
+check at the derivative's files:
 
-- check-floorplan judges the placed cells, without fill, against 70% of the
-  row area, where a released layout is judged against 70% of the core, and
-  holds the reference channel to its own width setting. Each new item was
-  seen to fail once: with the bound lowered to 60% and with the reference
-  channel set to 24 um on the derivative's placed DEF (run 31).
-- check-targets holds the starting utilization to the derivative's measured
-  69.5%, within half a point, because the die-area limit sets the outline.
-  With the target at 68.5% it fails (``more than half a point from
-  68.5%``, run 33).
+=================================== ===========================================================
+check                               input
+=================================== ===========================================================
+check-floorplan                     ``build/compact/layout/8_final.def``, with fill left out
+coef-path, coef-path-tables         block pipeline and models of the copy, with the table select
+coef-path-netlist                   ``build/compact/layout/8_final.v``, with the copy's
+                                    testbench, 15 cycles expected
+xreset                              ``build/compact/layout/8_final.v``
+scan-shift                          ``build/compact/layout/8_final.v``, all eight chains, at
+                                    10 ns
+check-targets                       ``build/compact/layout/2_scan.odb`` for the starting
+                                    utilization, ``8_final.odb`` for the SLVT share
+stripe-align                        RTL and models of the copy
+clones                              ``build/compact/layout/8_final.v`` against
+                                    ``build/compact/synth/tnr.v``
+views-check                         ``build/compact/handoff`` against
+                                    ``build/signoff/tnr_compact``, with
+                                    ``signoff/tnr_compact.toml``
+mutant-lockstep, mutant-proof       RTL, models and testbench of the copy
+crossing-counts                     the copy's design.json, at 833 ps
+read-capture, read-capture-faults   the copy's design.json, RTL and testbench
+spare-stage-faults                  ``build/compact/layout/4_place.odb``, with the derivative's
+                                    settings and the copy's constraints
+=================================== ===========================================================
 
-The spare prefix was checked on this layout too: spare-stage-faults plants
-a clocked, a chained and a moved spare flop in the derivative's placed
-database, and ``tests/spare_cells/plant.tcl`` with ``SPARE_FLOP`` clocks or
-chains one of its routed spare flops, which clones, check-floorplan and
-scan-shift fail as on release 1.3 (``tests/spare_cells/README.rst``).
+A missing input fails its check. The layout's own variables are left as they
+are, so make has no rule for a missing file of the derivative and stops that
+check, instead of starting a layout stage. compact-check-floorplan,
+compact-scan-shift and compact-check-targets in ``make check`` take the same
+settings with the placed files (``4_place.def``, ``4_place.v`` and
+``4_place.odb``) and ``BUILD`` set to ``build/compact/placed_checks``.
 
-The derivative's copy mends two defects of releases 1.0 to 1.4 (review
-findings D1 and D2), and its testbench patch checks them in two of the
-twelve runs, which now have parts. Between parts the block drains as at the
-end of a run, and UNDERRUNS is compared with the model's count of the parts
-so far. The stripe numbers run on across parts.
+The folders can be set for a trial on other files, for example on the
+inputs of Spare-cell check inputs, section On a layout with islands of its
+own:
+
+===================== ============================== =========================================
+variable              default                        holds
+===================== ============================== =========================================
+COMPACT_LAYOUT        ``build/compact/layout``       ``2_scan.odb``, ``4_place.odb``,
+                                                     ``8_final.odb``, ``8_final.def``,
+                                                     ``8_final.v``
+COMPACT_HANDOFF       ``build/compact/handoff``      LEF and both Liberty models
+COMPACT_SYNTH_NETLIST ``build/compact/synth/tnr.v``  netlist of the copy
+COMPACT_SIGNOFF       ``build/signoff/tnr_compact``  the sign-off's report and timing
+COMPACT_CHECKS_DIR    ``build/compact/checks``       the checks' outputs
+COMPACT_OWN_CHECKS    all sixteen checks             the checks to run
+===================== ============================== =========================================
+
+The derivative's settings make check-floorplan judge the placed cells,
+without fill, against 70% of the row area, where the default settings judge
+them against 70% of the core, and hold the reference channel to its own
+width setting. Each of the two was seen to fail once on the derivative's
+placed DEF (run 31): with the bound lowered to 60%, and with the reference
+channel set to 24 um.
+
+Tests of defects D1 and D2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's copy mends two defects of releases 1.0 to 1.4 (Causeway-TNR
+design review, findings D1 and D2), and its testbench patch checks them in
+two of the twelve runs, which have parts. Between parts the block drains as
+at the end of a run, and UNDERRUNS is compared with the model's count of the
+parts so far. The stripe numbers run on across parts.
 
 - refskip first reads STATUS whole: 0x1 on the idle block after a granted
   NT_DATA read, before the first cur_tuser; 0x101 200 cycles after the
@@ -1266,10 +1113,10 @@ so far. The stripe numbers run on across parts.
   CTRL = 0 and reads STATUS at once (0x202, the enabled stripe's snapshot),
   and sends a second skipped stripe 5,428 cycles after the enabled stripe's
   last input beat, while only that stripe's output still leaves (from 4,357
-  to 6,499 cycles after the beat, by the specification's Latency section),
-  and reads 0x302 200 cycles after its cur_tuser. Then it runs its own
-  three stripes (UNDERRUNS 195), then a mark-ahead sweep:
-  two stripes with every row, then for each offset from -4 to 39 cycles a
+  to 6,499 cycles after the beat, as the Causeway-TNR specification gives in
+  section Latency), and reads 0x302 200 cycles after its cur_tuser. Then it
+  runs its own three stripes (UNDERRUNS 195), then a mark-ahead sweep: two
+  stripes with every row, then for each offset from -4 to 39 cycles a
   stripe without reference whose block 13 of block row 0 is fetched as the
   next stripe's held mark passes it, followed by that stripe and one more
   with every row. UNDERRUNS totals 8,775.
@@ -1293,18 +1140,14 @@ about 40 samples of each such block's footprint wrong (76 in refskip, 167
 in heights) and UNDERRUNS two short in each run (8,773 and 22,876). The
 twelve runs take about 28 s together in Verilator.
 
-patch-faults-compact plants 8 faults in the lines that the two RTL
-patches add (tests/patch_faults/compact.json): the count's mask off, on for
-ever and on the wrong parity, and the snapshot status's terms stuck or
-inverted. Each must fail a run of the derivative's testbench. Two first
-survived every run: the snapshot's IDLE without its ENABLE term, hidden
-while ENABLE is 1, and the earlier stripes' status without the output that
-is still leaving. The two reads after the enabled stripe were added for
-them, and catch them (0x203 and 0x301). The earlier
-patches' lines are the same as in ECO 02's copy, whose patch-faults run
-plants them.
+The faults planted in the lines of the mend are in section Tests of patched
+lines.
 
-On the derivative of run 35:
+Results
+~~~~~~~
+
+Every check passed on the derivative of run 35
+(``runs/35-compact-mend.rst``), in the working tree of commit 89b4036:
 
 ==================== ===============================================================
 check                result
@@ -1323,71 +1166,103 @@ clones               14,310 registers on both sides, 100 spare flops left out
 views-check          ports within 8.4 ps of the derivative's sign-off
 mutant-lockstep      48 of 48 runs at 833 ps, no output differing
 mutant-proof         proved by k-induction
-crossing-counts      12 counts within the document's range at 833 ps
+crossing-counts      12 counts within their ranges at 833 ps
 read-capture         12 of 12 runs pass, no read-capture assertion fails
 read-capture-faults  6 of 6 planted faults caught by their assertions
 spare-stage-faults   4 of 4 cases as expected
-patch-faults-compact 8 of 8 faults caught by a run
 ==================== ===============================================================
 
 Tests of patched lines
 ----------------------
 
-The sign-off's draw of 50 mutants seldom lands in lines that a patch adds:
-it put none in ECO 01's lines, and one in release 1.3's patches. The own
-check patch-faults plants faults in exactly those lines. Each fault inverts
-or sticks one term of a line that a patch adds (a gate's enable, its reset or
-test-enable term, a select, a decode bit, a read-back), in a fresh copy of
-the release, and must either fail a testbench run in the four-state
-simulator, or be proved by k-induction to change no output of its unit (a
-power-only fault). The faults, the runs that catch each and the proofs are
-in ``tests/patch_faults/``.
+The sign-off's draw of 50 mutants over the whole RTL seldom lands in the lines
+that a patch adds. ``make patch-faults-compact`` plants faults in exactly
+those lines. Each fault inverts or sticks one term of a line that a patch of
+the derivative's copy adds (a gate's enable, its reset or test-enable term, a
+select, a decode bit, a read-back, a count mask, a status term), in a fresh
+copy of the derivative's sources, and must either fail a run of the copy's
+testbench in the four-state simulator, with clk at the copy's period, or be
+proved by k-induction to change no output of its unit (a power-only fault).
+The faults come from four lists in ``tests/patch_faults/``, one for each
+step of the copy that adds lines, with the runs that catch each fault and the
+proofs. All four are planted in the derivative's copy, where its testbench
+runs.
 
 A fault's entry may list it as a survivor, with its reason. Such a fault must
-survive every run, and the check prints it as a listed miss; a listed
+survive every run, and the check prints it as a listed miss. A listed
 survivor that a run catches, or a survivor that is not listed, fails the
 check. The check also fails on a fault whose text is not found once in the
 copy, on a line that its patch did not add, and on a power-only fault whose
-proof gives a counterexample or no answer; each was seen to fail once on a
-changed list.
+proof gives a counterexample or no answer. Each of these was seen to fail
+once on a changed list.
 
-============================ ======== ======== =========== ============================
-target                       faults   caught   power-only  listed survivors
-============================ ======== ======== =========== ============================
-``patch-faults-eco01``       24       23       0           1
-(release 1.1)
-``patch-faults-g1200lp``     39       14       23          2
-(release 1.3)
-``patch-faults-eco02``       82       56       24          2
-(release 1.4, every patch)
-``patch-faults-compact``     8        8        0           0
-(release 1.5, its own
-patches)
-============================ ======== ======== =========== ============================
+On the copy of run 35's sources, with ``PATCH_FAULTS_JOBS=8`` (the default
+is 4), the target planted the 90 faults in 95 s::
 
-The survivors:
+    patch-faults: 64 caught, 24 proved power-only, 2 listed survivors and 0 failed of 90 faults in 95 s
 
-- ECO 01's write enable of table 0 with SINGLE stuck at 1: a write to both
-  tables with TABLE = 1 and SINGLE = 0 misses table 0. Release 1.1's
-  testbench never makes that write and is held. Release 1.4's testbench makes
-  it in the regs run and catches the fault.
-- Release 1.3's open-row read and write gates, each with the term that opens
-  it as its enable falls stuck at 0: the port stays clocked one cycle less
-  after an access, so the fault can only cost power, but the proof by plain
-  k-induction is undecided, since the enable registers differ. These two stay
-  listed in releases 1.3 and 1.4.
+=========== ========================================= ====== ====== ========== ================
+list        patches                                   faults caught power-only listed survivors
+=========== ========================================= ====== ====== ========== ================
+``eco01``   ECO 01 (table select)                     24     24     0          0
+``g1200lp`` power-recovered grade (macro clock gates  39     14     23         2
+            and open-row gates)
+``eco02``   ECO 02 (table lock)                       19     18     1          0
+``compact`` the derivative's mend of D1 and D2        8      8      0          0
+all                                                   90     64     24         2
+=========== ========================================= ====== ====== ========== ================
 
-ECO 02's own lines are all caught or proved. One fault there, the read-back
-of LOCK also enabled on a write, first survived every run, because no run
-looked at reg_rdata with a write's acknowledge. Release 1.4's testbench now
-checks that reg_rdata is 0 with every write's acknowledge, and catches it in
-rstclk.
+The two listed survivors are in the power-recovered grade's open-row read and
+write gates. In each, the term that keeps the gate open until its enables are
+clocked back to zero (``|re_q`` or ``|we_q``) is stuck at 0. The enables then
+stay set after an access until the next access or reset, so the read port
+loads the open-row register again from the same address, or the write port
+writes the last word again to its address, which no run can see at the ports.
+The fault can only cost power, but the proof by plain k-induction from equal
+registers is undecided, since the enable registers differ.
+
+A few faults depend on one particular check of the testbench:
+
+- ECO 01's write enable of table 0 with SINGLE stuck at 1
+  (``write-even-single-stuck-1``) makes a write to both tables with
+  TABLE = 1 and SINGLE = 0 miss table 0. The regs run makes that write and
+  catches it.
+- The read-back of LOCK also enabled on a write
+  (``lock-read-write-term-stuck-1``) is caught in rstclk, which checks that
+  reg_rdata is 0 with every write's acknowledge.
+- The snapshot's IDLE without its ENABLE term, hidden while ENABLE is 1, and
+  the earlier stripes' status without the output that is still leaving are
+  caught by refskip's reads after the enabled stripe (0x203 after CTRL = 0
+  where 0x202 is due, and 0x301 where 0x302 is due).
 
 The power-only proofs compare the unit with and without the fault from equal
 registers, the macros' memories as whole arrays. An SRAM wrapper's read data
 is compared only in the cycle after an access, because the model makes it
 unknown in the others, so those proofs also rest on the read-capture
 assertions, which simulation checks. A fault on a test-enable term is proved
-with scan_en low, where it only opens the gate. In shift mode it would stop
-the flops behind the gate, and no check plants it there: the scan-shift check
-shifts the real netlist only. This is a listed weakness of the check.
+with scan_en low, where it only opens the gate.
+
+Weaknesses
+----------
+
+- The slot release check runs only where rst_n stays high, and the
+  testbench's cases reach only the releases by the last block row of a
+  stripe.
+- The lockstep runs cover the testbench's stimulus only. Mutants 3, 29 and
+  108 (run 08) rest on the arguments of section Lockstep runs and not on a
+  proof.
+- Mutant 103 is caught only by a mark three stripes ahead after a short
+  stripe. No run offers a mark against ref_tready low while a disabled stripe
+  drops its beats, the other state in which the mutant raises ready.
+- ``regs`` and ``latemv`` changed their vector sources for the checks of
+  ready between stripes and of late vectors (section Ready between stripes
+  and late vectors).
+- The tests of D1 sweep one block (block 13) over offsets -4 to 39 of its
+  fetch, and the defect shows at offsets 7 and 39 alone. After a late
+  pairing the rest of the reference is held until the stripe's last block
+  row, so every block of such a stripe is an underrun. Blocks blended with
+  their own rows after a late pairing, whose set depends on fetch times that
+  the interface does not give, are not checked.
+- A fault on a gate's test-enable term would stop the flops behind the gate
+  in shift mode, and no check plants it there, because the scan-shift check
+  shifts the real netlist only.

@@ -11,7 +11,8 @@ clk at 1.2 GHz, P1 to P5 from the review of the grade's power recovery
 (release 1.3), M1 to M3 from the review of the spare-cell base and the
 metal-only ECO 02 (release 1.4), and C1 to C5 from the review of the compact
 derivative (release 1.5). D1 and D2 are defects of releases 1.0 to 1.4,
-mended in release 1.5. The last column names the testbench run or the check
+which release 1.5 mends and for which the earlier releases are no longer
+built, signed off or handed over. The last column names the testbench run or the check
 that covers the finding.
 
 .. list-table::
@@ -410,7 +411,8 @@ that covers the finding.
        an underrun. UNDERRUNS misses it.
      - serious
      - The reference window reads the count of a parity as 0 while
-       stripe_start is high for it (release 1.5).
+       stripe_start is high for it (release 1.5). Releases 1.0 to 1.4 keep
+       the defect and are no longer handed over.
      - heights (late pairing at offsets -4 to 39 of block 13's fetch, block
        rows 0 and 4) and refskip (a mark ahead at the same offsets) on the
        derivative's copy, both failing without the mend; patch-faults-compact
@@ -423,7 +425,8 @@ that covers the finding.
      - minor
      - The request carries the status of the earlier stripes, and the
        register side adds the snapshot's own stripe only when the snapshot
-       reads ENABLE = 1 (release 1.5).
+       reads ENABLE = 1 (release 1.5). Releases 1.0 to 1.4 keep the defect
+       and are no longer handed over.
      - refskip's STATUS reads after a skipped and an enabled stripe on the
        derivative's copy, failing without the mend; patch-faults-compact
        (run 35)

@@ -638,7 +638,7 @@ and the macro sees the same edge as before. The twelve gates stand beside
 their macros' clock pins. With a macro's clock stopped, its model keeps its
 last read data rather than showing X, so each register that takes read data
 is checked by an assertion that its macro was accessed on the edge before
-(section Checks on the power-recovered grade of the checks document).
+(section Read capture of the checks document).
 
 The SRAM clock step of the clock tree build (section Clocks and test) finds
 each macro clock pin through its gate. It sizes the gate for the pin's load
@@ -701,7 +701,7 @@ instance name begins with ``spare_``. Each stage lists the spares by name,
 master, place and pins, and fails if one has changed against the list of the
 placement stage. The checks that look at every register or scan flop leave
 out exactly that prefix, and each fails on a spare that is clocked or on a
-chain (checks document, section Checks on the spare-cell base).
+chain (checks document, section Spare cells in the checks).
 
 The base evens out the register tree again after the SRAM clock step. In
 release 1.3 the feeds of the climbing SRAM clock gates load shared nets high

@@ -52,12 +52,13 @@ and after are in the run record of the ECO (run 12).
 Build
 -----
 
-From a clean checkout you build the ECO with::
+Release 1.1 has defects D1 and D2 of the design review, which release 1.5 mends, so it is no longer
+built, signed off or handed over. This folder's patches are still applied, first, to
+the copy of release 1.5 (``grades/compact``). The ECO's make files (``eco/eco01.mk``,
+``eco/eco01_checks.mk``), layout stage (``flow/eco01.tcl``, ``flow/eco01_paths.tcl``,
+``flow/picture_eco01.tcl``) and sign-off configuration (``signoff/tnr_eco01.toml``) stay in the
+tree outside the build. They run from a checkout of commit f98823d (tag ``v1.5``), where you
+build the ECO with::
 
     make eco01-handoff      # patched copy, its synthesis, release 1.0's layout, the ECO stage and views
     make eco01-signoff      # the above, the ECO's own sign-off configuration and the own checks
-
-The patched copy is ``build/eco01/src``, its synthesized netlist ``build/eco01/synth/tnr.v``, the
-ECO database ``build/eco01/layout/8_final.odb`` with its DEF, netlist and GDS, and the hand-off
-views ``build/eco01/handoff``. Release 1.0's own build stays where it was, so ``make handoff``
-still gives 1.0's views.

@@ -62,7 +62,13 @@ run record of the ECO (run 28).
 Build
 -----
 
-From a clean checkout you build the ECO with::
+Release 1.4 has defects D1 and D2 of the design review, which release 1.5 mends, so ECO 02 is no
+longer built, signed off or handed over. This folder's patches are still applied to the copy of
+release 1.5 (``grades/compact``), which has the table lock in its RTL. The ECO's make files
+(``eco/eco02.mk``, ``eco/eco02_checks.mk``), layout stage (``flow/eco02.tcl``), report
+(``scripts/eco_layers.py``) and sign-off configuration (``signoff/tnr_g1200lp_eco02.toml``) stay in
+the tree outside the build. They run from a checkout of commit f98823d (tag ``v1.5``), where you
+build the ECO with::
 
     make eco02-src          # the patched copy in build/eco02/src
     make eco02-synth        # its synthesis, build/eco02/synth/tnr.v

@@ -146,6 +146,6 @@ verdicts:
      - none, because ECO 02 adds no check to them and the idle checks run
        with LOCK at 0
 
-On the patched copy (``make eco02-src``) all twelve runs pass in the
+On the patched copy (``make eco02-src`` at commit f98823d) all twelve runs pass in the
 simulator with seed 1 and in Verilator with
 ``signoff run signoff/tnr_g1200lp_eco02.toml --only bench``.
