@@ -1147,7 +1147,9 @@ Results
 ~~~~~~~
 
 Every check passed on the derivative of run 35
-(``runs/35-compact-mend.rst``), in the working tree of commit 89b4036:
+(``runs/35-compact-mend.rst``), in the working tree of commit 89b4036, and
+again with the same results in run 37 (``runs/37-release.rst``), the release
+run from a clean checkout of commit 67f6996, on the same DEF:
 
 ==================== ===============================================================
 check                result
@@ -1196,10 +1198,10 @@ copy, on a line that its patch did not add, and on a power-only fault whose
 proof gives a counterexample or no answer. Each of these was seen to fail
 once on a changed list.
 
-On the copy of run 35's sources, with ``PATCH_FAULTS_JOBS=8`` (the default
-is 4), the target planted the 90 faults in 95 s::
+In run 37, the release run from a clean checkout of commit 67f6996, the
+target planted the 90 faults in 82 s::
 
-    patch-faults: 64 caught, 24 proved power-only, 2 listed survivors and 0 failed of 90 faults in 95 s
+    patch-faults: 64 caught, 24 proved power-only, 2 listed survivors and 0 failed of 90 faults in 82 s
 
 =========== ========================================= ====== ====== ========== ================
 list        patches                                   faults caught power-only listed survivors

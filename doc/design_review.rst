@@ -416,7 +416,7 @@ that covers the finding.
      - heights (late pairing at offsets -4 to 39 of block 13's fetch, block
        rows 0 and 4) and refskip (a mark ahead at the same offsets) on the
        derivative's copy, both failing without the mend; patch-faults-compact
-       (run 35)
+       (runs 35 and 37)
    * - D2
      - A snapshot request carries the sequencer's BUSY, in which the
        snapshot's own stripe counts from its cur_tuser, so a skipped stripe's
@@ -429,4 +429,4 @@ that covers the finding.
        and are no longer handed over.
      - refskip's STATUS reads after a skipped and an enabled stripe on the
        derivative's copy, failing without the mend; patch-faults-compact
-       (run 35)
+       (runs 35 and 37)

@@ -25,7 +25,8 @@ into ``build/compact/handoff/`` from the routed database
 ``build/compact/layout/8_final.odb``. The views that you receive come from
 the routed layout that signed off in run 35
 (``runs/35-compact-mend.rst``, DEF ``980dacb7...``), which the release
-commit f98823d rebuilds.
+commit f98823d and, with the derivative built alone, commit 67f6996 rebuild
+(runs 36 and 37).
 
 ======================== ======== ===================================================
 file                     corner   how the chip reads it
@@ -80,25 +81,31 @@ derate, which the models carry and the sign-off's mean arrivals do not. The
 earliest insertion in a model is only listed, because it also covers the
 SRAM clock pins, which hang higher in the tree than any register.
 
-The views of run 35 have 222 pins in the LEF and in each model, time 149 of
-the 155 inputs and all 62 outputs, and gave these figures (ps):
+The views of run 35, built again with the same DEF in run 37, have 222 pins
+in the LEF and in each model, time 149 of the 155 inputs and all 62 outputs,
+and gave these figures against the sign-off of run 37 (ps):
 
-====== ================================ ============= ==================
-corner figure                           port or clock views
-====== ================================ ============= ==================
-SS     input setup                      mv_data[11]   40.3
-SS     input hold                       scan_in[2]    34.3
-SS     output setup                     ref_tready    234.9
-SS     output hold                      scan_out[7]   90.7
-SS     insertion, earliest to latest    clk           152.5 to 263.6
-SS     insertion, earliest to latest    cfg_clk       56.1 to 61.7
-FF     input setup                      ref_tuser[1]  187.4
-FF     input hold                       reg_wdata[12] 12.3
-FF     output setup                     scan_out[6]   344.9
-FF     output hold                      scan_out[7]   42.1
-FF     insertion, earliest to latest    clk           92.6 to 159.3
-FF     insertion, earliest to latest    cfg_clk       35.9 to 40.6
-====== ================================ ============= ==================
+====== ============================= ======== ======= ==========
+corner figure                        sign-off views   difference
+====== ============================= ======== ======= ==========
+SS     input setup (mv_data[11])     36.8     40.3    3.5
+SS     input hold (scan_in[2])       25.9     34.3    8.4
+SS     output setup (ref_tready)     234.9    234.9   0.0
+SS     output hold (scan_out[7])     85.7     90.7    5.0
+SS     clk insertion, latest         261.6    263.6   2.0
+SS     cfg_clk insertion, latest     72.5     61.7    -10.9
+SS     clk insertion, earliest       236.6    152.4   listed
+FF     input setup (ref_tuser[1])    185.4    187.4   2.0
+FF     input hold                    10.7     12.3    1.6
+FF     output setup (scan_out[6])    340.8    344.9   4.1
+FF     output hold (scan_out[7])     39.5     42.1    2.5
+FF     clk insertion, latest         159.0    159.3   0.4
+FF     cfg_clk insertion, latest     45.1     40.6    -4.4
+FF     clk insertion, earliest       144.8    92.6    listed
+====== ============================= ======== ======= ==========
+
+The worst input hold at FF is at ref_tdata[18] in the sign-off and at
+reg_wdata[12] in the model.
 
 Every port agreed with the sign-off within 8.4 ps, and the check passed.
 A model may therefore read a port's slack up to that much better than the
@@ -196,15 +203,18 @@ rst_n, cfg_rst_n to their synchronizers        none      833 ps   833 ps
 ============================================== ========= ======== ========
 
 Paths between clk and cfg_clk are bounded to 833 ps without clock latency.
-The block's figures at the sign-off of run 35 are:
+The block's figures at the sign-off of runs 35 and 37 (the same DEF) are:
 
 ================================================ ================
 figure (sign-off)                                value
 ================================================ ================
 worst setup at SS                                +30.2 ps
 worst hold at SS, FF                             +21.6 ps, +5.8 ps
+clk insertion delay at SS, mean                  247 ps
+cfg_clk insertion delay at SS, mean              72 ps
 clk skew (SS)                                    25.0 ps
 port registers about the mean arrival (SS)       7.1 ps
+clock slew at TT                                 25.4 ps
 ================================================ ================
 
 The top must balance the clock to its own flops against the block's

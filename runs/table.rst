@@ -67,6 +67,7 @@ Run                Commit   Stage reached  WNS        TNS Hold WNS  Overflow DRC
 34-release-attempt 749913c  stopped (7)    n/a        n/a n/a       n/a      n/a       n/a
 35-compact-mend    1ad093b  sign-off       +30.2      0   +5.8      2        0         16,760
 36-release         f98823d  sign-off (8)   n/a        n/a n/a       n/a      n/a       n/a
+37-release         67f6996  sign-off (9)   +30.2      0   +5.8      2        0         16,760
 ================== ======== ============== ========== === ========= ======== ========= ==========
 
 Runs 20 and 21 are ``20-g1200lp-gates-sized`` and ``21-g1200lp-hold-extra``. The overflow of runs
@@ -92,4 +93,6 @@ in a separate clone, checked by sign-off's slack check alone; its figures are th
 sign-off was killed for memory; its record lists what each signed off. Run 35 is the derivative
 with its mended copy, whose overflow of two tracks on two gcell edges after global routing
 detailed routing cleared. (8) Run 36 is the release run of release 1.5, which signed off all seven
-configurations from a clean checkout with the DEFs of runs 11, 12, 16, 24, 27b, 28 and 35.
+configurations from a clean checkout with the DEFs of runs 11, 12, 16, 24, 27b, 28 and 35. (9) Run 37
+is the release run of the derivative alone, after releases 1.0 to 1.4 left the build, with run
+35's DEF and figures.

@@ -10,7 +10,7 @@ The routed block (run 35, commit 1ad093b) with its 50 spare islands marked in gr
 
 **Causeway-TNR 1.5, the compact derivative (`tnr_compact`), is released at commit f98823d (tag `v1.5`, set in the local repository), and it is the only configuration that the project builds, signs off and hands over.** Releases 1.0 to 1.4 have two defects that release 1.5 mends (review findings D1 and D2, below), so they are no longer built, signed off or handed over; their files stay in the tree and run at commit f98823d (section Earlier releases).
 
-The figures below come from run 35 ([runs/35-compact-mend.rst](runs/35-compact-mend.rst)), signed off with `--record` in the working tree of commit 89b4036, whose rows of `runs/signoff.csv` the later runs compare with. `make signoff SIGNOFF_FLAGS=--release` from a fresh checkout of f98823d (run 36, [runs/36-release.rst](runs/36-release.rst)) ended in SIGNOFF PASS for the derivative (30 checks) with the same DEF (SHA-256 980dacb7...), the locked limits compared and every own check passing.
+The figures below come from run 35 ([runs/35-compact-mend.rst](runs/35-compact-mend.rst)), signed off with `--record` in the working tree of commit 89b4036, whose rows of `runs/signoff.csv` the later runs compare with. `make signoff SIGNOFF_FLAGS=--release`, run from a fresh checkout of commit 67f6996, where the derivative is the only configuration built (run 37, [runs/37-release.rst](runs/37-release.rst)), ended in SIGNOFF PASS at the release bars (30 checks, both modes, every corner) with the same DEF (SHA-256 980dacb7...), the locked limits compared, every figure within the record, every own check passing and the tests of patched lines over every patch of the copy. Run 36 ([runs/36-release.rst](runs/36-release.rst)) had signed off all seven configurations from a fresh checkout of f98823d with the same DEF.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -23,6 +23,7 @@ The figures below come from run 35 ([runs/35-compact-mend.rst](runs/35-compact-m
 | static IR drop per rail | 3% | 1.77% VDD, 1.44% VSS | 35 |
 | SLVT share of cells | 35% | 9.5% | 35 |
 | clk skew | | 25.0 ps | 35 |
+| clock slew at TT | 60 ps | 25.4 ps | 37 |
 | die area | at most 24,388 um² | 24,334 um² (190.944 x 127.44 um) | 35 |
 | ports, edges and pin order | release 1.0's | frozen check passes: 0 changes | 35 |
 | cells | at most 108,600 | 54,155 synthesized, 53,802 logic, 58,609 placed | 35 |
@@ -34,11 +35,13 @@ The figures below come from run 35 ([runs/35-compact-mend.rst](runs/35-compact-m
 | farthest cell from an island; 95% of the cell area within | reported | 24.8 um; 11.9 um | 35 |
 | coefficient path | 18 cycles | 15 cycles on the RTL, with the tables apart and at the ports of the routed netlist | 35 |
 | sample latency, throughput | 16 stripe rows; 528.8 Msamples/s | 12.01 rows; 600 Msamples/s | 35 |
-| DRC and LVS | no marker beyond a stock block's | pass | 35 |
+| DRC and LVS | no marker beyond a stock block's | 0 on the judged rules; 41,319 markers of unjudged stock rules | 35, 37 |
+| coverage of lines and branches | 90% | 98.5% and 98.4% | 37 |
+| mutants caught, all and control | 85% and 70% | 93.3% (28 of 30) and 95.0% (19 of 20) | 37 |
 | equivalence | with the copy's own synthesis | pass | 35 |
 | testbench | every run on the RTL and on the synthesized and routed netlists | 12 runs pass | 35 |
 | late reference pairing and skipped-stripe status (D1, D2) | the interface document's rules | heights and refskip pass, and fail on the copy without the mend | 35 |
-| tests of patched lines | every fault caught, proved power-only or listed | 90 faults: 64 caught, 24 proved power-only, 2 listed survivors | working tree of 48f4e13 |
+| tests of patched lines | every fault caught, proved power-only or listed | 90 faults: 64 caught, 24 proved power-only, 2 listed survivors | 37 |
 | read-capture assertions | each register that takes macro read data | 12 of 12 runs pass; 6 of 6 planted faults caught | 35 |
 | counts across the clocks | interface document, section Access rules | crossing-counts passes at 833 ps | 35 |
 | hand-off views read back | within 10 ps of sign-off at the ports | views-check passes, largest difference 8.4 ps | 35 |
