@@ -16,6 +16,12 @@ Causeway-TNR interface document. The reference model in ``model/`` is bit-exact
 to this specification, and wherever the two disagree the model is the
 reference until the specification is corrected.
 
+The sections from Speed grade 1200 onwards give what each later release
+changes. The block that is handed over is release 1.5, the compact
+derivative (section Compact derivative), with clk at 1.2 GHz, so that two
+instances cover the same format. Releases 1.0 to 1.4 are no longer handed
+over.
+
 Stripe geometry
 ---------------
 
