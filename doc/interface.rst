@@ -16,8 +16,8 @@ Clocks, resets and scan
 ============ ===== ===== ====== ==================================================
 port         dir   width edge   meaning
 ============ ===== ===== ====== ==================================================
-clk          in    1     north  stream and datapath clock, 1.0 GHz (1.2 GHz in
-                                release 1.2)
+clk          in    1     north  stream and datapath clock, 1.2 GHz from release
+                                1.2 (1.0 GHz in releases 1.0 and 1.1)
 cfg_clk      in    1     north  register clock, 200 MHz, asynchronous to clk
 rst_n        in    1     north  reset of the clk domain, active low, asynchronous
 cfg_rst_n    in    1     north  reset of the cfg_clk domain, active low,
